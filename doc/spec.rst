@@ -31,11 +31,11 @@ The block is a top level that holds four copies of one hardened partition, one f
      - ``u_ring_stop0`` to ``u_ring_stop3``, serving rings 0 to 3
      - Flit pipeline, outstanding-line table, injection queue, own-flit detection and retire, snoop port and response
        merge, feedthrough register
-     - 22,000 each (estimate)
+     - 22,000 each (planned size)
    * - ``chambal_rsb`` (top)
      - one
      - Request steering, context table, completion merge, AHB-Lite slave and register file, reset and crossing logic
-     - 12,000 (estimate)
+     - 6,000 (planned size, corrected from the first estimate of 12,000)
 
 The size follows ``OUTSTANDING_ENTRIES``, the number of outstanding entries per ring, which may be 96 to 128 and is
 planned at 128. Each entry keeps a 12-bit partial tag in flops, and two comparator arrays read all of them in each
@@ -725,13 +725,15 @@ Estimates and measured figures
 Figure                                       Plan's estimate     Measured              Run
 ============================================ =================== ===================== ===============================
 Cells per partition                          22,000              18,574                Synthesis of ``ring_stop``
-Cells at the top                             12,000              4,336                 Synthesis of ``chambal_rsb``
+Cells at the top                             6,000 (was 12,000)  4,336                 Synthesis of ``chambal_rsb``
 Average cell area                            0.126 um²           0.135 um²             Synthesis of ``ring_stop``
 Partition outline                            118.8 x 56.16 um    120.744 x 58.32 um    Floorplan of ``ring_stop``
 Outline                                      251.6 x 156.3 um    256.088 x 160.84 um   Floorplan of ``chambal_rsb``
 Partition clock insertion delay              250 ps              173 ps (SS)           Sign-off of ``ring_stop``
 ============================================ =================== ===================== ===============================
 
-The design is under the plan's cell estimates at both levels, with ``OUTSTANDING_ENTRIES`` at its largest value
-of 128, and no logic was added to reach them. The top's figure is its own logic before port buffers, scan and repair.
+The planned sizes are the figures that the size check reads, and it admits 1.5 times each at synthesis (33,000 and
+9,000 cells). The top's planned size was corrected to 6,000 after its first synthesis gave 4,235 cells (9,052 as
+placed) against the first estimate of 12,000. The design is under the planned sizes at both levels, with
+``OUTSTANDING_ENTRIES`` at its largest value of 128, and no logic was added to reach them. The top's figure is its own logic before port buffers, scan and repair.
 The figures of the power grid and timing are in the project's run records.

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 12,000 cells of the top's own logic
-cells = 24000
+# Planned size of the top's own logic at synthesis, corrected after the
+# first synthesis gave 4,235 cells (9,052 as placed) against the first
+# estimate of 12,000; the size check admits 1.5 times this
+cells = 6000
 
 # Static drop at the top; each partition takes 1.0% of the 3% per rail
 [limits]
@@ -106,3 +108,9 @@ min = 1.0
 [[goal]]
 figure = "bench_responses_per_ring_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 256.088 x 160.84 um, from four partitions,
+# the 36 um band, a 6 um channel and 4 um port strips
+[[goal]]
+figure = "die_area_um2"
+max = 41200

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 22,000 cells
-cells = 44000
+# Planned size of a partition; the size check admits 1.5 times this at synthesis
+cells = 22000
 
 # Static drop inside the partition; the top takes 2.0% of the 3% per rail
 [limits]
@@ -32,3 +32,9 @@ name = ["ring_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 120.744 x 58.32 um, cells and macros
+# filling 52% of the core with scan flops in
+[[goal]]
+figure = "die_area_um2"
+max = 7050

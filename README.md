@@ -37,15 +37,15 @@ figures equal the sign-off runs recorded in runs/signoff.csv (`ring_stop-signoff
 | SLVT share of cells | <= 28% | 0.5% | 5.3% | own check, SLVT |
 | Starting utilization of the partition | 52% | 52.1% | | floorplan check |
 | Channel between partitions | <= 12 um | | 5.98 um | floorplan check |
-| Outline | about 1.6:1 | 120.744 x 58.32 um | 256.088 x 160.84 um (1.59:1), die_area_um2 41,189 | sign-off placement |
+| Outline, fixed at RTL freeze | about 1.6:1, die area at most 7,050 and 41,200 um² | 120.744 x 58.32 um, 7,042 um² | 256.088 x 160.84 um (1.59:1), 41,189 um² | sign-off placement and goals |
 | Keep-out, 20 x 20 um at (70, 68) | no cells, no M1 to M5 | | clear | floorplan check |
 | Withdrawn 128x64 macro | no instance or view | none | none | own check |
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught, all and control | 26/30, 14/20 | 93%, 85% | 93%, 90% | sign-off mutants |
-| Cells | plan 22,000 and 12,000 | 18,570 synthesized, 21,495 placed | 4,235 synthesized, 9,052 placed, 78,466 over all levels | sign-off size |
+| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,570 synthesized, 21,495 placed | 4,235 synthesized, 9,052 placed, 78,466 over all levels | sign-off size |
 
-The cell counts are under the plan's estimates at both levels with `OUTSTANDING_ENTRIES` at its largest value, 128, and
+The cell counts are under the planned sizes at both levels with `OUTSTANDING_ENTRIES` at its largest value, 128, and
 nothing was added to reach them. The register files have typical-only Liberty views, so their timing is derated by
 10% and their power is an estimate.
 
@@ -55,8 +55,7 @@ Both levels give SIGNOFF PASS and every own check passes, on layouts built by `m
 The RTL is frozen at commit ed56b97, and the outline is fixed there (doc/spec.rst, Floorplan). From that commit on, an
 RTL change needs a reason from a report, a review or a failing test, stated in its commit.
 
-signoff/pending holds two rows of the project's own. They say that the locked `cells` figures (44,000 and 24,000) are
-twice the plan's estimates, while sign-off reads that key as the planned size. Nothing fails under them.
+signoff/pending is empty.
 
 What is not covered, or rests on assumptions, is listed in the documents where it applies: the register files' model
 returns the old row when a row is read and written at the same edge (doc/spec.rst, Memories); with every macro port
