@@ -27,6 +27,7 @@ module outstanding_table #(
     input  logic [6:0]       response_entry,
     input  logic [21:0]      response_data,
     input  logic             response_retried,
+    input  logic             response_line_wins,
     input  logic             engine_read,
     input  logic [6:0]       engine_entry,
     output logic             engine_read_issued,
@@ -90,40 +91,57 @@ module outstanding_table #(
         end
     end
 
+    // Find a search of the row that the own response writes at the same edge.
+    // The register file returns no defined data then.
+    logic [ENTRIES-1:0] response_hit;
+
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            response_hit[entry] = search_hit[entry] && response_write && (response_entry == 7'(entry));
+        end
+    end
+
     // Register the hit for the full compare
     logic compare_hit;
     logic compare_by_priority;
+    logic compare_collides;
+    logic compare_line_wins;
     logic compare_bank;
 
     always_ff @(posedge clk) begin
         if (!out_of_reset) begin
             compare_hit <= 1'b0;
             compare_by_priority <= 1'b0;
+            compare_collides <= 1'b0;
         end else begin
             compare_hit <= |bank_hit;
             compare_by_priority <= hit_by_priority;
+            compare_collides <= search_valid && |response_hit;
         end
     end
 
     always_ff @(posedge clk) begin
         compare_bank <= bank_hit[1];
+        compare_line_wins <= response_line_wins;
     end
 
     // Judge the foreign request. An entry in flight or waiting for its own
-    // response is compared by line and priority. A search in the cycle of that
-    // response reads the row on the edge that overwrites it, and the register
-    // file returns the old row.
+    // response is compared by line and priority. A search that collides with
+    // the response write takes the compare that the stop made against the own
+    // flit's line, which equals the entry's row, and never the read data.
     logic [47:0] compare_row;
     logic        address_match;
     logic [1:0]  entry_priority;
     logic        entry_wins;
+    logic        row_verdict;
 
     assign compare_row = read_data[compare_bank][47:0];
     assign address_match = compare_row[45:0] == compare_address;
     assign entry_priority = compare_row[47:46];
     assign entry_wins = (entry_priority > compare_priority)
                       || ((entry_priority == compare_priority) && (stop_die < compare_die));
-    assign verdict_conflict = compare_hit && (!compare_by_priority || (address_match && entry_wins));
+    assign row_verdict = !compare_by_priority || (address_match && entry_wins);
+    assign verdict_conflict = compare_hit && (compare_collides ? compare_line_wins : row_verdict);
 
     // Choose the bank for a new entry. A bank that takes a response write in
     // this cycle has no write port left for the allocation.

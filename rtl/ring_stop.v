@@ -275,6 +275,20 @@ module ring_stop #(
 
     assign window_lost = |trailing_wins;
 
+    // Judge the next request against the same line for the table. It reaches
+    // the search in the cycle in which the own response is written, and the
+    // table takes this compare in place of the row that it reads then.
+    logic next_line_wins;
+    logic line_wins;
+
+    assign next_line_wins = (ring_in_req[45:0] == s3_own_line[45:0])
+                          && ((s3_own_line[47:46] > ring_in_req[85:84])
+                              || ((s3_own_line[47:46] == ring_in_req[85:84]) && (r1_die < ring_in_req[53:52])));
+
+    always_ff @(posedge clk) begin
+        line_wins <= next_line_wins;
+    end
+
     // Delay the merge data by three slots
     logic [7:5]      delayed_snooped;
     logic [7:5]      delayed_conflict;
@@ -368,6 +382,7 @@ module ring_stop #(
         .response_entry     (s4_entry),
         .response_data      (r1_response[21:0] | {8'd0, s4_window_lost, 13'd0}),
         .response_retried   (r1_response[13] || r1_response[12] || s4_window_lost),
+        .response_line_wins (line_wins),
         .engine_read        (engine_read),
         .engine_entry       (engine_entry),
         .engine_read_issued (engine_read_issued),
