@@ -159,6 +159,15 @@ module chambal_rsb_tb;
   int             snoop_count [4];
   int             merge_count [4];
 
+  // Full-rate window, counted by ring-out cycle
+  longint         full_rate_from;
+  longint         full_rate_to;
+  int             search_count [4];
+  int             tag_hit_count [4];
+
+  // Directed cases
+  int             response_slot_cases;
+
   // Clocks, from +period_ns for the ring clock
   initial begin
     void'($value$plusargs("period_ns=%f", ring_period));
@@ -187,6 +196,9 @@ module chambal_rsb_tb;
     hop_latency = -1;
     measure_from = -1;
     measure_to = -1;
+    full_rate_from = -1;
+    full_rate_to = -1;
+    response_slot_cases = 0;
     die = 0;
     req_valid = 0;
     req_data = 0;
@@ -199,6 +211,8 @@ module chambal_rsb_tb;
       partial_data[r] = 0;
       snoop_count[r] = 0;
       merge_count[r] = 0;
+      search_count[r] = 0;
+      tag_hit_count[r] = 0;
     end
     void'($value$plusargs("trace_ring=%d", trace_ring));
     void'($value$plusargs("trace_from=%d", trace_from));
@@ -274,6 +288,8 @@ module chambal_rsb_tb;
         snoop_count[r] += snoop_valid[r] && snoop_ready[r];
         merge_count[r] += ring_out_rsp[r][31] && ring_out_rsp[r][8 + die];
       end
+      if (c >= full_rate_from && c < full_rate_to)
+        count_search(r, c - 6);
     end
 
     // Trace one ring on request
@@ -340,6 +356,25 @@ module chambal_rsb_tb;
           offered = 1;
       if (!offered)
         requester.tag_busy[tag] = 0;
+    end
+  endfunction
+
+  // Count the foreign flit of ring-in cycle t as a search, and as a partial-tag hit when an
+  // allocated entry has its tag. The model knows every entry injected before t by now.
+  function automatic void count_search(int r, longint t);
+    bit [95:0] flit;
+    flit = links[r].in_req_history[links[r].slot_index(t)];
+    if (!flit[95] || flit[53:52] == die)
+      return;
+    search_count[r]++;
+    foreach (model.rings[r].entries[i]) begin
+      outstanding_entry entry;
+      entry = model.rings[r].entries[i];
+      if (entry.inject_slot < t && (entry.free_cycle < 0 || entry.free_cycle >= t) &&
+          entry.partial_tag() == flit[13:2]) begin
+        tag_hit_count[r]++;
+        return;
+      end
     end
   endfunction
 
@@ -692,6 +727,90 @@ module chambal_rsb_tb;
     end
     $display("FIGURE snoops_per_ring_cycle %0.3f", snoops);
     $display("FIGURE responses_per_ring_cycle %0.3f", merges);
+    run_full_rate(600, 2000);
+  endtask
+
+  // Every ring injects as fast as the request port allows, with foreign requests in all other
+  // slots. The links refill each slot that leaves empty and empty each foreign request that has
+  // gone round, so every empty slot that reaches a stop can take an injection.
+  task automatic run_full_rate(int warm_up, int window);
+    int injected [4];
+    int completed [4];
+    int copies [4];
+    int retried [4];
+    int waiting [4];
+    int requests;
+    real lowest;
+
+    // Drain the saturated phase
+    quiesce();
+    check_log::note("full rate on every ring");
+
+    // Aim most foreign requests at allocated entries, on their partial tag or their line
+    for (int r = 0; r < 4; r++) begin
+      links[r].full_rate = 1;
+      links[r].aim_live = 1;
+      links[r].alias_percent = 45;
+      links[r].hit_percent = 10;
+      links[r].foreign_answer_percent = 100;
+      agents[r].ready_percent = 100;
+      agents[r].delay_max = 0;
+    end
+
+    // Offer a request in every cycle, to each ring in turn. Each ring's partial tags follow in
+    // sequence so that no head of queue waits for an entry of its own tag.
+    requester.ring_mask = 4'hf;
+    requester.reuse_percent = 0;
+    requester.rotate_rings = 1;
+    requester.completion_ready_percent = 100;
+    requester.hold_to = -1;
+    requester.request_percent = 100;
+    ring_cycles(warm_up);
+
+    // Open the window
+    for (int r = 0; r < 4; r++) begin
+      injected[r] = model.rings[r].injected;
+      completed[r] = model.rings[r].completed;
+      retried[r] = model.rings[r].retried;
+      copies[r] = agents[r].accepted_copies;
+      waiting[r] = model.rings[r].due.size();
+    end
+    requests = requester.accepted_count;
+    full_rate_from = cycle;
+    full_rate_to = cycle + window;
+    $display("FIGURE full_rate_from_ns %0d", $time);
+    ring_cycles(window);
+    $display("FIGURE full_rate_to_ns %0d", $time);
+
+    // Report each ring's window
+    lowest = 1.0;
+    for (int r = 0; r < 4; r++) begin
+      real rate;
+      injected[r] = model.rings[r].injected - injected[r];
+      completed[r] = model.rings[r].completed - completed[r];
+      retried[r] = model.rings[r].retried - retried[r];
+      copies[r] = agents[r].accepted_copies - copies[r];
+      rate = real'(injected[r]) / window;
+      if (rate < lowest)
+        lowest = rate;
+      $display("ring %0d: %0d injections (%0.3f a ring cycle), %0d snoop copies, %0d completions (%0d retried), %0d searches, %0d partial-tag hits in %0d cycles",
+               r, injected[r], rate, copies[r], completed[r], retried[r], search_count[r], tag_hit_count[r], window);
+      $display("ring %0d: %0d returned entries waiting for the completion port at the start, %0d at the end", r,
+               waiting[r], model.rings[r].due.size());
+    end
+    $display("full rate: %0d requests taken in %0d cycles, lowest injection rate %0.3f a ring cycle",
+             requester.accepted_count - requests, window, lowest);
+
+    // Stop the full-rate traffic
+    requester.request_percent = 0;
+    requester.rotate_rings = 0;
+    for (int r = 0; r < 4; r++) begin
+      links[r].full_rate = 0;
+      links[r].aim_live = 0;
+      links[r].alias_percent = 0;
+      links[r].hit_percent = 0;
+    end
+    quiesce();
   endtask
 
   // Two dies on one line, both in flight
@@ -919,6 +1038,90 @@ module chambal_rsb_tb;
     wait_completion(second_tag);
   endtask
 
+  // A foreign request in the third slot behind the own flit arrives with the own response, so
+  // its search reads the entry's row at the edge that writes the response into it
+  task automatic response_slot_search(int r, string variant, bit same_line, bit [1:0] own_prio,
+                                      bit [1:0] source, bit [1:0] foreign_prio, bit hold = 0,
+                                      int bank = 0);
+    bit [45:0] addr;
+    bit [45:0] target;
+    bit [95:0] flit;
+    bit [31:0] merged;
+    longint back;
+    longint at;
+    int tag;
+    int id;
+    bit own_retried;
+    bit foreign_retried;
+    bit own_wins;
+    string own_outcome;
+    string foreign_outcome;
+    int first_tag;
+    longint first_back;
+    local_request first;
+    local_request request;
+    addr = line_on(r);
+    target = addr;
+    if (!same_line) begin
+      target[45:30] = ~target[45:30];
+      target = rsb_format::steer(target, r);
+    end
+
+    // Leave one empty slot, the one that arrives with the own response of an entry in bank 0,
+    // so that the write-back there sends the new entry to bank 1
+    if (bank == 1) begin
+      send_request(line_on(r), 2'd0, first_tag);
+      first = request_of(first_tag);
+      if (first == null)
+        return;
+      first_back = first.inject_slot + 6 + RING_DELAY;
+      links[r].fill_percent = 100;
+      links[r].hold(first_back + 3, first_back + 3);
+    end
+    send_request(addr, own_prio, tag);
+    links[r].fill_percent = 0;
+    request = request_of(tag);
+    if (request == null)
+      return;
+    if (bank == 1 && (request.inject_slot != first_back + 3 || entry_of(r, tag) < 64))
+      check_log::error("bench", $sformatf("ring %0d: entry %0d allocated in slot %0d, not in bank 1 in slot %0d", r,
+                                          entry_of(r, tag), request.inject_slot, first_back + 3));
+    back = request.inject_slot + 6 + RING_DELAY;
+    flit = foreign_flit(target, source, foreign_prio);
+    id = links[r].put(back + 3, flit, fresh_response(flit));
+
+    // Keep the completion waiting in its entry well past the search when asked
+    if (hold) begin
+      requester.hold_from = cycle;
+      requester.hold_to = back + 20;
+    end
+    wait_completion(tag);
+    ring_cycles(12);
+    response_slot_cases++;
+
+    // Judge both outcomes by the conflict rule
+    at = links[r].placed(id);
+    merged = response_out(r, at);
+    own_retried = request.completion[8];
+    foreign_retried = merged[13];
+    own_wins = own_prio > foreign_prio || (own_prio == foreign_prio && die < source);
+    own_outcome = own_retried ? "retried" : "won";
+    foreign_outcome = foreign_retried ? "retried" : "passed";
+    $display("ring %0d: %s in slot %0d after the own flit: own priority %0d, die %0d priority %0d, own %s, foreign %s",
+             r, variant, at - back, own_prio, source, foreign_prio, own_outcome, foreign_outcome);
+    if (at != back + 3)
+      check_log::error("bench", $sformatf("ring %0d: flit placed %0d slots after the own flit, not 3", r, at - back));
+    else if (!same_line && (own_retried || foreign_retried))
+      check_log::error("bench", $sformatf("ring %0d: partial-tag alias in the response slot retried the %s request",
+                                          r, own_retried ? "own" : "foreign"));
+    else if (same_line && foreign_retried != own_wins)
+      check_log::error("bench", $sformatf("ring %0d: foreign request in the response slot %s", r,
+                                          own_wins ? "not retried by the winning entry" : "retried by the losing entry"));
+    else if (same_line && own_retried == own_wins)
+      check_log::error("bench", $sformatf("ring %0d: entry that %s in the response slot completed %s", r,
+                                          own_wins ? "won" : "lost", own_wins ? "with conflict" : "without conflict"));
+  endtask
+
   task automatic run_conflicts();
     start_up(1, 64);
     for (int r = 0; r < 4; r++) begin
@@ -957,6 +1160,30 @@ module chambal_rsb_tb;
     requester.completion_ready_percent = 70;
     set_fill(50);
     ring_cycles(800);
+
+    // Search each entry in the slot of its own response, on every ring
+    quiesce();
+    check_log::note("foreign requests in the slot of the own response");
+    for (int r = 0; r < 4; r++) begin
+      links[r].hit_percent = 0;
+      links[r].alias_percent = 0;
+      links[r].foreign_answer_percent = 100;
+    end
+    requester.reuse_percent = 0;
+    for (int r = 0; r < 4; r++) begin
+      response_slot_search(r, "line, own wins on priority", 1, 2'd2, 2'd0, 2'd1);
+      response_slot_search(r, "line, own wins on die", 1, 2'd1, 2'd3, 2'd1);
+      response_slot_search(r, "line, foreign wins on priority", 1, 2'd0, 2'd2, 2'd2);
+      response_slot_search(r, "line, foreign wins on die", 1, 2'd1, 2'd0, 2'd1);
+      response_slot_search(r, "partial-tag alias, higher foreign priority", 0, 2'd0, 2'd2, 2'd3);
+      response_slot_search(r, "partial-tag alias, lower foreign priority", 0, 2'd3, 2'd0, 2'd0);
+      response_slot_search(r, "line, own wins on priority, completion held", 1, 2'd3, 2'd2, 2'd2, 1);
+      response_slot_search(r, "partial-tag alias, completion held", 0, 2'd2, 2'd3, 2'd1, 1);
+      response_slot_search(r, "line, own wins on priority, entry in bank 1", 1, 2'd1, 2'd0, 2'd0, 0, 1);
+      response_slot_search(r, "line, foreign wins on die, entry in bank 1", 1, 2'd2, 2'd0, 2'd2, 0, 1);
+      response_slot_search(r, "partial-tag alias, entry in bank 1", 0, 2'd3, 2'd2, 2'd0, 0, 1);
+    end
+    $display("directed response-slot searches: %0d", response_slot_cases);
   endtask
 
   // Late, missing, stale, extra and early partial responses, stalls and number reuse

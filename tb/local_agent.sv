@@ -13,6 +13,10 @@ class local_agent;
   int        reuse_percent;
   bit [45:0] recent_addr[$];
 
+  // Rings in turn, with the partial tags of each ring in sequence
+  bit        rotate_rings;
+  int        rotation;
+
   // Drive for the next cycle
   bit        valid_now;
   bit [91:0] data_now;
@@ -29,6 +33,8 @@ class local_agent;
     request_percent = 0;
     ring_mask = 4'hf;
     reuse_percent = 0;
+    rotate_rings = 0;
+    rotation = 0;
     completion_ready_percent = 100;
     hold_from = -1;
     hold_to = -1;
@@ -92,14 +98,20 @@ class local_agent;
   function void next(longint c);
     if (!valid_now && offers.size() == 0 && $urandom_range(0, 99) < request_percent) begin
       int ring;
-      ring = random_ring();
+      ring = rotate_rings ? rotation % 4 : random_ring();
       if (ring >= 0) begin
         bit [45:0] addr;
         addr = random_address(ring);
+        if (rotate_rings) begin
+          addr[13:2] = 12'(rotation / 4);
+          addr = rsb_format::steer(addr, ring);
+        end
         if (offer(addr, 2'($urandom())) != 0) begin
           recent_addr.push_back(addr);
           if (recent_addr.size() > 8)
             void'(recent_addr.pop_front());
+          if (rotate_rings)
+            rotation++;
         end
       end
     end

@@ -18,6 +18,8 @@ class ring_link;
   int  miss_parity;
   bit  foreign_verdicts;
   bit  generate_enable;
+  bit  full_rate;
+  bit  aim_live;
 
   // History by cycle, modulo 256
   bit [95:0] out_req_history[256];
@@ -60,6 +62,8 @@ class ring_link;
     miss_parity = -1;
     foreign_verdicts = 1;
     generate_enable = 1;
+    full_rate = 0;
+    aim_live = 0;
     next_id = 0;
     own_returns = 0;
     foreign_sent = 0;
@@ -110,6 +114,24 @@ class ring_link;
     return back[95] && back[53:52] == dut_die;
   endfunction
 
+  // The slot of cycle c left the stop empty
+  function bit left_empty(longint c);
+    if (c - delay < 0)
+      return 1;
+    return !out_req_history[slot_index(c - delay)][95];
+  endfunction
+
+  // Entry that is still allocated, or null
+  function outstanding_entry live_entry();
+    outstanding_entry live[$];
+    foreach (model.entries[i])
+      if (model.entries[i].free_cycle < 0)
+        live.push_back(model.entries[i]);
+    if (live.size() == 0)
+      return null;
+    return live[$urandom_range(0, live.size() - 1)];
+  endfunction
+
   function bit [1:0] pick_foreign_die();
     bit [1:0] die;
     die = 2'($urandom_range(0, 2));
@@ -126,12 +148,17 @@ class ring_link;
     addr = {$urandom(), $urandom()};
     roll = $urandom_range(0, 99);
     if (roll < hit_percent + alias_percent && model.entries.size() > 0) begin
-      entry = model.entries[$urandom_range(0, model.entries.size() - 1)];
-      if (roll < hit_percent)
+      if (aim_live)
+        entry = live_entry();
+      else
+        entry = model.entries[$urandom_range(0, model.entries.size() - 1)];
+      if (entry != null && roll < hit_percent)
         return entry.request.addr;
-      addr[13:2] = entry.request.addr[13:2];
-      if (addr[45:14] == entry.request.addr[45:14])
-        addr[45] = ~addr[45];
+      if (entry != null) begin
+        addr[13:2] = entry.request.addr[13:2];
+        if (addr[45:14] == entry.request.addr[45:14])
+          addr[45] = ~addr[45];
+      end
     end else if (roll < hit_percent && model.queue.size() > 0) begin
       return model.queue[$urandom_range(0, model.queue.size() - 1)].addr;
     end
@@ -233,6 +260,12 @@ class ring_link;
         if (req[95] && req[53:52] != dut_die)
           note_foreign(req);
         kind = 2;
+      end else if (full_rate) begin
+        // Refill a slot that left empty, and take back a foreign request that has gone round
+        if (left_empty(c)) begin
+          make_foreign(req, start_rsp);
+          kind = 2;
+        end
       end else if (generate_enable && $urandom_range(0, 99) < fill_percent) begin
         make_foreign(req, start_rsp);
         kind = 2;
