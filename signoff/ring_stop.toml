@@ -72,9 +72,21 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the four
 # Power at the workload
 [power]
 mode = "func"
+# Judge power and drop over the bench's full-rate window, the heaviest legal
+# traffic: every agent injecting at the request port's rate while foreign
+# requests fill every other slot
+from_ns = "full_rate_from_ns"
+to_ns = "full_rate_to_ns"
 
 # Test mode has no use inside the partition
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer or test mux; its test_mode pin keeps the partition's test controls the same as the top's, and the top's reset bypass already serves scan"
+
+# Take out the table's handling of a search that meets the own response write;
+# the register-file model then returns X for the row, and the directed
+# response-slot searches of the conflicts run must fail
+[[fault]]
+patch = "tests/cases/faults/search_reads_written_row.patch"
+fails = "bench:run/test=conflicts"
