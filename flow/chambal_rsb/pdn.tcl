@@ -28,18 +28,18 @@ for {set row 0} {$row < $rows} {incr row} {
 puts [format "Bumps: %d x %d at a %.1f um pitch, the first (VDD) at (%.3f, %.3f) um" \
   $columns $rows $bump_pitch $first_x $first_y]
 
-# Centre the M8 and M9 straps 1.75 um and 5.25 um to either side of every
-# bump, VDD and VSS taking turns 3.5 um apart, so that each rail has two
-# straps under every pad. The pattern repeats five times a bump pitch, and
-# pdngen measures the offset to the centre of the first strap. M9 has 0.4
-# ohm a square and carried most of the drop at 1.6 um, so the straps are
-# 1.92 um wide, under the deck's 2.0 um limit and 1.58 um apart, above the
-# 1.0 um spacing of wide metal.
-set mesh_width 1.92
-set mesh_pitch [expr {$bump_pitch / 5}]
+# Lay six VDD and VSS pairs of M8 and M9 straps into every bump pitch,
+# centred a quarter pitch to either side of each bump, so that each rail has
+# two straps wholly under every pad. M9 has 0.4 ohm a square, so the straps
+# are as wide as the deck's 1.0 um spacing of wide metal allows at this
+# pitch (1.89 um, under its 2.0 um limit). The pitch is rounded down to
+# 2 nm, because pdngen refuses a pitch below twice the rounded width and
+# spacing. pdngen measures the offset to the centre of the first strap.
+set mesh_width 1.89
+set mesh_pitch [expr {floor($bump_pitch / 6 * 500) / 500}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set m9_offset [expr {fmod($first_x + 1.75 - [$core xMin] / double($dbu), $mesh_pitch / 2)}]
-set m8_offset [expr {fmod($first_y + 1.75 - [$core yMin] / double($dbu), $mesh_pitch / 2)}]
+set m9_offset [expr {fmod($first_x + $mesh_pitch / 4 - [$core xMin] / double($dbu), $mesh_pitch / 2)}]
+set m8_offset [expr {fmod($first_y + $mesh_pitch / 4 - [$core yMin] / double($dbu), $mesh_pitch / 2)}]
 
 # Find the partition columns and the band between the partition rows
 set partitions {}
@@ -75,17 +75,21 @@ set m6_span [expr {$band_top - $band_bottom - 2 * $partition_halo - $m6_pair}]
 set m6_high [expr {$m6_low + $m6_span - floor($m6_span / $m6_pitch) * $m6_pitch}]
 set m6_offset [expr {fmod(($m6_low + $m6_high) / 2 - [$core yMin] / double($dbu), $m6_pitch)}]
 
-# Space the M7 straps so that a whole number of pitches spans the two
-# partition columns, and centre a VDD and VSS pair on each column. The drop
-# analysis draws a partition's current at the middle of its M6 pins, so the
-# pair takes it there without a run along those pins. Each partition keeps
-# the same number of M7 straps as at the 10.8 um pitch.
+# Space the M7 straps so that ten pitches span the two partition columns,
+# and centre a VDD and VSS pair on each column. The drop analysis draws a
+# partition's whole current at the middle of its M6 pins, and one pair
+# there carried it all, so a second pair stands outside the first, VSS to
+# the west and VDD to the east. Each rail then has two straps within
+# 1.6 um of the middle. At this pitch a partition has ten straps a rail,
+# the second pair included.
 set m7_width 0.544
 set m7_spacing 0.5
 set column_step [expr {[lindex $partition_columns end] - [lindex $partition_columns 0]}]
-set m7_pitch [expr {$column_step / round($column_step / 10.8)}]
+set m7_pitch [expr {$column_step / 10}]
 set m7_offset [expr {fmod([lindex $partition_columns 0] - ($m7_width + $m7_spacing) / 2 \
   - [$core xMin] / double($dbu), $m7_pitch)}]
+set m7_outer_reach [expr {1.5 * ($m7_width + $m7_spacing)}]
+set m7_outer_offset [expr {[lindex $partition_columns 0] - $m7_outer_reach - [$core xMin] / double($dbu)}]
 puts [format "Grid: band M6 pairs from %.3f um, M7 at a %.3f um pitch from %.3f um" \
   [expr {($m6_low + $m6_high) / 2}] $m7_pitch [expr {[$core xMin] / double($dbu) + $m7_offset}]]
 
@@ -97,6 +101,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
   -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2 * $m7_outer_reach - $m7_width}] \
+  -pitch $column_step -offset $m7_outer_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
