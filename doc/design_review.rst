@@ -200,6 +200,33 @@ was checked again in both models.
        ``LAG_DROPS_RETRY`` set false show the counterexample). ``test=conflicts``.
 
 
+Hand-off review
+---------------
+
+A review of the signed-off records, RTL and scripts found that the outstanding-line table relied on a macro behaviour
+that the macro's views do not promise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - A foreign request in the third slot behind an own flit searches the entry in the cycle in which the entry's
+       own response is written, so it reads the row at the edge that overwrites its low 22 bits. The register file
+       has separate read and write clocks, each gated on its own, and no arc between them. A macro that returns the
+       new bits or X there breaks the full-line compare, and a conflicting request can pass without retry.
+     - Serious
+     - The register-file models return X for that read. The stop compares the request with the own flit's line and
+       priority a cycle ahead, and the table takes that compare in place of the read row whenever the search hits the
+       entry being written. No stage is added.
+     - ``test=conflicts`` (directed response-slot phase). The fault ``search_reads_written_row`` of the partition's
+       sign-off configuration takes the fix out and must fail that run.
+
 Checked and found sound
 -----------------------
 

@@ -68,10 +68,19 @@ test enable is ``scan_en``), and synchronizers behind ``sync_2ff`` and ``reset_s
 
 When an entry is allocated, its row receives the line address (46 bits) and the priority (2 bits). When the entry's own
 response returns, its 22 bits (response flit bits [21:0]) overwrite the low 22 address bits. Those bits are no longer
-needed, because a returned entry is hit on its partial tag alone. A search in the cycle of that write reads the row
-at the same edge, and the table relies on the macro returning the old row then, as the project's model does. The
-context table holds, for each tag, the opcode and
-``attr[11:0]`` that the completion returns.
+needed, because a returned entry is hit on its partial tag alone. The context table holds, for each tag, the opcode
+and ``attr[11:0]`` that the completion returns.
+
+The macros have separate read and write clocks, no arc between them, and each wrapper gates the two through their own
+clock gates, so nothing is promised for a row that is read at the edge that writes it. The project's models return X
+on that read, and on an unknown address, and print each case with a running count. The design never uses such a
+read. The one place where it occurs is the outstanding-line table's search in the cycle in which a returned entry's
+own response is written. The foreign request in that slot is the third behind the own flit, and the stop compares it
+with the own flit's line and priority, which equal the row, a cycle ahead. For a search that hits the entry being
+written, the table takes that compare in place of the read row. The injection queue never reads the row that it
+writes (a read needs a stored entry that is not the one being pushed), and the context table reads a tag at its
+completion, while an agent reuses a tag only once that completion has been accepted. The bench met no such read in
+either of them.
 
 You build the kit with ``make kit``. Its setup script copies the ASAP7 platform into the build folder without any view
 of ``fakeregfile_128x64`` (LEF, Liberty, GDS and Verilog) and fails if the copy still names it. All flow steps read
@@ -199,10 +208,12 @@ slot that it receives, so *p* empty slots arrive at each stop. One slot arrives 
 3\ *p* + *p* + *p* = 1 and *p* = 0.2. Slot occupancy is then 0.8, and each stop snoops 0.6 foreign flits a cycle.
 
 The stop itself can take one snoop and one response merge per cycle. The testbench's workload run measures that
-capacity instead of the closed ring's. It plays the other three dies and puts a foreign request into each ring-in slot
-of all four rings, with the agents always ready, so ``FIGURE snoops_per_ring_cycle`` and
-``FIGURE responses_per_ring_cycle`` must both read 1.0. No slot arrives empty in that run, so no local request is
-injected. The agent still offers requests back to back, so the injection queues fill and ``req_ready`` falls.
+capacity instead of the closed ring's. In its saturated phase it plays the other three dies and puts a foreign request
+into each ring-in slot of all four rings, with the agents always ready, so ``FIGURE snoops_per_ring_cycle`` and
+``FIGURE responses_per_ring_cycle`` must both read 1.0. No slot arrives empty in that phase, so no local request is
+injected. The agent still offers requests back to back, so the injection queues fill and ``req_ready`` falls. Its
+full-rate phase, which the power checks judge, returns each freed slot with a foreign request and each foreign slot
+empty, so every empty slot can take an injection.
 
 
 Partition pipeline
@@ -554,10 +565,11 @@ and stacks take a share of the M7 tracks over the partitions that the signal wir
 
 For IR analysis sign-off adds 2.0 mW per 64x64 and 1.2 mW per 32x46 to the macros' Liberty power. That Liberty charges
 1.345 pJ on each edge of each port clock, 2.69 mW a port at 1 GHz, whether or not the port is enabled. The wrappers
-gate each port's clock with its enable, so the Liberty share follows the access rate. Sign-off judges the drop at the
-power of the workload run, which fills every ring-in slot and so keeps the table's read ports busy but injects little.
-The grid is sized for that power with margin, and the drop with each macro port clocked in each cycle is given as well,
-because a die whose agents inject at full rate sits between the two.
+gate each port's clock with its enable, so the Liberty share follows the access rate. Sign-off judges power and drop
+over the full-rate phase of the workload run, the heaviest traffic that the interfaces allow. There every agent offers
+a request in each cycle, so each stop injects 0.25 requests a ring cycle (the request port's rate over four rings),
+and foreign requests fill every other slot, about half of them hitting a partial tag. The drop with each macro port
+clocked in each cycle, which no traffic reaches, is given as a bound.
 
 =========== ========================= ========================================== ============ ===============
 Level       Stated figures            Liberty at peak                            Total        At 0.70 V
@@ -568,17 +580,18 @@ Top         4 x 2.0 = 8.0             2 ports x 2.69 = 5.4 (one read, one write)
 
 The cells' share comes from sign-off power on the workload run, and the strap pitch is confirmed against it.
 
-======================================== =============== ============== ==========================================
-Case                                     Partition       Top            Run
-======================================== =============== ============== ==========================================
-Workload (partition 15.8 mW)             0.28% / 0.24%   1.05% / 1.04%  Sign-off power and ir (VDD / VSS)
-Every macro port clocked (36.8 mW)       0.62% / 0.60%   2.46% / 2.44%  The flow's drop analysis, same solver
-======================================== =============== ============== ==========================================
+=========================================== =============== ============== ==========================================
+Case                                        Partition       Top            Run
+=========================================== =============== ============== ==========================================
+Saturated phase (partition 15.8 mW)         0.28% / 0.24%   1.05% / 1.04%  make-signoff-1, old top grid
+Full rate (partition 22.0 mW), judged       0.30% / 0.28%   1.13% / 1.05%  chambal_rsb-signoff-2, sign-off ir
+Every macro port clocked (36.8 mW)          0.62% / 0.60%   1.83% / 1.78%  chambal_rsb-pdn-2, static analysis
+=========================================== =============== ============== ==========================================
 
-At the workload both levels meet their shares. With every port clocked the partition meets its share and the top
-exceeds its 2.0%, although the sum of 3.08% per rail is near the 3% limit. Most of that top drop comes from drawing
-each partition's current through one column under one M7 pair, which the analysis assumes for a hardened block.
-
+The figures are VDD / VSS. At the full rate both levels meet their shares, and the worst rail adds to 1.43%. With
+every port clocked the levels would add to 2.45%, also within 3%, with the top under its share. The top feeds each
+partition through two M7 pairs beside its middle, because the analysis draws a hardened block's current at the middle
+of each of its pins.
 
 Clock tree
 ----------
@@ -724,8 +737,8 @@ Estimates and measured figures
 ============================================ =================== ===================== ===============================
 Figure                                       Plan's estimate     Measured              Run
 ============================================ =================== ===================== ===============================
-Cells per partition                          22,000              18,574                Synthesis of ``ring_stop``
-Cells at the top                             6,000 (was 12,000)  4,336                 Synthesis of ``chambal_rsb``
+Cells per partition                          22,000              18,645                ring_stop-signoff-4
+Cells at the top                             6,000 (was 12,000)  4,219                 chambal_rsb-signoff-2
 Average cell area                            0.126 um²           0.135 um²             Synthesis of ``ring_stop``
 Partition outline                            118.8 x 56.16 um    120.744 x 58.32 um    Floorplan of ``ring_stop``
 Outline                                      251.6 x 156.3 um    256.088 x 160.84 um   Floorplan of ``chambal_rsb``
@@ -735,5 +748,6 @@ Partition clock insertion delay              250 ps              173 ps (SS)    
 The planned sizes are the figures that the size check reads, and it admits 1.5 times each at synthesis (33,000 and
 9,000 cells). The top's planned size was corrected to 6,000 after its first synthesis gave 4,235 cells (9,052 as
 placed) against the first estimate of 12,000. The design is under the planned sizes at both levels, with
-``OUTSTANDING_ENTRIES`` at its largest value of 128, and no logic was added to reach them. The top's figure is its own logic before port buffers, scan and repair.
+``OUTSTANDING_ENTRIES`` at its largest value of 128, and no logic was added to reach them. The top's figure is its
+own logic before port buffers, scan and repair.
 The figures of the power grid and timing are in the project's run records.

@@ -38,3 +38,5 @@ chambal_rsb-pdn-1,chambal_rsb,final,48.9,0.0,11.6,0,0,1194.8,"func mode; M7 pair
 ring_stop-signoff-3,ring_stop,signoff,35.5,0.0,9.8,0,0,3056,"whole sign-off PASS on the new outline and grids; IR 0.28%, 15.77 mW, recorded in runs/signoff.csv"
 chambal_rsb-signoff-1,chambal_rsb,signoff,50.8,0.0,11.8,0,0,1195,"whole sign-off PASS; IR 1.05% with the partitions at their recorded 15.8 mW"
 make-signoff-1,both,signoff,35.5 / 50.8,0.0,9.8 / 11.8,0,0,3056 / 1195,"make signoff on a clean checkout of 02e4167: SIGNOFF PASS at both levels, own checks 6 of 6"
+ring_stop-signoff-4,ring_stop,signoff,46.1,0.0,12.0,0,0,3082,"whole sign-off PASS with the collision fix and the full-rate workload; IR 0.30% at 21.96 mW (chambal_rsb-signoff-2)"
+chambal_rsb-signoff-2,chambal_rsb,signoff,43.2,0.0,11.2,0,0,1252,"whole sign-off PASS on the grid of chambal_rsb-pdn-2; IR 1.13% at 107.5 mW with the partitions at 21.96 mW (chambal_rsb-signoff-2)"
