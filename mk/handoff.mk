@@ -1,9 +1,11 @@
 # Hand-off views of both levels
 
-.PHONY: handoff handoff-files views-chambal_rsb
+.PHONY: handoff handoff-files views-chambal_rsb handoff-sdc handoff-timing handoff-manifest
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
+SIGNOFF_REPORTS := $(BUILD)/signoff
+HANDOFF_JOBS := 4
 HANDOFF_CORNERS := slow typical fast
 TOP_VIEW_DIR := $(TOP_DIR)/views
 HANDOFF_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
@@ -12,7 +14,8 @@ HANDOFF_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 # both levels' views and the files that it copies or runs
 HANDOFF_FILES := mk/handoff.mk flow/scripts/pin_order.tcl flow/kit/setup_kit.sh \
                  constraints/ring_stop.sdc constraints/ring_stop_func.sdc constraints/ring_stop_shift.sdc \
-                 constraints/chambal_rsb_func.sdc constraints/chambal_rsb_shift.sdc
+                 constraints/chambal_rsb_func.sdc constraints/chambal_rsb_shift.sdc \
+                 scripts/handoff_views.tcl scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/handoff_compare.py
 
 TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY),flow/chambal_rsb/views.tcl $(RING_STOP_VIEWS)/ring_stop_typical.lib))
 HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(TOP_VIEW_KEY),$(HANDOFF_FILES)))
@@ -56,9 +59,9 @@ $(TOP_STAMPS)/views-%: | $$(TOP_FINAL_STAMP)
 handoff-files: $$(HANDOFF_STAMP)
 
 # Copy one level's files
-#   $(call handoff_level,NAME,RESULTS,VIEWS,MODE_SDCS)
+#   $(call handoff_level,NAME,RESULTS,VIEWS)
 define handoff_level
-	@echo "handoff: $(1): GDS, netlist, LEF abstract, Liberty and SPEF of each corner, SDC"
+	@echo "handoff: $(1): GDS, netlist, LEF abstract, Liberty and SPEF of each corner"
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	@cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	@cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
@@ -66,7 +69,6 @@ define handoff_level
 	@for corner in $(HANDOFF_CORNERS); do \
 	    cp $(3)/$(1)_$$corner.lib $(3)/$(1)_$$corner.spef $(HANDOFF_DIR)/$(1)/ || exit 1; \
 	done
-	@cp $(4) $(HANDOFF_DIR)/$(1)/
 endef
 
 # Write one level's pin order from its routed database
@@ -103,9 +105,9 @@ $(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(TOP_VIEW_STAMP) $$(HANDOFF_SCRI
 	@echo "handoff: collecting into $(HANDOFF_DIR)"
 	@rm -f $(TOP_STAMPS)/handoff-*
 	@rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,ring_stop,$(RS_RESULTS),$(RING_STOP_VIEWS),constraints/ring_stop.sdc constraints/ring_stop_func.sdc constraints/ring_stop_shift.sdc)
+	$(call handoff_level,ring_stop,$(RS_RESULTS),$(RING_STOP_VIEWS))
 	$(call handoff_pins,ring_stop,$(RS_FLOW))
-	$(call handoff_level,chambal_rsb,$(TOP_RESULTS),$(TOP_VIEW_DIR),constraints/chambal_rsb_func.sdc constraints/chambal_rsb_shift.sdc)
+	$(call handoff_level,chambal_rsb,$(TOP_RESULTS),$(TOP_VIEW_DIR))
 	$(call handoff_pins,chambal_rsb,$(TOP_FLOW))
 	@echo "handoff: kit setup script"
 	@mkdir -p $(HANDOFF_DIR)/kit
@@ -117,7 +119,17 @@ $(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(TOP_VIEW_STAMP) $$(HANDOFF_SCRI
 	@python3 $(HANDOFF_CHECKS)/gds_check.py $(HANDOFF_DIR)/ring_stop/ring_stop.gds ring_stop
 	@python3 $(HANDOFF_CHECKS)/gds_check.py $(HANDOFF_DIR)/chambal_rsb/chambal_rsb.gds chambal_rsb ring_stop=4
 
-	@echo "handoff: writing MANIFEST.txt"
+	@$(MAKE) --no-print-directory handoff-sdc
+	@$(MAKE) --no-print-directory handoff-timing
+	@$(MAKE) --no-print-directory handoff-manifest
+	@touch $@
+
+# Write the manifest of a hand-off folder, last, so that a collection that
+# stopped on the way has none
+handoff-manifest:
+	@echo "handoff: writing $(HANDOFF_DIR)/MANIFEST.txt"
+	@mkdir -p $(HANDOFF_CHECKS)
+	@rm -f $(HANDOFF_DIR)/MANIFEST.txt
 	@cd $(HANDOFF_DIR) && { \
 	    printf '%-36s %12s  %s\n' "# file" bytes sha256; \
 	    find . -type f | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
@@ -126,7 +138,74 @@ $(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(TOP_VIEW_STAMP) $$(HANDOFF_SCRI
 	} > $(abspath $(HANDOFF_CHECKS))/MANIFEST.txt && mv $(abspath $(HANDOFF_CHECKS))/MANIFEST.txt MANIFEST.txt
 	@echo "handoff: $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.txt) files, $$(du -sm $(HANDOFF_DIR) | cut -f 1) MB:"
 	@grep -v '^#' $(HANDOFF_DIR)/MANIFEST.txt | awk '{printf "handoff:   %-36s %10.1f kB\n", $$1, $$2 / 1000}'
-	@touch $@
+
+# Self-contained constraints
+
+# Each mode SDC, and the partition's flow constraints, is written from the
+# committed file with every budget's reference pin resolved on the routed
+# level in the folder. HANDOFF_DIR and SIGNOFF_REPORTS may name copies.
+HANDOFF_LEVELS := ring_stop chambal_rsb
+HANDOFF_PARTITION := ring_stop
+HANDOFF_MODES := func shift
+HANDOFF_CORNER_CODES := slow:SS typical:TT fast:FF
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+                     $(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).sdc
+
+# One session of a hand-off script, on one thread
+#   $(call handoff_session,SCRIPT,LOG,SETTINGS)
+handoff_session = env HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_KIT=$(abspath $(KIT_DIR)) \
+    HANDOFF_PARTITION=$(HANDOFF_PARTITION) $(3) openroad -no_init -no_splash -threads 1 -exit $(abspath $(1)) > $(2) 2>&1
+
+handoff-sdc: | $(KIT_STAMP)
+	@echo "handoff: self-contained constraints in $(HANDOFF_DIR)"
+	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES))
+	@mkdir -p $(HANDOFF_CHECKS)/sdc
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES))
+
+$(HANDOFF_DIR)/%.sdc: scripts/handoff_sdc.tcl scripts/handoff_views.tcl
+	@sdc=constraints/$(notdir $*).sdc; \
+	revision=$$(git log -1 --format='commit %h' -- $$sdc 2>/dev/null); \
+	git diff --quiet HEAD -- $$sdc 2>/dev/null || revision="$${revision:-no commit}, with local changes"; \
+	$(call handoff_session,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc/$(notdir $*).log,\
+	    HANDOFF_LEVEL=$(patsubst %/,%,$(dir $*)) HANDOFF_SDC=$$sdc HANDOFF_SDC_NAME=$$sdc \
+	    HANDOFF_SDC_REVISION="$$revision" HANDOFF_SDC_OUT=$(abspath $@)); \
+	status=$$?; \
+	grep '^handoff_sdc:' $(HANDOFF_CHECKS)/sdc/$(notdir $*).log; \
+	[ $$status -eq 0 ] && test -s $@ || { echo "handoff: FAIL $@ was not written, see $(HANDOFF_CHECKS)/sdc/$(notdir $*).log"; rm -f $@; exit 1; }; \
+	! grep -m 1 -E '^\[(WARNING|ERROR)' $(HANDOFF_CHECKS)/sdc/$(notdir $*).log || { echo "handoff: FAIL warnings in $(HANDOFF_CHECKS)/sdc/$(notdir $*).log"; rm -f $@; exit 1; }
+
+# Time each routed level with the written constraints, one mode and corner
+# a session as sign-off does, on sign-off's parasitics and on the hand-off's
+# own, and compare the worst slacks with sign-off's report
+HANDOFF_TIMING := $(HANDOFF_CHECKS)/timing
+HANDOFF_TIMING_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach entry,$(HANDOFF_CORNER_CODES),$(foreach parasitics,signoff_rc handoff_rc,\
+        $(HANDOFF_TIMING)/$(level).$(mode).$(firstword $(subst :, ,$(entry))).$(parasitics).txt))))
+
+handoff-timing: | $(KIT_STAMP)
+	@echo "handoff: timing the written constraints against $(SIGNOFF_REPORTS)"
+	@rm -rf $(HANDOFF_TIMING)
+	@mkdir -p $(HANDOFF_TIMING)
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_TIMING_RESULTS)
+	@python3 scripts/handoff_compare.py $(HANDOFF_TIMING) $(SIGNOFF_REPORTS) $(HANDOFF_DIR) \
+	    '$(HANDOFF_LEVELS)' '$(HANDOFF_MODES)' | tee $(HANDOFF_TIMING)/compare.log; \
+	exit $${PIPESTATUS[0]}
+
+# Words of a result's name: level, mode, corner and parasitics
+handoff_word = $(word $(1),$(subst ., ,$(notdir $(2))))
+handoff_code = $(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_CORNER_CODES))))
+
+$(HANDOFF_TIMING)/%.txt:
+	@level=$(call handoff_word,1,$*); mode=$(call handoff_word,2,$*); corner=$(call handoff_word,3,$*); \
+	$(call handoff_session,scripts/handoff_timing.tcl,$(HANDOFF_TIMING)/$*.log,\
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$$level/$${level}_$$mode.sdc HANDOFF_RESULT=$(abspath $@) \
+	    $(if $(filter signoff_rc,$(call handoff_word,4,$*)),\
+	        HANDOFF_SPEF_$$corner=$(abspath $(SIGNOFF_REPORTS))/$$level/parasitics/$(call handoff_code,$(call handoff_word,3,$*)).spef)); \
+	status=$$?; \
+	grep '^handoff_timing:' $(HANDOFF_TIMING)/$*.log; \
+	[ $$status -eq 0 ] && test -s $@ || { echo "handoff: FAIL $* did not time, see $(HANDOFF_TIMING)/$*.log"; exit 1; }; \
+	! grep -m 1 -E '^\[(WARNING|ERROR)' $(HANDOFF_TIMING)/$*.log || { echo "handoff: FAIL warnings in $(HANDOFF_TIMING)/$*.log"; rm -f $@; exit 1; }
 
 # Check scripts, written from this file
 
@@ -254,3 +333,78 @@ if failed:
     print(f"gds_check: FAIL {path}")
     sys.exit(1)
 endef
+
+# Hand-off check, an own check: the folder alone, from an empty environment,
+# with the kit copy that its own setup script makes
+
+.PHONY: check-handoff selftest-handoff
+
+HANDOFF_FLAT_DIR = $(OWN_DIR)
+HANDOFF_CASES := tests/cases/handoff
+
+# Run the check on one folder, show the lines that match, and drop the
+# scratch kit copy
+#   $(call handoff_own_check,FOLDER,FLAT_DIR,WORK_DIR,LOG,SHOWN)
+define handoff_own_check
+	env -i PATH="$$PATH" bash scripts/handoff_check.sh $(1) $(abspath $(KIT_SOURCE)) $(2) $(3) $(HANDOFF_JOBS) 2>&1 \
+	    | tee $(4) | grep -a --line-buffered -e '$(5)'; \
+	status=$${PIPESTATUS[0]}; \
+	rm -rf $(3)/kit
+endef
+
+check-handoff:
+	@mkdir -p $(OWN_DIR)
+	@$(call handoff_own_check,$(HANDOFF_DIR),$(HANDOFF_FLAT_DIR),$(OWN_DIR)/handoff,$(OWN_DIR)/handoff.log,^); \
+	exit $$status
+
+# Build a small two-level hand-off from the base case, apply one bad case to
+# it and write its manifest. A case holds the files that replace the base's,
+# and removed.txt the files that it takes away.
+#   $(call handoff_case,CASE,FOLDER)
+define handoff_case
+	rm -rf $(2); \
+	mkdir -p $(2)/kit; \
+	cp -r $(HANDOFF_CASES)/base/. $(2)/; \
+	if [ $(1) != base ]; then cp -r $(HANDOFF_CASES)/$(1)/. $(2)/; rm -f $(2)/removed.txt $(2)/expected.txt; fi; \
+	cp flow/kit/setup_kit.sh $(2)/kit/; \
+	if [ -f $(HANDOFF_CASES)/$(1)/removed.txt ]; then \
+	    (cd $(2) && rm -f $$(cat $(abspath $(HANDOFF_CASES))/$(1)/removed.txt)); \
+	fi; \
+	for text in $(2)/*/*.gds.txt; do \
+	    python3 -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' \
+	        $$text $${text%.txt} && rm $$text || exit 1; \
+	done; \
+	$(MAKE) --no-print-directory handoff-manifest HANDOFF_DIR=$(2) HANDOFF_CHECKS=$(2).checks > /dev/null
+endef
+
+# The base case must pass and every bad case must fail on its own fault.
+# The flat timing figures are typed in as the lines of its logs.
+selftest-handoff:
+	@mkdir -p $(OWN_DIR)/selftest/handoff/flat/flat_timing; \
+	for figures in $(HANDOFF_CASES)/flat_timing/*.txt; do \
+	    cp $$figures $(OWN_DIR)/selftest/handoff/flat/flat_timing/$$(basename $$figures .txt).log; \
+	done; \
+	failed=0; \
+	for case in base $$(ls $(HANDOFF_CASES) | grep -v -x -e base -e flat_timing); do \
+	    folder=$(OWN_DIR)/selftest/handoff/$$case; \
+	    log=$(OWN_DIR)/selftest/handoff/$$case.log; \
+	    $(call handoff_case,$$case,$$folder/handoff); \
+	    if [ $$case = base ]; then \
+	        echo "selftest-handoff: the base case must pass"; \
+	        $(call handoff_own_check,$$folder/handoff,$(OWN_DIR)/selftest/handoff/flat,$$folder/work,$$log,^handoff_check: [A-Z]); \
+	        if [ $$status -eq 0 ]; then echo "selftest-handoff: base passed as it must"; \
+	        else echo "selftest-handoff: base failed (exit $$status), see $$log"; failed=$$((failed + 1)); fi; \
+	        continue; \
+	    fi; \
+	    pattern=$$(cat $(HANDOFF_CASES)/$$case/expected.txt); \
+	    echo "selftest-handoff: $$case must fail with '$$pattern'"; \
+	    $(call handoff_own_check,$$folder/handoff,$(OWN_DIR)/selftest/handoff/flat,$$folder/work,$$log,^handoff_check: [A-Z]); \
+	    if [ $$status -eq 1 ] && grep -q -F -- "$$pattern" $$log; then \
+	        echo "selftest-handoff: $$case failed as it must"; \
+	    else \
+	        echo "selftest-handoff: $$case was not caught (exit $$status), see $$log"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "selftest-handoff: $$failed of the cases went wrong"; \
+	[ $$failed -eq 0 ]

@@ -11,9 +11,10 @@ OWN_CASES := tests/cases
 
 # Each check with its key in signoff/pending
 OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:scan_shift \
-              check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro
+              check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro \
+              check-handoff:handoff
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
-                 selftest-clock-skew selftest-withdrawn
+                 selftest-clock-skew selftest-withdrawn selftest-handoff
 
 # Run every check, count the misses and say which stand in signoff/pending
 own-checks:
