@@ -11,7 +11,8 @@ help:
 	@echo "make sim        testbench runs in the simulator"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      both levels through global placement"
-	@echo "make signoff    every level to GDS, sign-off and own checks"
+	@echo "make signoff    every level to GDS, sign-off, hand-off views and own checks"
+	@echo "make release    the release bars at both levels, after make signoff"
 	@echo "make handoff    hand-off views of both levels in build/handoff"
 	@echo "make ci         the checks that CI runs"
 

@@ -1,11 +1,12 @@
 # Sign-off of every level
 
-.PHONY: signoff
+.PHONY: signoff release
 
 SIGNOFF_RECORD := $(BUILD)/make_signoff
 
 # Build both levels to GDS, then run the sign-off command on each level in
-# turn and the own checks. Each build step is a make of its own, because the
+# turn, collect the hand-off views, which are timed against those runs, and
+# run the own checks, the hand-off check among them. Each build step is a make of its own, because the
 # partition's views and the top's keys are worked out from the stamps that
 # the step before leaves. The two sign-off runs never overlap, because one
 # takes about 20 minutes and up to 36 GB.
@@ -22,6 +23,9 @@ signoff:
 	    signoff run signoff/$$level.toml > $(SIGNOFF_RECORD)/$$level.log 2>&1; \
 	    echo "signoff: $$level: exit $$?, $$(tail -n 1 $(SIGNOFF_RECORD)/$$level.log)"; \
 	done
+	@echo "signoff: hand-off views, timed against these sign-off runs, log in $(SIGNOFF_RECORD)/handoff.log"
+	@$(MAKE) --no-print-directory handoff > $(SIGNOFF_RECORD)/handoff.log 2>&1; \
+	    echo "signoff: handoff: exit $$?, $$(grep '^handoff_compare:' $(SIGNOFF_RECORD)/handoff.log | tail -n 1)"
 	@echo "signoff: own checks, log in $(SIGNOFF_RECORD)/own_checks.log"
 	@$(MAKE) --no-print-directory own-checks 2>&1 | tee $(SIGNOFF_RECORD)/own_checks.log | grep --line-buffered '^own-checks:'
 	@echo "signoff: summary"; \
@@ -38,5 +42,26 @@ signoff:
 	    echo "signoff: every level passed and every own check passed, so the design is signed off"; \
 	else \
 	    echo "signoff: not signed off; what failed is the next work, and each miss needs its row in signoff/pending"; \
+	    exit 1; \
+	fi
+
+# Release bars on the signed-off layouts, each level into a folder of its own
+# so that the top's level check still reads the partition's sign-off run
+RELEASE_RECORD := $(BUILD)/signoff_release
+
+release:
+	@mkdir -p $(RELEASE_RECORD)
+	@signed=1; \
+	for level in ring_stop chambal_rsb; do \
+	    echo "release: signoff run signoff/$$level.toml --release, log in $(RELEASE_RECORD)/$$level.log"; \
+	    signoff run signoff/$$level.toml --release --out $(RELEASE_RECORD)/$$level > $(RELEASE_RECORD)/$$level.log 2>&1; \
+	    verdict=$$(tail -n 1 $(RELEASE_RECORD)/$$level.log); \
+	    echo "release: $$level: $$verdict"; \
+	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) signed=0 ;; esac; \
+	done; \
+	if [ $$signed -eq 1 ]; then \
+	    echo "release: both levels pass the release bars"; \
+	else \
+	    echo "release: a level misses the release bars"; \
 	    exit 1; \
 	fi
