@@ -2,9 +2,17 @@ Chambal-RSB integration
 =======================
 
 Chambal-RSB joins a compute die's caching agent to the four snoop rings, and you place one on each die as a hard block.
-Ring-in ports are on its west edge, ring-out ports on the east, the agent's ports on the north, and AHB-Lite, clocks,
-resets and test on the south. The block is built on ASAP7. Its ports and registers are given in Chambal-RSB interface,
-and its design in Chambal-RSB specification.
+It is built on ASAP7 as a top level, ``chambal_rsb``, that holds four copies of one hardened partition, ``ring_stop``,
+one for each ring. Ring-in ports are on its west edge, ring-out ports on the east, the agent's ports on the north, and
+AHB-Lite, clocks, resets and test on the south. Its ports and registers are given in Chambal-RSB interface, and its
+design in Chambal-RSB specification. This page tells you what you receive, what the block needs from the die and
+what is still open.
+
+.. figure:: ../runs/chambal_rsb.png
+
+   The routed top of chambal_rsb-signoff-2, drawn by ``make picture-chambal_rsb-route``. The four partitions are
+   blue, the context-table banks 0 to 3 yellow and the monitor keep-out red. Signal wires are grey, and the supply
+   mesh and fill are left out.
 
 
 What is handed over
@@ -34,9 +42,10 @@ Netlist             ``LEVEL/LEVEL.v``                        The flow's final ne
 SPEF                ``LEVEL/LEVEL_slow.spef``,               Extracted from the final database in the session of    Built
                     ``LEVEL_typical.spef``,                  each Liberty view.
                     ``LEVEL_fast.spef``
-SDC                 ``LEVEL/LEVEL_func.sdc``,                The committed constraints of each mode, as sign-off    Built
-                    ``LEVEL_shift.sdc``, and                 reads them, and the partition's flow constraints,
-                    ``ring_stop/ring_stop.sdc``              which derive its port budgets.
+SDC                 ``LEVEL/LEVEL_func.sdc``,                Written for the routed layout from the committed       Built
+                    ``LEVEL_shift.sdc``, and                 constraints of each mode, and the partition's flow
+                    ``ring_stop/ring_stop.sdc``              constraints (see Hand-off constraints and their
+                                                             check below).
 Pin order           ``LEVEL/LEVEL_pin_order.txt``            Read from the final database. Every port with its      Built
                                                              direction, edge, layer and position in um, clockwise
                                                              from the south-west corner.
@@ -54,33 +63,142 @@ unchanged. To check a copy of the folder, run this in it::
     awk '!/^#/ {print $3 "  " $1}' MANIFEST.txt | sha256sum -c
 
 The top's netlist instantiates ``ring_stop`` four times, and the partition's netlist gives its module. ASAP7 has one
-set of extraction rules, so the three SPEF files of a level carry the same parasitics. The mode SDC files source the
-sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` counts each port budget from
-the registers' mean clock arrival, so the timer that reads them needs that file too.
+set of extraction rules, so the three SPEF files of a level carry the same parasitics.
 
-Timing through the register files rests on their typical-only views and is an estimate. Both levels pass sign-off.
+Both levels passed their whole sign-off on the layouts built from commit 8e77310 (ring_stop-signoff-4 and
+chambal_rsb-signoff-2), with the top's rebuilt grid (chambal_rsb-pdn-2) and with power and drop judged over the
+bench's full-rate window. Each figure below is that of the run that it names, and the release layouts will be judged
+again.
 
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-============== ================================================================================================
-Input          What you provide
-============== ================================================================================================
-``ring_clk``   1.0 GHz from the die-to-die PHY's 16:1 gearbox. 100 MHz from the tester in scan shift
-``fab_clk``    500 MHz, asynchronous to ``ring_clk``. 100 MHz from the tester in scan shift
-``ring_rst_n`` Asserted asynchronously and released on ``ring_clk``
-``fab_rst_n``  Asserted asynchronously and released on ``fab_clk``
-``scan_en``    Low in functional mode, high in scan shift
-``test_mode``  Low in functional mode, high in scan shift
-============== ================================================================================================
+The outline is 256.088 x 160.84 um (1.59:1), fixed at RTL freeze, with the origin at the lower left corner. The
+partitions sit in a 2 x 2 array, and a 36 um band with the top's own logic runs east to west between the rows. Rings 0
+and 1 are served by the north row and rings 2 and 3 by the south row, which is mirrored about the x axis.
 
-Hold each reset for at least 16 ``ring_clk`` cycles and 8 ``fab_clk`` cycles with both clocks running. A ring reset
-clears the stops of all four rings, so you must reset the ring domains of all four dies together. After a ring reset,
-software writes the die number and then sets the ring enables, on every die. Each enable starts a drain of
-DRAIN_CYCLES cycles, which must cover one ring round trip with its die links (24 cycles plus four link delays). The
-default of 4095 covers links of up to about 1,000 ring cycles each. To change a die number later, clear all four
-enables, wait until STATUS shows every table empty, and then write it.
+================ =========================== ====== ======= ==========================================================
+Edge             Ports                       Pins   Layer   Placement
+================ =========================== ====== ======= ==========================================================
+West             Ring in                     512    M4      Fixed by the partitions (table below), at x = 0.25 um
+East             Ring out                    512    M4      At the heights of the ring-in pins, at x = 255.838 um
+North            Local interfaces            552    M7      Chosen by the pin placer near the logic of each pin
+South            AHB-Lite, clocks, resets,   130    M7      Chosen by the pin placer near the logic of each pin
+                 test
+Whole outline    VDD, VSS                    2      M8, M9  The supply mesh, drawn as pins in the LEF abstract
+================ =========================== ====== ======= ==========================================================
+
+The ring pins stand at the heights of the partition pins that they feed, so every ring bit runs straight through the
+port strip. The two rings of a row alternate at 0.192 um, so each ring's bits are 0.384 um apart. The response bits sit
+next to the band in both rows, and the south row mirrors the north one.
+
+============ ======================== ============================ ================================================
+Row          Rings (lower first)      Response bits                Request bits
+============ ======================== ============================ ================================================
+North        0, 1                     y = 103.020 (bit 0) to       y = 115.308 (bit 0) to 151.980 (bit 95)
+                                      115.116 (bit 31)
+South        3, 2                     y = 45.564 (bit 31) to       y = 8.700 (bit 95) to 45.372 (bit 0)
+                                      57.660 (bit 0)
+============ ======================== ============================ ================================================
+
+Each ring leaves on the east edge at the heights at which it enters on the west edge, so the wires from the
+die-to-die PHY of rings 0 and 1 meet one span of each edge and those of rings 2 and 3 another. The heights are those
+of the pin order file of ``make handoff``, and they follow the partition's outline.
+
+The north and south positions are not fixed. The pin placer puts each of those pins near its logic, so a pin can move
+when the layout is rebuilt (``ring_clk`` stood at x = 130.576 um in an earlier hand-off and at x = 135.312 um in the
+routed top of the pictures in runs/). Take every north and south position from the pin order file of the hand-off
+that you integrate. The file lists the ports clockwise from the south-west corner, one a line, with direction, edge,
+layer and the pin centre in um.
+
+Monitor keep-out
+~~~~~~~~~~~~~~~~
+
+The area of 20 x 20 um with its lower left corner at (70, 68) um is kept for the die's process and thermal monitor.
+The block places no cells there and routes nothing there on M1 to M5, and it carries a placement blockage and
+routing blockages on M1 to M5 in that area. Its M6 and M7 wires may cross it. How the monitor's wires leave the area
+is not settled yet, since the block keeps no channel for them.
+
+The keep-out lies inside the band, which runs from y = 62.328 to 98.352 um, with 5.672 um of rows below it and
+10.352 um above. The band stays around the keep-out while the partition height *H* keeps 4 + *H* <= 68 and
+40 + *H* >= 88, that is between 48 and 64 um (Chambal-RSB specification, section Partition size). The partition is
+58.32 um high. If the die moves the monitor, the keep-out must move with it inside the band, and the outline must be
+derived again.
+
+
+Clocks
+------
+
+============== ========================================================================== ================
+Clock          What you provide                                                           Pin
+============== ========================================================================== ================
+``ring_clk``   1.0 GHz from the die-to-die PHY's 16:1 gearbox, 100 MHz from the tester in South edge, M7
+               scan shift
+``fab_clk``    500 MHz, asynchronous to ``ring_clk``, 100 MHz from the tester in scan     South edge, M7
+               shift
+============== ========================================================================== ================
+
+Each clock has one entry point, its pin on the south edge. ``ring_clk`` crosses the south row on M7 to the band, and
+the top's tree reaches the top's registers, the context-table clock gates and the ``clk`` pin of each partition. Each
+partition pin is reached early by the partition's own insertion delay, so the registers of both levels share one mean
+arrival, and every port budget counts from that arrival. Budget the block as a clock sink with the insertion delays
+below.
+
+The figures come from the clock report of the final stage of the routed top (``6_final_clock.txt``), on the layout that
+chambal_rsb-signoff-2 judged, which is also that of the pictures in runs/. Late arrivals are at the slow corner and
+early ones at the fast corner, from the clock pin.
+
+==================================== ======== ============================ ============================
+Sinks                                Count    Late, slow corner (ps)       Early, fast corner (ps)
+==================================== ======== ============================ ============================
+``ring_clk``, top registers          1,115    369.9 to 378.1, mean 374.1   176.9 to 181.6, mean 179.3
+``ring_clk``, top port registers     267      370.9 to 378.1, mean 374.4   177.3 to 181.6, mean 179.1
+``ring_clk``, partition ``clk`` pins 4        208.7 to 213.7               102.8 to 105.8
+``ring_clk``, partition registers    all      358.8 to 393.4, middles      from 183.4
+                                              +0.1 to +3.8 from the mean
+``ring_clk``, context-bank clocks    8        308.1 to 352.5               141.8 to 165.5
+``fab_clk``, registers               50       138.1 to 139.5, mean 139.0   65.4 to 66.5, mean 66.1
+==================================== ======== ============================ ============================
+
+The context banks are clocked 22 to 66 ps before the top's mean through their clock gates, which helps the hold
+that their inputs need. Sign-off's clock check measured a port-register skew of 8.1 ps at the top and 5.1 ps in the
+partition, and a clock slew of 22.8 ps and 35.3 ps at the typical corner (chambal_rsb-signoff-1 and
+ring_stop-signoff-3), against 30 ps and 60 ps.
+
+
+Reset and programming
+---------------------
+
+``ring_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released on their own clocks. Hold each reset low for
+at least 16 ``ring_clk`` cycles and 8 ``fab_clk`` cycles with both clocks running. One ``ring_rst_n`` resets the stops
+of all four rings, so you must reset the ring domains of all four dies together. The resets may be released in either
+order.
+
+After release the block behaves as follows (Chambal-RSB interface, section Clocks and resets):
+
+- The ring-domain ports open at most six ``ring_clk`` edges after ``ring_rst_n`` rises. A transfer offered earlier
+  waits for its ready.
+- The AHB-Lite slave takes a transfer from the third ``fab_clk`` cycle after ``fab_rst_n`` rises, so the AHB master
+  must start none in the first two.
+- Transfers end with ERROR until the fabric side sees the ring domain out of reset, up to three ``fab_clk`` cycles
+  after the ring domain leaves reset.
+- Every ring is disabled, and each stop forwards all flits unchanged.
+
+Then software brings the rings up on every die in this order:
+
+#. Write DRAIN_CYCLES (0x008) if the default does not suit your links. The drain must cover one ring round trip, four
+   hops of 6 cycles plus four die-to-die link delays. The default of 4095 cycles covers links of up to about 1,000
+   ring cycles each.
+#. Write the die number into CONTROL bits [1:0] (0x000), with every enable bit clear.
+#. Set the ring enables, CONTROL bits [11:8], in a second write that leaves the die number unchanged. Each enable
+   starts a drain on its ring, shown in STATUS bits [7:4], in which the stop injects nothing and removes any own
+   flit that it finds. Local requests for the ring are injected once its drain has ended.
+
+To change a die number later, clear all four enables, wait until STATUS bits [3:0] show every table empty, write the
+new number and enable the rings again. A die-number write while any ring is enabled or any table holds an entry ends
+with ERROR and changes nothing. Keep the die-number write and the enable write apart, because a CONTROL write that
+changes both at once is not checked by the testbench.
 
 
 The agent
@@ -97,21 +215,205 @@ Snoop copy and partial response, Completion and Agent obligations. In short:
 - Reuse a tag only after its completion has been accepted.
 
 Keep ``snoopR_ready`` high where you can, because a copy that waits too long is dropped and its request retried.
+Never lose an answer to an accepted copy. Its sequence number then stays owed, and the stop makes no further snoop
+copy on that ring, merging every foreign request as missed, until the answer arrives.
 
 
-Floorplan and power
--------------------
+Timing budgets
+--------------
 
-The outline is 256.088 x 160.84 um, fixed at RTL freeze. The area of 20 x 20 um with its lower left corner at (70, 68) um
-in block coordinates is kept for the die's process and thermal monitor. The block places no cells there and routes
-nothing there on M1 to M5, but its M6 and M7 wires may cross it. How the monitor's wires leave the area is not settled
-yet, since the block keeps no channel for them.
+Each delay below is the part of the clock period that the die takes outside the block, counted from the mean clock
+arrival at the block's registers. The block closes its paths in the rest. Minimum delays are 0 ps. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The figures stand in the committed constraints of each
+mode and in the top's sign-off configuration.
 
-The block's power mesh is on M8 and M9 and is fed from VDD and VSS bumps placed where the die's bump map puts them.
-The feed points that the block's IR analysis assumes are listed in the top's sign-off configuration and are not fixed
-yet. The block's own static drop, from the bumps to its cells, is at most 3% of the supply. For sizing the die's grid,
-the register files take up to 27.9 mW in each partition and 13.4 mW at the top. In the saturated workload at the
-typical corner, sign-off puts the whole block at 76.2 mW, of which each partition takes 15.8 mW.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - Ports
+     - Edge
+     - Clock
+     - Functional (1.0 / 2.0 ns)
+     - Scan shift (10 ns)
+   * - ``ringR_in_*``, ``ringR_out_*``
+     - West, east
+     - ``ring_clk``
+     - 450 ps
+     - 3,000 ps
+   * - ``req_*``, ``snoopR_*``, ``partialR_*``, ``completion_*``
+     - North
+     - ``ring_clk``
+     - 400 ps
+     - 3,000 ps
+   * - ``ahb_*``
+     - South
+     - ``fab_clk``
+     - 900 ps
+     - 3,000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - South
+     - ``ring_clk``
+     - 450 ps
+     - 3,000 ps
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - South
+     - ``fab_clk``
+     - 450 ps
+     - 3,000 ps
+   * - ``ring_rst_n``, ``fab_rst_n``
+     - South
+     - Its own
+     - 0 ps
+     - 0 ps
+
+Setup uncertainty is 30 ps on ``ring_clk`` and 60 ps on ``fab_clk``, and hold uncertainty 8 ps on both. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates on cells and nets, early and late. The crossings
+between the two clocks, and each reset from its pin to its synchronizer, are bounded to 1.0 ns by ``set_max_delay``
+with a hold false path.
+
+The partition's own budgets matter only if you place ``ring_stop`` on its own. They stand in its sign-off
+configuration and are derived in Chambal-RSB specification, section Partition budgets.
+
+================================================ ============== ===============
+Partition ports                                  Functional     Scan shift
+================================================ ============== ===============
+Ring and feedthrough groups                      500 ps         3,200 ps
+``completion_request_*``, ``completion_grant``   620 ps         3,200 ps
+Other local ports                                500 ps         3,200 ps
+================================================ ============== ===============
+
+
+Power
+-----
+
+The block's power mesh is on M8 and M9 and is fed from VDD and VSS bumps placed as the die's bump map puts them: a
+square array at a 35 um pitch, seven columns by four rows, with VDD and VSS alternating as on a checkerboard. The first
+bump (VDD) is at (23.044, 27.92) um, so the bumps of one rail stand 49.5 um apart. The drop analysis feeds each rail
+at 140 points on M9, along every strap that lies wholly under a 15 um pad (``bumps.txt`` of the top's flow reports).
+If the die's bump map differs, the feed points in the top's sign-off configuration must be read again and the drop
+judged again.
+
+Static IR drop may be at most 3% of the supply on each rail, shared as 2.0% at the top and 1.0% inside a partition.
+The figures below are at the typical corner (0.70 V). Currents are the power divided by 0.70 V and are the same on
+VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 12 12 26
+
+   * - Workload
+     - Power
+     - Current a rail
+     - Top drop, VDD / VSS
+     - Partition drop, VDD / VSS
+     - Run
+   * - Saturated ring (``test=workload``)
+     - 76.2 mW, of which 15.8 mW a partition
+     - 109 mA
+     - 0.78% / 0.76%
+     - 0.28% / 0.24%
+     - chambal_rsb-signoff-1 (power), chambal_rsb-pdn-2 (top drop), ring_stop-pdn-1 (partition drop)
+   * - Full-rate workload (``test=workload``, full-rate window), layouts of commit 8e77310
+     - 107.5 mW, of which 21.96 mW a partition
+     - 154 mA
+     - 1.13% / 1.05%
+     - 0.30% / 0.28%
+     - chambal_rsb-signoff-2, ring_stop-signoff-4
+   * - Full-rate workload (``test=workload``, full-rate window), release layouts
+     - to be filled from the release run
+     - to be filled from the release run
+     - to be filled from the release run
+     - to be filled from the release run
+     - to be filled from the release run
+   * - Every macro port clocked (bound)
+     - 181.3 mW, of which 36.8 mW a partition
+     - 259 mA
+     - 1.83% / 1.78%
+     - 0.62% / 0.60%
+     - chambal_rsb-pdn-2, ring_stop-pdn-1
+
+The saturated ring fills every ring-in slot, which keeps the tables' read ports busy but injects little. The full-rate
+workload also injects at the request port's rate, the heaviest traffic that the ports allow, and sign-off now judges
+power and drop over its window. The bound charges each register-file port its Liberty power at every clock edge (5.5 mW
+a macro) plus the stated 2.0 or 1.2 mW, and adds the top's cells at their workload power (4.1 mW).
+
+The full-rate figures are sign-off's, and the partition's drop on the saturated ring too. The top's drops on the
+saturated ring and at the bound come from the flow's static analysis on the rebuilt grid, set up as sign-off's drop
+check and equal to it on the old grid, on which sign-off read 1.05% / 1.04% at the top (chambal_rsb-signoff-1). The
+partition's bound is the flow's analysis as well. Every drop rests on the register files' typical-only models and on the
+partitions' abstract, and is an estimate. At most one context bank is read and one written in a cycle, so the top's
+register files take at most 13.4 mW, and the bound's 30 mW for them is pessimistic. Each partition's register files take
+up to 27.9 mW.
+
+
+Register files
+--------------
+
+The kit gives the two register files, ``fakeregfile_64x64`` (two a partition and four at the top) and
+``fakeregfile_32x46`` (two a partition), one Liberty view, at the typical corner. Sign-off and the flow use that view
+at every corner, and these results rest on it:
+
+- Every path into and out of the 20 macros at SS and FF is timed from typical tables, with a 10% derate in place of
+  5%. The worst such paths in the partition keep 66 ps (into a read address) and 256 ps (from read data) at SS
+  (ring_stop-cts-1).
+- The hold needed at the macro inputs, about 50 ps at every corner, is taken from the same view.
+- The slow and fast Liberty views of both levels, and the flat timing across the hierarchy, carry these estimates.
+- The macros' power, 1.345 pJ on each edge of each port clock, and with it every drop figure above.
+
+The macros also promise nothing for a row that is read at the edge that writes it, since their read and write clocks
+are separate and gated on their own. The design never uses such a read (Chambal-RSB specification, section Memories).
+
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Weakness
+     - State
+     - Described in
+   * - An accepted snoop copy whose answer never comes blocks the sequence counter of its ring
+     - As designed. The owed sequence number stops the counter, so every later foreign request on the ring is merged as
+       missed until the answer arrives. Nothing times the answer out, so your agent must answer every copy that it
+       accepts.
+     - Chambal-RSB interface, section Snoop copy and partial response
+   * - The register files have typical-only Liberty views
+     - Open. The kit has no other corner for them, so every figure through the macros is an estimate.
+     - Register files above
+   * - One RC set for all corners
+     - Open. ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF files are the same and wire delay
+       does not change with the corner.
+     - What is handed over above
+   * - A row read at the edge that writes it (the search in the slot of an own response)
+     - Handled in the design. The table takes the own flit's compare in place of the read row, and the models return X
+       on such a read. The 44 directed cases of ``test=conflicts`` pass in ``make sim`` and ``make sim-verilator``.
+       That the injection queue and the context table never make such a read rests on the design and on the bench,
+       which met none.
+     - Chambal-RSB specification, section Memories, and Chambal-RSB verification, section Searches in the slot of the
+       own response
+   * - Peak drop with every macro port clocked
+     - Open, within the limits. The flow's analysis gives 1.83% at the top and 0.62% in the partition (2.45% a rail)
+       on the rebuilt grid, where the old grid gave 2.46% at the top. Sign-off judges the full-rate workload, 1.43% a
+       rail in all (chambal_rsb-signoff-2), not this bound.
+     - Power above, and Chambal-RSB specification, section Power grid and IR drop
+   * - No fairness between dies at priority 3
+     - As designed. The lower die number always wins.
+     - Chambal-RSB specification, section Conflict rule
+   * - The monitor's wires have no channel out of the keep-out
+     - Open. The die must route them inside the keep-out on M1 to M5 or over the block.
+     - Monitor keep-out above
+   * - North and south pin positions move with each rebuild
+     - As designed. Take them from the pin order file of your hand-off.
+     - Outline and pins above
+   * - The top's timing views read 37.2 ps more setup slack than flat timing
+     - Open. The cause is not analysed, so take the flat figure as the block's.
+     - Hand-off constraints and their check below
+   * - Completion order between rings and fairness among waiting completions
+     - Free by the interface. The bench bounds a wait only while the completion port is idle.
+     - Chambal-RSB verification, section What the bench does not check
 
 
 What you must not do
@@ -122,4 +424,154 @@ What you must not do
   keep-out on M1 to M5.
 - Reset the ring domain of one die alone, or release a reset before its minimum length.
 - Enable a ring before its die number is written, or set DRAIN_CYCLES below one ring round trip with links.
+- Leave an accepted snoop copy unanswered.
 - Count on the block to tell an agent the outcome of a request that it was snooped for.
+
+
+Hand-off constraints and their check
+------------------------------------
+
+The committed mode constraints count every port budget from the mean clock arrival of the level's registers, which
+they find with ``at_mean_arrival`` from the sign-off command's SDC procedures. You get instead constraints written
+for the routed layout. ``make handoff`` times each level in the hand-off folder at the slow, typical and fast corners
+together, takes the register clock pin nearest the mean arrival of each clock at all three, and writes the committed
+file with that pin named as ``-reference_pin``. The procedure file is then no longer read, and the written file
+reads with nothing outside the folder. The written files also propagate the clocks. Every other line is the
+committed one, and the committed files stay exactly as sign-off reads them.
+
+============================== ==================================== =================================================
+Written file                   Committed source                     Use
+============================== ==================================== =================================================
+``LEVEL/LEVEL_func.sdc``       ``constraints/LEVEL_func.sdc``       Functional mode
+``LEVEL/LEVEL_shift.sdc``      ``constraints/LEVEL_shift.sdc``      Scan shift at 100 MHz
+``ring_stop/ring_stop.sdc``    ``constraints/ring_stop.sdc``        The partition's flow constraints, which derive
+                                                                    its port budgets. Sign-off does not time them.
+============================== ==================================== =================================================
+
+Each written file begins with a header that says it is generated and must not be edited, and names the script
+(``scripts/handoff_sdc.tcl``), the committed file with its commit and SHA-256, and the netlist and SPEF files of
+the layout with their SHA-256. Regenerate the files with ``make handoff`` whenever the layout or the constraints
+change, because a reference pin belongs to one layout.
+
+On the layouts that last passed sign-off (``ring_stop.gds`` SHA-256 ``6804c400``, ``chambal_rsb.gds``
+``407a1838``) the generator chose these pins:
+
+=============== ========== ============================================================================== ===================
+Level           Clock      Reference pin                                                                  Mean arrival (ps),
+                                                                                                          slow, typical, fast
+=============== ========== ============================================================================== ===================
+``ring_stop``   ring_clk   ``u_outstanding_table.entry_tag[657]$_DFFE_PP_/CLK``                           188.8, 131.6, 100.5
+``chambal_rsb`` ring_clk   ``u_register_file.gen_ring[1].u_ring_counters.orphan_count[6]$_SDFF_PP0_/CLK`` 343.0, 247.3, 192.4
+``chambal_rsb`` fab_clk    ``u_ahb_slave.read_data[10]$_DFFE_PP_/CLK``                                    141.4, 100.7, 77.6
+=============== ========== ============================================================================== ===================
+
+Timing of the written constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the views are collected, ``make handoff`` times each level with its written constraints, one mode and corner a
+session as sign-off does, with propagated clocks and on-chip variation, and compares the worst setup and hold slack
+with the figures in sign-off's report of that level. It first checks that the report was made on the GDS files of
+the folder, and it stops the collection before the manifest is written when any slack differs from sign-off's by more
+than 1 ps. The bar is taken on sign-off's own parasitics, so that it judges the constraints alone. Each session is
+also run on the folder's SPEF, and that difference is printed without a bar. You can run the step on its own with
+``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPORTS=...``. Run sign-off on the new layouts before ``make handoff``,
+or the step stops on the report of the older ones.
+
+On the layouts named above the step gave the following worst slacks (ps). The written constraints time within
+0.82 ps of sign-off in every mode and corner.
+
+=============== ====== ======= ====== ======== ============= ========== ==============
+Level           Mode   Corner  Check  Sign-off Written SDC   Difference On the hand-off
+                                               (sign-off RC)            SPEF
+=============== ====== ======= ====== ======== ============= ========== ==============
+``ring_stop``   func   slow    setup    35.493        34.674     -0.819         32.360
+``ring_stop``   func   slow    hold     29.551        29.551     +0.000         29.814
+``ring_stop``   func   typical setup   134.462       134.054     -0.408        132.690
+``ring_stop``   func   typical hold     20.462        20.462     +0.000         20.504
+``ring_stop``   func   fast    setup   183.280       182.945     -0.335        182.794
+``ring_stop``   func   fast    hold      9.813        10.105     +0.292          9.937
+``ring_stop``   shift  slow    setup  6345.817      6344.999     -0.818       6342.561
+``ring_stop``   shift  slow    hold     29.551        29.551     +0.000         29.814
+``ring_stop``   shift  typical setup  6483.507      6483.099     -0.408       6481.818
+``ring_stop``   shift  typical hold     20.462        20.462     +0.000         20.504
+``ring_stop``   shift  fast    setup  6554.171      6553.836     -0.335       6554.656
+``ring_stop``   shift  fast    hold      9.813        10.105     +0.292          9.937
+``chambal_rsb`` func   slow    setup    50.755        50.632     -0.123         48.776
+``chambal_rsb`` func   slow    hold     45.640        45.691     +0.051         45.798
+``chambal_rsb`` func   typical setup   208.234       208.064     -0.170        207.486
+``chambal_rsb`` func   typical hold     24.727        24.447     -0.280         24.871
+``chambal_rsb`` func   fast    setup   287.778       287.499     -0.279        287.291
+``chambal_rsb`` func   fast    hold     11.772        11.552     -0.220         11.563
+``chambal_rsb`` shift  slow    setup   131.733       131.733     +0.000        116.502
+``chambal_rsb`` shift  slow    hold     45.640        45.691     +0.051         45.798
+``chambal_rsb`` shift  typical setup   420.347       420.347     +0.000        410.877
+``chambal_rsb`` shift  typical hold     24.727        24.447     -0.280         24.871
+``chambal_rsb`` shift  fast    setup   578.278       578.278     +0.000        571.762
+``chambal_rsb`` shift  fast    hold     11.772        11.552     -0.220         11.563
+=============== ====== ======= ====== ======== ============= ========== ==============
+
+Note the following limits of the written constraints:
+
+- Sign-off times one corner a session, so it picks the register nearest the mean at that corner alone, and picks a
+  different one at each corner. The written file names one pin for all three corners. That pin lies within 0.15 ps of
+  each corner's mean on the folder's parasitics.
+- The pin is chosen on the folder's SPEF, whose clock arrivals are about 1 to 2 ps later than on sign-off's
+  extraction. On sign-off's parasitics it lies up to 0.82 ps from the mean (``ring_stop`` setup at the slow corner),
+  which leaves 0.18 ps of the 1 ps bar.
+- The folder's SPEF is the flow's extraction, not sign-off's. Timed on it, the top's setup slack in scan shift is
+  15.2 ps below sign-off's at the slow corner, and the partition's 3.3 ps. Until both extractions agree, take the
+  sign-off column as the block's timing.
+
+The hand-off check
+~~~~~~~~~~~~~~~~~~
+
+``make check-handoff HANDOFF_DIR=...`` checks a hand-off folder as you receive it. It runs the check in an empty
+environment with ``PATH`` only, makes the kit copy with the folder's own ``kit/setup_kit.sh`` in a scratch folder,
+and reads nothing else but the figures of the flat timing check (``HANDOFF_FLAT_DIR``, ``build/own_checks`` by
+default). It fails on any missing file, warning of the readers, unread line or tool error. It checks the following:
+
+- every expected file is present, and the folder matches ``MANIFEST.txt`` in both directions
+- no file, netlist cell, Liberty cell, LEF macro or GDS structure of ``fakeregfile_128x64`` is in the folder or the kit
+  copy (the setup script names it on purpose), each GDS has its level as top cell, and the top's holds ``ring_stop``
+- each level's LEF abstract and its Liberty view of each corner read, and the pin order, the abstract, the netlist
+  and the three Liberty views have the same signal pins with the same directions, and the abstract has the pin order's
+  supply pins
+- each level times in each mode at each corner from its netlist, SPEF and written SDC, with every loaded net annotated,
+  and the partition's flow constraints read as a third mode
+- the top links against the partition's abstract and each corner's timing view, and every bit that the netlist
+  connects to a partition reaches a pin of the abstract
+
+It prints each level's worst slacks and the top's difference from the flat timing across the hierarchy, which times
+setup at the slow corner and hold at the fast one. The difference is stated and is not a bar, because the timing
+views abstract the partition's paths and its own clock arrivals. On the layouts named above the check passed, with
+these figures (ps):
+
+====== ======= ====== ==================== ============ ==========
+Mode   Corner  Check  Top on partition     Flat timing  Difference
+                      views
+====== ======= ====== ==================== ============ ==========
+func   slow    setup  48.8                 11.6         +37.2
+func   fast    hold   11.6                 8.6          +3.0
+shift  slow    setup  116.5                116.5        +0.0
+shift  fast    hold   11.6                 8.9          +2.7
+====== ======= ====== ==================== ============ ==========
+
+The views give the top 37.2 ps more setup slack than the flat timing at the slow corner in functional mode. The worst
+flat path (``partial2_valid`` into ``u_ring_stop2``) ends at a register inside the partition, which the timing view
+sees only as a setup arc at the partition pin. The cause of the difference has not been analysed, so take the flat
+figure as the block's. The flat timing has no typical corner. Pin positions are not compared between the pin order
+and the abstract.
+
+``make selftest-handoff`` builds a small two-level folder from ``tests/cases/handoff/base`` and runs the check on it
+and on each bad case, each of which is the base with a few files replaced or removed:
+
+======================== ============================================================ =============================
+Case                     Fault                                                        Caught by
+======================== ============================================================ =============================
+``base``                 None, the check must pass                                    
+``dropped_pin``          ``ring_out`` missing from the partition's abstract           Pin comparison and the top's
+                                                                                      link
+``missing_corner``       ``chambal_rsb_typical.lib`` removed                          The file list
+``withdrawn_structure``  A ``fakeregfile_128x64`` structure in the partition's GDS    The GDS structures and the
+                                                                                      file contents
+======================== ============================================================ =============================

@@ -91,6 +91,7 @@ signoff-ring_stop: final-ring_stop
 # Picture of the routed partition for runs/
 
 picture-ring_stop-route: final-ring_stop
+	@echo "picture-ring_stop-route: routed partition into runs/ring_stop_route.png"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RS_RESULTS)/6_final.def) \
 	    PICTURE_LEFS="$$(ls $(RS_LEFS))" PICTURE_FILE=$(abspath runs/ring_stop_route.png) \
-	    openroad -no_init -exit flow/ring_stop/route_picture.tcl
+	    PICTURE_WIDTH=800 openroad -no_init -threads 1 -exit flow/scripts/picture.tcl

@@ -7,7 +7,7 @@
 
 top_once = $(or $(value top_once_$(1)),$(eval top_once_$(1) := $(2))$(value top_once_$(1)))
 
-.PHONY: cts-chambal_rsb route-chambal_rsb final-chambal_rsb picture-chambal_rsb-route
+.PHONY: cts-chambal_rsb route-chambal_rsb final-chambal_rsb picture-chambal_rsb-route pictures
 
 # The stamps lie beside the top's flow, also where TOP_DIR is given on the
 # command line for a trial
@@ -72,12 +72,17 @@ $(RING_STOP_GDS):
 	@echo "final-chambal_rsb: $@ is missing; run make final-ring_stop first"
 	@false
 
-# Pictures of the routed top for runs/ and, a little larger, the README
+# Pictures of the routed top for runs/ and, smaller, the README
 
 picture-chambal_rsb-route: final-chambal_rsb
+	@echo "picture-chambal_rsb-route: routed top into runs/chambal_rsb_route.png and runs/chambal_rsb.png"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TOP_RESULTS)/6_final.def) \
 	    PICTURE_LEFS="$$(echo $(TOP_LEFS))" PICTURE_FILE=$(abspath runs/chambal_rsb_route.png) \
-	    PICTURE_WIDTH=480 openroad -no_init -exit flow/chambal_rsb/route_picture.tcl
+	    PICTURE_WIDTH=960 openroad -no_init -threads 1 -exit flow/chambal_rsb/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TOP_RESULTS)/6_final.def) \
 	    PICTURE_LEFS="$$(echo $(TOP_LEFS))" PICTURE_FILE=$(abspath runs/chambal_rsb.png) \
-	    PICTURE_WIDTH=640 openroad -no_init -exit flow/chambal_rsb/route_picture.tcl
+	    PICTURE_WIDTH=640 openroad -no_init -threads 1 -exit flow/chambal_rsb/picture.tcl
+
+# Every picture in runs/, from the routed levels
+
+pictures: picture-ring_stop picture-ring_stop-route picture-chambal_rsb picture-chambal_rsb-route

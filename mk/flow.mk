@@ -146,9 +146,11 @@ $(RS_VIEWS_STAMP): | $(RS_CHECK_STAMP)
 	done
 	touch $@
 
-# Picture of the placed partition for runs/
+# Picture of the placed partition for runs/. It waits for the routed
+# partition, so that it shows the placement of the layout that is handed over.
 
-picture-ring_stop: $(RS_CHECK_STAMP)
+picture-ring_stop: final-ring_stop
+	@echo "picture-ring_stop: placed partition into runs/ring_stop_place.png"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RS_RESULTS)/3_place.def) \
 	    PICTURE_LEFS="$$(ls $(RS_LEFS))" PICTURE_FILE=$(abspath runs/ring_stop_place.png) \
-	    openroad -no_init -exit flow/scripts/picture.tcl
+	    PICTURE_WIDTH=800 openroad -no_init -threads 1 -exit flow/scripts/picture.tcl

@@ -94,9 +94,11 @@ $(TOP_PLACE_STAMP): | $(TOP_FLOOR_STAMP)
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-# Picture of the placed top for runs/
+# Picture of the placed top for runs/, taken once the top is routed, as for
+# the partition
 
-picture-chambal_rsb: $(TOP_PLACE_STAMP)
+picture-chambal_rsb: final-chambal_rsb
+	@echo "picture-chambal_rsb: placed top into runs/chambal_rsb_place.png"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TOP_RESULTS)/3_place.def) \
 	    PICTURE_LEFS="$$(echo $(TOP_LEFS))" PICTURE_FILE=$(abspath runs/chambal_rsb_place.png) \
-	    openroad -no_init -exit flow/chambal_rsb/picture.tcl
+	    PICTURE_WIDTH=960 openroad -no_init -threads 1 -exit flow/chambal_rsb/picture.tcl

@@ -1,15 +1,91 @@
-# Picture of the placed top
+# Picture of the top level
 
+file delete -force $::env(PICTURE_FILE)
 foreach lef $::env(PICTURE_LEFS) {
-  read_lef $lef
+    read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-# Hide the supply mesh and the wires, which would cover the cells
-save_image -width 1000 \
-  -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} \
-  -display_option {{Shape Types/Routing/*} false} \
-  -display_option {{Instances/Physical/*} false} \
-  $::env(PICTURE_FILE)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+
+proc centre {box} {
+    set dbu [expr {double([[ord::get_db_block] getDefUnits])}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Name the partitions and number the context-table banks
+set labels {}
+set partitions {}
+set banks {}
+set banks_east 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match fakeregfile_* [$master getName]]} {
+        if {![regexp {gen_bank\[([0-9]+)\]} $name -> bank]} {
+            error "picture: no bank number in $name"
+        }
+        lappend labels [list {*}[centre [$inst getBBox]] $bank black 10 center]
+        lappend banks $name
+        set banks_east [expr {max($banks_east, [[$inst getBBox] xMax] / $dbu)}]
+        set banks_middle [lindex [centre [$inst getBBox]] 1]
+    } else {
+        lappend labels [list {*}[centre [$inst getBBox]] $name white 14 center]
+        lappend partitions $name
+    }
+}
+puts "picture: partitions [lsort $partitions]"
+puts "picture: context banks [lsort $banks]"
+if {[llength $partitions] != 4 || [llength $banks] != 4} {
+    error "picture: expected four partitions and four banks"
+}
+lappend labels [list [expr {$banks_east + 2.0}] $banks_middle "context table" white 10 "left center"]
+
+# Find the keep-out from its routing blockages
+set obstructions [$block getObstructions]
+if {[llength $obstructions] == 0} {
+    error "picture: no routing blockage for the keep-out"
+}
+set box [[lindex $obstructions 0] getBBox]
+lappend labels [list {*}[centre $box] keep-out white 10 center]
+puts "picture: keep-out at ([format %.1f [expr {[$box xMin] / $dbu}]], [format %.1f [expr {[$box yMin] / $dbu}]])"
+
+# Draw the wires in grey under the highlighted partitions, banks and
+# keep-out
+# Labels need the GUI, which runs offscreen here. With interactive set to
+# false gui::show returns to this script and passes its errors on, where an
+# error under openroad -gui would leave the GUI waiting.
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+gui::show {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible false
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} shade {#3a3a3a #444444 #4e4e4e #585858 #626262 #6c6c6c #808080} {
+        gui::set_display_controls "Layers/$layer" color $shade
+    }
+    foreach layer {M8 M9} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+    select -type Inst -filter Master=ring_stop -highlight 7
+    select -type Inst -filter Master=fakeregfile_64x64 -highlight 1
+    select -type Obstruction -highlight 4
+    foreach label $labels {
+        lassign $label x y text color size anchor
+        add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
+    }
+    gui::clear_selections
+    save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+} false
+
+if {![file exists $::env(PICTURE_FILE)]} {
+    error "picture: $::env(PICTURE_FILE) was not written"
+}
 puts "picture: wrote $::env(PICTURE_FILE)"
