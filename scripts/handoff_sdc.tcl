@@ -41,6 +41,12 @@ if {[llength $procedure_lines] != 1 || [dict size $arrivals] == 0} {
 # Time the routed level at every corner together, so that each reference
 # pin is the one nearest its clock's mean arrival at all three
 suppress_message STA 1212
+
+# With all corners loaded, the register files' single typical view is read
+# for each corner (STA-1140), and the kit's fast and slow libraries differ in
+# a few XOR arcs (STA-1111). Neither changes a clock arrival.
+suppress_message STA 1140
+suppress_message STA 1111
 set spefs [handoff_read_level $corners]
 set ::clock_tree_built 1
 if {[catch {uplevel #0 [list source $committed]} message]} {
