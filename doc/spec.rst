@@ -529,10 +529,11 @@ Macros in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The two 64x64 and two 32x46 macros stand along the band-facing edge, 28 um and 16.8 um tall in a 58.32 um partition, in
-back-to-back pairs turned (R0 or MY) so that each pin edge faces the logic. A gap beside a macro is either closed or at
-least 14 um wide plus the halos, because shorter rows get no tap cells. The macros' inputs need about 50 ps of hold at
-all corners, so room for a few buffers is left beside each pin edge. The local pins on M5 pass over the macros, which
-block only M1 to M4.
+back-to-back pairs turned (R0 or MY) so that each pin edge faces the logic. The flow places each pair under the mean
+position of the ports that its pins reach, which puts the injection queue's pair west of the table's pair. A gap
+beside a macro is either closed or at least 14 um wide plus the halos, because shorter rows get no tap cells. The
+macros' inputs need about 50 ps of hold at all corners, so room for a few buffers is left beside each pin edge. The
+local pins on M5 pass over the macros, which block only M1 to M4.
 
 Layers
 ~~~~~~
