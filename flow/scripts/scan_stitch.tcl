@@ -144,6 +144,17 @@ foreach domain $order share $counts {
 
     foreach chain $chains {
         set bit [lindex $chain_bits $next_bit]
+
+        # Keep a synchronizer's first stage off both ends of the chain, by
+        # swapping it with its inner neighbour, because a chain that starts
+        # or ends there fails the crossing check
+        foreach end {0 end} inner {1 end-1} {
+            if {[llength $chain] > 2 && [regexp {sync[^./]*[./]meta} [[lindex $chain $end 0] getName]]} {
+                set outer [lindex $chain $end]
+                lset chain $end [lindex $chain $inner]
+                lset chain $inner $outer
+            }
+        }
         incr next_bit
 
         # Start at scan_in
