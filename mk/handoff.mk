@@ -162,13 +162,21 @@ handoff-sdc: | $(KIT_STAMP)
 	@mkdir -p $(HANDOFF_CHECKS)/sdc
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES))
 
+# The reference pins are picked on sign-off's own extraction, where the
+# hand-off's parasitics put clock arrivals 1 to 2 ps later, so that the
+# written budgets start where sign-off's do
+#   $(call handoff_signoff_rc,LEVEL)
+handoff_signoff_rc = $(foreach entry,$(HANDOFF_CORNER_CODES),\
+    HANDOFF_SPEF_$(firstword $(subst :, ,$(entry)))=$(abspath $(SIGNOFF_REPORTS))/$(1)/parasitics/$(lastword $(subst :, ,$(entry))).spef)
+
 $(HANDOFF_DIR)/%.sdc: scripts/handoff_sdc.tcl scripts/handoff_views.tcl
 	@sdc=constraints/$(notdir $*).sdc; \
 	revision=$$(git log -1 --format='commit %h' -- $$sdc 2>/dev/null); \
 	git diff --quiet HEAD -- $$sdc 2>/dev/null || revision="$${revision:-no commit}, with local changes"; \
 	$(call handoff_session,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc/$(notdir $*).log,\
 	    HANDOFF_LEVEL=$(patsubst %/,%,$(dir $*)) HANDOFF_SDC=$$sdc HANDOFF_SDC_NAME=$$sdc \
-	    HANDOFF_SDC_REVISION="$$revision" HANDOFF_SDC_OUT=$(abspath $@)); \
+	    HANDOFF_SDC_REVISION="$$revision" HANDOFF_SDC_OUT=$(abspath $@) \
+	    $(call handoff_signoff_rc,$(patsubst %/,%,$(dir $*)))); \
 	status=$$?; \
 	grep '^handoff_sdc:' $(HANDOFF_CHECKS)/sdc/$(notdir $*).log; \
 	[ $$status -eq 0 ] && test -s $@ || { echo "handoff: FAIL $@ was not written, see $(HANDOFF_CHECKS)/sdc/$(notdir $*).log"; rm -f $@; exit 1; }; \

@@ -86,7 +86,8 @@ foreach file [concat [list [handoff_setting HANDOFF_DIR]/$level/$level.v] $spefs
 set out [open $target w]
 puts $out "# Generated file, do not edit. Written by scripts/handoff_sdc.tcl from the committed"
 puts $out "# [handoff_setting HANDOFF_SDC_NAME] ([handoff_setting HANDOFF_SDC_REVISION], sha256 [digest $committed]),"
-puts $out "# resolved against the routed $level layout of this folder:"
+puts $out "# resolved against the routed $level netlist of this folder and the extraction of that layout"
+puts $out "# that sign-off timed, one file a corner:"
 puts $out [join $layout_lines \n]
 puts $out "# Each reference pin is the register clock pin nearest its clock's mean arrival"
 puts $out "# at the slow, typical and fast corners together. Regenerate this file whenever"
