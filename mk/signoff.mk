@@ -35,7 +35,7 @@ signoff:
 	    printf 'signoff:   %-12s %s\n' $$level "$$verdict"; \
 	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) signed=0 ;; esac; \
 	done; \
-	checks=$$(tail -n 1 $(SIGNOFF_RECORD)/own_checks.log); \
+	checks=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_RECORD)/own_checks.log | tail -n 1); \
 	printf 'signoff:   %-12s %s\n' "own checks" "$$checks"; \
 	case "$$checks" in *" passed, 0 failed") ;; *) signed=0 ;; esac; \
 	if [ $$signed -eq 1 ]; then \
