@@ -1,0 +1,70 @@
+Chambal-RSB release 1.0
+=======================
+
+Release 1.0 is the first hand-off of Chambal-RSB to chip integration: the hardened partition ``ring_stop`` and the top
+``chambal_rsb`` with its four copies, on ASAP7 at a 1.0 GHz ring clock. Both levels give SIGNOFF PASS and pass the
+release bars of the sign-off command, and every own check passes. The figures below come from one run on a clean
+checkout of commit 4cb426e with an empty build folder (``make signoff``, then ``make release``), whose records are in
+``runs/release-1.txt`` and ``runs/signoff.csv``. In that run the hand-off comparison missed its 1 ps bar by 0.11 ps;
+commit 1ab2adc changed only the hand-off constraint writer, and ``make handoff`` and ``make own-checks`` then passed
+in the same checkout. Later commits change only the make signoff summary line, the documents and the records.
+
+What 1.0 holds
+--------------
+
+========================================= ==========================================================================
+Item                                      State
+========================================= ==========================================================================
+RTL of both levels                        Frozen at ed56b97, changed since only for design-review row 21 (the
+                                          register-file collision) and nothing else
+Partition layout                          120.744 x 58.32 um, 18,645 cells at synthesis, routed clean
+Top layout                                256.088 x 160.84 um, four partitions, four context-table banks, routed clean
+Sign-off, ``ring_stop``                   SIGNOFF PASS, 30 checks
+Sign-off, ``chambal_rsb``                 SIGNOFF PASS, 30 checks, with the partition's run on the same GDS and RTL
+Release bars                              Both levels pass (``signoff run --release``)
+Own checks                                7 of 7 pass: flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off
+Hand-off views                            GDS, LEF, Liberty and SPEF of each corner, netlist, self-contained SDC of
+                                          each mode and pin order of both levels, and the kit setup script
+========================================= ==========================================================================
+
+The targets and their measured figures are in the README's table, from the same run. The interface, the
+integration notes and the specification are Chambal-RSB interface, Chambal-RSB integration and Chambal-RSB
+specification.
+
+What stays open
+---------------
+
+Nothing is open against a limit: the pending list is empty. These are known weaknesses, each with its reason:
+
+- A sequence number whose answer is owed blocks the stop's counter, so later foreign requests at that stop are merged
+  as missed until the late answer arrives. This is safe and stated in the interface, and it costs performance only
+  while an agent withholds an answer.
+- The register files have a typical-only Liberty view, derated by 10%, so timing and power through them are
+  estimates. ASAP7 has one RC set, so the three parasitic corners carry the same wires.
+- The static drop with every macro port clocked in every cycle, which no traffic reaches, is 2.45% a rail by the
+  project's own analysis, within 3% but above the figure that sign-off judges at the full-rate workload.
+- The top's timing views give more setup slack than the flat timing across the levels, and the cause is not analysed.
+  Take the flat figure as the block's.
+- Under full load the completion port serves the four rings unevenly, so one ring's completions can wait hundreds of
+  cycles. The interface leaves the order between rings free.
+- A GDS written again carries new time stamps, so its checksum changes although its content does not.
+
+How to rebuild each view
+------------------------
+
+Every view is rebuilt from the committed files. Each stage reruns only when the content of its inputs changes.
+
+=========================================== ===================================================================
+View                                        Command
+=========================================== ===================================================================
+Kit copy without the withdrawn macro        ``make kit``
+Partition GDS, DEF and netlist              ``make final-ring_stop``
+Partition LEF, Liberty and SPEF per corner  ``make views-ring_stop`` (each corner in a session of its own)
+Top GDS, DEF and netlist                    ``make final-chambal_rsb``
+Top views                                   ``make views-chambal_rsb``
+Sign-off of both levels, hand-off, checks   ``make signoff``
+Release bars                                ``make release``
+Hand-off folder alone                       ``make handoff`` (after ``make signoff``, whose runs it is timed against)
+Hand-off check                              ``make check-handoff``
+Pictures                                    ``make pictures``
+=========================================== ===================================================================
