@@ -12,9 +12,9 @@ OWN_CASES := tests/cases
 # Each check with its key in signoff/pending
 OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:scan_shift \
               check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro \
-              check-handoff:handoff
+              check-handoff:handoff check-gds-repeat:gds_repeat
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
-                 selftest-clock-skew selftest-withdrawn selftest-handoff
+                 selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat
 
 # Run every check, count the misses and say which stand in signoff/pending
 own-checks:
@@ -82,14 +82,17 @@ RS_LAYOUT := $(or $(call latest_layout,$(RS_RESULTS)),$(RS_RESULTS)/3_place.def)
 TOP_LAYOUT := $(or $(call latest_layout,$(TOP_RESULTS)),$(TOP_RESULTS)/3_place.def)
 OWN_TOP_REPORTS := $(TOP_DIR)/flow/reports/asap7/chambal_rsb/base
 
-# A routed level brings its netlist and extracted parasitics. A placed one
-# gets both written from its layout, with wires estimated from placement.
+# A routed level brings its netlist, and its parasitics are those that its
+# sign-off run extracted (run the sign-off first); ASAP7 has one set of
+# extraction rules, so sign-off's SS, TT and FF files are the same. A placed
+# level gets both written from its layout, with wires estimated from placement.
+OWN_SIGNOFF_RC := $(BUILD)/signoff
 RS_STAGE := $(if $(call is_final,$(RS_RESULTS)),routed,placed)
 TOP_STAGE := $(if $(call is_final,$(TOP_RESULTS)),routed,placed)
 RS_NETLIST := $(if $(call is_final,$(RS_RESULTS)),$(RS_RESULTS)/6_final.v,$(OWN_DIR)/levels/ring_stop/netlist.v)
-RS_SPEF := $(if $(call is_final,$(RS_RESULTS)),$(RS_RESULTS)/6_final.spef,$(OWN_DIR)/levels/ring_stop/parasitics.spef)
+RS_SPEF := $(if $(call is_final,$(RS_RESULTS)),$(OWN_SIGNOFF_RC)/ring_stop/parasitics/SS.spef,$(OWN_DIR)/levels/ring_stop/parasitics.spef)
 TOP_NETLIST := $(if $(call is_final,$(TOP_RESULTS)),$(TOP_RESULTS)/6_final.v,$(OWN_DIR)/levels/chambal_rsb/netlist.v)
-TOP_SPEF := $(if $(call is_final,$(TOP_RESULTS)),$(TOP_RESULTS)/6_final.spef,$(OWN_DIR)/levels/chambal_rsb/parasitics.spef)
+TOP_SPEF := $(if $(call is_final,$(TOP_RESULTS)),$(OWN_SIGNOFF_RC)/chambal_rsb/parasitics/SS.spef,$(OWN_DIR)/levels/chambal_rsb/parasitics.spef)
 
 # Write a placed level's netlist and estimated parasitics
 #   $(call level_files,NAME,LAYOUT,LEFS,LIBS)

@@ -74,29 +74,24 @@ if {![regexp -line {^\s*set_timing_derate\s+-early\s+-cell_delay\s+-net_delay\s+
   stop_unread "$flat_sdc does not set the 5% derates on cells and nets"
 }
 
-# Read the parasitics, then the constraints, then the parasitics again.
-# The second read is needed because set_load in the constraints is not
-# applied to nets that already carry parasitics. FLAT_TOP_SPEF and
+# Read the constraints, then the parasitics, once each. A second
+# read_spef -path of the same file adds its wire capacitance to the first, so
+# reading the partitions' parasitics twice doubled their wires: the flat
+# figures of release 1.0 carry that error. FLAT_TOP_SPEF and
 # FLAT_PARTITION_SPEF are "none" where there are no parasitics.
 set flat_top_spef [flat_setting FLAT_TOP_SPEF]
 set flat_partition_spef [flat_setting FLAT_PARTITION_SPEF]
-proc flat_read_parasitics {} {
-  global flat_top_spef flat_partition_spef flat_partitions
-  if {$flat_top_spef eq "none"} {
-    return
-  }
-  flat_read parasitics read_spef $flat_top_spef
-  foreach instance $flat_partitions {
-    flat_read parasitics "read_spef -path $instance" $flat_partition_spef
-  }
-}
-flat_read_parasitics
 set ::clock_tree_built $flat_tree
 flat_read constraints read_sdc $flat_sdc
 if {$flat_tree} {
   set_propagated_clock [all_clocks]
 }
-flat_read_parasitics
+if {$flat_top_spef ne "none"} {
+  flat_read parasitics read_spef $flat_top_spef
+  foreach instance $flat_partitions {
+    flat_read parasitics "read_spef -path $instance" $flat_partition_spef
+  }
+}
 if {$flat_top_spef eq "none"} {
   puts "flat: no parasitics, wires are not timed"
 } else {
