@@ -5,8 +5,10 @@ NUM_CORES ?= 8
 
 # A stage reruns when the content of its inputs changes, whatever the file
 # dates say. Its key hashes its own inputs with the key of the stage before
-# it, and it leaves a stamp named by that key.
-chain_key = $(shell (echo $(1); cat $(sort $(2)) /dev/null) | sha256sum | cut -c1-16)
+# it, and it leaves a stamp named by that key. An input that is not there
+# yet, such as a view before its stage has run, counts as absent by name.
+chain_key = $(shell (echo $(1); for file in $(sort $(2)); do \
+    if [ -f "$$file" ]; then cat "$$file"; else echo "absent $$file"; fi; done) | sha256sum | cut -c1-16)
 
 .PHONY: kit synth-ring_stop floorplan-ring_stop place-ring_stop equiv-ring_stop \
         views-ring_stop picture-ring_stop place
@@ -55,7 +57,7 @@ RS_PLACE_KEY := $(call chain_key,$(RS_FLOOR_KEY),$(RS_PLACE_HOOKS))
 RS_CHECK_KEY := $(call chain_key,$(RS_PLACE_KEY),flow/scripts/check_place.tcl flow/scripts/write_def.tcl)
 RS_EQUIV_KEY := $(call chain_key,$(RS_CHECK_KEY),$(EQUIV_TOOL_FILES))
 RS_VIEWS_FROM_KEY := $(if $(wildcard $(RS_FINAL_STAMP)),$(RS_FINAL_KEY),$(RS_CHECK_KEY))
-RS_VIEWS_KEY := $(call chain_key,$(RS_VIEWS_FROM_KEY),flow/ring_stop/views.tcl)
+RS_VIEWS_KEY := $(call chain_key,$(RS_VIEWS_FROM_KEY),flow/ring_stop/views.tcl flow/scripts/view_derates.tcl)
 
 RS_SYNTH_STAMP := $(RS_DIR)/stamps/synth-$(RS_SYNTH_KEY)
 RS_FLOOR_STAMP := $(RS_DIR)/stamps/floorplan-$(RS_FLOOR_KEY)
@@ -140,11 +142,28 @@ $(RS_VIEWS_STAMP): | $(RS_CHECK_STAMP)
 	rm -f $(RS_DIR)/stamps/views-*
 	rm -f $(RS_DIR)/views/*.spef
 	mkdir -p $(RS_DIR)/views
-	for corner in slow fast typical; do \
+	$(if $(wildcard $(RS_FINAL_STAMP)),$(call views_signoff_rc,ring_stop,$(RS_DIR)/views_rc))
+	for entry in slow:SS fast:FF typical:TT; do \
+	    corner=$${entry%%:*}; code=$${entry##*:}; \
 	    $(RS_FLOW) run RUN_SCRIPT=$(abspath flow/ring_stop/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	        CORNERS=$$corner VIEWS_DIR=$(abspath $(RS_DIR)/views) || exit 1; \
+	        CORNERS=$$corner VIEWS_DIR=$(abspath $(RS_DIR)/views) VIEW_CONSTRAINTS=$(abspath $(RS_SDC)) \
+	        VIEW_SPEF=$(abspath $(RS_DIR)/views_rc)/parasitics/$$code.spef || exit 1; \
 	done
 	touch $@
+
+# Extract a routed level's parasitics as its sign-off does, by running that
+# one check of the sign-off command into a folder of its own, so that the
+# level's timing views are written on the wires that its sign-off times
+#   $(call views_signoff_rc,LEVEL,FOLDER)
+define views_signoff_rc
+	@echo "views: sign-off's extraction of $(1) into $(2)"
+	@mkdir -p $(2)
+	@signoff run signoff/$(1).toml --only parasitics --out $(abspath $(2)) -j 4 > $(2).log 2>&1; \
+	    grep -q '^PASS  parasitics' $(2).log \
+	        || { echo "views: FAIL the sign-off extraction of $(1) did not pass, see $(2).log"; exit 1; }; \
+	    for code in SS TT FF; do test -s $(2)/parasitics/$$code.spef \
+	        || { echo "views: FAIL $(2)/parasitics/$$code.spef is missing"; exit 1; }; done
+endef
 
 # Picture of the placed partition for runs/. It waits for the routed
 # partition, so that it shows the placement of the layout that is handed over.

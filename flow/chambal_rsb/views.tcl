@@ -8,8 +8,8 @@ set design $::env(DESIGN_NAME)
 file mkdir $views
 puts "views: $design from 6_final, corner $view_corner"
 
-# Read the routed design and its constraints without driving cells and
-# derates, as for the partition's views
+# Read the routed design and its constraints without driving cells, as for
+# the partition's views
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
@@ -22,17 +22,20 @@ close $target
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the wires and read them back, so that the timer sees them
+# Time with the parasitics that the top's sign-off extracts (VIEW_SPEF)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $views/${design}_$view_corner.spef
-write_spef $spef
-read_spef $spef
-puts "views: wrote $spef"
+if {![info exists ::env(VIEW_SPEF)] || ![file readable $::env(VIEW_SPEF)]} {
+  puts "views: ERROR $design needs the sign-off extraction in VIEW_SPEF"
+  exit 1
+}
+read_spef $::env(VIEW_SPEF)
+puts "views: parasitics $::env(VIEW_SPEF)"
 
-# Write the timing view
+# Write the timing view, then add the on-chip variation that the model
+# writer leaves out of its checks (flow/scripts/view_derates.tcl)
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
+source [file join [file dirname [info script]] .. scripts view_derates.tcl]
+view_derate_checks $views/${design}_$view_corner.lib $::env(VIEW_CONSTRAINTS)
 puts "views: wrote $views/${design}_$view_corner.lib"
 
 # Cut holes out of a list of rectangles {x1 y1 x2 y2}

@@ -16,8 +16,9 @@ foreach stage {6_final 5_route 4_cts 3_place} {
 puts "views: $design from $stage, corner $view_corner"
 
 # Read the design and the constraints. Driving cells are left out, because
-# the timing model would count them into every arc, and so are the derates,
-# which the top applies to the view as to any cell.
+# the timing model would count them into every arc. The stage's constraints
+# carry no derates; those of the committed constraints are added to the
+# view's checks below.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 set source [open $::env(RESULTS_DIR)/$stage.sdc]
@@ -30,16 +31,17 @@ close $target
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Time with the parasitics of the stage. The timer sees extracted wires only
-# once they are read back from SPEF.
+# Time the routed partition with the parasitics that its sign-off extracts
+# (VIEW_SPEF, one file a corner), so that the view and the partition's
+# sign-off see the same wires. Earlier stages estimate them.
 if {$stage in {6_final 5_route}} {
     set_propagated_clock [all_clocks]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $views/${design}_$view_corner.spef
-    write_spef $spef
-    read_spef $spef
-    puts "views: wrote $spef"
+    if {$stage ne "6_final" || ![info exists ::env(VIEW_SPEF)] || ![file readable $::env(VIEW_SPEF)]} {
+        puts "views: ERROR the routed $design needs the sign-off extraction in VIEW_SPEF"
+        exit 1
+    }
+    read_spef $::env(VIEW_SPEF)
+    puts "views: parasitics $::env(VIEW_SPEF)"
 } elseif {$stage eq "4_cts"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -47,8 +49,11 @@ if {$stage in {6_final 5_route}} {
     estimate_parasitics -placement
 }
 
-# Write the timing view
+# Write the timing view, then add the on-chip variation that the model
+# writer leaves out of its checks (flow/scripts/view_derates.tcl)
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
+source [file join [file dirname [info script]] .. scripts view_derates.tcl]
+view_derate_checks $views/${design}_$view_corner.lib $::env(VIEW_CONSTRAINTS)
 puts "views: wrote $views/${design}_$view_corner.lib"
 
 # Write the abstract and the netlist once
