@@ -8,17 +8,22 @@ SIGNOFF_REPORTS := $(BUILD)/signoff
 HANDOFF_JOBS := 4
 HANDOFF_CORNERS := slow typical fast
 TOP_VIEW_DIR := $(TOP_DIR)/views
+# The top's flow constraints, whose derates go into its views' checks
+TOP_VIEW_CONSTRAINTS = $(TOP_SDC)
 HANDOFF_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 
 # The top's views follow its routed database, and the collection follows
-# both levels' views and the files that it copies or runs
+# both levels' views, the files that it copies or runs, and sign-off's
+# extraction, whose SPEF it hands over
 HANDOFF_FILES := mk/handoff.mk flow/scripts/pin_order.tcl flow/kit/setup_kit.sh \
                  constraints/ring_stop.sdc constraints/ring_stop_func.sdc constraints/ring_stop_shift.sdc \
                  constraints/chambal_rsb_func.sdc constraints/chambal_rsb_shift.sdc \
                  scripts/handoff_views.tcl scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/handoff_compare.py
 
-TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY),flow/chambal_rsb/views.tcl $(RING_STOP_VIEWS)/ring_stop_typical.lib))
-HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(TOP_VIEW_KEY),$(HANDOFF_FILES)))
+TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY),flow/chambal_rsb/views.tcl flow/scripts/view_derates.tcl \
+    $(TOP_VIEW_CONSTRAINTS) $(RING_STOP_VIEWS)/ring_stop_typical.lib))
+HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(TOP_VIEW_KEY),$(HANDOFF_FILES) \
+    $(wildcard $(SIGNOFF_REPORTS)/*/parasitics/*.spef)))
 
 TOP_VIEW_STAMP = $(TOP_STAMPS)/views-$(TOP_VIEW_KEY)
 HANDOFF_STAMP = $(TOP_STAMPS)/handoff-$(HANDOFF_KEY)
@@ -46,9 +51,12 @@ $(TOP_STAMPS)/views-%: | $$(TOP_FINAL_STAMP)
 	rm -f $(TOP_STAMPS)/views-*
 	rm -rf $(TOP_VIEW_DIR)
 	mkdir -p $(TOP_VIEW_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
+	$(call views_signoff_rc,chambal_rsb,$(TOP_DIR)/views_rc)
+	for entry in $(HANDOFF_CORNER_CODES); do \
+	    corner=$${entry%%:*}; code=$${entry##*:}; \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/chambal_rsb/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	        CORNERS=$$corner VIEWS_DIR=$(abspath $(TOP_VIEW_DIR)) \
+	        CORNERS=$$corner VIEWS_DIR=$(abspath $(TOP_VIEW_DIR)) VIEW_CONSTRAINTS=$(abspath $(TOP_VIEW_CONSTRAINTS)) \
+	        VIEW_SPEF=$(abspath $(TOP_DIR)/views_rc)/parasitics/$$code.spef \
 	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(KIT_LIB_DIR))/fakeregfile_64x64.lib $(abspath $(RING_STOP_VIEWS))/ring_stop_typical.lib' \
 	        || exit 1; \
 	done
@@ -58,16 +66,24 @@ $(TOP_STAMPS)/views-%: | $$(TOP_FINAL_STAMP)
 
 handoff-files: $$(HANDOFF_STAMP)
 
-# Copy one level's files
+# Copy one level's files. The parasitics of each corner are those that the
+# level's sign-off run extracted and timed, with the date of their header
+# cleared, so that the same layout gives the same bytes.
 #   $(call handoff_level,NAME,RESULTS,VIEWS)
 define handoff_level
-	@echo "handoff: $(1): GDS, netlist, LEF abstract, Liberty and SPEF of each corner"
+	@echo "handoff: $(1): GDS, netlist, LEF abstract, Liberty of each corner, and sign-off's SPEF of each corner"
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	@cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	@cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	@cp $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	@for corner in $(HANDOFF_CORNERS); do \
-	    cp $(3)/$(1)_$$corner.lib $(3)/$(1)_$$corner.spef $(HANDOFF_DIR)/$(1)/ || exit 1; \
+	@for entry in $(HANDOFF_CORNER_CODES); do \
+	    corner=$${entry%%:*}; code=$${entry##*:}; \
+	    spef=$(SIGNOFF_REPORTS)/$(1)/parasitics/$$code.spef; \
+	    cp $(3)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; \
+	    if [ ! -s $$spef ]; then echo "handoff: FAIL $$spef is missing; run the sign-off of $(1) first"; exit 1; fi; \
+	    sed '1,10s/^\*DATE .*/*DATE ""/' $$spef > $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
+	    if ! cmp -s <(grep -v '^\*DATE ' $$spef) <(grep -v '^\*DATE ' $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef); then \
+	        echo "handoff: FAIL $(1)_$$corner.spef differs from $$spef in more than its date"; exit 1; fi; \
 	done
 endef
 
@@ -347,22 +363,21 @@ endef
 
 .PHONY: check-handoff selftest-handoff
 
-HANDOFF_FLAT_DIR = $(OWN_DIR)
 HANDOFF_CASES := tests/cases/handoff
 
 # Run the check on one folder, show the lines that match, and drop the
 # scratch kit copy
-#   $(call handoff_own_check,FOLDER,FLAT_DIR,WORK_DIR,LOG,SHOWN)
+#   $(call handoff_own_check,FOLDER,WORK_DIR,LOG,SHOWN)
 define handoff_own_check
-	env -i PATH="$$PATH" bash scripts/handoff_check.sh $(1) $(abspath $(KIT_SOURCE)) $(2) $(3) $(HANDOFF_JOBS) 2>&1 \
-	    | tee $(4) | grep -a --line-buffered -e '$(5)'; \
+	env -i PATH="$$PATH" bash scripts/handoff_check.sh $(1) $(abspath $(KIT_SOURCE)) $(2) $(HANDOFF_JOBS) 2>&1 \
+	    | tee $(3) | grep -a --line-buffered -e '$(4)'; \
 	status=$${PIPESTATUS[0]}; \
-	rm -rf $(3)/kit
+	rm -rf $(2)/kit
 endef
 
 check-handoff:
 	@mkdir -p $(OWN_DIR)
-	@$(call handoff_own_check,$(HANDOFF_DIR),$(HANDOFF_FLAT_DIR),$(OWN_DIR)/handoff,$(OWN_DIR)/handoff.log,^); \
+	@$(call handoff_own_check,$(HANDOFF_DIR),$(OWN_DIR)/handoff,$(OWN_DIR)/handoff.log,^); \
 	exit $$status
 
 # Build a small two-level hand-off from the base case, apply one bad case to
@@ -379,34 +394,30 @@ define handoff_case
 	    (cd $(2) && rm -f $$(cat $(abspath $(HANDOFF_CASES))/$(1)/removed.txt)); \
 	fi; \
 	for text in $(2)/*/*.gds.txt; do \
-	    python3 -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' \
+	    python3 -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); options = klayout.db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' \
 	        $$text $${text%.txt} && rm $$text || exit 1; \
 	done; \
 	$(MAKE) --no-print-directory handoff-manifest HANDOFF_DIR=$(2) HANDOFF_CHECKS=$(2).checks > /dev/null
 endef
 
 # The base case must pass and every bad case must fail on its own fault.
-# The flat timing figures are typed in as the lines of its logs.
 selftest-handoff:
-	@mkdir -p $(OWN_DIR)/selftest/handoff/flat/flat_timing; \
-	for figures in $(HANDOFF_CASES)/flat_timing/*.txt; do \
-	    cp $$figures $(OWN_DIR)/selftest/handoff/flat/flat_timing/$$(basename $$figures .txt).log; \
-	done; \
+	@mkdir -p $(OWN_DIR)/selftest/handoff; \
 	failed=0; \
-	for case in base $$(ls $(HANDOFF_CASES) | grep -v -x -e base -e flat_timing); do \
+	for case in base $$(ls $(HANDOFF_CASES) | grep -v -x -e base); do \
 	    folder=$(OWN_DIR)/selftest/handoff/$$case; \
 	    log=$(OWN_DIR)/selftest/handoff/$$case.log; \
 	    $(call handoff_case,$$case,$$folder/handoff); \
 	    if [ $$case = base ]; then \
 	        echo "selftest-handoff: the base case must pass"; \
-	        $(call handoff_own_check,$$folder/handoff,$(OWN_DIR)/selftest/handoff/flat,$$folder/work,$$log,^handoff_check: [A-Z]); \
+	        $(call handoff_own_check,$$folder/handoff,$$folder/work,$$log,^handoff_check: [A-Z]); \
 	        if [ $$status -eq 0 ]; then echo "selftest-handoff: base passed as it must"; \
 	        else echo "selftest-handoff: base failed (exit $$status), see $$log"; failed=$$((failed + 1)); fi; \
 	        continue; \
 	    fi; \
 	    pattern=$$(cat $(HANDOFF_CASES)/$$case/expected.txt); \
 	    echo "selftest-handoff: $$case must fail with '$$pattern'"; \
-	    $(call handoff_own_check,$$folder/handoff,$(OWN_DIR)/selftest/handoff/flat,$$folder/work,$$log,^handoff_check: [A-Z]); \
+	    $(call handoff_own_check,$$folder/handoff,$$folder/work,$$log,^handoff_check: [A-Z]); \
 	    if [ $$status -eq 1 ] && grep -q -F -- "$$pattern" $$log; then \
 	        echo "selftest-handoff: $$case failed as it must"; \
 	    else \

@@ -2,15 +2,14 @@
 # Hand-off check
 set -uo pipefail
 
-if [ $# -ne 5 ]; then
-    echo "handoff_check: ERROR usage: handoff_check.sh HANDOFF_DIR KIT_SOURCE FLAT_TIMING_DIR WORK_DIR JOBS"
+if [ $# -ne 4 ]; then
+    echo "handoff_check: ERROR usage: handoff_check.sh HANDOFF_DIR KIT_SOURCE WORK_DIR JOBS"
     exit 2
 fi
 folder=$(realpath -m "$1")
 kit_source=$2
-flat=$3
-work=$(realpath -m "$4")
-jobs=$5
+work=$(realpath -m "$3")
+jobs=$4
 scripts=$(realpath "$(dirname "$0")")
 partition=ring_stop
 top=chambal_rsb
@@ -44,7 +43,7 @@ if [ ! -d "$folder" ]; then
     finish
 fi
 rm -rf "$work"
-mkdir -p "$work/logs" "$work/timing"
+mkdir -p "$work/logs" "$work/timing" "$work/views"
 
 # Check that every view is there
 expected="kit/setup_kit.sh MANIFEST.txt $partition/$partition.sdc"
@@ -271,28 +270,69 @@ for level in $levels; do
         done
     done
 done
-echo "handoff_check: $top on the partition's views against the flat timing in $flat (stated, no bar):"
-printf 'handoff_check: %-6s %-8s %-6s %10s %10s %10s\n' mode corner check views flat difference
+# Time the top on the partition's timing views and flat, with the netlists
+# and parasitics of both levels, in each mode at each corner, with the top's
+# written constraints in both, so that both see the same budgets. The views
+# may nowhere give a partition pin more than 2 ps more setup or hold slack
+# than flat timing, except where flat timing leaves it more than 50 ps.
+kit_libs() {
+    local code=$1 vt group
+    for vt in R L SL; do
+        for group in AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%_nldm_220123 SIMPLE_%_nldm_211120; do
+            printf '%s ' "$work/kit/asap7/lib/NLDM/asap7sc7p5t_${group/\%/${vt}VT_$code}.lib"
+        done
+    done
+    printf '%s %s' "$work/kit/asap7/lib/NLDM/fakeregfile_64x64.lib" "$work/kit/asap7/lib/NLDM/fakeregfile_32x46.lib"
+}
+run_views() {
+    local method=$1 mode=$2 corner=$3 code=$4
+    local name=$method.$mode.$corner
+    VIEWS_METHOD=$method VIEWS_MODE=$mode VIEWS_CORNER=$corner VIEWS_PARTITION=$partition VIEWS_TOP=$top \
+    VIEWS_SDC=$folder/$top/${top}_$mode.sdc VIEWS_RESULT=$work/views/$name.txt VIEWS_LIBS="$(kit_libs "$code")" \
+    VIEWS_PARTITION_LIB=$folder/$partition/${partition}_$corner.lib \
+    VIEWS_PARTITION_NETLIST=$folder/$partition/$partition.v VIEWS_PARTITION_SPEF=$folder/$partition/${partition}_$corner.spef \
+    VIEWS_TOP_NETLIST=$folder/$top/$top.v VIEWS_TOP_SPEF=$folder/$top/${top}_$corner.spef \
+        sta -no_splash -threads 1 -exit "$scripts/views_compare.tcl" > "$work/views/$name.log" 2>&1
+    echo "$?" > "$work/views/$name.status"
+}
+export -f run_views kit_libs
+export top
+sessions=""
 for mode in func shift; do
-    for entry in slow:setup fast:hold; do
-        IFS=: read -r corner check <<< "$entry"
-        log=$flat/flat_timing/${mode}_$corner.log
-        result=$work/timing/$top.$mode.$corner.txt
-        line=$(grep -E "^flat_timing: (PASS|FAIL) $check/$mode/$corner WNS -?[0-9.]+ ps" "$log" 2>/dev/null | tail -n 1)
-        if [ -z "$line" ]; then
-            error "cannot read the $check figure of mode $mode at the $corner corner from $log"
-            continue
-        fi
-        [ -s "$result" ] || continue
-        flat_ps=$(sed -E 's/.* WNS (-?[0-9.]+) ps.*/\1/' <<< "$line")
-        read -r _ _ _ _ setup _ hold < "$result"
-        views_ns=$setup
-        [ $check = hold ] && views_ns=$hold
-        awk -v mode=$mode -v corner=$corner -v check=$check -v views="$views_ns" -v flat="$flat_ps" 'BEGIN {
-            printf "handoff_check: %-6s %-8s %-6s %10.1f %10.1f %+10.1f\n", mode, corner, check, views * 1000, flat, views * 1000 - flat
-        }'
+    for entry in slow:SS typical:TT fast:FF; do
+        for method in views flat; do
+            sessions+="$method $mode ${entry%%:*} ${entry##*:}"$'\n'
+        done
     done
 done
-echo "handoff_check: the flat timing has no typical corner"
+echo "handoff_check: $top on the partition's views against flat timing, $(grep -c . <<< "$sessions") sessions, $jobs at a time"
+printf '%s' "$sessions" | xargs -P "$jobs" -L 1 bash -c 'run_views "$@"' _
+compared=1
+while read -r method mode corner code; do
+    name=$method.$mode.$corner
+    if [ "$(cat "$work/views/$name.status" 2>/dev/null)" != 0 ] || [ ! -s "$work/views/$name.txt" ]; then
+        error "$top on the $method in mode $mode at the $corner corner did not time, see $work/views/$name.log"
+        grep -h '^views_compare: ERROR' "$work/views/$name.log" | sed 's/^/handoff_check:   /'
+        compared=0
+    fi
+done <<< "$(printf '%s' "$sessions")"
+# The kit's Liberty brings warning 1212 (timing groups from output ports) in
+# every session; any other warning of the timer is a fault.
+for log in "$work"/views/*.log; do
+    warnings=$(grep -E '^(Warning|Error)' "$log" | grep -c -v '^Warning 1212:')
+    if [ "$warnings" -gt 0 ]; then
+        fail "$warnings warnings in $log, such as: $(grep -E '^(Warning|Error)' "$log" | grep -v -m 1 '^Warning 1212:' | cut -c 1-160)"
+    fi
+done
+if [ $compared -eq 1 ]; then
+    python3 "$scripts/views_compare.py" "$work/views" "func shift" "slow typical fast" 2 50 > "$work/logs/views_compare.log" 2>&1
+    status=$?
+    sed 's/^views_compare:/handoff_check:/' "$work/logs/views_compare.log"
+    if [ $status -eq 1 ]; then
+        failures=$((failures + 1))
+    elif [ $status -ne 0 ]; then
+        error "cannot compare the views with flat timing, see $work/logs/views_compare.log"
+    fi
+fi
 
 finish

@@ -65,8 +65,9 @@ for level in levels.split():
     print(f"handoff_compare: {path}: {reports[level].get('verdict')}, on the GDS of this hand-off ({', '.join(sorted(judged))})")
 
 # Compare each worst slack with sign-off's, on sign-off's parasitics and on
-# the hand-off's own
-print("handoff_compare: worst slack in ps; the bar is the written SDC on sign-off's parasitics, within 1 ps")
+# the hand-off's own, which are sign-off's extraction with its date cleared.
+# Both must come within 1 ps.
+print("handoff_compare: worst slack in ps; the bar is the written SDC, on sign-off's parasitics and on the hand-off SPEF, within 1 ps")
 header = f"{'level':12} {'mode':6} {'corner':8} {'check':6} {'sign-off':>9} {'SDC':>9} {'diff':>7} {'SDC+SPEF':>9} {'diff':>7}"
 print(f"handoff_compare: {header}")
 misses = 0
@@ -88,7 +89,7 @@ for level in levels.split():
                 largest["bar"] = max(largest["bar"], abs(bar))
                 largest["spef"] = max(largest["spef"], abs(stated))
                 mark = ""
-                if abs(bar) > LIMIT_PS:
+                if abs(bar) > LIMIT_PS or abs(stated) > LIMIT_PS:
                     misses += 1
                     mark = "  FAIL"
                 print(f"handoff_compare: {level:12} {mode:6} {corner:8} {check:6} {reference:9.3f} {own[check]:9.3f} "

@@ -29,12 +29,21 @@ library (ring_stop_slow) {
       timing () {
         related_pin : "clk";
         timing_type : hold_rising;
-        rise_constraint (scalar) { values ("5"); }
-        fall_constraint (scalar) { values ("5"); }
+        rise_constraint (scalar) { values ("22"); }
+        fall_constraint (scalar) { values ("22"); }
       }
     }
     pin (ring_out) {
       direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "1'b1";
+        cell_rise (scalar) { values ("60"); }
+        cell_fall (scalar) { values ("60"); }
+        rise_transition (scalar) { values ("20"); }
+        fall_transition (scalar) { values ("20"); }
+      }
       timing () {
         related_pin : "clk";
         timing_type : rising_edge;
