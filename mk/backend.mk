@@ -19,7 +19,7 @@ RS_BACK_FLOW = $(RS_FLOW) DELAY_CELLS_BARRED= REPAIR_MARGIN=10
 RS_CTS_HOOKS := flow/ring_stop/cts_pre.tcl flow/ring_stop/cts_post.tcl
 RS_GRT_HOOKS := flow/ring_stop/grt_pre.tcl flow/ring_stop/grt_post.tcl
 RS_ROUTE_HOOKS := flow/ring_stop/route_post.tcl flow/ring_stop/eco.tcl
-RS_FINAL_HOOKS := flow/ring_stop/fill_post.tcl flow/ring_stop/final_post.tcl
+RS_FINAL_HOOKS := flow/ring_stop/fill_post.tcl flow/ring_stop/final_post.tcl scripts/gds_no_timestamps.py
 
 RS_CTS_KEY = $(call once,cts,$(call chain_key,$(RS_CHECK_KEY),$(RS_CTS_HOOKS) mk/backend.mk))
 RS_GRT_KEY = $(call once,grt,$(call chain_key,$(RS_CTS_KEY),$(RS_GRT_HOOKS)))
@@ -64,7 +64,8 @@ $(RS_STAMPS)/route-%: | $$(RS_GRT_STAMP)
 	$(RS_BACK_FLOW) run RUN_SCRIPT=$(abspath flow/ring_stop/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
 	touch $@
 
-# Fill, final report with the layout and netlist, GDS merge
+# Fill, final report with the layout and netlist, GDS merge. The GDS loses
+# its time stamps, so that the same database always gives the same bytes.
 
 final-ring_stop: $$(RS_FINAL_STAMP)
 
@@ -73,6 +74,7 @@ $(RS_STAMPS)/final-%: | $$(RS_ROUTE_STAMP)
 	rm -f $(RS_STAMPS)/final-*
 	$(RS_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	test -s $(RS_RESULTS)/6_final.gds
+	python3 scripts/gds_no_timestamps.py $(RS_RESULTS)/6_1_merged.gds $(RS_RESULTS)/6_final.gds
 	touch $@
 
 # Views of the routed partition. A make of its own reads the final stamp, so

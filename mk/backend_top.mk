@@ -18,7 +18,8 @@ TOP_BACK_FLOW = $(TOP_FLOW) DELAY_CELLS_BARRED=
 
 TOP_CTS_HOOKS := flow/chambal_rsb/clock_setup.tcl flow/chambal_rsb/clock_repair.tcl flow/chambal_rsb/clock_report.tcl mk/backend_top.mk
 TOP_ROUTE_HOOKS := flow/chambal_rsb/route_setup.tcl flow/chambal_rsb/route_repair.tcl
-TOP_FINAL_HOOKS := flow/chambal_rsb/final_rc.tcl flow/chambal_rsb/final_checks.tcl flow/chambal_rsb/ir_drop.tcl
+TOP_FINAL_HOOKS := flow/chambal_rsb/final_rc.tcl flow/chambal_rsb/final_checks.tcl flow/chambal_rsb/ir_drop.tcl \
+                   scripts/gds_no_timestamps.py
 
 # The partition's GDS goes into the merge, so its content is part of the key
 RING_STOP_GDS := $(BUILD)/ring_stop/flow/results/asap7/ring_stop/base/6_final.gds
@@ -55,7 +56,7 @@ $(TOP_STAMPS)/route-%: | $$(TOP_CTS_STAMP)
 	touch $@
 
 # Fill cells, final report with the drop analysis, DEF, and the GDS merged
-# with the partitions' GDS and the kit's cells
+# with the partitions' GDS and the kit's cells, without time stamps
 
 final-chambal_rsb: $$(TOP_FINAL_STAMP)
 
@@ -64,6 +65,7 @@ $(TOP_STAMPS)/final-%: | $$(TOP_ROUTE_STAMP) $$(RING_STOP_GDS)
 	rm -f $(TOP_STAMPS)/final-*
 	$(TOP_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	test -s $(TOP_RESULTS)/6_final.gds
+	python3 scripts/gds_no_timestamps.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	touch $@
 
 # The partition is finished by its own target. It is not built from here,
