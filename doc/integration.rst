@@ -27,21 +27,23 @@ in it begins with the level's name (``LEVEL`` below).
 Item                File in ``build/handoff/``               How it is made                                         State
 =================== ======================================== ====================================================== =======
 Routed GDS          ``LEVEL/LEVEL.gds``                      The flow's GDS merge of the final layout with the      Built
-                                                             kit's cells. The top's also takes in ``ring_stop.gds``
-                                                             for its four partitions.
+                                                             kit's cells, without time stamps. The top's also
+                                                             takes in ``ring_stop.gds`` for its four partitions.
 LEF abstract        ``LEVEL/LEVEL.lef``                      Written from the final database. The partition's       Built
                                                              blocks M1 to M6 and has its supplies on M6. The top's
                                                              blocks M1 to M7 with the keep-out open on M1 to M5
                                                              and the implant layers, and has its M8 and M9 straps
                                                              as VDD and VSS pins.
-Liberty             ``LEVEL/LEVEL_slow.lib``,                A timing model of the final database with its          Built
-                    ``LEVEL_typical.lib``,                   extracted wires, one corner a session, from the
-                    ``LEVEL_fast.lib``                       flow's constraints without driving cells and derates.
+Liberty             ``LEVEL/LEVEL_slow.lib``,                A timing model of the final database on sign-off's     Built
+                    ``LEVEL_typical.lib``,                   extraction, one corner a session, from the flow's
+                    ``LEVEL_fast.lib``                       constraints without driving cells. Its setup and hold
+                                                             tables carry the level's derates (see Timing views
+                                                             below).
 Netlist             ``LEVEL/LEVEL.v``                        The flow's final netlist, scan chains stitched,        Built
                                                              without fill and tap cells.
-SPEF                ``LEVEL/LEVEL_slow.spef``,               Extracted from the final database in the session of    Built
-                    ``LEVEL_typical.spef``,                  each Liberty view.
-                    ``LEVEL_fast.spef``
+SPEF                ``LEVEL/LEVEL_slow.spef``,               The parasitics that the level's sign-off run           Built
+                    ``LEVEL_typical.spef``,                  extracted and timed at each corner, with the date in
+                    ``LEVEL_fast.spef``                      the header cleared.
 SDC                 ``LEVEL/LEVEL_func.sdc``,                Written for the routed layout from the committed       Built
                     ``LEVEL_shift.sdc``, and                 constraints of each mode, and the partition's flow
                     ``ring_stop/ring_stop.sdc``              constraints (see Hand-off constraints and their
@@ -63,12 +65,13 @@ unchanged. To check a copy of the folder, run this in it::
     awk '!/^#/ {print $3 "  " $1}' MANIFEST.txt | sha256sum -c
 
 The top's netlist instantiates ``ring_stop`` four times, and the partition's netlist gives its module. ASAP7 has one
-set of extraction rules, so the three SPEF files of a level carry the same parasitics.
+set of extraction rules, so the three SPEF files of a level carry the same parasitics. Each file of the folder is
+written without time stamps, so the same layouts give the same bytes, and the manifest's checksums repeat from one
+build to the next.
 
-Both levels of release 1.0 passed their whole sign-off and the release bars on layouts built from a clean checkout
-(release-1), with the top's grid of chambal_rsb-pdn-2 and with power and drop judged over the bench's full-rate
-window. Those layouts equal the ones of ring_stop-signoff-4 and chambal_rsb-signoff-2, and every figure of the two runs
-repeated. Each figure below is that of the run that it names.
+Both levels of release 1.0.1 passed their whole sign-off and the release bars on layouts built from a clean checkout
+(release-2). The partition's layout is that of release 1.0. The top was built again on the partition's corrected
+timing views (chambal_rsb-signoff-3). Each figure below is that of the run that it names.
 
 
 Outline and pins
@@ -402,9 +405,15 @@ Known weaknesses
    * - North and south pin positions move with each rebuild
      - As designed. Take them from the pin order file of your hand-off.
      - Outline and pins above
-   * - The top's timing views read 40.6 ps more setup slack than flat timing
-     - Open. The cause is not analysed, so take the flat figure as the block's.
-     - Hand-off constraints and their check below
+   * - The partition's timing views against flat timing
+     - Fixed in 1.0.1. The views carry the derates and the boundary wire in their checks, and the hand-off check holds
+       them within 2 ps of flat timing wherever flat timing leaves 50 ps or less. Above 50 ps they are up to 7.8 ps
+       kinder on setup and 18.0 ps on hold, which was not analysed further.
+     - Timing views, and The hand-off check, below
+   * - Flat timing of release 1.0
+     - Fixed in 1.0.1. The check read the partitions' parasitics twice, so its figures of release 1.0 (+4.1 ps setup,
+       +13.4 ps hold) were too low.
+     - Timing views below
    * - Completion order between rings and fairness among waiting completions
      - Free by the interface. The bench bounds a wait only while the completion port is idle.
      - Chambal-RSB verification, section What the bench does not check
@@ -447,16 +456,16 @@ Each written file begins with a header that says it is generated and must not be
 the layout with their SHA-256. Regenerate the files with ``make handoff`` whenever the layout or the constraints
 change, because a reference pin belongs to one layout.
 
-On the layouts that last passed sign-off (``ring_stop.gds`` SHA-256 ``6804c400``, ``chambal_rsb.gds``
-``407a1838``) the generator chose these pins:
+On the layouts that last passed sign-off (``ring_stop.gds`` SHA-256 ``636a5fc2``, ``chambal_rsb.gds``
+``5a83fff3``) the generator chose these pins:
 
 =============== ========== ============================================================================== ===================
 Level           Clock      Reference pin                                                                  Mean arrival (ps),
                                                                                                           slow, typical, fast
 =============== ========== ============================================================================== ===================
-``ring_stop``   ring_clk   ``u_outstanding_table.entry_tag[657]$_DFFE_PP_/CLK``                           188.8, 131.6, 100.5
-``chambal_rsb`` ring_clk   ``u_register_file.gen_ring[1].u_ring_counters.orphan_count[6]$_SDFF_PP0_/CLK`` 343.0, 247.3, 192.4
-``chambal_rsb`` fab_clk    ``u_ahb_slave.read_data[10]$_DFFE_PP_/CLK``                                    141.4, 100.7, 77.6
+``ring_stop``   ring_clk   ``r4_request[62]$_DFF_P_/CLK``                                                 179.0, 125.7, 96.6
+``chambal_rsb`` ring_clk   ``u_request_steering.head_data[7]$_DFFE_PP_/CLK``                              335.6, 238.1, 182.6
+``chambal_rsb`` fab_clk    ``u_ahb_slave.access_write_data[7]$_DFFE_PP_/CLK``                             149.1, 106.3, 82.0
 =============== ========== ============================================================================== ===================
 
 Timing of the written constraints
@@ -466,63 +475,80 @@ After the views are collected, ``make handoff`` times each level with its writte
 session as sign-off does, with propagated clocks and on-chip variation, and compares the worst setup and hold slack
 with the figures in sign-off's report of that level. It first checks that the report was made on the GDS files of
 the folder, and it stops the collection before the manifest is written when any slack differs from sign-off's by more
-than 1 ps. The bar is taken on sign-off's own parasitics, so that it judges the constraints alone. Each session is
-also run on the folder's SPEF, and that difference is printed without a bar. You can run the step on its own with
-``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPORTS=...``. Run sign-off on the new layouts before ``make handoff``,
-or the step stops on the report of the older ones.
+than 1 ps. Each session is run twice, on sign-off's own parasitics and on the folder's SPEF, and both must meet the
+bar. The folder's SPEF is sign-off's extraction with the date of its header cleared, so the two columns agree. You can
+run the step on its own with ``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPORTS=...``. Run sign-off on the new
+layouts before ``make handoff``, because the step reads sign-off's report and extraction.
 
-On the release layouts (release-1) the step gave the following worst slacks (ps). The written constraints time
-within 0.54 ps of sign-off in every mode and corner.
+On the release layouts (release-2) the step gave the following worst slacks (ps). The written constraints time
+within 0.40 ps of sign-off in every mode and corner, on either parasitics.
 
 =============== ====== ======= ====== ======== ============= ========== ==============
 Level           Mode   Corner  Check  Sign-off Written SDC   Difference On the hand-off
                                                (sign-off RC)            SPEF
 =============== ====== ======= ====== ======== ============= ========== ==============
-``ring_stop``   func   slow    setup    46.149        45.801     -0.348         42.596
-``ring_stop``   func   slow    hold     37.121        37.115     -0.006         36.816
-``ring_stop``   func   typical setup   142.742       142.757     +0.015        140.455
-``ring_stop``   func   typical hold     21.614        21.604     -0.010         21.500
-``ring_stop``   func   fast    setup   188.189       188.101     -0.088        187.642
-``ring_stop``   func   fast    hold     11.987        11.637     -0.350         11.692
-``ring_stop``   shift  slow    setup  6346.149      6345.802     -0.347       6342.596
-``ring_stop``   shift  slow    hold     37.121        37.115     -0.006         36.816
-``ring_stop``   shift  typical setup  6483.540      6483.555     +0.015       6480.229
-``ring_stop``   shift  typical hold     21.614        21.604     -0.010         21.500
-``ring_stop``   shift  fast    setup  6549.558      6549.470     -0.088       6548.754
-``ring_stop``   shift  fast    hold     11.987        11.637     -0.350         11.692
-``chambal_rsb`` func   slow    setup    43.217        42.681     -0.536         44.679
-``chambal_rsb`` func   slow    hold     45.277        44.863     -0.414         46.670
-``chambal_rsb`` func   typical setup   201.421       201.326     -0.095        204.861
-``chambal_rsb`` func   typical hold     24.021        23.893     -0.128         25.096
-``chambal_rsb`` func   fast    setup   287.442       287.462     +0.020        286.958
-``chambal_rsb`` func   fast    hold     11.227        11.205     -0.022         12.134
-``chambal_rsb`` shift  slow    setup   148.973       148.973     +0.000        137.197
-``chambal_rsb`` shift  slow    hold     45.277        44.863     -0.414         46.670
-``chambal_rsb`` shift  typical setup   432.748       432.748     +0.000        428.618
-``chambal_rsb`` shift  typical hold     24.021        23.893     -0.128         25.096
-``chambal_rsb`` shift  fast    setup   585.603       585.603     +0.000        582.753
-``chambal_rsb`` shift  fast    hold     11.227        11.205     -0.022         12.134
+``ring_stop``   func   slow    setup    46.149        45.801     -0.348         45.801
+``ring_stop``   func   slow    hold     37.121        37.115     -0.006         37.115
+``ring_stop``   func   typical setup   142.742       142.757     +0.015        142.757
+``ring_stop``   func   typical hold     21.614        21.604     -0.010         21.604
+``ring_stop``   func   fast    setup   188.189       188.101     -0.088        188.101
+``ring_stop``   func   fast    hold     11.987        11.637     -0.350         11.637
+``ring_stop``   shift  slow    setup  6346.149      6345.802     -0.347       6345.802
+``ring_stop``   shift  slow    hold     37.121        37.115     -0.006         37.115
+``ring_stop``   shift  typical setup  6483.540      6483.555     +0.015       6483.555
+``ring_stop``   shift  typical hold     21.614        21.604     -0.010         21.604
+``ring_stop``   shift  fast    setup  6549.558      6549.470     -0.088       6549.470
+``ring_stop``   shift  fast    hold     11.987        11.637     -0.350         11.637
+``chambal_rsb`` func   slow    setup    46.852        47.250     +0.398         47.250
+``chambal_rsb`` func   slow    hold     42.805        42.523     -0.282         42.523
+``chambal_rsb`` func   typical setup   199.757       199.757     +0.000        199.757
+``chambal_rsb`` func   typical hold     22.534        22.534     +0.000         22.534
+``chambal_rsb`` func   fast    setup   279.020       279.020     +0.000        279.020
+``chambal_rsb`` func   fast    hold      9.768         9.768     +0.000          9.768
+``chambal_rsb`` shift  slow    setup   111.300       111.300     +0.000        111.300
+``chambal_rsb`` shift  slow    hold     42.805        42.523     -0.282         42.523
+``chambal_rsb`` shift  typical setup   406.600       406.600     +0.000        406.600
+``chambal_rsb`` shift  typical hold     22.534        22.534     +0.000         22.534
+``chambal_rsb`` shift  fast    setup   566.796       566.796     +0.000        566.796
+``chambal_rsb`` shift  fast    hold      9.768         9.768     +0.000          9.768
 =============== ====== ======= ====== ======== ============= ========== ==============
 
 Note the following limits of the written constraints:
 
 - Sign-off times one corner a session, so it picks the register nearest the mean at that corner alone, and picks a
   different one at each corner. The written file names one pin for all three corners, which is why its slacks differ
-  from sign-off's by up to 0.54 ps.
-- The pins are chosen on sign-off's extraction, because the folder's SPEF puts the clock arrivals about 1 to 2 ps
-  later. Chosen on the folder's SPEF, one slack of the release run differed by 1.11 ps (``ring_stop`` hold at the
-  slow corner).
-- The folder's SPEF is the flow's extraction, not sign-off's. Timed on it, the top's setup slack in scan shift is
-  11.8 ps below sign-off's at the slow corner, and the partition's up to 3.6 ps. Until both extractions agree, take
-  the sign-off column as the block's timing.
+  from sign-off's by up to 0.40 ps.
+- Release 1.0 handed over the flow's own extraction, on which the top's setup slack in scan shift was 11.8 ps below
+  sign-off's at the slow corner. Release 1.0.1 hands over sign-off's extraction.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written by the flow's timing-model writer, one corner a session, on the parasitics that the
+level's sign-off extracts. The writer takes the derates out of the session while it works, so its setup and hold
+tables hold the level's internal data and clock delays underated, and the level above derates only delay arcs, never
+check arcs. Each table therefore gets the cost of the level's own derates, measured for each input and clock as the
+fall of the worst slack from that input when the derates are applied. The view also gives each input one lumped
+capacitance for its wire inside. Your driver is timed against that lumped load, which is slower than against the
+distributed wire, so data arrive later than in flat timing. That is pessimistic for setup and kind for hold, so each
+hold table also gets the delay of its input's wire from the pin to its farthest load. The clock-to-output arcs are
+delays, which you derate yourself, and stay as written. At the slow corner the partition's setup tables rose by up to
+24.5 ps and its hold tables by up to 28.2 ps.
+
+Release 1.0's views left both out. Its top read 40.6 ps more setup slack on the views than the own flat timing check.
+The paths showed three causes: the flat check read each partition's parasitics twice, which doubles their wire
+capacitance, so the flat figure itself was about 20 ps too low on the worst path; the flat check found its port budgets at the mean of
+all registers, the partitions' among them, and sign-off at the mean of the top's alone; and the views lacked the
+derates on their checks and the boundary wire on hold, so they were up to 25 ps kinder on setup and 15 ps on hold at
+the partition's inputs. The flat check now reads the parasitics once, and the views carry both corrections.
 
 The hand-off check
 ~~~~~~~~~~~~~~~~~~
 
 ``make check-handoff HANDOFF_DIR=...`` checks a hand-off folder as you receive it. It runs the check in an empty
 environment with ``PATH`` only, makes the kit copy with the folder's own ``kit/setup_kit.sh`` in a scratch folder,
-and reads nothing else but the figures of the flat timing check (``HANDOFF_FLAT_DIR``, ``build/own_checks`` by
-default). It fails on any missing file, warning of the readers, unread line or tool error. It checks the following:
+and reads nothing else. It fails on any missing file, warning of the readers, unread line or tool error. It checks the
+following:
 
 - every expected file is present, and the folder matches ``MANIFEST.txt`` in both directions
 - no file, netlist cell, Liberty cell, LEF macro or GDS structure of ``fakeregfile_128x64`` is in the folder or the kit
@@ -534,31 +560,36 @@ default). It fails on any missing file, warning of the readers, unread line or t
   and the partition's flow constraints read as a third mode
 - the top links against the partition's abstract and each corner's timing view, and every bit that the netlist
   connects to a partition reaches a pin of the abstract
+- the top timed on the partition's views never gives a partition pin more than 2 ps more setup or hold slack than flat
+  timing across the hierarchy, in either mode at any corner, except where flat timing leaves that pin more than 50 ps
 
-It prints each level's worst slacks and the top's difference from the flat timing across the hierarchy, which times
-setup at the slow corner and hold at the fast one. The difference is stated and is not a bar, because the timing
-views abstract the partition's paths and its own clock arrivals. On the release layouts (release-1) the check passed,
-with these figures (ps):
+For the last item the top is timed twice in each mode at each corner, on the views and flat with the partition's
+netlist and SPEF in each instance, both with the folder's written constraints of the mode, so that both see the same
+port budgets. The worst slack of the paths through each partition pin is compared pin by pin. On the release layouts
+(release-2) the views were at most 1.6 ps kinder than flat timing at any pin with 50 ps or less of flat slack. Where flat
+timing leaves more than 50 ps, which the bar allows, they were up to 7.8 ps kinder on setup (``completion_done_entry``
+at 298 ps of flat slack) and 18.0 ps kinder on hold (``snoop_data`` outputs at 150 ps or more). The cause of those two was not
+analysed further. The worst paths of each pin group in functional
+mode were these (slack in ps, the pin that is worst in flat timing):
 
-====== ======= ====== ==================== ============ ==========
-Mode   Corner  Check  Top on partition     Flat timing  Difference
-                      views
-====== ======= ====== ==================== ============ ==========
-func   slow    setup  44.7                 4.1          +40.6
-func   fast    hold   12.1                 13.4         -1.3
-shift  slow    setup  137.2                137.2        -0.0
-====== ======= ====== ==================== ============ ==========
+============ ====== ======== ======== ======== ========
+Group        Dir.   Setup at SS       Hold at FF
+                    Views    Flat     Views    Flat
+============ ====== ======== ======== ======== ========
+ring         input      48.3     46.7      9.8     10.8
+ring         output    102.8    104.9     79.5     78.7
+feedthrough  input     231.1    229.5     15.6     16.7
+feedthrough  output    116.4    118.7     79.3     79.3
+local        input      47.2     45.7     33.6     34.5
+local        output     92.3     93.8     65.9     63.8
+completion   input     122.0    126.7    102.0    121.9
+completion   output     77.7     84.0     46.4     45.7
+test         input     149.9    147.8     37.5     38.3
+test         output    195.3    196.6    100.0     99.2
+============ ====== ======== ======== ======== ========
 
-The views give the top 40.6 ps more setup slack than the flat timing at the slow corner in functional mode. The worst
-flat path (``snoop2_ready`` into ``u_ring_stop2``'s discard counter) ends at a register inside the partition, which
-the timing view sees only as a setup arc at the partition pin. The cause of the difference has not been analysed, so
-take the flat figure as the block's. The flat timing has no typical corner. Pin positions are not compared between
-the pin order and the abstract.
-
-The written constraints timed each level within 0.35 ps (partition) and 0.54 ps (top) of sign-off's worst slacks in
-every mode and corner, on sign-off's parasitics. The reference pins are picked on those parasitics, because the
-hand-off's own SPEF puts the clock arrivals 1 to 2 ps later. On the hand-off's SPEF the slacks differ by up to 11.8 ps
-(top, shift, slow), which is stated and not a bar.
+Every group's figures in both modes at the three corners are in runs/views-1.rst, with those of release 1.0's views,
+which miss the bar at 1,704 pin checks (up to 25.1 ps kinder on setup and 15.5 ps on hold).
 
 ``make selftest-handoff`` builds a small two-level folder from ``tests/cases/handoff/base`` and runs the check on it
 and on each bad case, each of which is the base with a few files replaced or removed:
@@ -567,6 +598,8 @@ and on each bad case, each of which is the base with a few files replaced or rem
 Case                     Fault                                                        Caught by
 ======================== ============================================================ =============================
 ``base``                 None, the check must pass                                    
+``kind_view``            The partition's slow view with the hold checks of release    The views against flat timing
+                         1.0, without the derates and the boundary wire
 ``dropped_pin``          ``ring_out`` missing from the partition's abstract           Pin comparison and the top's
                                                                                       link
 ``missing_corner``       ``chambal_rsb_typical.lib`` removed                          The file list

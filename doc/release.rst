@@ -1,5 +1,38 @@
-Chambal-RSB release 1.0
-=======================
+Chambal-RSB releases
+====================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects what chip integration receives from release 1.0, with no RTL change. The figures come from one
+run on a clean checkout of commit 4c53bf6 with an empty build folder (``make signoff``, then ``make release``), whose
+records are in ``runs/release-2.txt``. Both levels give SIGNOFF PASS and pass the release bars, and the own checks pass
+8 of 8. The release commit differs from 4c53bf6 only in the records, the documents and the README.
+
+What changed:
+
+- The partition's timing views carry the derates of its constraints in every setup and hold table, and each hold
+  table the delay of its input's wire inside. The top on the views is now at most 1.6 ps kinder than flat timing at
+  any partition pin with 50 ps or less of flat slack, and the hand-off check makes that a bar (``runs/views-1.rst``).
+  The top was built again on the new views. Its sign-off setup margin is +46.9 ps (1.0: +43.2) and its hold margin
+  +9.8 ps (1.0: +11.2), the true figure on the corrected views (``runs/chambal_rsb-signoff-3.rst``).
+- The own flat timing check read each partition's parasitics twice, which doubled their wire capacitance, so its
+  figures of release 1.0 were too low. It now reads them once, from sign-off's extraction, and gives +25.5 ps setup
+  and +14.6 ps hold.
+- The hand-off SPEF of each level and corner is the extraction that its sign-off run timed, with the header date
+  cleared, and the written constraints time within 0.40 ps of sign-off on it. The timing views are written on the same
+  extraction.
+- Every GDS of the flow and of the hand-off is written without time stamps. The own check ``check-gds-repeat`` writes
+  each level twice more from its database and finds one checksum. ``make`` prints no error for views that are not
+  built yet.
+- The partition's layout, its sign-off and its figures are those of release 1.0.
+
+What stays open: the weaknesses of 1.0 below, except the two that 1.0.1 fixes (the views against flat timing and the
+GDS time stamps). Above 50 ps of flat slack the views are up to 7.8 ps kinder on setup and 18.0 ps on hold, which was
+not analysed further. The monitor's wires still have no way out of the keep-out.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Chambal-RSB to chip integration: the hardened partition ``ring_stop`` and the top
 ``chambal_rsb`` with its four copies, on ASAP7 at a 1.0 GHz ring clock. Both levels give SIGNOFF PASS and pass the
@@ -10,7 +43,7 @@ commit 1ab2adc changed only the hand-off constraint writer, and ``make handoff``
 in the same checkout. Later commits change only the make signoff summary line, the documents and the records.
 
 What 1.0 holds
---------------
+~~~~~~~~~~~~~~
 
 ========================================= ==========================================================================
 Item                                      State
@@ -31,8 +64,8 @@ The targets and their measured figures are in the README's table, from the same 
 integration notes and the specification are Chambal-RSB interface, Chambal-RSB integration and Chambal-RSB
 specification.
 
-What stays open
----------------
+What stays open in 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is open against a limit: the pending list is empty. These are known weaknesses, each with its reason:
 
@@ -44,13 +77,16 @@ Nothing is open against a limit: the pending list is empty. These are known weak
 - The static drop with every macro port clocked in every cycle, which no traffic reaches, is 2.45% a rail by the
   project's own analysis, within 3% but above the figure that sign-off judges at the full-rate workload.
 - The top's timing views give more setup slack than the flat timing across the levels, and the cause is not analysed.
-  Take the flat figure as the block's.
+  Take the flat figure as the block's. (Fixed in 1.0.1.)
 - Under full load the completion port serves the four rings unevenly, so one ring's completions can wait hundreds of
   cycles. The interface leaves the order between rings free.
-- A GDS written again carries new time stamps, so its checksum changes although its content does not.
+- A GDS written again carries new time stamps, so its checksum changes although its content does not. (Fixed in
+  1.0.1.)
 
 How to rebuild each view
 ------------------------
+
+This holds for both releases.
 
 Every view is rebuilt from the committed files. Each stage reruns only when the content of its inputs changes.
 

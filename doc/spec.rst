@@ -739,7 +739,7 @@ Estimates and measured figures
 Figure                                       Plan's estimate     Measured              Run
 ============================================ =================== ===================== ===============================
 Cells per partition                          22,000              18,645                ring_stop-signoff-4
-Cells at the top                             6,000 (was 12,000)  4,219                 chambal_rsb-signoff-2
+Cells at the top                             6,000 (was 12,000)  4,185                 chambal_rsb-signoff-3
 Average cell area                            0.126 um²           0.135 um²             Synthesis of ``ring_stop``
 Partition outline                            118.8 x 56.16 um    120.744 x 58.32 um    Floorplan of ``ring_stop``
 Outline                                      251.6 x 156.3 um    256.088 x 160.84 um   Floorplan of ``chambal_rsb``

@@ -41,3 +41,5 @@ make-signoff-1,both,signoff,35.5 / 50.8,0.0,9.8 / 11.8,0,0,3056 / 1195,"make sig
 ring_stop-signoff-4,ring_stop,signoff,46.1,0.0,12.0,0,0,3082,"whole sign-off PASS with the collision fix and the full-rate workload; IR 0.30% at 21.96 mW (chambal_rsb-signoff-2)"
 chambal_rsb-signoff-2,chambal_rsb,signoff,43.2,0.0,11.2,0,0,1252,"whole sign-off PASS on the grid of chambal_rsb-pdn-2; IR 1.13% at 107.5 mW with the partitions at 21.96 mW (chambal_rsb-signoff-2)"
 release-1,both,signoff,46.1 / 43.2,0.0,12.0 / 11.2,0,0,3082 / 1252,"release 1.0 on a clean checkout of 4cb426e: SIGNOFF PASS and release bars at both levels; hand-off and own checks 7 of 7 after 1ab2adc; figures equal the record"
+chambal_rsb-signoff-3,chambal_rsb,signoff,46.9,0.0,9.8,0,0,1255,"whole sign-off PASS on the partition's corrected views (views-1), rebuilt from synthesis in release-2; flat +25.5 / +14.6 ps"
+release-2,both,signoff,46.1 / 46.9,0.0,12.0 / 9.8,0,0,3082 / 1255,"release 1.0.1 on a clean checkout of 4c53bf6: SIGNOFF PASS and release bars at both levels; hand-off within 0.40 ps and views within 2 ps of flat; own checks 8 of 8"

@@ -11,30 +11,31 @@ withdrawn, and both tables are rebanked onto two-port 64x64 macros.
 
 The specification is [doc/spec.rst](doc/spec.rst), every port and register is in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what a chip team gets
-and must provide, and [doc/release.rst](doc/release.rst) is the note of release 1.0.
+and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0 and 1.0.1.
 [doc/design_review.rst](doc/design_review.rst) lists the faults found in the plan with their fixes and covering runs, [doc/verification.rst](doc/verification.rst) the bench's runs, and [doc/models.rst](doc/models.rst)
 the protocol models.
 
 ## Targets and results
 
-Measured on the routed levels of release 1.0 by `make signoff` and `make release` on a clean checkout of commit
-4cb426e with an empty build folder (runs/release-1.txt). The hand-off step and the own checks were run again after
-commit 1ab2adc, which changed only the hand-off constraint writer. The figures equal those recorded in runs/signoff.csv.
+Measured on the routed levels of release 1.0.1 by `make signoff` and `make release` on a clean checkout of commit
+4c53bf6 with an empty build folder (runs/release-2.txt). The partition's layout and figures are those of release 1.0;
+the top was rebuilt on the partition's corrected timing views (runs/chambal_rsb-signoff-3.rst).
 
 | Target | Limit | `ring_stop` | `chambal_rsb` | Measured by |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +46.1 ps | +43.2 ps | sign-off slack |
-| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +12.0 ps | +11.2 ps | sign-off slack |
-| Setup in shift at 100 MHz | WNS >= 0 | +6,346 ps | +149.0 ps (a 1 ns crossing bound) | sign-off slack |
-| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +4.1 / +13.4 ps | own check, flat timing |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +46.1 ps | +46.9 ps | sign-off slack |
+| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +12.0 ps | +9.8 ps | sign-off slack |
+| Setup in shift at 100 MHz | WNS >= 0 | +6,346 ps | +111.3 ps (a 1 ns crossing bound) | sign-off slack |
+| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +25.5 / +14.6 ps | own check, flat timing |
+| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 1.6 ps at most | hand-off check |
 | Port budgets (ring 450, local 400, AHB 900 ps) | as the limits | the partition's own | met | sign-off sdc, slack |
-| Port-register skew | 30 ps | 6.0 ps | 3.3 ps | sign-off clocks |
-| Clock slew at typical | 60 ps | 36.5 ps | 25.8 ps | sign-off clocks |
+| Port-register skew | 30 ps | 6.0 ps | 5.1 ps | sign-off clocks |
+| Clock slew at typical | 60 ps | 36.5 ps | 23.1 ps | sign-off clocks |
 | Hop latency, both flits | <= 6 cycles | 6 | 6 | bench, `test=latency` |
 | Completion latency, uncontended | <= 8 cycles | 7 | 7 | bench, `test=latency` |
 | Snoops and responses per ring cycle, saturated | >= 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | bench, `test=workload` |
 | Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.30% at 22.0 mW | 1.13% at 107.5 mW (1.43% in all) | sign-off power and ir |
-| SLVT share of cells | <= 28% | 0.8% | 3.6% | own check, SLVT |
+| SLVT share of cells | <= 28% | 0.8% | 3.8% | own check, SLVT |
 | Starting utilization of the partition | 52% | 52.1% | | floorplan check |
 | Channel between partitions | <= 12 um | | 5.98 um | floorplan check |
 | Outline, fixed at RTL freeze | about 1.6:1, die area at most 7,050 and 41,200 um² | 120.744 x 58.32 um, 7,042 um² | 256.088 x 160.84 um (1.59:1), 41,189 um² | sign-off placement and goals |
@@ -43,8 +44,9 @@ commit 1ab2adc, which changed only the hand-off constraint writer. The figures e
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught, all and control | 26/30, 14/20 | 93%, 85% | 93%, 90% | sign-off mutants |
-| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,645 synthesized, 22,222 placed | 4,219 synthesized, 9,566 placed, 78,750 over all levels | sign-off size |
-| Hand-off constraints against sign-off | within 1 ps, every mode and corner | 0.35 ps at most | 0.54 ps at most | make handoff |
+| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,645 synthesized, 22,222 placed | 4,185 synthesized, 9,607 placed, 78,716 over all levels | sign-off size |
+| Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.35 ps at most | 0.40 ps at most | make handoff |
+| GDS written twice from one database | one checksum | one | one | own check, GDS repeat |
 
 The cell counts are under the planned sizes at both levels with `OUTSTANDING_ENTRIES` at its largest value, 128, and
 nothing was added to reach them. The register files have typical-only Liberty views, so their timing is derated by
@@ -53,15 +55,16 @@ at the request port's rate and foreign requests fill every other slot.
 
 ## Status
 
-Release 1.0 (doc/release.rst). Both levels give SIGNOFF PASS and pass the release bars, every own check passes, and
+Release 1.0.1 (doc/release.rst). Both levels give SIGNOFF PASS and pass the release bars, every own check passes, and
 signoff/pending is empty. The RTL was frozen at commit ed56b97 and changed since only for the register-file collision
 (doc/design_review.rst, row 21), and the outline is fixed (doc/spec.rst, Floorplan). An RTL change needs a reason from
 a report, a review or a failing test, stated in its commit.
 
 Open, each with its state in doc/integration.rst (Known weaknesses): a sequence number whose answer is owed blocks the
 counter; the register files' views are typical only; with every macro port clocked in every cycle the drop would add
-to 2.45% a rail (doc/spec.rst, Power grid and IR drop); the top's timing views read more setup slack than flat timing;
-the completion port serves the rings unevenly under full load. The protocol models' limits are in doc/models.rst, and
+to 2.45% a rail (doc/spec.rst, Power grid and IR drop); above 50 ps of flat slack the partition's views are up to
+18 ps kinder than flat timing; the completion port serves the rings unevenly under full load; the monitor's wires have
+no way out of the keep-out yet. The protocol models' limits are in doc/models.rst, and
 what the bench does not check is in doc/verification.rst.
 
 ## Running it
@@ -87,7 +90,7 @@ Other targets:
 | `make model` | both protocol models, outside CI (needs the Debian package `rumur`) |
 | `make place` | both levels through placement |
 | `make final-ring_stop`, `make final-chambal_rsb` | each level to GDS; `make views-ring_stop` writes the partition's views |
-| `make own-checks` | the project's own sign-off scripts (flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off check) |
+| `make own-checks` | the project's own sign-off scripts (flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off check, GDS repeat) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the hand-off and the own checks |
 | `make release` | the sign-off command's release bars on both levels, after `make signoff` |
 | `make pictures` | the layout pictures in runs/ from the routed levels |
