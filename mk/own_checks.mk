@@ -12,9 +12,11 @@ OWN_CASES := tests/cases
 # Each check with its key in signoff/pending
 OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:scan_shift \
               check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro \
-              check-handoff:handoff check-gds-repeat:gds_repeat
+              check-handoff:handoff check-gds-repeat:gds_repeat \
+              check-corridor:corridor check-flat-timing-corridor:flat_timing_corridor
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
-                 selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat
+                 selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
+                 selftest-corridor
 
 # Run every check, count the misses and say which stand in signoff/pending
 own-checks:
@@ -142,6 +144,12 @@ check-flat-timing: $(RS_NETLIST) $(RS_SPEF) $(TOP_NETLIST) $(TOP_SPEF) | $(KIT_S
 	done; \
 	echo "check-flat-timing: $$((4 - failed)) of 4 runs passed"; \
 	[ $$failed -eq 0 ]
+
+# Flat timing of the corridor ECO's layout, on its sign-off extraction
+.PHONY: check-flat-timing-corridor
+check-flat-timing-corridor:
+	@$(MAKE) --no-print-directory check-flat-timing TOP_RESULTS=$(TOP_DIR)/flow/results/asap7/chambal_rsb/corridor \
+	    TOP_SPEF=$(OWN_SIGNOFF_RC)/chambal_rsb_corridor/parasitics/SS.spef OWN_DIR=$(OWN_DIR)/corridor
 
 selftest-flat-timing: | $(KIT_STAMP)
 	@mkdir -p $(OWN_DIR)/selftest; \
