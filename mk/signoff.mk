@@ -3,6 +3,8 @@
 .PHONY: signoff release
 
 SIGNOFF_RECORD := $(BUILD)/make_signoff
+# The partition, the top, and the top's corridor ECO, in that order
+SIGNOFF_LEVELS := ring_stop chambal_rsb chambal_rsb_corridor
 
 # Build both levels to GDS, then run the sign-off command on each level in
 # turn, collect the hand-off views, which are timed against those runs, and
@@ -18,7 +20,9 @@ signoff:
 	$(MAKE) --no-print-directory views-ring_stop
 	@echo "signoff: building chambal_rsb to GDS"
 	$(MAKE) --no-print-directory final-chambal_rsb
-	@for level in ring_stop chambal_rsb; do \
+	@echo "signoff: the monitor corridor ECO of the routed chambal_rsb"
+	$(MAKE) --no-print-directory corridor-chambal_rsb
+	@for level in $(SIGNOFF_LEVELS); do \
 	    echo "signoff: signoff run signoff/$$level.toml, log in $(SIGNOFF_RECORD)/$$level.log"; \
 	    signoff run signoff/$$level.toml > $(SIGNOFF_RECORD)/$$level.log 2>&1; \
 	    echo "signoff: $$level: exit $$?, $$(tail -n 1 $(SIGNOFF_RECORD)/$$level.log)"; \
@@ -26,11 +30,14 @@ signoff:
 	@echo "signoff: hand-off views, timed against these sign-off runs, log in $(SIGNOFF_RECORD)/handoff.log"
 	@$(MAKE) --no-print-directory handoff > $(SIGNOFF_RECORD)/handoff.log 2>&1; \
 	    echo "signoff: handoff: exit $$?, $$(grep '^handoff_compare:' $(SIGNOFF_RECORD)/handoff.log | tail -n 1)"
+	@echo "signoff: views of the corridor ECO, log in $(SIGNOFF_RECORD)/views_corridor.log"
+	@$(MAKE) --no-print-directory views-corridor > $(SIGNOFF_RECORD)/views_corridor.log 2>&1; \
+	    echo "signoff: views-corridor: exit $$?"
 	@echo "signoff: own checks, log in $(SIGNOFF_RECORD)/own_checks.log"
 	@$(MAKE) --no-print-directory own-checks 2>&1 | tee $(SIGNOFF_RECORD)/own_checks.log | grep --line-buffered '^own-checks:'
 	@echo "signoff: summary"; \
 	signed=1; \
-	for level in ring_stop chambal_rsb; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(tail -n 1 $(SIGNOFF_RECORD)/$$level.log); \
 	    printf 'signoff:   %-12s %s\n' $$level "$$verdict"; \
 	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) signed=0 ;; esac; \
@@ -52,7 +59,7 @@ RELEASE_RECORD := $(BUILD)/signoff_release
 release:
 	@mkdir -p $(RELEASE_RECORD)
 	@signed=1; \
-	for level in ring_stop chambal_rsb; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    echo "release: signoff run signoff/$$level.toml --release, log in $(RELEASE_RECORD)/$$level.log"; \
 	    signoff run signoff/$$level.toml --release --out $(RELEASE_RECORD)/$$level > $(RELEASE_RECORD)/$$level.log 2>&1; \
 	    verdict=$$(tail -n 1 $(RELEASE_RECORD)/$$level.log); \
