@@ -227,6 +227,59 @@ that the macro's views do not promise.
      - ``test=conflicts`` (directed response-slot phase). The fault ``search_reads_written_row`` of the partition's
        sign-off configuration takes the fix out and must fail that run.
 
+Review of the monitor corridor
+------------------------------
+
+The plan of the monitor corridor (Chambal-RSB specification, section Monitor corridor) was reviewed before the ECO
+script was written, by a reviewer who had only the requirements and the plan and worked cases through it on the routed
+top of release 1.0.1. The review measured with scripts of its own on the DEF, SPEF and GDS and with OpenSTA, and ran no
+router, DRC or drop analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - The top's abstract would not show M6 open. The view script opens an obstruction only where the database has a
+       routing blockage, and the plan removes the M6 blockages after the ECO's routing. Keeping them instead would also
+       open the implant layers over the corridor, where the top has cells.
+     - Serious
+     - The ECO's views step cuts the corridor and the keep-out out of the M6 obstruction of the written abstract
+       (``flow/chambal_rsb/corridor_abstract.py``), and the implants stay open over the keep-out only.
+     - ``check-corridor``, which reads the abstract and fails on an M6 shape in the corridor or over the keep-out.
+   * - 23
+     - Eight M6 supply straps cross the keep-out (four VDD, four VSS, 0.288 um wide) with 12 VIA67 arrays, not two.
+       Cut ends at the keep-out's edges would leave 0.032 um to a die wire where wide metal needs 0.072 um.
+     - Serious
+     - The ECO cuts every M6 strap and removes every M6 supply via within 0.072 um of the open areas, so the cut ends
+       stop 0.072 um short. Each half keeps at least six M7 via arrays, and the keep-out has no cells to feed.
+     - The ECO's sign-off: grid, ir and drc (chambal_rsb_corridor-eco-1).
+   * - 24
+     - The plan counted about 60 nets to route again; 76 signal nets have M6 over the keep-out or in the corridor. A
+       40 um detour on a BUFx2 driver costs about 28 ps, more than the flat margin of one path, although 40 um on all
+       76 at once left the flat worst slack unchanged (+58.7 ps setup and +34.0 ps hold on those nets).
+     - Serious
+     - The ECO selects the nets by a query of the database, a track beyond the open areas (77 nets), and routes them
+       around M6 blockages one track wider than the areas. Its own extraction is timed again.
+     - The ECO's sign-off: slack on its extraction. Flat timing of the ECO's layout.
+   * - 25
+     - Several figures of the plan were wrong: the band is 5.67 um below the keep-out and 10.35 um above it, the
+       south row's west pins reach y = 57.66 um, and the die can use only 30 of the corridor's 32 tracks, because the
+       two outer ones are 0.016 um from its edge.
+     - Minor
+     - Corrected in the specification. 22 wires need 22 tracks, so 8 tracks are spare.
+     - Chambal-RSB specification, section Monitor corridor
+
+The reviewer found these sound: the corridor on the M6 track grid, the room for the rerouted nets around the keep-out
+(66 free tracks below it and 91 above), no supply shape and no pin in the corridor, no fill in the GDS, and M6 west as
+cheaper than M7 north or south (48 M7 signal nets and three M7 straps over the keep-out).
+
+
 Checked and found sound
 -----------------------
 

@@ -120,8 +120,14 @@ Monitor keep-out
 
 The area of 20 x 20 um with its lower left corner at (70, 68) um is kept for the die's process and thermal monitor.
 The block places no cells there and routes nothing there on M1 to M5, and it carries a placement blockage and
-routing blockages on M1 to M5 in that area. Its M6 and M7 wires may cross it. How the monitor's wires leave the area
-is not settled yet, since the block keeps no channel for them.
+routing blockages on M1 to M5 in that area. In release 1.0.1 its M6 and M7 wires cross it, and the block
+keeps no channel for the monitor's wires.
+
+The next change of the block opens a corridor for them on M6, from the keep-out west to the block's edge at
+y = 76.976 to 79.024 um, and opens M6 over the keep-out as well (Chambal-RSB specification, section Monitor corridor).
+It is a metal-only ECO of the released top, built by ``make corridor-chambal_rsb`` and signed off with its own
+configuration (``runs/chambal_rsb_corridor-eco-1.rst``). It is not yet part of a release or of ``make handoff``, so a
+hand-off folder of release 1.0.1 still has M6 blocked there.
 
 The keep-out lies inside the band, which runs from y = 62.328 to 98.352 um, with 5.672 um of rows below it and
 10.352 um above. The band stays around the keep-out while the partition height *H* keeps 4 + *H* <= 68 and
@@ -400,7 +406,7 @@ Known weaknesses
      - As designed. The lower die number always wins.
      - Chambal-RSB specification, section Conflict rule
    * - The monitor's wires have no channel out of the keep-out
-     - Open. The die must route them inside the keep-out on M1 to M5 or over the block.
+     - Open in release 1.0.1. The corridor ECO is built and signed off, and is not yet released or handed over.
      - Monitor keep-out above
    * - North and south pin positions move with each rebuild
      - As designed. Take them from the pin order file of your hand-off.
@@ -568,25 +574,24 @@ netlist and SPEF in each instance, both with the folder's written constraints of
 port budgets. The worst slack of the paths through each partition pin is compared pin by pin. On the release layouts
 (release-2) the views were at most 1.6 ps kinder than flat timing at any pin with 50 ps or less of flat slack. Where flat
 timing leaves more than 50 ps, which the bar allows, they were up to 7.8 ps kinder on setup (``completion_done_entry``
-at 298 ps of flat slack) and 18.0 ps kinder on hold (``snoop_data`` outputs at 150 ps or more). The cause of those two was not
-analysed further. The worst paths of each pin group in functional
-mode were these (slack in ps, the pin that is worst in flat timing):
+at 298 ps of flat slack) and 18.0 ps kinder on hold (``snoop_data`` outputs at 150 ps or more). The cause of those two was
+not analysed further. The worst paths of each pin group in functional mode were these (slack in ps, setup at SS and
+hold at FF, at the pin that is worst in flat timing):
 
-============ ====== ======== ======== ======== ========
-Group        Dir.   Setup at SS       Hold at FF
-                    Views    Flat     Views    Flat
-============ ====== ======== ======== ======== ========
-ring         input      48.3     46.7      9.8     10.8
-ring         output    102.8    104.9     79.5     78.7
-feedthrough  input     231.1    229.5     15.6     16.7
-feedthrough  output    116.4    118.7     79.3     79.3
-local        input      47.2     45.7     33.6     34.5
-local        output     92.3     93.8     65.9     63.8
-completion   input     122.0    126.7    102.0    121.9
-completion   output     77.7     84.0     46.4     45.7
-test         input     149.9    147.8     37.5     38.3
-test         output    195.3    196.6    100.0     99.2
-============ ====== ======== ======== ======== ========
+============ ====== ============ ============ ============ ============
+Group        Dir.   Setup, views Setup, flat  Hold, views  Hold, flat
+============ ====== ============ ============ ============ ============
+ring         input          48.3         46.7          9.8         10.8
+ring         output        102.8        104.9         79.5         78.7
+feedthrough  input         231.1        229.5         15.6         16.7
+feedthrough  output        116.4        118.7         79.3         79.3
+local        input          47.2         45.7         33.6         34.5
+local        output         92.3         93.8         65.9         63.8
+completion   input         122.0        126.7        102.0        121.9
+completion   output         77.7         84.0         46.4         45.7
+test         input         149.9        147.8         37.5         38.3
+test         output        195.3        196.6        100.0         99.2
+============ ====== ============ ============ ============ ============
 
 Every group's figures in both modes at the three corners are in runs/views-1.rst, with those of release 1.0's views,
 which miss the bar at 1,704 pin checks (up to 25.1 ps kinder on setup and 15.5 ps on hold).

@@ -496,6 +496,34 @@ context macros stand in two back-to-back pairs in the middle of the band, so tha
 
 The keep-out carries a placement blockage and routing blockages on M1 to M5, with no rows inside it.
 
+Monitor corridor
+~~~~~~~~~~~~~~~~
+
+The monitor's wires leave the keep-out through a corridor on M6 that runs west to the block's edge, from x = 0 to
+70 um and from y = 76.976 to 79.024 um (2.048 um). It is made by a metal-only ECO of the released top
+(``make corridor-chambal_rsb``), which is not part of release 1.0.1. In the corridor and over the keep-out the block
+has no M6 wire, via, fill, pin or blockage, and its abstract leaves M6 open there.
+
+The west edge is the shortest way out that stays in the band, so the corridor crosses no partition, and the west
+edge has no pin from y = 57.66 to 103.02 um. North or south a corridor would have to cross a partition row on M7, among
+the top's north and south signal wires and its M7 straps, and M7 over the keep-out carries 48 signal nets and three
+straps. M4 and M5 cannot serve in the band, because the top's M5 straps cross every east-west strip each 5.4 um with
+via stacks down to the rails. M6 west of the keep-out holds no supply shape, and it runs along the corridor. The
+monitor's wires rise from M5 to M6 inside the keep-out. The die is expected to reach its sensor hub from the west edge,
+between the two groups of ring links.
+
+The corridor holds 32 M6 tracks (y = 77.008 + *k* x 0.064 um), of which the die can use 30, because the outer two lie
+0.016 um from its edges. The wires assumed are an analog sense pair with a ground shield on each side, at 0.032 um
+width on a 0.192 um pitch (12 tracks), a guard of 2 tracks, and four digital lines (enable, clock, data and alarm) on
+a 0.128 um pitch (8 tracks), 22 tracks in all. M5 below and M7 above cross the corridor at right angles. The block
+must be placed on a multiple of 0.064 um in y against the die's M6 grid, or the tracks shift inside the corridor.
+
+The ECO routes again every signal net with M6 within a track of the corridor or the keep-out (77 nets), around M6
+blockages a track wider than the two areas, and takes the blockages out afterwards. It cuts the eight M6 supply straps
+that cross the keep-out, and removes their M6 vias there, 0.072 um short of it, the spacing that wide metal needs
+from a die wire. Each half of a cut strap keeps at least six M7 via arrays. No cell is added, removed, resized or
+moved (design review rows 22 to 25).
+
 The channel between the partitions of a row is 6 um and holds no cells. Ring bits cross it as straight wires on M4,
 since the partition's ring-in pins face the feedthrough-out pins of its neighbour at the same height, and its
 feedthrough-in pins face the ring-out pins. The channel only needs room for the partitions' halos and the top's power
