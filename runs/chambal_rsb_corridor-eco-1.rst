@@ -21,6 +21,8 @@ them). The corridor check passed on the ECO's DEF and on its abstract, which the
     check_corridor: corridor 2.048 um wide with 32 M6 tracks; stated 2.048 um and 32 tracks
     check_corridor: PASS the corridor and the keep-out are open
 
+``make picture-corridor`` draws the ECO's routed top with the corridor marked (``runs/chambal_rsb_corridor.png``).
+
 Margins before and after
 ------------------------
 
@@ -43,4 +45,4 @@ What was not run
 
 ``make signoff`` with the ECO steps (commit 8224a7e) has not been run from start to end; each of its new steps was run
 on its own here. The hand-off still carries the top of release 1.0.1, and the hand-off check does not read the ECO's
-views yet. The pictures do not show the corridor. Release 1.1 has not been built from a clean checkout.
+views yet. Release 1.1 has not been built from a clean checkout.

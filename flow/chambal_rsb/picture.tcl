@@ -54,6 +54,16 @@ set box [[lindex $obstructions 0] getBBox]
 lappend labels [list {*}[centre $box] keep-out white 10 center]
 puts "picture: keep-out at ([format %.1f [expr {[$box xMin] / $dbu}]], [format %.1f [expr {[$box yMin] / $dbu}]])"
 
+# Mark the monitor corridor of the ECO, where asked, by a blockage of this
+# session alone, so that it is drawn as the keep-out is
+if {[info exists ::env(PICTURE_CORRIDOR)]} {
+    lassign $::env(PICTURE_CORRIDOR) x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    lappend labels [list [expr {($x1 + $x2) / 2.0}] [expr {$y2 + 2.0}] "monitor corridor (M6)" white 10 center]
+    puts "picture: corridor at ($x1, $y1) to ($x2, $y2)"
+}
+
 # Draw the wires in grey under the highlighted partitions, banks and
 # keep-out
 # Labels need the GUI, which runs offscreen here. With interactive set to
