@@ -53,6 +53,8 @@ Pin order           ``LEVEL/LEVEL_pin_order.txt``            Read from the final
                                                              from the south-west corner.
 Kit setup script    ``kit/setup_kit.sh``                     ``flow/kit/setup_kit.sh`` as committed. It writes the  Built
                                                              ASAP7 copy without ``fakeregfile_128x64``.
+Corridor            ``chambal_rsb/chambal_rsb_corridor.txt`` The layer, corridor, keep-out, width and tracks of the  Built
+                                                             monitor corridor, from ``mk/corridor.mk``.
 Manifest            ``MANIFEST.txt``                         Size in bytes and SHA-256 of every other file.         Built
 =================== ======================================== ====================================================== =======
 
@@ -126,8 +128,9 @@ keeps no channel for the monitor's wires.
 The next change of the block opens a corridor for them on M6, from the keep-out west to the block's edge at
 y = 76.976 to 79.024 um, and opens M6 over the keep-out as well (Chambal-RSB specification, section Monitor corridor).
 It is a metal-only ECO of the released top, built by ``make corridor-chambal_rsb`` and signed off with its own
-configuration (``runs/chambal_rsb_corridor-eco-1.rst``). It is not yet part of a release or of ``make handoff``, so a
-hand-off folder of release 1.0.1 still has M6 blocked there.
+configuration (``runs/chambal_rsb_corridor-eco-1.rst``). ``make handoff`` now collects the ECO's top, with its
+abstract open on M6 over the corridor and the keep-out and the corridor stated in ``chambal_rsb/chambal_rsb_corridor.txt``.
+The ECO is not yet part of a release, and a hand-off folder of release 1.0.1 has M6 blocked there.
 
 The keep-out lies inside the band, which runs from y = 62.328 to 98.352 um, with 5.672 um of rows below it and
 10.352 um above. The band stays around the keep-out while the partition height *H* keeps 4 + *H* <= 68 and
@@ -430,7 +433,7 @@ What you must not do
 
 - Build against an ASAP7 kit that still holds ``fakeregfile_128x64``. Use the copy that ``make kit`` makes.
 - Place cells in the block, or route over it on M1 to M9, except to reach the bumps on M9 and the monitor inside the
-  keep-out on M1 to M5.
+  keep-out on M1 to M5, and, on the corridor ECO's top, on M6 in the corridor and over the keep-out.
 - Reset the ring domain of one die alone, or release a reset before its minimum length.
 - Enable a ring before its die number is written, or set DRAIN_CYCLES below one ring round trip with links.
 - Leave an accepted snoop copy unanswered.
@@ -566,6 +569,8 @@ following:
   and the partition's flow constraints read as a third mode
 - the top links against the partition's abstract and each corner's timing view, and every bit that the netlist
   connects to a partition reaches a pin of the abstract
+- the top's abstract and GDS have no shape on the layer of ``chambal_rsb_corridor.txt`` over the corridor or the
+  keep-out that the file states
 - the top timed on the partition's views never gives a partition pin more than 2 ps more setup or hold slack than flat
   timing across the hierarchy, in either mode at any corner, except where flat timing leaves that pin more than 50 ps
 
@@ -605,6 +610,8 @@ Case                     Fault                                                  
 ``base``                 None, the check must pass                                    
 ``kind_view``            The partition's slow view with the hold checks of release    The views against flat timing
                          1.0, without the derates and the boundary wire
+``corridor_blocked``     The top's abstract blocks M6 over the whole block, as        The corridor check
+                         release 1.0.1's does
 ``dropped_pin``          ``ring_out`` missing from the partition's abstract           Pin comparison and the top's
                                                                                       link
 ``missing_corner``       ``chambal_rsb_typical.lib`` removed                          The file list

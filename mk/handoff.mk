@@ -18,11 +18,17 @@ HANDOFF_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_FILES := mk/handoff.mk flow/scripts/pin_order.tcl flow/kit/setup_kit.sh \
                  constraints/ring_stop.sdc constraints/ring_stop_func.sdc constraints/ring_stop_shift.sdc \
                  constraints/chambal_rsb_func.sdc constraints/chambal_rsb_shift.sdc \
-                 scripts/handoff_views.tcl scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/handoff_compare.py
+                 scripts/handoff_views.tcl scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/handoff_compare.py \
+                 mk/corridor.mk
 
 TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY),flow/chambal_rsb/views.tcl flow/scripts/view_derates.tcl \
     $(TOP_VIEW_CONSTRAINTS) $(RING_STOP_VIEWS)/ring_stop_typical.lib))
-HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(TOP_VIEW_KEY),$(HANDOFF_FILES) \
+# The top is handed over as its corridor ECO, whose sign-off runs under the
+# ECO configuration's name
+HANDOFF_TOP_REPORT := chambal_rsb_corridor
+handoff_report = $(if $(filter chambal_rsb,$(1)),$(HANDOFF_TOP_REPORT),$(1))
+
+HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(CORRIDOR_VIEW_KEY),$(HANDOFF_FILES) \
     $(wildcard $(SIGNOFF_REPORTS)/*/parasitics/*.spef)))
 
 TOP_VIEW_STAMP = $(TOP_STAMPS)/views-$(TOP_VIEW_KEY)
@@ -38,6 +44,9 @@ handoff:
 	$(MAKE) --no-print-directory views-ring_stop
 	@echo "handoff: routed chambal_rsb"
 	$(MAKE) --no-print-directory final-chambal_rsb
+	@echo "handoff: the corridor ECO of chambal_rsb and its views"
+	$(MAKE) --no-print-directory corridor-chambal_rsb
+	$(MAKE) --no-print-directory views-corridor
 	@test -s $(HANDOFF_DIR)/MANIFEST.txt || rm -f $(TOP_STAMPS)/handoff-*
 	$(MAKE) --no-print-directory handoff-files
 
@@ -78,7 +87,7 @@ define handoff_level
 	@cp $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	@for entry in $(HANDOFF_CORNER_CODES); do \
 	    corner=$${entry%%:*}; code=$${entry##*:}; \
-	    spef=$(SIGNOFF_REPORTS)/$(1)/parasitics/$$code.spef; \
+	    spef=$(SIGNOFF_REPORTS)/$(call handoff_report,$(1))/parasitics/$$code.spef; \
 	    cp $(3)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; \
 	    if [ ! -s $$spef ]; then echo "handoff: FAIL $$spef is missing; run the sign-off of $(1) first"; exit 1; fi; \
 	    sed '1,10s/^\*DATE .*/*DATE ""/' $$spef > $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
@@ -117,14 +126,19 @@ define handoff_check
 	done
 endef
 
-$(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(TOP_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
+$(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(CORRIDOR_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
 	@echo "handoff: collecting into $(HANDOFF_DIR)"
 	@rm -f $(TOP_STAMPS)/handoff-*
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,ring_stop,$(RS_RESULTS),$(RING_STOP_VIEWS))
 	$(call handoff_pins,ring_stop,$(RS_FLOW))
-	$(call handoff_level,chambal_rsb,$(TOP_RESULTS),$(TOP_VIEW_DIR))
-	$(call handoff_pins,chambal_rsb,$(TOP_FLOW))
+	$(call handoff_level,chambal_rsb,$(CORRIDOR_DIR),$(CORRIDOR_VIEW_DIR))
+	$(call handoff_pins,chambal_rsb,$(CORRIDOR_FLOW))
+	@echo "handoff: the monitor corridor of chambal_rsb"
+	@{ echo "# Generated file, do not edit. Written by mk/handoff.mk from mk/corridor.mk: the M6 corridor"; \
+	   echo "# from the monitor keep-out to the west edge, in um, which the block leaves open"; \
+	   echo "layer $(CORRIDOR_LAYER)"; echo "corridor $(CORRIDOR_AREA)"; echo "keepout $(CORRIDOR_KEEPOUT)"; \
+	   echo "width $(CORRIDOR_WIDTH)"; echo "tracks $(CORRIDOR_TRACKS)"; } > $(HANDOFF_DIR)/chambal_rsb/chambal_rsb_corridor.txt
 	@echo "handoff: kit setup script"
 	@mkdir -p $(HANDOFF_DIR)/kit
 	@cp -p flow/kit/setup_kit.sh $(HANDOFF_DIR)/kit/
@@ -183,7 +197,7 @@ handoff-sdc: | $(KIT_STAMP)
 # written budgets start where sign-off's do
 #   $(call handoff_signoff_rc,LEVEL)
 handoff_signoff_rc = $(foreach entry,$(HANDOFF_CORNER_CODES),\
-    HANDOFF_SPEF_$(firstword $(subst :, ,$(entry)))=$(abspath $(SIGNOFF_REPORTS))/$(1)/parasitics/$(lastword $(subst :, ,$(entry))).spef)
+    HANDOFF_SPEF_$(firstword $(subst :, ,$(entry)))=$(abspath $(SIGNOFF_REPORTS))/$(call handoff_report,$(1))/parasitics/$(lastword $(subst :, ,$(entry))).spef)
 
 $(HANDOFF_DIR)/%.sdc: scripts/handoff_sdc.tcl scripts/handoff_views.tcl
 	@sdc=constraints/$(notdir $*).sdc; \
@@ -211,7 +225,7 @@ handoff-timing: | $(KIT_STAMP)
 	@rm -rf $(HANDOFF_TIMING)
 	@mkdir -p $(HANDOFF_TIMING)
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_TIMING_RESULTS)
-	@python3 scripts/handoff_compare.py $(HANDOFF_TIMING) $(SIGNOFF_REPORTS) $(HANDOFF_DIR) \
+	@HANDOFF_REPORT_chambal_rsb=$(HANDOFF_TOP_REPORT) python3 scripts/handoff_compare.py $(HANDOFF_TIMING) $(SIGNOFF_REPORTS) $(HANDOFF_DIR) \
 	    '$(HANDOFF_LEVELS)' '$(HANDOFF_MODES)' | tee $(HANDOFF_TIMING)/compare.log; \
 	exit $${PIPESTATUS[0]}
 
@@ -225,7 +239,7 @@ $(HANDOFF_TIMING)/%.txt:
 	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$$level/$${level}_$$mode.sdc HANDOFF_RESULT=$(abspath $@) \
 	    $(if $(filter signoff_rc,$(call handoff_word,4,$*)),\
-	        HANDOFF_SPEF_$$corner=$(abspath $(SIGNOFF_REPORTS))/$$level/parasitics/$(call handoff_code,$(call handoff_word,3,$*)).spef)); \
+	        HANDOFF_SPEF_$$corner=$(abspath $(SIGNOFF_REPORTS))/$(call handoff_report,$(call handoff_word,1,$*))/parasitics/$(call handoff_code,$(call handoff_word,3,$*)).spef)); \
 	status=$$?; \
 	grep '^handoff_timing:' $(HANDOFF_TIMING)/$*.log; \
 	[ $$status -eq 0 ] && test -s $@ || { echo "handoff: FAIL $* did not time, see $(HANDOFF_TIMING)/$*.log"; exit 1; }; \

@@ -40,9 +40,20 @@ Wire on M6                        20,222 um        19,184 um        -1,038 um
 Wire on M7                        36,448 um        36,252 um        -196 um
 ================================= ================ ================ =========
 
+Release bars and hand-off
+-------------------------
+
+``signoff run signoff/chambal_rsb_corridor.toml --release`` passed with 31 checks. ``make handoff`` then collected the
+ECO's top with the partition of release 1.0.1, and timed the written constraints within 0.37 ps of the ECO's sign-off
+on either parasitics. ``make check-handoff`` passed on that folder::
+
+    handoff_check: corridor M6 [0.0, 76.976, 70.0, 79.024] and keep-out [70.0, 68.0, 90.0, 88.0]: 0 abstract shapes, 0 GDS shapes on M6/60 there
+    handoff_check: the corridor and the keep-out are open in the top's abstract and GDS
+    handoff_check: PASS the views are nowhere more than 2 ps kinder than flat timing where flat timing leaves 50 ps or less
+    handoff_check: PASS /var/cache/chambal-rsb/build/handoff
+
 What was not run
 ----------------
 
-``make signoff`` with the ECO steps (commit 8224a7e) has not been run from start to end; each of its new steps was run
-on its own here. The hand-off still carries the top of release 1.0.1, and the hand-off check does not read the ECO's
-views yet. Release 1.1 has not been built from a clean checkout.
+``make signoff`` with the ECO steps (commit 8224a7e) has not been run from start to end; each of its steps was run on
+its own here, in a working build. Release 1.1 has not been built from a clean checkout.

@@ -46,7 +46,7 @@ rm -rf "$work"
 mkdir -p "$work/logs" "$work/timing" "$work/views"
 
 # Check that every view is there
-expected="kit/setup_kit.sh MANIFEST.txt $partition/$partition.sdc"
+expected="kit/setup_kit.sh MANIFEST.txt $partition/$partition.sdc $top/${top}_corridor.txt"
 for level in $levels; do
     expected+=" $level/$level.gds $level/$level.lef $level/$level.v $level/${level}_pin_order.txt"
     for corner in $corners; do
@@ -154,6 +154,18 @@ for level in $levels; do
         error "cannot read the views of $level, see $work/logs/${level}_views.log"
     fi
 done
+
+# Check that the top's abstract and GDS leave the monitor corridor and the
+# keep-out open on the corridor's layer, as its description states
+python3 "$scripts/handoff_corridor.py" "$folder/$top/${top}_corridor.txt" "$folder/$top/$top.lef" "$folder/$top/$top.gds" \
+    "$work/kit/asap7/KLayout/asap7.lyt" "$top" > "$work/logs/corridor.log" 2>&1
+status=$?
+grep '^handoff_check:' "$work/logs/corridor.log"
+if [ $status -eq 1 ]; then
+    failures=$((failures + 1))
+elif [ $status -ne 0 ]; then
+    error "cannot check the corridor, see $work/logs/corridor.log"
+fi
 
 # Time each level at each corner in each mode, one session each, from the
 # folder's netlist, parasitics and written constraints. The top is linked

@@ -3,6 +3,7 @@
 
 import hashlib
 import json
+import os
 import re
 import sys
 
@@ -45,7 +46,9 @@ results, signoff, handoff, levels, modes = sys.argv[1:]
 # Check that sign-off judged the layouts of this hand-off
 reports = {}
 for level in levels.split():
-    path = f"{signoff}/{level}/report.json"
+    # A level may be signed off under another configuration's name, such as
+    # the top's ECO
+    path = f"{signoff}/{os.environ.get('HANDOFF_REPORT_' + level, level)}/report.json"
     try:
         with open(path) as stream:
             reports[level] = json.load(stream)
