@@ -63,8 +63,10 @@ a report, a review or a failing test, stated in its commit.
 Open, each with its state in doc/integration.rst (Known weaknesses): a sequence number whose answer is owed blocks the
 counter; the register files' views are typical only; with every macro port clocked in every cycle the drop would add
 to 2.45% a rail (doc/spec.rst, Power grid and IR drop); above 50 ps of flat slack the partition's views are up to
-18 ps kinder than flat timing; the completion port serves the rings unevenly under full load; the monitor's wires have
-no way out of the keep-out yet. The protocol models' limits are in doc/models.rst, and
+18 ps kinder than flat timing; the completion port serves the rings unevenly under full load. Release 1.0.1 leaves the
+monitor's wires no way out of the keep-out. Its next change, a corridor on M6 from the keep-out to the west edge made
+as a metal-only ECO of the released top (doc/spec.rst, Monitor corridor), passes its own sign-off and release bars and
+is what `make handoff` now collects (runs/chambal_rsb_corridor-eco-1.rst); it is not yet released. The protocol models' limits are in doc/models.rst, and
 what the bench does not check is in doc/verification.rst.
 
 ## Running it
@@ -90,10 +92,11 @@ Other targets:
 | `make model` | both protocol models, outside CI (needs the Debian package `rumur`) |
 | `make place` | both levels through placement |
 | `make final-ring_stop`, `make final-chambal_rsb` | each level to GDS; `make views-ring_stop` writes the partition's views |
-| `make own-checks` | the project's own sign-off scripts (flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off check, GDS repeat) |
+| `make own-checks` | the project's own sign-off scripts (flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off check, GDS repeat, and the corridor and flat timing of the ECO) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the hand-off and the own checks |
 | `make release` | the sign-off command's release bars on both levels, after `make signoff` |
 | `make pictures` | the layout pictures in runs/ from the routed levels |
+| `make corridor-chambal_rsb`, `make views-corridor`, `make picture-corridor` | the monitor corridor ECO of the routed top, its views, and its picture |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, self-contained SDC and pin order of both levels, and the kit setup script, in build/handoff, timed against the sign-off runs |
 
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
