@@ -67,7 +67,7 @@ release:
 	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) signed=0 ;; esac; \
 	done; \
 	if [ $$signed -eq 1 ]; then \
-	    echo "release: both levels pass the release bars"; \
+	    echo "release: every level and the ECO pass the release bars"; \
 	else \
 	    echo "release: a level misses the release bars"; \
 	    exit 1; \
