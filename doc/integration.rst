@@ -122,15 +122,17 @@ Monitor keep-out
 
 The area of 20 x 20 um with its lower left corner at (70, 68) um is kept for the die's process and thermal monitor.
 The block places no cells there and routes nothing there on M1 to M5, and it carries a placement blockage and
-routing blockages on M1 to M5 in that area. In release 1.0.1 its M6 and M7 wires cross it, and the block
-keeps no channel for the monitor's wires.
+routing blockages on M1 to M5 in that area. The top's M7 wires cross it.
 
-The next change of the block opens a corridor for them on M6, from the keep-out west to the block's edge at
-y = 76.976 to 79.024 um, and opens M6 over the keep-out as well (Chambal-RSB specification, section Monitor corridor).
-It is a metal-only ECO of the released top, built by ``make corridor-chambal_rsb`` and signed off with its own
-configuration (``runs/chambal_rsb_corridor-eco-1.rst``). ``make handoff`` now collects the ECO's top, with its
-abstract open on M6 over the corridor and the keep-out and the corridor stated in ``chambal_rsb/chambal_rsb_corridor.txt``.
-The ECO is not yet part of a release, and a hand-off folder of release 1.0.1 has M6 blocked there.
+From release 1.1 the monitor's wires leave it through a corridor on M6, from the keep-out west to the block's edge at
+x = 0 to 70 um and y = 76.976 to 79.024 um, and M6 is open over the keep-out as well (Chambal-RSB specification,
+section Monitor corridor). The corridor holds 32 M6 tracks, of which 30 are usable. It is a metal-only ECO of the
+release 1.0.1 top, built by ``make corridor-chambal_rsb`` and signed off with its own configuration
+(``runs/chambal_rsb_corridor-eco-1.rst``, ``runs/release-3.txt``). ``make handoff`` delivers the ECO's top, with its
+abstract open on M6 over the corridor and the keep-out and the corridor stated in
+``chambal_rsb/chambal_rsb_corridor.txt``. Route the monitor's wires from M5 to M6 inside the keep-out and west along
+the corridor, and place the block on a multiple of 0.064 um in y so that the die's M6 tracks fall on the corridor's.
+A hand-off folder of release 1.0.1 has M6 blocked there.
 
 The keep-out lies inside the band, which runs from y = 62.328 to 98.352 um, with 5.672 um of rows below it and
 10.352 um above. The band stays around the keep-out while the partition height *H* keeps 4 + *H* <= 68 and
@@ -409,7 +411,9 @@ Known weaknesses
      - As designed. The lower die number always wins.
      - Chambal-RSB specification, section Conflict rule
    * - The monitor's wires have no channel out of the keep-out
-     - Open in release 1.0.1. The corridor ECO is built and signed off, and is not yet released or handed over.
+     - Fixed in 1.1. The corridor ECO opens M6 from the keep-out to the west edge; the own check
+       ``check-corridor`` reads its DEF and abstract, and the hand-off check its abstract and GDS. Sign-off has no
+       figure for the corridor, which stands as a tool row in the pending list.
      - Monitor keep-out above
    * - North and south pin positions move with each rebuild
      - As designed. Take them from the pin order file of your hand-off.
@@ -426,6 +430,11 @@ Known weaknesses
    * - Completion order between rings and fairness among waiting completions
      - Free by the interface. The bench bounds a wait only while the completion port is idle.
      - Chambal-RSB verification, section What the bench does not check
+   * - The GDS of the corridor ECO is not written twice by the repeat check
+     - Open. ``check-gds-repeat`` rewrites the partition's and the 1.0.1 top's GDS, not the ECO's. The ECO's GDS had one
+       checksum in the two builds made of it (a working build and the release 1.1 run, ``runs/release-3.txt``), which
+       shows that the stage repeats, not that a rewrite of its database does.
+     - Chambal-RSB releases, section Release 1.1
 
 
 What you must not do

@@ -1,6 +1,48 @@
 Chambal-RSB releases
 ====================
 
+Release 1.1
+-----------
+
+Release 1.1 opens a way out for the wires of the die's process and thermal monitor: a corridor on M6 from the monitor
+keep-out west to the block's edge, and M6 over the keep-out (Chambal-RSB specification, section Monitor corridor). It
+is a metal-only ECO of the routed top of release 1.0.1, made by a scripted stage on that database, so that the RTL,
+the flow scripts and the 1.0.1 database stay as they were. The figures come from one run on a clean checkout of
+commit 50a26a4 with an empty build folder (``make signoff``, then ``make release``), whose records are in
+``runs/release-3.txt``. The partition, the released top and the ECO's top each give SIGNOFF PASS and pass the release
+bars, and the own checks pass 10 of 10. The release commit differs from 50a26a4 only in the records, the documents
+and the README.
+
+What changed:
+
+- The top that ``make handoff`` delivers is the ECO's. Its M6 is open in the corridor (x = 0 to 70 um, y = 76.976 to
+  79.024 um, 32 tracks of which 30 are usable) and over the keep-out: no wire, via, fill, pin or blockage of the
+  block lies there, in the DEF, the GDS or the abstract. The hand-off folder states the corridor in
+  ``chambal_rsb/chambal_rsb_corridor.txt``, and the hand-off check finds it open in the abstract and the GDS.
+- The ECO cuts the eight M6 supply straps that crossed the keep-out and routes again the 77 signal nets that had M6
+  within a track of the two areas (sign-off counts 91 nets rerouted, with those whose M1 pin vias changed). No cell
+  is added, removed, resized or moved, and the logic, clock tree, placement, pins, pin order, outline and the M8 and
+  M9 grid are those of 1.0.1: the ECO's sign-off configuration holds them in its ``[frozen]`` table and goals.
+- Margins before and after, release 1.0.1 top against the ECO's top, on the same run: setup at SS +46.85 ->
+  +46.88 ps, hold at FF +9.77 -> +9.80 ps, flat setup +25.5 -> +25.5 ps, flat hold +14.6 -> +14.2 ps, static drop
+  1.13% either way, power 107.52 -> 107.54 mW.
+- The hand-off constraints time the ECO's top within 0.37 ps of its sign-off on either parasitics, and the
+  partition's views stay within 1.6 ps of flat timing where flat timing leaves 50 ps or less.
+- ``make signoff`` builds the 1.0.1 database, applies the ECO, signs off the partition, the released top and the ECO,
+  writes the hand-off and runs the own checks, among them the corridor check on the ECO's DEF and abstract and flat
+  timing on the ECO's layout. ``make release`` puts all three configurations to the release bars.
+- The partition's layout, views, sign-off and figures are those of release 1.0.
+
+What stays open:
+
+- Sign-off has no figure for the width or the free tracks of a routing corridor. The corridor target (2.048 um, 32
+  M6 tracks) stands in signoff/pending as a tool row, and the own check ``check-corridor`` judges it; it fails on a
+  wire placed in the corridor (``tests/cases``). The sign-off command's help was read again at version 1.6 for this
+  release, with the same result.
+- ``check-gds-repeat`` writes the partition and the released top twice more, not the ECO's top. The ECO's GDS had one
+  checksum in the two builds made of it (a working build and this release run), which is not the same check.
+- The weaknesses of 1.0.1 below, except the monitor's wires, which now have their corridor.
+
 Release 1.0.1
 -------------
 
@@ -86,7 +128,7 @@ Nothing is open against a limit: the pending list is empty. These are known weak
 How to rebuild each view
 ------------------------
 
-This holds for both releases.
+This holds for every release.
 
 Every view is rebuilt from the committed files. Each stage reruns only when the content of its inputs changes.
 
@@ -98,7 +140,9 @@ Partition GDS, DEF and netlist              ``make final-ring_stop``
 Partition LEF, Liberty and SPEF per corner  ``make views-ring_stop`` (each corner in a session of its own)
 Top GDS, DEF and netlist                    ``make final-chambal_rsb``
 Top views                                   ``make views-chambal_rsb``
-Sign-off of both levels, hand-off, checks   ``make signoff``
+Corridor ECO of the top (1.1)               ``make corridor-chambal_rsb``
+Views of the ECO's top (1.1)                ``make views-corridor``
+Sign-off of every level, hand-off, checks   ``make signoff`` (from 1.1 with the ECO and its sign-off)
 Release bars                                ``make release``
 Hand-off folder alone                       ``make handoff`` (after ``make signoff``, whose runs it is timed against)
 Hand-off check                              ``make check-handoff``

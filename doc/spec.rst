@@ -501,8 +501,8 @@ Monitor corridor
 
 The monitor's wires leave the keep-out through a corridor on M6 that runs west to the block's edge, from x = 0 to
 70 um and from y = 76.976 to 79.024 um (2.048 um). It is made by a metal-only ECO of the released top
-(``make corridor-chambal_rsb``), which is not part of release 1.0.1. In the corridor and over the keep-out the block
-has no M6 wire, via, fill, pin or blockage, and its abstract leaves M6 open there.
+(``make corridor-chambal_rsb``) from release 1.1 on; release 1.0.1 has no corridor. In the corridor and over the
+keep-out the block has no M6 wire, via, fill, pin or blockage, and its abstract leaves M6 open there.
 
 The west edge is the shortest way out that stays in the band, so the corridor crosses no partition, and the west
 edge has no pin from y = 57.66 to 103.02 um. North or south a corridor would have to cross a partition row on M7, among

@@ -57,3 +57,6 @@ What was not run
 
 ``make signoff`` with the ECO steps (commit 8224a7e) has not been run from start to end; each of its steps was run on
 its own here, in a working build. Release 1.1 has not been built from a clean checkout.
+
+Later, the release 1.1 run (``runs/release-3.txt``) ran ``make signoff`` with the ECO steps from start to end on a
+clean checkout of commit 50a26a4, and gave the same ECO layout (DEF and GDS checksums) and the same figures.

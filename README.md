@@ -11,22 +11,23 @@ withdrawn, and both tables are rebanked onto two-port 64x64 macros.
 
 The specification is [doc/spec.rst](doc/spec.rst), every port and register is in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what a chip team gets
-and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0 and 1.0.1.
+and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0, 1.0.1 and 1.1.
 [doc/design_review.rst](doc/design_review.rst) lists the faults found in the plan with their fixes and covering runs, [doc/verification.rst](doc/verification.rst) the bench's runs, and [doc/models.rst](doc/models.rst)
 the protocol models.
 
 ## Targets and results
 
-Measured on the routed levels of release 1.0.1 by `make signoff` and `make release` on a clean checkout of commit
-4c53bf6 with an empty build folder (runs/release-2.txt). The partition's layout and figures are those of release 1.0;
-the top was rebuilt on the partition's corrected timing views (runs/chambal_rsb-signoff-3.rst).
+Measured on the routed levels of release 1.1 by `make signoff` and `make release` on a clean checkout of commit
+50a26a4 with an empty build folder (runs/release-3.txt). The `chambal_rsb` column is the top that is handed over,
+the monitor corridor ECO of the release 1.0.1 top; where the ECO moved a figure, the 1.0.1 top's is given after it.
+The partition's layout and figures are those of release 1.0.
 
 | Target | Limit | `ring_stop` | `chambal_rsb` | Measured by |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +46.1 ps | +46.9 ps | sign-off slack |
 | Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +12.0 ps | +9.8 ps | sign-off slack |
 | Setup in shift at 100 MHz | WNS >= 0 | +6,346 ps | +111.3 ps (a 1 ns crossing bound) | sign-off slack |
-| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +25.5 / +14.6 ps | own check, flat timing |
+| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +25.5 / +14.2 ps (1.0.1 top +25.5 / +14.6) | own check, flat timing |
 | Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 1.6 ps at most | hand-off check |
 | Port budgets (ring 450, local 400, AHB 900 ps) | as the limits | the partition's own | met | sign-off sdc, slack |
 | Port-register skew | 30 ps | 6.0 ps | 5.1 ps | sign-off clocks |
@@ -45,8 +46,10 @@ the top was rebuilt on the partition's corrected timing views (runs/chambal_rsb-
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught, all and control | 26/30, 14/20 | 93%, 85% | 93%, 90% | sign-off mutants |
 | Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,645 synthesized, 22,222 placed | 4,185 synthesized, 9,607 placed, 78,716 over all levels | sign-off size |
-| Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.35 ps at most | 0.40 ps at most | make handoff |
-| GDS written twice from one database | one checksum | one | one | own check, GDS repeat |
+| Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.35 ps at most | 0.37 ps at most | make handoff |
+| GDS written twice from one database | one checksum | one | one (the 1.0.1 top; the ECO's GDS is not rewritten) | own check, GDS repeat |
+| Monitor corridor on M6, x 0 to 70 um, y 76.976 to 79.024 um, and M6 over the keep-out | open, 2.048 um and 32 tracks | | open in DEF, abstract and GDS, 2.048 um, 32 tracks | own check, corridor, and hand-off check (sign-off has no figure: a tool row in signoff/pending) |
+| Corridor ECO, cells | none added, removed, resized or moved | | 0, 0, 0, 0; 91 nets rerouted | sign-off frozen and goals |
 
 The cell counts are under the planned sizes at both levels with `OUTSTANDING_ENTRIES` at its largest value, 128, and
 nothing was added to reach them. The register files have typical-only Liberty views, so their timing is derated by
@@ -55,19 +58,20 @@ at the request port's rate and foreign requests fill every other slot.
 
 ## Status
 
-Release 1.0.1 (doc/release.rst). Both levels give SIGNOFF PASS and pass the release bars, every own check passes, and
-signoff/pending is empty. The RTL was frozen at commit ed56b97 and changed since only for the register-file collision
-(doc/design_review.rst, row 21), and the outline is fixed (doc/spec.rst, Floorplan). An RTL change needs a reason from
-a report, a review or a failing test, stated in its commit.
+Release 1.1 (doc/release.rst). The partition, the release 1.0.1 top and its monitor corridor ECO each give SIGNOFF
+PASS and pass the release bars, and every own check passes. signoff/pending holds one row, a tool row: sign-off has
+no figure for a routing corridor's width and tracks, so the own check `check-corridor` judges them. The RTL was
+frozen at commit ed56b97 and changed since only for the register-file collision (doc/design_review.rst, row 21), and
+the outline is fixed (doc/spec.rst, Floorplan). The top is changed by metal-only ECOs of its released database from
+1.1 on (doc/spec.rst, Monitor corridor). An RTL change needs a reason from a report, a review or a failing test,
+stated in its commit.
 
 Open, each with its state in doc/integration.rst (Known weaknesses): a sequence number whose answer is owed blocks the
 counter; the register files' views are typical only; with every macro port clocked in every cycle the drop would add
 to 2.45% a rail (doc/spec.rst, Power grid and IR drop); above 50 ps of flat slack the partition's views are up to
-18 ps kinder than flat timing; the completion port serves the rings unevenly under full load. Release 1.0.1 leaves the
-monitor's wires no way out of the keep-out. Its next change, a corridor on M6 from the keep-out to the west edge made
-as a metal-only ECO of the released top (doc/spec.rst, Monitor corridor), passes its own sign-off and release bars and
-is what `make handoff` now collects (runs/chambal_rsb_corridor-eco-1.rst); it is not yet released. The protocol models' limits are in doc/models.rst, and
-what the bench does not check is in doc/verification.rst.
+18 ps kinder than flat timing; the completion port serves the rings unevenly under full load; the GDS repeat check
+does not rewrite the ECO's GDS. The protocol models' limits are in doc/models.rst, and what the bench does not check
+is in doc/verification.rst.
 
 ## Running it
 
@@ -93,8 +97,8 @@ Other targets:
 | `make place` | both levels through placement |
 | `make final-ring_stop`, `make final-chambal_rsb` | each level to GDS; `make views-ring_stop` writes the partition's views |
 | `make own-checks` | the project's own sign-off scripts (flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off check, GDS repeat, and the corridor and flat timing of the ECO) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, the hand-off and the own checks |
-| `make release` | the sign-off command's release bars on both levels, after `make signoff` |
+| `make signoff` | every level from a clean checkout to GDS and the corridor ECO, the sign-off command on each level and on the ECO, the hand-off and the own checks |
+| `make release` | the sign-off command's release bars on both levels and on the corridor ECO, after `make signoff` |
 | `make pictures` | the layout pictures in runs/ from the routed levels |
 | `make corridor-chambal_rsb`, `make views-corridor`, `make picture-corridor` | the monitor corridor ECO of the routed top, its views, and its picture |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, self-contained SDC and pin order of both levels, and the kit setup script, in build/handoff, timed against the sign-off runs |
