@@ -430,10 +430,10 @@ Known weaknesses
    * - Completion order between rings and fairness among waiting completions
      - Free by the interface. The bench bounds a wait only while the completion port is idle.
      - Chambal-RSB verification, section What the bench does not check
-   * - The GDS of the corridor ECO is not written twice by the repeat check
-     - Open. ``check-gds-repeat`` rewrites the partition's and the 1.0.1 top's GDS, not the ECO's. The ECO's GDS had one
-       checksum in the two builds made of it (a working build and the release 1.1 run, ``runs/release-3.txt``), which
-       shows that the stage repeats, not that a rewrite of its database does.
+   * - The GDS of the corridor ECO was not written twice by the repeat check of release 1.1
+     - Fixed after release 1.1. In the release run ``check-gds-repeat`` rewrote the partition's and the 1.0.1 top's
+       GDS, not the ECO's. It now rewrites the ECO's too, and gave one checksum for all three on the release build
+       (``runs/gds-repeat-1.txt``). The release's GDS files are unchanged.
      - Chambal-RSB releases, section Release 1.1
 
 

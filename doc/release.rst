@@ -39,8 +39,9 @@ What stays open:
   M6 tracks) stands in signoff/pending as a tool row, and the own check ``check-corridor`` judges it; it fails on a
   wire placed in the corridor (``tests/cases``). The sign-off command's help was read again at version 1.6 for this
   release, with the same result.
-- ``check-gds-repeat`` writes the partition and the released top twice more, not the ECO's top. The ECO's GDS had one
-  checksum in the two builds made of it (a working build and this release run), which is not the same check.
+- In this run ``check-gds-repeat`` wrote the partition and the released top twice more, not the ECO's top. After the
+  release the check was extended to the ECO and run on this release's build, and the ECO's GDS gave one checksum
+  (``runs/gds-repeat-1.txt``).
 - The weaknesses of 1.0.1 below, except the monitor's wires, which now have their corridor.
 
 Release 1.0.1

@@ -47,7 +47,7 @@ The partition's layout and figures are those of release 1.0.
 | Mutants caught, all and control | 26/30, 14/20 | 93%, 85% | 93%, 90% | sign-off mutants |
 | Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,645 synthesized, 22,222 placed | 4,185 synthesized, 9,607 placed, 78,716 over all levels | sign-off size |
 | Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.35 ps at most | 0.37 ps at most | make handoff |
-| GDS written twice from one database | one checksum | one | one (the 1.0.1 top; the ECO's GDS is not rewritten) | own check, GDS repeat |
+| GDS written twice from one database | one checksum | one | one (the 1.0.1 top; the ECO's, by the check as extended after the release, runs/gds-repeat-1.txt) | own check, GDS repeat |
 | Monitor corridor on M6, x 0 to 70 um, y 76.976 to 79.024 um, and M6 over the keep-out | open, 2.048 um and 32 tracks | | open in DEF, abstract and GDS, 2.048 um, 32 tracks | own check, corridor, and hand-off check (sign-off has no figure: a tool row in signoff/pending) |
 | Corridor ECO, cells | none added, removed, resized or moved | | 0, 0, 0, 0; 91 nets rerouted | sign-off frozen and goals |
 
@@ -69,9 +69,9 @@ stated in its commit.
 Open, each with its state in doc/integration.rst (Known weaknesses): a sequence number whose answer is owed blocks the
 counter; the register files' views are typical only; with every macro port clocked in every cycle the drop would add
 to 2.45% a rail (doc/spec.rst, Power grid and IR drop); above 50 ps of flat slack the partition's views are up to
-18 ps kinder than flat timing; the completion port serves the rings unevenly under full load; the GDS repeat check
-does not rewrite the ECO's GDS. The protocol models' limits are in doc/models.rst, and what the bench does not check
-is in doc/verification.rst.
+18 ps kinder than flat timing; the completion port serves the rings unevenly under full load. The GDS repeat check
+rewrites the ECO's GDS as well since commit ea03f73, after the release run (runs/gds-repeat-1.txt). The protocol
+models' limits are in doc/models.rst, and what the bench does not check is in doc/verification.rst.
 
 ## Running it
 
