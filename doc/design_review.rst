@@ -342,6 +342,89 @@ every group, since each group's logic meets it at the band edge; ``ring_clk`` be
 no chain across partitions or clocks; the AHB-Lite and reset paths, which only get shorter.
 
 
+Review of the answer time-out
+-----------------------------
+
+The answer time-out of release 1.3 (Chambal-RSB specification, section Answer time-out) was reviewed before its RTL
+patch was written, by a reviewer who had only the requirements and the change's plan and worked cases through it
+against the released RTL and documents. The review ran no simulation or timing; its delays are read from the kit's SS
+tables and the released margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 30
+     - The plan passed the agent's answer to the partition unless a freeing was due, with the agent's own
+       ``partialR_valid`` as the select. ASAP7 has no two-input mux, so ``partialR_data[11:8]`` would pass an inverter
+       and an AO22 (about 60 to 75 ps at RVT), against about 40 ps of margin on these inputs and a views-against-flat
+       figure already at its 2 ps bar.
+     - Serious
+     - The freeing cycle is chosen a cycle ahead from registers, and ``partialR_ready`` is low in it, so the agent's
+       answer waits and every select comes from a register. The agent's inputs pass one AND-OR gate, placed before
+       their port buffers, where it drives one buffer input. A first layout with the gate after the port buffer missed
+       by 45 ps (runs/chambal_rsb-timeout-1.rst).
+     - The time-out ECO's sign-off slack, flat timing and the hand-off check's views-against-flat bar.
+   * - 31
+     - The plan relied on a rule that an agent never answers, after a ring reset, a copy taken before it. The released
+       documents said the opposite (answer every accepted copy exactly once), and the numbers start again from 0 after
+       the reset, so an old answer within the new limit could be merged into a new copy with the same number.
+     - Serious
+     - Chambal-RSB interface, sections Snoop copy and partial response and The agent in the integration notes: the
+       agent drops every copy accepted before a ring reset and never answers it. An agent may now leave a copy
+       unanswered, and the 256-cycle limit replaces the rule of exactly one answer.
+     - ``test=timeout_resets``, whose agents drop their copies at the ring reset.
+   * - 32
+     - A 2-bit age that wraps from 3 to 0 while a freeing waits would delay it by up to 512 cycles.
+     - Minor
+     - The age stops at 3, and the freeing no longer waits for the agent, so the bound is 401 cycles.
+     - ``test=timeout_wrap``
+   * - 33
+     - A lost flag taken from a stale copy of the owed bits could free a number that the agent had just answered, into
+       a newer copy's open window.
+     - Minor
+     - Lost is formed from the owed bits of the same cycle, and a freeing cycle hands the partition nothing when the
+       number was answered in the cycle before.
+     - ``test=timeout_late``
+   * - 34
+     - Masking the discard event in the freeing cycle itself would count the freeing in PARTIALS_DISCARDED and hide an
+       agent's discard of the cycle before.
+     - Minor
+     - The mask is registered from the freeing and meets the partition's event, which is registered too, one cycle
+       later.
+     - ``test=timeout_recovery`` (both counters read back)
+   * - 35
+     - A copy that stays presented because ``snoopR_ready`` stays low is never owed, so the time-out does not free it
+       and the ring stays blocked.
+     - Minor
+     - None in 1.3: withdrawing a presented copy needs a change of the partition. Stated in the interface and listed
+       in the integration notes' known weaknesses.
+     - ``test=partials`` (stalled ready, as released)
+   * - 36
+     - The plan gave the answer bits of a freeing as 0 in one place and as the agent's in another.
+     - Minor
+     - They are the agent's port bits, and the partition discards them with the answer.
+     - Chambal-RSB interface, section Answer time-out
+   * - 37
+     - The plan's tests left out several numbers lost at one tick, a ring disabled or draining during a time-out,
+       answers at 256 and 257 cycles, a capture in the clearing cycle and a ring reset around a freeing.
+     - Minor
+     - Added to the bench (Chambal-RSB verification, section Answer time-out).
+     - ``test=timeout_late``, ``test=timeout_wrap``, ``test=timeout_resets``
+
+The reviewer found these sound: the copy of the owed bits against the partition's in every cycle, resets and
+same-cycle set and clear included; the reset stages, since the top's ages clear two edges before the partition's
+``out_of_reset`` falls and every age is then 0; the age arithmetic (a loss 257 to 384 cycles after the transfer); a
+freeing never accepted, held or merged, and never meeting a snoop transfer of its number; the wrap with 16 numbers
+owed; disabled and draining rings; the register addresses against the map; the read data held steady while the
+acknowledge is high; and the latency and throughput bounds.
+
+
 Checked and found sound
 -----------------------
 

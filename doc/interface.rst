@@ -135,7 +135,7 @@ Port                 Dir    Width   Description
 ``snoopR_ready``     in     1       The agent takes it
 ``snoopR_data``      out    88      [83:0] request flit bits [83:0] (addr, opcode, die, attr); [87:84] seq
 ``partialR_valid``   in     1       A partial response is offered
-``partialR_ready``   out    1       High whenever the ring domain is out of reset
+``partialR_ready``   out    1       High whenever the ring domain is out of reset, except in a freeing cycle
 ``partialR_data``    in     12      [7:0] answer; [11:8] seq of the snoop copy it answers
 ==================== ====== ======= ======================================================================
 
@@ -148,8 +148,11 @@ The **response window** of a snoop copy ends four cycles after that earliest cyc
 on rings 1 and 3. The answer is in time when the partial response transfer happens no later than the window's end,
 after the snoop transfer or in the same cycle.
 
-The agent must answer every snoop copy that it accepts, exactly once, in time or late. A copy stays presented until it
-is accepted. The snoop queue holds four copies, the presented one included.
+The agent must answer every snoop copy that it accepts at most once, and never more than 256 cycles after the transfer
+of the copy. An answer that the agent cannot give within that limit (because it hung, or because its own reset dropped
+the copy) must never be given. After a ring reset the agent must give no answer to a copy that it accepted before the
+reset, because the numbers start again from 0. A copy stays presented until it is accepted. The snoop queue holds four
+copies, the presented one included.
 
 A request is merged as **missed** (retry) when any of these holds:
 
@@ -157,11 +160,36 @@ A request is merged as **missed** (retry) when any of these holds:
 - the window ended before the copy was presented, so it was dropped unseen;
 - the sequence number due for it still had an answer owed or waiting, or a copy with that number was still presented
   and not accepted, so no copy was made. The number does not advance then, so every foreign request is merged as missed
-  until that answer arrives;
+  until that answer arrives or the number is freed by the time-out;
 - the copy was accepted but its answer did not come in time.
 
-An answer whose sequence number has no accepted copy waiting for it is discarded and counted. A late answer is
-discarded too, and frees its sequence number. Answers that come early are held until their request's merge.
+An answer whose sequence number has no accepted copy waiting for it is discarded and counted in PARTIALS_DISCARDED. A
+late answer is discarded too, and frees its number. Answers that come early are held until their request's merge.
+
+Answer time-out
+~~~~~~~~~~~~~~~
+
+An answer that is still owed long after its copy was accepted counts as **lost**, and the stop frees its sequence
+number, so that an agent that stops answering blocks its ring for a bounded time only.
+
+- A tick comes once every 128 ring cycles, counted from the end of the ring reset. An owed number is lost at the third
+  tick after the transfer of its copy, so between 257 and 384 cycles after that transfer.
+- Lost numbers are freed one per cycle, the lowest number first, starting two cycles after the tick. In a **freeing
+  cycle** ``partialR_ready`` is low, so an answer that the agent offers then waits one cycle. The stop hands itself the
+  freed number as a late answer, which frees it for the next copy.
+- A freeing is counted in ANSWERS_LOST and captured in ANSWER_CAPTURE, and is not counted in PARTIALS_DISCARDED.
+- An answer that arrives after its number was lost but before it was freed frees the number itself. It is discarded and
+  counted in PARTIALS_DISCARDED, and nothing is counted as lost. Its freeing cycle still comes and frees nothing.
+- An answer that arrives after its number was freed, while no newer copy has the number, is discarded and counted in
+  PARTIALS_DISCARDED. Once a newer copy has the number, a stale answer cannot be told from the newer copy's answer. The
+  256-cycle limit above rules it out: the earliest freeing is 259 cycles after the transfer of the copy.
+- Numbers lost at one tick are freed in consecutive cycles, so all sixteen are free at most 401 cycles after the
+  transfer of the last of them. The counter then moves on with the next copy.
+- The time-out runs on while the ring is disabled or draining. A ring reset clears every owed number, every tick and
+  both registers. A fabric reset does not touch it.
+
+A copy that stays presented because ``snoopR_ready`` stays low is not owed, so the time-out does not free its number.
+The queue then fills and every foreign request is merged as missed until the agent takes copies again.
 
 Completion
 ----------
@@ -255,12 +283,15 @@ PARTIALS_DISCARDED(r)       0x110    RO     0               [15:0] late or unexp
 ORPHAN_FLITS(r)             0x114    RO     0               [15:0] own request flits that found no entry in flight
 PARITY_ERRORS(r)            0x118    RO     0               [15:0] request flits with a parity mismatch
 ERROR_CAPTURE(r)            0x11C    RW1C   0               [0] valid; [1] kind (0 orphan, 1 parity); [3:2] die; [10:4] entry
+ANSWERS_LOST(r)             0x180    RO     0               [15:0] sequence numbers freed by the answer time-out
+ANSWER_CAPTURE(r)           0x184    RW1C   0               [0] valid; [4:1] the first number freed by the time-out
 =========================== ======== ====== =============== ==================================================================
 
 The per-ring registers of ring *r* are at offset + 0x20 × *r*. Counters are 16 bits and wrap. ERROR_CAPTURE holds the
-first error after it was last cleared, and a parity error wins over an orphan in the same cycle. Writing 1 to bit 0
-clears the whole register. An error in the same cycle as the clear is captured. Bits [31:16] of every register read
-as zero.
+first error after it was last cleared, and a parity error wins over an orphan in the same cycle. ANSWER_CAPTURE holds
+the first freeing after it was last cleared. In both, writing 1 to bit 0 clears the whole register, and an event in
+the same cycle as the clear is captured. Every other word from 0x000 to 0xFFF reads as zero, and bits [31:16] of every
+register read as zero.
 
 Ring enable and drain
 ~~~~~~~~~~~~~~~~~~~~~
@@ -305,6 +336,8 @@ Four rings completing at once                               Granted round robin,
 Several completions of one ring waiting                     The order in which one ring's waiting completions leave is free.
 Two completions needing one context bank                    The context table is read once, at the grant, so two rings never read it in the same cycle.
 Late, missing, stale or extra partial response              See Snoop copy and partial response.
+Answer that never comes                                     Freed by the answer time-out, see Answer time-out.
+Freeing cycle against an offered answer                     The freeing goes first; ``partialR_ready`` is low and the answer waits one cycle.
 Snoop queue full                                            The new copy is dropped and its request is merged as missed.
 Completion port not ready                                   Completions wait in their entries, which keep retrying foreign requests for their lines.
 Disable and re-enable in mid-traffic                        See Ring enable and drain.

@@ -275,8 +275,10 @@ Each copy carries a 4-bit sequence number, the next one modulo 16, and the answe
 answer-owed bit for each number, set when the agent takes the copy and cleared when its answer arrives, in time or late.
 When the number due for a new copy is still owed, presented, or holding an early answer for its merge, no copy is made
 and the request is merged as missed. A late answer is discarded and frees its number, so it cannot be taken for a newer
-copy after the number wraps. This relies on the agent answering each copy that it takes exactly once. An answer whose
-number is not owed is discarded. Both kinds of discarded answer are counted in PARTIALS_DISCARDED.
+copy after the number wraps. This relies on the agent answering each copy that it takes at most once and within 256
+cycles. An answer whose number is not owed is discarded. Both kinds of discarded answer are counted in
+PARTIALS_DISCARDED. An answer that never comes is timed out at the top (Answer time-out, below), which frees its
+number through this same late-answer rule, so the partition is as released in 1.0.
 
 Completion
 ~~~~~~~~~~
@@ -331,6 +333,42 @@ to be free behind the completion register, and it keeps enough room that complet
 reaches only registers inside the partition. When a completion is transferred, the top names its entry to the
 partition on ``completion_done_valid`` and ``completion_done_entry``.
 
+Answer time-out
+~~~~~~~~~~~~~~~
+
+Since release 1.3 the top holds one ``answer_timeout`` unit for each ring and one ``timeout_tick`` counter. The unit
+keeps a copy of its partition's answer-owed bits. It sets a bit on each snoop transfer (``snoopR_valid`` and
+``snoopR_ready``, number in ``snoopR_data[87:84]``) and clears it on each partial transfer into the partition, so it
+follows the partition's own rule in every cycle. Both are cleared while the partition's ``out_of_reset`` is low, which
+is exactly when the partition clears its own bits.
+
+Each owed number has a 2-bit age, cleared at its snoop transfer. The tick comes when the 7-bit counter reads 127, once
+every 128 cycles, and raises the age of every owed number by one up to 3, which marks the number lost. A tick in the
+cycle of the transfer finds the number not yet owed, so the first tick that counts falls 1 to 128 cycles after the
+transfer and the third 257 to 384 cycles after it.
+
+The unit chooses each freeing one cycle ahead, the lowest lost number first, and never the number that it frees in the
+current cycle. In the freeing cycle it holds ``partialR_ready`` low and hands the partition a partial response with the
+number, while the number is still owed. The partition's window for that number closed over 250 cycles before, and a
+new copy of it cannot exist while it is owed, so the partition discards the answer and clears its owed bit, as it does
+for any late answer. The unit masks the partition's discard event of that cycle, which reaches the counters one cycle
+later, and counts the freeing in ANSWERS_LOST instead.
+
+The selects of the partition's partial valid and number come from registers, so the agent's inputs pass one AND-OR
+gate, which stands before their port buffers at the north edge. The earliest freeing is 259 cycles after the copy's
+transfer, 3 cycles after the latest answer that the agent may give, so an answer within the agent's limit always finds
+its own copy owed.
+
+The value of 256 cycles is far above any answer that a working agent gives late. The response window is 4 cycles, and
+the counter stops once 15 more copies have been made, about 16 cycles at full rate, so an answer that is later than
+that already costs missed requests. A lost answer costs its ring at most 401 cycles (0.4 us) of missed requests, short
+against the time that a die takes to give up on a retried request. A power-of-two tick needs one 7-bit counter for the
+four rings and 2 bits for each number.
+
+The unit adds no register on the snoop, response or completion paths, so the hop latency (6), the completion latency
+(at most 8) and one snoop copy and one merged response per cycle are unchanged. A freeing takes the partial port for one
+cycle, which only happens after an answer was lost.
+
 Register file and handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -341,7 +379,9 @@ access, holds the read data and an error flag, and raises the acknowledge. The f
 ``sync_2ff``, ends the AHB data phase and lowers its request, and the ring side lowers the acknowledge when it sees the
 request low. A new access starts only after the acknowledge is seen low. Address and data stay steady while they are
 sampled, so only the request and the acknowledge are synchronized. The ring side refuses a die-number write while any
-ring is enabled or any table is not empty. The counters count one-cycle event pulses from the partitions.
+ring is enabled or any table is not empty. The counters count one-cycle event pulses from the partitions. The
+time-out units hold ANSWERS_LOST and ANSWER_CAPTURE, decode their own words and give zero outside an access, so their
+read data is ORed into the register file's.
 
 
 Clocks, modes and scan
