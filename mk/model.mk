@@ -1,6 +1,6 @@
 # Protocol models
 
-.PHONY: model model-message model-pipeline
+.PHONY: model model-message model-pipeline model-answers
 
 MODEL_BUILD := $(BUILD)/model
 MODEL_TIMEOUT ?= 300
@@ -10,6 +10,7 @@ MODEL_CC ?= cc
 # Constant overrides for one run, such as MESSAGE_SET='AGENT_RULE=1'
 MESSAGE_SET ?=
 PIPELINE_SET ?=
+ANSWERS_SET ?=
 
 # Build and check one model with its overrides
 define run_model
@@ -37,12 +38,15 @@ define run_model
 	echo "model: $(1): PASS"
 endef
 
-# Run both models outside CI
+# Run the models outside CI
 
-model: model-message model-pipeline
+model: model-message model-pipeline model-answers
 
 model-message:
 	$(call run_model,message,$(MESSAGE_SET))
 
 model-pipeline:
 	$(call run_model,pipeline,$(PIPELINE_SET))
+
+model-answers:
+	$(call run_model,answers,$(ANSWERS_SET))
