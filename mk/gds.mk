@@ -18,7 +18,10 @@ check-gds-repeat:
 	bash scripts/gds_repeat.sh chambal_rsb_corridor $(CORRIDOR_DIR)/6_final.gds $(GDS_REPEAT_DIR) \
 	    bash -c '$(CORRIDOR_FLOW) do-gds && python3 scripts/gds_no_timestamps.py $(CORRIDOR_DIR)/6_1_merged.gds $(CORRIDOR_DIR)/6_final.gds' \
 	    || failed=$$((failed + 1)); \
-	echo "check-gds-repeat: $$((3 - failed)) of 3 layouts repeat"; \
+	bash scripts/gds_repeat.sh chambal_rsb_timeout $(TIMEOUT_ECO_DIR)/6_final.gds $(GDS_REPEAT_DIR) \
+	    bash -c '$(TIMEOUT_FLOW) do-gds && python3 scripts/gds_no_timestamps.py $(TIMEOUT_ECO_DIR)/6_1_merged.gds $(TIMEOUT_ECO_DIR)/6_final.gds' \
+	    || failed=$$((failed + 1)); \
+	echo "check-gds-repeat: $$((4 - failed)) of 4 layouts repeat"; \
 	[ $$failed -eq 0 ]
 
 # Bad case: a writer that keeps its time stamps gives other bytes a second

@@ -19,16 +19,16 @@ HANDOFF_FILES := mk/handoff.mk flow/scripts/pin_order.tcl flow/kit/setup_kit.sh 
                  constraints/ring_stop.sdc constraints/ring_stop_func.sdc constraints/ring_stop_shift.sdc \
                  constraints/chambal_rsb_func.sdc constraints/chambal_rsb_shift.sdc \
                  scripts/handoff_views.tcl scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/handoff_compare.py \
-                 mk/corridor.mk
+                 mk/corridor.mk mk/timeout.mk
 
 TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY),flow/chambal_rsb/views.tcl flow/scripts/view_derates.tcl \
     $(TOP_VIEW_CONSTRAINTS) $(RING_STOP_VIEWS)/ring_stop_typical.lib))
-# The top is handed over as its corridor ECO, whose sign-off runs under the
-# ECO configuration's name
-HANDOFF_TOP_REPORT := chambal_rsb_corridor
+# The top is handed over as its answer time-out ECO, which starts from the
+# corridor ECO, and whose sign-off runs under the ECO configuration's name
+HANDOFF_TOP_REPORT := chambal_rsb_timeout
 handoff_report = $(if $(filter chambal_rsb,$(1)),$(HANDOFF_TOP_REPORT),$(1))
 
-HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(CORRIDOR_VIEW_KEY),$(HANDOFF_FILES) \
+HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(TIMEOUT_VIEW_KEY),$(HANDOFF_FILES) \
     $(wildcard $(SIGNOFF_REPORTS)/*/parasitics/*.spef)))
 
 TOP_VIEW_STAMP = $(TOP_STAMPS)/views-$(TOP_VIEW_KEY)
@@ -44,9 +44,10 @@ handoff:
 	$(MAKE) --no-print-directory views-ring_stop
 	@echo "handoff: routed chambal_rsb"
 	$(MAKE) --no-print-directory final-chambal_rsb
-	@echo "handoff: the corridor ECO of chambal_rsb and its views"
+	@echo "handoff: the corridor and time-out ECOs of chambal_rsb and the time-out ECO's views"
 	$(MAKE) --no-print-directory corridor-chambal_rsb
-	$(MAKE) --no-print-directory views-corridor
+	$(MAKE) --no-print-directory timeout-chambal_rsb
+	$(MAKE) --no-print-directory views-timeout
 	@test -s $(HANDOFF_DIR)/MANIFEST.txt || rm -f $(TOP_STAMPS)/handoff-*
 	$(MAKE) --no-print-directory handoff-files
 
@@ -126,14 +127,14 @@ define handoff_check
 	done
 endef
 
-$(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(CORRIDOR_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
+$(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(TIMEOUT_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
 	@echo "handoff: collecting into $(HANDOFF_DIR)"
 	@rm -f $(TOP_STAMPS)/handoff-*
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,ring_stop,$(RS_RESULTS),$(RING_STOP_VIEWS))
 	$(call handoff_pins,ring_stop,$(RS_FLOW))
-	$(call handoff_level,chambal_rsb,$(CORRIDOR_DIR),$(CORRIDOR_VIEW_DIR))
-	$(call handoff_pins,chambal_rsb,$(CORRIDOR_FLOW))
+	$(call handoff_level,chambal_rsb,$(TIMEOUT_ECO_DIR),$(TIMEOUT_VIEW_DIR))
+	$(call handoff_pins,chambal_rsb,$(TIMEOUT_FLOW))
 	@echo "handoff: the monitor corridor of chambal_rsb"
 	@{ echo "# Generated file, do not edit. Written by mk/handoff.mk from mk/corridor.mk: the M6 corridor"; \
 	   echo "# from the monitor keep-out to the west edge, in um, which the block leaves open"; \

@@ -13,7 +13,8 @@ OWN_CASES := tests/cases
 OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:scan_shift \
               check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro \
               check-handoff:handoff check-gds-repeat:gds_repeat \
-              check-corridor:corridor check-flat-timing-corridor:flat_timing_corridor
+              check-corridor:corridor check-flat-timing-corridor:flat_timing_corridor \
+              check-corridor-timeout:corridor_timeout check-flat-timing-timeout:flat_timing_timeout
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
                  selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
                  selftest-corridor

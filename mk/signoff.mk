@@ -3,8 +3,9 @@
 .PHONY: signoff release
 
 SIGNOFF_RECORD := $(BUILD)/make_signoff
-# The partition, the top, and the top's corridor ECO, in that order
-SIGNOFF_LEVELS := ring_stop chambal_rsb chambal_rsb_corridor
+# The partition, the top, the top's corridor ECO and the answer time-out ECO
+# on it, in that order
+SIGNOFF_LEVELS := ring_stop chambal_rsb chambal_rsb_corridor chambal_rsb_timeout
 
 # Build both levels to GDS, then run the sign-off command on each level in
 # turn, collect the hand-off views, which are timed against those runs, and
@@ -22,6 +23,10 @@ signoff:
 	$(MAKE) --no-print-directory final-chambal_rsb
 	@echo "signoff: the monitor corridor ECO of the routed chambal_rsb"
 	$(MAKE) --no-print-directory corridor-chambal_rsb
+	@echo "signoff: the answer time-out ECO of the corridor top, and its patched sources and synthesis"
+	$(MAKE) --no-print-directory timeout-sources
+	$(MAKE) --no-print-directory synth-timeout
+	$(MAKE) --no-print-directory timeout-chambal_rsb
 	@for level in $(SIGNOFF_LEVELS); do \
 	    echo "signoff: signoff run signoff/$$level.toml, log in $(SIGNOFF_RECORD)/$$level.log"; \
 	    signoff run signoff/$$level.toml > $(SIGNOFF_RECORD)/$$level.log 2>&1; \
@@ -77,7 +82,7 @@ release:
 # for the run records
 .PHONY: margins
 margins:
-	@for level in chambal_rsb chambal_rsb_corridor; do \
+	@for level in chambal_rsb chambal_rsb_corridor chambal_rsb_timeout; do \
 	    echo "margins: $$level, functional mode"; \
 	    python3 scripts/group_margins.py flow/chambal_rsb/pin_plan.tcl \
 	        $(BUILD)/signoff/$$level/timing/func/SS/sta.tsv $(BUILD)/signoff/$$level/timing/func/FF/sta.tsv || exit 1; \

@@ -1,0 +1,714 @@
+# Answer time-out ECO of the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TIMEOUT_START)/6_final.odb
+read_sdc $::env(TIMEOUT_START)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMEOUT_CELLS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set prefix $::env(TIMEOUT_PREFIX)
+
+# Record the start: every cell's place and the routed nets
+set start_insts {}
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+puts "timeout: start has [dict size $start_insts] cells, [llength $::timeout_cells] to add"
+
+# Place of a pin: its shape on a partition, its cell's center elsewhere
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find a released register by its RTL name and take its inverted output
+proc register_qn_net {name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string first "${name}\$" [$inst getName]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 51 "Register $name matches [llength $found] cells."
+  }
+  set iterm [[lindex $found 0] findITerm QN]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 52 "Register $name has no connected QN output."
+  }
+  return [$iterm getNet]
+}
+
+proc register_d_iterm {name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string first "${name}\$" [$inst getName]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 53 "Register $name matches [llength $found] cells."
+  }
+  return [[lindex $found 0] findITerm D]
+}
+
+proc partition_iterm {ring pin} {
+  global block
+  set inst [$block findInst u_ring_stop$ring]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin} {
+      return $iterm
+    }
+  }
+  utl::error FLW 54 "u_ring_stop$ring has no pin $pin."
+}
+
+# Track the changes for the router from here on
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# Join each port of the logic: taps read a released net, splits move a
+# released pin onto the logic's output and feed the logic its old net. The
+# agent's answer is joined at the partition pin, behind its port buffer and
+# the released repeaters, so the new gate drives the pin alone.
+set port_net {}
+set split_iterms {}
+set touched_nets {}
+
+proc tap {port net} {
+  global port_net touched_nets
+  dict set port_net $port $net
+  dict set touched_nets [$net getName] $net
+}
+
+# A tap on a partition pin goes through a buffer beside the pin, so that the
+# released net only gains one small input
+set tap_buffers {}
+proc tap_pin {port iterm} {
+  global block db prefix port_net touched_nets tap_buffers
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(TIMEOUT_TAP_BUFFER)] "${prefix}tap_[llength $tap_buffers]"]
+  set output [odb::dbNet_create $block "${prefix}tap_net_[llength $tap_buffers]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [pin_point $iterm] x y
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend tap_buffers $buffer
+  dict set port_net $port $output
+  dict set touched_nets [$net getName] $net
+}
+
+# The input pin of the buffer that drives an output port
+proc port_driver_input {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 63 "No port $port."
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  utl::error FLW 64 "Port $port has no driving buffer."
+}
+
+proc split {input output iterm} {
+  global port_net split_iterms touched_nets
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 55 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected."
+  }
+  dict set port_net $input $net
+  dict set split_iterms $output $iterm
+  dict set touched_nets [$net getName] $net
+}
+
+tap ring_reset_qn [register_qn_net u_reset_control.ring_reset_n]
+tap request_sync_qn [register_qn_net u_register_handshake_ring.u_request_sync.data_out]
+tap acknowledge_qn [register_qn_net u_register_handshake_ring.acknowledge]
+tap fabric_ready_qn [register_qn_net u_reset_control.u_fabric_ready_sync.data_out]
+tap access_write_qn [register_qn_net u_ahb_slave.access_write]
+tap access_write_data_qn [register_qn_net "u_ahb_slave.access_write_data\\\[0\\\]"]
+for {set bit 0} {$bit < 10} {incr bit} {
+  tap "access_address_qn\[$bit\]" [register_qn_net "u_ahb_slave.access_address\\\[$bit\\\]"]
+}
+for {set ring 0} {$ring < 4} {incr ring} {
+  tap_pin "out_of_reset\[$ring\]" [partition_iterm $ring out_of_reset]
+  tap_pin "snoop_valid\[$ring\]" [partition_iterm $ring snoop_valid]
+  tap_pin "snoop_ready\[$ring\]" [partition_iterm $ring snoop_ready]
+  split "partial_ready\[$ring\]" "agent_partial_ready\[$ring\]" [port_driver_input "partial${ring}_ready"]
+  split "agent_partial_valid\[$ring\]" "partition_partial_valid\[$ring\]" [partition_iterm $ring partial_valid]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set index [expr {4 * $ring + $bit}]
+    tap_pin "snoop_sequence\[$index\]" [partition_iterm $ring "snoop_data\[[expr {84 + $bit}]\]"]
+    split "agent_partial_sequence\[$index\]" "partition_partial_sequence\[$index\]" \
+      [partition_iterm $ring "partial_data\[[expr {8 + $bit}]\]"]
+  }
+  split "discarded_next\[$ring\]" "discarded_next_masked\[$ring\]" \
+    [register_d_iterm "u_register_file.gen_ring\\\[$ring\\\].u_ring_counters.partial_discarded"]
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  split "response_next\[$bit\]" "response_next_joined\[$bit\]" \
+    [register_d_iterm "u_register_handshake_ring.response_data\\\[$bit\\\]"]
+}
+
+# Every port but the clock must be joined
+foreach entry $::timeout_ports {
+  lassign $entry port direction
+  if {$port eq "ring_clk"} {
+    continue
+  }
+  if {![dict exists $port_net $port] && ![dict exists $split_iterms $port]} {
+    utl::error FLW 56 "Port $port of the logic is not joined."
+  }
+}
+puts "timeout: [dict size $port_net] taps, [llength $tap_buffers] of them buffered, and [dict size $split_iterms] split pins"
+
+
+# Create the logic's nets and cells
+proc logic_net {name} {
+  global block port_net split_iterms new_nets
+  if {[dict exists $port_net $name]} {
+    return [dict get $port_net $name]
+  }
+  if {[dict exists $new_nets $name]} {
+    return [dict get $new_nets $name]
+  }
+  set net_name $name
+  if {[dict exists $split_iterms $name]} {
+    set net_name "${::prefix}net_[regsub -all {[\[\]]} $name _]"
+  }
+  set net [odb::dbNet_create $block $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 57 "Cannot create net $net_name."
+  }
+  dict set new_nets $name $net
+  return $net
+}
+
+set new_nets {}
+set new_insts {}
+set new_name_list {}
+set clock_iterms {}
+foreach cell $::timeout_cells {
+  lassign $cell name master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 58 "No master $master_name for $name."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 59 "Cannot create cell $name."
+  }
+  lappend new_insts $inst
+  dict set new_name_list $name 1
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$net_name eq "ring_clk"} {
+      lappend clock_iterms $iterm
+      continue
+    }
+    $iterm connect [logic_net $net_name]
+  }
+}
+
+# Move each split pin onto the logic's output
+# A port buffer is kept from repair, so its mark is lifted for the move alone.
+dict for {port iterm} $split_iterms {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect [logic_net $port]
+  $inst setDoNotTouch $kept
+}
+puts "timeout: created [llength $new_insts] cells and [dict size $new_nets] nets"
+
+# Keep the agent's answer nets light: the join gate takes the net itself, and
+# every other new load (the comparison with the number being freed) goes
+# through a small buffer, fed from ahead of the released buffer that drives
+# the net where there is one
+foreach {port iterm} $split_iterms {
+  if {![string match partition_partial_* $port]} {
+    continue
+  }
+  set join_net [logic_net $port]
+  set join NULL
+  foreach pin [$join_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set join [$pin getInst]
+    }
+  }
+  set agent_net [dict get $port_net [string map {partition_ agent_} $port]]
+  set others {}
+  foreach pin [$agent_net getITerms] {
+    set inst [$pin getInst]
+    if {$inst ne $join && [dict exists $new_name_list [$inst getName]]} {
+      lappend others $pin
+    }
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  # Take the comparison from ahead of a released buffer that drives the net
+  set source_net $agent_net
+  set source_point [pin_point $iterm]
+  foreach pin [$agent_net getITerms] {
+    if {[$pin isOutputSignal] && [regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]} {
+      set source_net [[[$pin getInst] findITerm A] getNet]
+      set source_point [pin_point $pin]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(TIMEOUT_TAP_BUFFER)] "${prefix}tap_[llength $tap_buffers]"]
+  set output [odb::dbNet_create $block "${prefix}tap_net_[llength $tap_buffers]"]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $output
+  dict set touched_nets [$source_net getName] $source_net
+  foreach pin $others {
+    $pin disconnect
+    $pin connect $output
+  }
+  lassign $source_point x y
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend tap_buffers $buffer
+}
+
+# Place each new cell where its pins pull it
+# Start every cell at the mean of the released pins on its nets, then let the
+# new cells pull on each other. Nets with many pins (reset, address) are left
+# out, since they would draw every cell to one point.
+
+set new_names {}
+foreach inst [concat $new_insts $tap_buffers] {
+  dict set new_names [$inst getName] 1
+}
+set anchors {}
+set links {}
+foreach inst $new_insts {
+  set fixed {}
+  set mates {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > 12} {
+      continue
+    }
+    foreach other $pins {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $new_names [$other_inst getName]]} {
+        lappend mates $other_inst
+      } else {
+        lappend fixed [pin_point $other]
+      }
+    }
+  }
+  dict set anchors $inst $fixed
+  dict set links $inst $mates
+}
+
+set core [$block getCoreArea]
+set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set fixed_position {}
+foreach buffer $tap_buffers {
+  dict set fixed_position $buffer [pin_point [$buffer findITerm A]]
+}
+set position $fixed_position
+foreach inst $new_insts {
+  set points [dict get $anchors $inst]
+  if {[llength $points] == 0} {
+    dict set position $inst $center
+    continue
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    lassign $point px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  dict set position $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  set next $fixed_position
+  foreach inst $new_insts {
+    set points [concat [dict get $anchors $inst] [lmap mate [dict get $links $inst] {dict get $position $mate}]]
+    if {[llength $points] == 0} {
+      dict set next $inst [dict get $position $inst]
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      lassign $point px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    dict set next $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  set position $next
+}
+
+# Legalize the new cells alone
+# Every released cell is locked, so the placer can only fill free sites.
+proc lock_start {status} {
+  global block new_names
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+set start_status {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]]} {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+  }
+}
+proc restore_start {} {
+  global block start_status
+  dict for {name status} $start_status {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
+
+set new_insts [concat $new_insts $tap_buffers]
+foreach inst [lrange $new_insts 0 end-[llength $tap_buffers]] {
+  lassign [dict get $position $inst] x y
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+# Spread the new cells over the free sites around those starting points
+lock_start LOCKED
+global_placement -incremental -skip_io
+
+# Put each join beside the released cell whose pin it drives, so that the
+# released paths through it gain a gate and no wire
+foreach {port iterm} $split_iterms {
+  set driver NULL
+  foreach pin [[logic_net $port] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 68 "The logic's output $port has no driver."
+  }
+  lassign [pin_point $iterm] x y
+  $driver setLocation [expr {round($x)}] [expr {round($y)}]
+}
+detailed_placement -max_displacement {200 40}
+restore_start
+
+# Hang the new registers on new leaf buffers of the released tree
+# The registers are split by place into groups of at most a leaf's load. Each
+# group's buffer stands beside the nearest released leaf buffer of the
+# ungated ring clock whose own late arrival lies near the released registers'
+# mean, on the same input net, so the new registers arrive with the old ones.
+# The released nets gain one buffer input and almost no wire, and the new
+# leaf's longer wire to its registers is its own.
+# Follow a clock net up through buffers and inverters to its port. A net
+# behind a clock gate is gated, and no new register may hang there.
+proc clock_root {net} {
+  set block [$net getBlock]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return gated
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock $::env(TIMEOUT_CLOCK_PORT)] -filter "is_clock"] {
+  if {![string match "${prefix}*" [get_full_name $pin]] && ![string match u_answer_timeout* [get_full_name $pin]]
+      && ![string match u_timeout_tick* [get_full_name $pin]]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend arrivals $arrival
+    }
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "timeout: released registers' mean late arrival %.1f ps over %d registers" $target [llength $arrivals]]
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$driver ne "NULL" && $registers > 0 && [string match clkbuf_leaf_* [$driver getName]]
+      && [clock_root $net] eq $::env(TIMEOUT_CLOCK_PORT)} {
+    set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+    lappend leaves [list [pin_point [$driver findITerm Y]] [[$driver findITerm A] getNet] $arrival [$driver getName]]
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 60 "No leaf buffer of the released clock tree found."
+}
+puts "timeout: [llength $leaves] leaves of the released $::env(TIMEOUT_CLOCK_PORT) tree"
+
+# Split the registers by place, halving the longer side each time
+proc split_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [pin_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_point $iterm] 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [pin_point $a] $axis] - [lindex [pin_point $b] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_groups [lrange $sorted $half end] $size]]
+}
+
+set leaf_master [$db findMaster $::env(TIMEOUT_LEAF_BUFFER)]
+set parent_use {}
+set clock_buffers {}
+set group 0
+foreach members [split_groups $clock_iterms $::env(TIMEOUT_LEAF_SIZE)] {
+  set x 0
+  set y 0
+  foreach iterm $members {
+    lassign [pin_point $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {$x / [llength $members]}]
+  set y [expr {$y / [llength $members]}]
+  set best {}
+  set best_cost {}
+  foreach leaf $leaves {
+    lassign $leaf point parent arrival name
+    if {[dict exists $parent_use [$parent getName]] && [dict get $parent_use [$parent getName]] >= $::env(TIMEOUT_LEAVES_PER_NET)} {
+      continue
+    }
+    if {abs($arrival - $target) > $::env(TIMEOUT_LEAF_WINDOW)} {
+      continue
+    }
+    lassign $point lx ly
+    set cost [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best_cost eq {} || $cost < $best_cost} {
+      set best_cost $cost
+      set best $leaf
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 65 "No released leaf is left to drive group $group."
+  }
+  lassign $best point parent arrival name
+  dict incr parent_use [$parent getName]
+  set buffer [odb::dbInst_create $block $leaf_master "${prefix}clkbuf_$group"]
+  set net [odb::dbNet_create $block "${prefix}clknet_$group"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $members {
+    $iterm connect $net
+  }
+  lassign $point bx by
+  $buffer setLocation [expr {round($bx)}] [expr {round($by)}]
+  $buffer setPlacementStatus PLACED
+  dict set new_names [$buffer getName] 1
+  lappend new_insts $buffer
+  lappend clock_buffers $buffer
+  dict set touched_nets [$parent getName] $parent
+  puts [format "timeout: %d registers on %s, beside %s (late %.1f ps)" [llength $members] [$buffer getName] $name $arrival]
+  incr group
+}
+lock_start LOCKED
+detailed_placement -max_displacement {200 40}
+restore_start
+
+# Check that no released cell moved or changed
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_names $name] || ![dict exists $start_insts $name]} {
+    continue
+  }
+  lassign [dict get $start_insts $name] location orient master
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  utl::error FLW 61 "$moved released cells moved or changed."
+}
+puts "timeout: placed [llength $new_insts] new cells, no released cell moved"
+
+# Supply the new cells
+global_connect
+
+# Repair the new nets only
+# The released cells and nets are kept as they are, so repair can only add
+# buffers on the logic's own nets and size its own cells.
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_insts $inst
+  }
+  if {![dict exists $new_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
+  }
+}
+set new_net_names {}
+dict for {name net} $new_nets {
+  dict set new_net_names [$net getName] 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_net_names [$net getName]] && ![string match "${prefix}*" [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Keep the joins as chosen, so that repair does not weaken them
+foreach {port iterm} $split_iterms {
+  foreach pin [[logic_net $port] getITerms] {
+    if {[$pin isOutputSignal]} {
+      [$pin getInst] setDoNotTouch 1
+    }
+  }
+}
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+# Hold is mended on the new side, never on a join into a released register,
+# whose old path would carry the delay too.
+set join_nets {}
+dict for {port iterm} $split_iterms {
+  set net [$iterm getNet]
+  $net setDoNotTouch 1
+  lappend join_nets $net
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach net $join_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst $kept_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+lock_start LOCKED
+detailed_placement -max_displacement {200 40}
+restore_start
+
+# Count what the ECO added
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    incr added
+  }
+}
+puts "timeout: $added cells added in all, fill left out"
+
+# Route the new nets and the released nets that gained or lost a pin
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Keep the monitor corridor and the keep-out open on M6, as the released top has them
+set corridor_layer [$tech findLayer $::env(CORRIDOR_LAYER)]
+set blockages {}
+foreach area [list $::env(KEEPOUT_AREA) $::env(CORRIDOR_AREA)] {
+  lassign [lmap value $area {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set track [expr {round($::env(CORRIDOR_TRACK) * $dbu)}]
+  lappend blockages [odb::dbObstruction_create $block $corridor_layer \
+    [expr {$x1 - $track}] [expr {$y1 - $track}] [expr {$x2 + $track}] [expr {$y2 + $track}]]
+}
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 62 "The time-out ECO left nets unrouted."
+}
+foreach obstruction $blockages {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Fill the free sites again
+source $::env(SCRIPTS_DIR)/fillcell.tcl
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
