@@ -84,9 +84,10 @@
       "+test=both_resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=timeout_recovery",
-      "+test=timeout_late",
+      "+test=timeout",
+      "+test=timeout_capture",
       "+test=timeout_wrap",
+      "+test=timeout_bound",
       "+test=timeout_resets"
     ],
     "timescale": "1ns/1ps"

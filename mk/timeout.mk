@@ -33,10 +33,11 @@ $(TIMEOUT_DIR)/stamps/src-%:
 # Bench runs on the patched sources: the released runs unchanged, then the
 # time-out's own
 
-TIMEOUT_RUNS := $(SIM_RUNS) timeout_recovery timeout_late timeout_wrap timeout_resets
-SIM_ARGS_timeout_recovery := +test=timeout_recovery
-SIM_ARGS_timeout_late := +test=timeout_late
+TIMEOUT_RUNS := $(SIM_RUNS) timeout timeout_capture timeout_wrap timeout_bound timeout_resets
+SIM_ARGS_timeout := +test=timeout
+SIM_ARGS_timeout_capture := +test=timeout_capture
 SIM_ARGS_timeout_wrap := +test=timeout_wrap
+SIM_ARGS_timeout_bound := +test=timeout_bound
 SIM_ARGS_timeout_resets := +test=timeout_resets
 TIMEOUT_SIM := $(TIMEOUT_DIR)/sim
 
@@ -105,6 +106,8 @@ TIMEOUT_TAP_BUFFER := BUFx2_ASAP7_75t_R
 TIMEOUT_SETTINGS = TIMEOUT_START=$(abspath $(CORRIDOR_DIR)) TIMEOUT_CELLS=$(abspath $(TIMEOUT_DIR)/logic/cells.tcl) \
     TIMEOUT_PREFIX=$(TIMEOUT_PREFIX) TIMEOUT_LEAF_SIZE=$(TIMEOUT_LEAF_SIZE) TIMEOUT_LEAF_BUFFER=$(TIMEOUT_LEAF_BUFFER) \
     TIMEOUT_LEAVES_PER_NET=$(TIMEOUT_LEAVES_PER_NET) TIMEOUT_LEAF_WINDOW=$(TIMEOUT_LEAF_WINDOW) TIMEOUT_TAP_BUFFER=$(TIMEOUT_TAP_BUFFER) TIMEOUT_CLOCK_PORT=ring_clk \
+    TIMEOUT_SCAN_FLOP=SDFHx1 TIMEOUT_SCAN_CHAINS='16 17' \
+    TIMEOUT_SCAN_REPORT=$(abspath $(TOP_DIR)/flow/reports/asap7/chambal_rsb/base/scan_chains.txt) \
     CORRIDOR_AREA='$(CORRIDOR_AREA)' CORRIDOR_LAYER=$(CORRIDOR_LAYER) CORRIDOR_TRACK=$(CORRIDOR_TRACK)
 
 TIMEOUT_KEY = $(call once,timeout,$(call chain_key,$(CORRIDOR_KEY) $(TIMEOUT_LOGIC_KEY),mk/timeout.mk flow/chambal_rsb/timeout_eco.tcl))

@@ -210,6 +210,8 @@ set new_name_list {}
 set clock_iterms {}
 foreach cell $::timeout_cells {
   lassign $cell name master_name connections
+  # Build every new register as a scan flop, as the released top's are
+  regsub {^DFFHQNx[0-9]+_} $master_name "$::env(TIMEOUT_SCAN_FLOP)_" master_name
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     utl::error FLW 58 "No master $master_name for $name."
@@ -257,6 +259,29 @@ foreach {port iterm} $split_iterms {
       set join [$pin getInst]
     }
   }
+  # The join's own output feeds the copy of the owed bits too: that load
+  # goes through a small buffer as well, so the join drives the pin alone
+  set mirror_loads {}
+  foreach pin [$join_net getITerms] {
+    if {$pin ne $iterm && ![$pin isOutputSignal]} {
+      lappend mirror_loads $pin
+    }
+  }
+  if {[llength $mirror_loads] > 0} {
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(TIMEOUT_TAP_BUFFER)] "${prefix}tap_[llength $tap_buffers]"]
+    set output [odb::dbNet_create $block "${prefix}tap_net_[llength $tap_buffers]"]
+    [$buffer findITerm A] connect $join_net
+    [$buffer findITerm Y] connect $output
+    foreach pin $mirror_loads {
+      $pin disconnect
+      $pin connect $output
+    }
+    lassign [pin_point $iterm] x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend tap_buffers $buffer
+  }
+
   set agent_net [dict get $port_net [string map {partition_ agent_} $port]]
   set others {}
   foreach pin [$agent_net getITerms] {
@@ -376,11 +401,9 @@ for {set round 0} {$round < 30} {incr round} {
 # Legalize the new cells alone
 # Every released cell is locked, so the placer can only fill free sites.
 proc lock_start {status} {
-  global block new_names
-  foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]]} {
-      $inst setPlacementStatus $status
-    }
+  global block start_status
+  dict for {name old_status} $start_status {
+    [$block findInst $name] setPlacementStatus $status
   }
 }
 
@@ -404,6 +427,10 @@ foreach inst [lrange $new_insts 0 end-[llength $tap_buffers]] {
   $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
 }
+# Pad the cells as the flow's placement does, so that every pin keeps access
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
 # Spread the new cells over the free sites around those starting points
 lock_start LOCKED
 global_placement -incremental -skip_io
@@ -597,6 +624,89 @@ if {$moved > 0} {
 }
 puts "timeout: placed [llength $new_insts] new cells, no released cell moved"
 
+# Put the new registers on the top's ring-clock chains
+# The registers are shared out between the chains in order of x, and each
+# share runs from the chain's released last flop to its nearest unvisited
+# neighbour in turn. The chain's scan_out buffer then takes the last new
+# flop. The scan enable reaches them through a buffer of their own on the
+# net that the scan_en port buffer drives, and repair builds its tree.
+set scan_en_net [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
+set scan_en_net [$scan_en_net getNet]
+set scan_buffer [odb::dbInst_create $block [$db findMaster $::env(TIMEOUT_TAP_BUFFER)] "${prefix}scan_en_tap"]
+set scan_enable [odb::dbNet_create $block "${prefix}scan_en"]
+[$scan_buffer findITerm A] connect $scan_en_net
+[$scan_buffer findITerm Y] connect $scan_enable
+dict set touched_nets [$scan_en_net getName] $scan_en_net
+set flops {}
+foreach inst $new_insts {
+  if {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"} {
+    [$inst findITerm SE] connect $scan_enable
+    lappend flops $inst
+  }
+}
+set flops [lsort -integer -command {apply {{a b} {
+  expr {[lindex [pin_point [$a findITerm QN]] 0] - [lindex [pin_point [$b findITerm QN]] 0]}
+}}} $flops]
+set chains $::env(TIMEOUT_SCAN_CHAINS)
+set per_chain [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
+set scan_rows {}
+set report_in [open $::env(TIMEOUT_SCAN_REPORT)]
+gets $report_in header
+while {[gets $report_in line] >= 0} {
+  lappend scan_rows $line
+}
+close $report_in
+set share 0
+foreach bit $chains {
+  set members [lrange $flops [expr {$share * $per_chain}] [expr {($share + 1) * $per_chain - 1}]]
+  incr share
+  set port_buffer_input [[lindex [[[$block findBTerm "scan_out\[$bit\]"] getNet] getITerms] 0] getInst]
+  set port_buffer_input [$port_buffer_input findITerm A]
+  set net [$port_buffer_input getNet]
+  set position [llength [lsearch -all -regexp $scan_rows "^$bit\t"]]
+  set here [pin_point $port_buffer_input]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set here [pin_point $pin]
+    }
+  }
+  dict set touched_nets [$net getName] $net
+  while {[llength $members] > 0} {
+    set best 0
+    set best_distance {}
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      lassign [pin_point [[lindex $members $index] findITerm SI]] fx fy
+      lassign $here hx hy
+      set distance [expr {abs($fx - $hx) + abs($fy - $hy)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set flop [lindex $members $best]
+    set members [lreplace $members $best $best]
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    set here [pin_point [$flop findITerm QN]]
+    lappend scan_rows "$bit\t$position\t[$flop getName]\t$::env(TIMEOUT_CLOCK_PORT)"
+    incr position
+  }
+  set kept [[$port_buffer_input getInst] isDoNotTouch]
+  [$port_buffer_input getInst] setDoNotTouch 0
+  $port_buffer_input disconnect
+  $port_buffer_input connect $net
+  [$port_buffer_input getInst] setDoNotTouch $kept
+  puts "timeout: scan chain $bit now [expr {$position}] flops long"
+}
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report $header
+foreach row $scan_rows {
+  puts $report $row
+}
+close $report
+lappend new_insts $scan_buffer
+dict set new_names [$scan_buffer getName] 1
+
 # Supply the new cells
 global_connect
 
@@ -698,6 +808,7 @@ foreach area [list $::env(KEEPOUT_AREA) $::env(CORRIDOR_AREA)] {
 }
 
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_2_timeout_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 if {![design_is_routed]} {
