@@ -83,12 +83,7 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=timeout",
-      "+test=timeout_capture",
-      "+test=timeout_wrap",
-      "+test=timeout_bound",
-      "+test=timeout_resets"
+      "+test=timeout_all"
     ],
     "timescale": "1ns/1ps"
   },

@@ -281,16 +281,20 @@ The agent
 The agent's ports run on ``ring_clk``. The rules that an agent must follow are in Chambal-RSB interface, sections
 Snoop copy and partial response, Completion and Agent obligations. In short:
 
-- Answer each snoop copy that you accept exactly once, by the end of its response window, four cycles after the copy's
-  earliest cycle on the pins. A missing or late answer retries the request.
+- Answer each snoop copy that you accept by the end of its response window, four cycles after the copy's earliest
+  cycle on the pins. A missing or late answer retries the request.
+- Answer a copy at most once. Offer a late answer no later than 256 cycles after you took the copy and hold it until
+  ``partialR_ready`` takes it. Never offer it later, and after a ring reset never answer a copy that you took before it.
 - Answer safely whatever the outcome. On an exclusive snoop write a modified line back and give it up. On a shared
   snoop write it back and keep at most a shared copy.
 - Issue a retried request again with a raised priority. The block never replays a request by itself.
 - Reuse a tag only after its completion has been accepted.
 
-Keep ``snoopR_ready`` high where you can, because a copy that waits too long is dropped and its request retried.
-Never lose an answer to an accepted copy. Its sequence number then stays owed, and the stop makes no further snoop
-copy on that ring, merging every foreign request as missed, until the answer arrives.
+Keep ``snoopR_ready`` high where you can, because a copy that waits too long is dropped and its request retried. An
+answer that you lose keeps its sequence number owed until the answer time-out frees it, 257 to 401 cycles after you took
+the copy, and until then the stop merges every foreign request on that ring as missed once the counter reaches the
+number. ANSWERS_LOST and ANSWER_CAPTURE show each such freeing. ``partialR_ready`` is low in the cycles in which the
+stop frees a number, at most 16 in a row, so your partial response port must follow valid and ready.
 
 
 Timing budgets
@@ -444,10 +448,18 @@ Known weaknesses
      - State
      - Described in
    * - An accepted snoop copy whose answer never comes blocks the sequence counter of its ring
-     - As designed. The owed sequence number stops the counter, so every later foreign request on the ring is merged as
-       missed until the answer arrives. Nothing times the answer out, so your agent must answer every copy that it
-       accepts.
-     - Chambal-RSB interface, section Snoop copy and partial response
+     - Fixed in 1.3. The answer time-out frees the number 257 to 401 cycles after the copy was taken and counts it in
+       ANSWERS_LOST. Until then the ring's foreign requests are merged as missed once the counter reaches the number.
+     - Chambal-RSB interface, section Answer time-out
+   * - A snoop copy that the agent never takes blocks its ring
+     - Open. A copy that stays presented because ``snoopR_ready`` stays low is not owed, so the time-out does not free
+       it, and the queue stays full. Withdrawing a presented copy needs a change of the partition.
+     - Chambal-RSB design review, row 35
+   * - A stale answer that meets a newer copy of its number is merged into it
+     - As designed, ruled out by the agent's obligations. Four-bit numbers cannot tell the two copies apart, so an
+       agent must never offer an answer more than 256 cycles after it took the copy, nor after a ring reset for a copy
+       taken before it.
+     - Chambal-RSB interface, section Answer time-out
    * - The register files have typical-only Liberty views
      - Open. The kit has no other corner for them, so every figure through the macros is an estimate.
      - Register files above

@@ -1,21 +1,23 @@
 Protocol models
 ===============
 
-The ordering rules of the snoop rings are checked by two Murphi models before the outstanding-line table's RTL is
+The ordering rules of the snoop rings are checked by Murphi models before the outstanding-line table's RTL is
 relied on. The message model (``model/murphi/message.m``) follows requests, snoops, partial responses and completions
 between three dies that share one line. The pipeline model (``model/murphi/pipeline.m``) follows one ring stop cycle by
 cycle, with its registers, its table and its injection head, against an abstract ring of foreign stops. Both use the
 smallest sizes at which requests collide, and every field that a state does not use is undefined so that it does not
-split states.
+split states. Since release 1.3 a third model, the answer model (``model/murphi/answers.m``), follows one stop's
+sequence numbers with the answer time-out at the top.
 
 Running the models
 ------------------
 
-You run both models with ``make model``, or one of them with ``make model-message`` or ``make model-pipeline``. The
-models are not part of CI. Each run translates the model with Rumur (Debian package ``rumur``), compiles the verifier
+You run the three models with ``make model``, or one of them with ``make model-message``, ``make model-pipeline`` or
+``make model-answers``. The models are not part of CI. Each run translates the model with Rumur (Debian package ``rumur``), compiles the verifier
 with ``-O2 -mcx16`` and runs it in ``build/model/`` under a five-minute ``timeout``. The target prints the state count
 every five million states and the verdict, and it fails when the verifier finds an error or runs out of time. The full
-verifier output, with any counterexample trace, is in ``build/model/message.log`` or ``build/model/pipeline.log``.
+verifier output, with any counterexample trace, is in ``build/model/message.log``, ``build/model/pipeline.log`` or
+``build/model/answers.log``.
 
 Each model starts with a block of rule variants, one constant each, and ``make model`` runs them at the values that the
 specification states. You can run a variant without editing the model:
@@ -129,6 +131,401 @@ It leaves out the following, which the bench covers:
 - the completion merge's extra cycle, so a completion is on the port one cycle earlier than Chambal-RSB
   specification (Completion) gives, which shortens the returned state and is the harder case. It also puts a granted
   completion on the port in the cycle in which the last window verdict is applied.
+
+Answer model
+------------
+
+The answer model (``model/murphi/answers.m``) follows the snoop queue of one stop and the answer time-out at the top,
+cycle by cycle, against an abstract agent. It checks that the time-out frees every number that the agent owes without
+ever letting an answer reach the wrong request. You run it with ``make model-answers``, and ``make model`` runs it
+after the other two. Settings go in ``ANSWERS_SET``, for example:
+
+.. code-block:: sh
+
+   make model-answers ANSWERS_SET='AGENT_LATENCY=12'
+
+Sizes
+~~~~~
+
+The model is the smallest at which a late answer meets a number that has been given to a newer copy. It keeps the
+order of the design's times and scales them down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Quantity
+     - Design
+     - Model
+   * - Sequence numbers
+     - 16
+     - 2 (``NUMBERS``)
+   * - Last cycle of the response window, counted from the snoop copy's cycle 1
+     - 6
+     - 4 (``WINDOW_END``)
+   * - Merge cycle
+     - 7
+     - 5
+   * - Snoop queue, presented copy included
+     - 4
+     - 2
+   * - Tick period
+     - 128 cycles
+     - 4 cycles (``TICK_PERIOD``)
+   * - Age at which a number is lost
+     - 3 ticks
+     - 3 ticks (``LOST_AGE``)
+   * - Agent answer bound, two tick periods
+     - 256 cycles
+     - 8 cycles (``AGENT_LATENCY``)
+
+Two numbers are enough to wrap the counter past another number. With one number every copy reuses the number of the
+previous one, and the rule that the lowest lost number is freed first is never exercised. The queue depth follows from
+the window, as in the design, where a copy is presented at the latest in the last cycle of its window.
+
+What the model holds
+~~~~~~~~~~~~~~~~~~~~
+
+A foreign request may be in R1 in any cycle. The queue makes a copy only when the due number is free (not owed, not
+presented and not holding an answer for its merge) and the queue has room, and the number advances only when a copy
+is made. Each copy follows its request down the stages, waits in the queue until the presented register frees up, and
+is dropped unseen if it is still waiting after the last waiting stage. The presented copy stays valid until the agent
+takes it, even after its window. The owed bits, the window bits and the held answers follow the snoop queue RTL
+register for register. An answer is taken in time when its number's window is open and the number is owed or taken in
+the same cycle. It is held until its merge. Every other answer is discarded, and every answer clears the owed bit of
+its number.
+
+The top keeps the mirror of the owed bits, the 2-bit age of each mirrored number and the free-running tick. An age is
+cleared at the snoop transfer, rises at each later tick and stays at 3 (lost) until the number is freed. The top
+chooses each freeing one cycle ahead into two registers (``free_now`` and ``free_sequence``). It takes the lowest lost
+number that is not being freed in the current cycle and whose answer the agent does not offer in the current cycle
+(``offered_select``), whether or not that answer goes in. Lost numbers are therefore freed back to back, skipping any
+that the agent is answering. In a freeing cycle ``partialR_ready`` is low to the agent, and the partition gets the
+chosen number with valid equal to the mirror's owed bit of that number (``free_owed``). In every other cycle the
+agent's answer passes unchanged.
+
+The agent may take the presented copy in any cycle. It may answer it in the same cycle, keep it to answer later, or
+never answer it. It offers at most one answer per cycle, and it may start to offer an answer at any time up to
+``AGENT_LATENCY`` cycles after taking the copy, so the bound applies to the offer. An offered answer stays offered,
+unchanged, until it is transferred. Because ``partialR_ready`` is low in freeing cycles, the transfer can come after
+the bound. Past the bound the agent may still offer an answer for a copy whose number no newer copy has taken
+(``STALE_BEFORE_REUSE``), which covers the answer after its time-out and the answer for a lost number before its
+freeing. It offers such an answer only in a cycle in which ``partialR_ready`` is high (``STALE_WHEN_READY``), or while
+its number is still owed and not being freed in that cycle (``STALE_WHILE_OWED``). With ``STALE_BEFORE_REUSE=false``
+the agent keeps exactly to its bound. Answers carry only their number, so the model leaves the data out.
+
+Each copy is named by the stage of its request, which is a ghost field that the partition never reads. The name moves
+with the request, the presented copy, the agent's kept copy and the held answer, so the merge can tell whether the
+answer that it takes was made for that very request. A copy past its merge and the top's freeing carry names that
+match no request.
+
+What it checks
+~~~~~~~~~~~~~~
+
+- Every merged answer was made for the request that it is merged into.
+- Every answer taken in time is merged.
+- Every owed number is freed within ``FREE_BOUND`` cycles of its transfer, counted by a ghost counter per number.
+- Every freeing that reaches the partition frees an owed number. ANSWERS_LOST counts exactly these freeings, so a
+  freeing of a number that is no longer owed would count an answer twice, once there and once in PARTIALS_DISCARDED.
+- From every state, a state without owed, held or presented numbers can be reached (Rumur liveness).
+- No state deadlocks (the verifier's stuttering check). The tick changes the state in every cycle, so this check
+  can hardly fail, and the bound and the liveness property carry the real weight.
+- The mirror equals the partition's owed bits in every state.
+- No copy is made under a number whose window is still open. At 16 numbers the counter cannot come back to such a
+  number, and the check shows that the small sizes cannot do so either.
+
+``FREE_BOUND`` is three tick periods, the latest tick at which a number is lost, plus one cycle to choose the freeing
+and one cycle for each number up to and including it. The agent's answers no longer delay a freeing, because its
+answer waits instead. The bound is tight, because one cycle less fails at both sizes that were run (15 cycles at two
+numbers, 16 at three). It also holds with a tick period of 2 and 3 cycles, with the agent's bound scaled to two tick
+periods. At 16 numbers the same count gives 384 + 1 + 16 = 401 cycles, the latest freeing of the specification. No
+run has checked that size.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The bench covers the following:
+
+- the ring, the conflict search and the verdict, since the model only records whether a merge took an answer
+- ring reset and fabric reset in the middle of a time-out, disable and drain. A ring reset returns the model to its
+  start state, so it would add no state, and it would make the liveness property trivial.
+- ANSWERS_LOST, ANSWER_CAPTURE and the masking of PARTIALS_DISCARDED, apart from the check that every counted freeing
+  frees an owed number
+- the partition's own ``partialR_ready``, which is low only in reset
+- answers with a number that the agent never took (extra answers), since these break the released rules anyway
+- the answer data bits, which in a freeing cycle are the agent's and are discarded by the partition
+- the queue of 4 and the window of the design, whose sizes are scaled as above
+- the one-cycle later snoop of rings 1 and 3
+
+Results
+~~~~~~~
+
+The runs below used 4 threads unless marked. ``make model-answers`` took 2.8 s in all, most of it to compile the
+verifier. Times are the verifier's own wall time, which it gives in whole seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 16 10 16
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - answers, as specified
+     - 9,600
+     - 60,952
+     - 1 s
+     - pass
+   * - answers, ``NUMBERS=3``
+     - 208,300
+     - 1,767,704
+     - 21 s
+     - pass
+   * - answers, ``STALE_BEFORE_REUSE=false`` (agent within its bound only)
+     - 5,648
+     - 27,176
+     - 1 s
+     - pass
+   * - answers, ``NUMBERS=3 STALE_BEFORE_REUSE=false``
+     - 83,542
+     - 511,070
+     - 8 s
+     - pass
+   * - answers, ``STALE_WHILE_OWED=false``
+     - 9,580
+     - 60,800
+     - 0 s
+     - pass
+   * - answers, ``FREE_SKIPS_OFFERED=false``
+     - 9,762
+     - 61,668
+     - 0 s
+     - pass
+   * - answers, ``NUMBERS=3 FREE_SKIPS_OFFERED=false STALE_BEFORE_REUSE=false``
+     - 83,542
+     - 511,070
+     - 9 s
+     - pass
+   * - answers, ``NUMBERS=3 FREE_SKIPS_OFFERED=false STALE_WHILE_OWED=false``
+     - 213,012
+     - 1,787,608
+     - 23 s
+     - pass
+   * - answers, ``AGENT_LATENCY=11``
+     - 9,708
+     - 61,536
+     - 0 s
+     - pass
+   * - answers, ``NUMBERS=3 AGENT_LATENCY=11``
+     - 212,024
+     - 1,790,764
+     - 21 s
+     - pass
+   * - answers, ``TICK_SKIPS_TRANSFER=false``
+     - 8,764
+     - 56,416
+     - 1 s
+     - pass
+   * - answers, ``TICK_SKIPS_TRANSFER=false AGENT_LATENCY=10``
+     - 8,868
+     - 56,984
+     - 0 s
+     - pass
+   * - answers, ``TICK_PERIOD=2 AGENT_LATENCY=4``
+     - 2,884
+     - 19,788
+     - 0 s
+     - pass
+   * - answers, ``TICK_PERIOD=3 AGENT_LATENCY=6``
+     - 5,684
+     - 37,388
+     - 0 s
+     - pass
+   * - answers, ``FREE_CHECKS_OWED=false``
+     - 9,600
+     - 60,952
+     - 1 s (1 thread)
+     - pass
+   * - answers, ``NUMBERS=3 FREE_CHECKS_OWED=false``
+     - 208,300
+     - 1,767,704
+     - 22 s
+     - pass
+
+``AGENT_COPIES`` of 2 and 4 gave the same 9,600 states as 3, because the agent never holds two copies with one
+number that it may still answer.
+
+An agent that keeps to its bound passes with and without the exclusion, at two and three numbers, with the same state
+counts. Within the bound an answer cannot be offered while its own number is lost, because a freeing run lasts at most
+one cycle per number and ends long before the next tick. The exclusion matters for an answer that the agent offers
+past its bound but before its number is freed, which the specification treats as a late answer that frees its own
+number. With the exclusion, ``FREE_CHECKS_OWED=false`` also passes, because an answer that goes in is always an offered
+one and its number is never chosen in the same cycle. The check of ``free_owed`` stays in the design, since the
+model leaves out the partition's ``partialR_ready`` and reset.
+
+Variants
+~~~~~~~~
+
+Each rule was switched off once. The traces come from single-thread runs, which give the shortest trace, and the
+states are those explored until the error with one thread. Cycle numbers count from the snoop transfer of the copy
+that the trace starts with (cycle *t*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 8 30 28
+
+   * - Setting
+     - Failed check
+     - States
+     - Counterexample
+     - Bench case
+   * - ``NUMBERS=3 FREE_SKIPS_OFFERED=false``
+     - answer merged into the request of another copy
+     - 193,759
+     - Numbers 0, 1 and 2 are taken in consecutive cycles (number 1 at *t*) and lost at one tick, *t* + 10. Number 0
+       is freed at *t* + 12. In that freeing cycle the agent offers its answer for number 1, past its bound but while
+       the number is still owed, and holds it. Without the exclusion the top chooses number 1 in that cycle and frees
+       it at *t* + 13, then number 2 at *t* + 14. A new copy takes number 1 at *t* + 15, the first cycle with
+       ``partialR_ready`` high, and the waiting answer goes in with it and is merged into the new request. Two
+       numbers pass, because a freeing run of two cycles ends before a new copy can be taken.
+     - Answer during the freeing of a lower number: withhold the answers of three copies taken in one tick interval
+       with numbers *n*, *n* + 1 and *n* + 2. In the freeing cycle of *n* offer the answer for *n* + 1 and hold it.
+       The top frees *n* and *n* + 2 only, ``partialR_ready`` is low in two cycles, the answer then goes in and is
+       discarded (PARTIALS_DISCARDED +1), ANSWERS_LOST rises by two, and the next copy with number *n* + 1 gets its
+       own answer merged.
+   * - ``TIMEOUT=false`` (release 1.2)
+     - owed number not freed in time
+     - 8,040
+     - The agent takes a copy and never answers it. The number stays owed, so every later request whose due number it
+       is gets no copy.
+     - Agent stops answering: withhold one answer, and check that the number is freed between *t* + 259 and
+       *t* + 401 with ``partialR_ready`` low in that cycle, that ANSWERS_LOST rises by one and ANSWER_CAPTURE holds
+       the number, and that the next request due that number gets a copy and its own answer.
+   * - ``AGENT_LATENCY=12``
+     - answer merged into the request of another copy
+     - 9,125
+     - Numbers 0 and 1 are lost at one tick and freed at *t* + 12 and *t* + 13. The agent offers its answer for the
+       old copy of number 0 at *t* + 12, within its bound, and it waits through both freeing cycles. A new copy takes
+       number 0 and is taken at *t* + 14, in the cycle in which the waiting answer goes in. The answer is taken in
+       time for the new copy and merged into its request. The exclusion cannot help, because the freeing was chosen before
+       the offer. ``AGENT_LATENCY=11`` passes at two and at three numbers, and ``NUMBERS=3 AGENT_LATENCY=12`` fails
+       (173,233 states).
+     - Answer during a freeing: offer an answer within its bound in a freeing cycle of another number. It waits while
+       ``partialR_ready`` is low, goes in in the first cycle after the freeings and is merged or discarded by the
+       rules of its own copy. ANSWERS_LOST counts only the freeing. The bench agent checks its own 256-cycle bound,
+       because the design cannot tell an answer for an old copy from one for the new copy.
+   * - ``STALE_WHEN_READY=false``
+     - answer merged into the request of another copy
+     - 8,989
+     - As above, but the answer is offered past the agent's bound, at *t* + 12, in the freeing cycle of its own
+       number. It waits through the freeing of number 1 and goes in when the new copy of number 0 is taken at
+       *t* + 14.
+     - Answer after its time-out: send the stale answer after the freeing, in a cycle with ``partialR_ready`` high,
+       before the number is taken again. It is discarded, PARTIALS_DISCARDED rises by one, and the next copy with
+       that number gets its own answer merged. The failing order itself has no bench case, because it breaks the
+       agent's bound.
+   * - ``LOST_AGE=2``
+     - answer merged into the request of another copy
+     - 6,077
+     - The numbers are lost after two ticks. Number 0 is freed at *t* + 8 and number 1 at *t* + 9, and the agent's
+       answer for number 0, offered at *t* + 8 within its bound, waits and meets the new copy's transfer at
+       *t* + 10.
+     - Earliest freeing: take the copy in the cycle before a tick and withhold the answer. ANSWERS_LOST must not change
+       before *t* + 259, and an answer at *t* + 256 goes in at once, is discarded as late and leaves ANSWERS_LOST
+       unchanged.
+   * - ``TICK_SKIPS_TRANSFER=false AGENT_LATENCY=11``
+     - answer merged into the request of another copy
+     - 8,365
+     - Number 1 is taken in a tick cycle, and that tick counts, so it is lost at the same tick as number 0. Number 0
+       is freed at *t* + 11 and number 1 at *t* + 12. The agent's answer for number 0, offered at *t* + 11, waits and
+       meets the new copy's transfer at *t* + 13. With the rule, 11 passes and without it 10 passes, so the rule is
+       worth one cycle.
+     - Transfer in a tick cycle: take a copy in the cycle of a tick and withhold the answer. The freeing must come
+       at *t* + 386 or later, not at *t* + 258.
+   * - ``MIRROR_CLEAR_WINS=false``
+     - mirror matches the owed bits, and with ``CHECK_MIRROR=false`` the check of the counted freeing
+     - 6, and 11,817
+     - The agent answers number 0 in the cycle in which it takes the copy. The partition clears the owed bit and the
+       mirror keeps it. The mirrored number is lost at *t* + 9 and handed to the partition at *t* + 11, where it
+       frees nothing and would be counted in ANSWERS_LOST.
+     - Answer in the transfer cycle: answer a copy in the cycle it is taken and keep the agent silent up to
+       *t* + 401. ANSWERS_LOST stays 0 and ``partialR_ready`` never goes low.
+   * - ``MIRROR_SEES_ANSWERS=false``
+     - as above
+     - 6, and 9,909
+     - As above. The mirror misses the agent's answer and the freeing is handed in for a number that is not owed.
+     - As above, and once more with a late answer, within the bound, in place of the one in the transfer cycle.
+   * - ``FREE_CHECKS_OWED=false FREE_SKIPS_OFFERED=false``
+     - freeing counted for a number that is not owed
+     - 5,778
+     - Number 0 is lost at *t* + 9 and the freeing is chosen at *t* + 10. In that cycle the agent answers its stale
+       copy of number 0, which frees the number, and at *t* + 11 the freeing is handed in with valid high for a
+       number that is no longer owed.
+     - Answer in the cycle after the loss: send the stale answer in the first cycle after the tick at which its
+       number is lost. The top never chooses that number, ``partialR_ready`` stays high, PARTIALS_DISCARDED rises by
+       one and ANSWERS_LOST is unchanged.
+   * - ``FREE_SKIPS_CURRENT=false``
+     - owed number not freed in time
+     - 8,989
+     - Numbers 1 and 0 are lost at one tick. Number 0 is freed at *t* + 11, and since the mirror still shows it in
+       that cycle it is chosen again for *t* + 12, which hands in nothing. Number 1 stays owed for 15 cycles, past
+       the bound.
+     - Time-outs at the wrap: let several numbers be lost at one tick. ``partialR_ready`` is low in exactly as many
+       consecutive cycles as there are lost numbers, the numbers are freed lowest first, and ANSWERS_LOST rises by
+       one for each.
+   * - ``PRESENTED_HOLDS_NUMBER=false``
+     - answer merged into the request of another copy
+     - 3,076
+     - The presented copy waits past its window while the copy behind it is dropped unseen, and a third copy takes
+       the presented copy's number. The agent then takes the old copy and answers it at once, and the answer is taken
+       for the new copy.
+     - Stalled ``snoopR_ready``: hold ready low with one copy presented while 16 or more foreign requests pass. The
+       request due the presented number gets no copy, and the answer given when the old copy is finally taken is
+       discarded.
+   * - ``HELD_HOLDS_NUMBER=false``
+     - copy made under a number whose window is open
+     - 42
+     - With two numbers the counter comes back to a number whose answer is held within one window.
+     - None. With 16 numbers at most six copies are made between a copy and its merge, so the rule matters only at
+       the model's sizes.
+   * - ``FREE_BOUND=14``, and ``NUMBERS=3 FREE_BOUND=15``
+     - owed number not freed in time
+     - 8,260, and 158,089
+     - Number 1 is taken in a tick cycle and number 0 in the cycle before the next tick (cycle *t*). Both are lost
+       at *t* + 9. Number 0 is freed at *t* + 11 and number 1 at *t* + 12, 15 cycles after its own transfer.
+     - Time-outs at the wrap, as above, with the last number taken in a tick cycle. It must be freed by
+       *t* + 401.
+
+Decisions for the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model needed these choices, which the specification must state:
+
+- The next freeing is never the number whose answer the agent offers in the current cycle, whether or not the answer
+  goes in. An answer offered past the agent's bound while its number is owed and not being freed then waits through
+  any freeings and frees its own number. Without the rule the top frees the number under the waiting answer, and a
+  new copy can take it before the answer goes in.
+
+- A number is freed at the earliest 259 cycles after its snoop transfer, and a newer copy with that number can be
+  taken at the earliest 261 cycles after it. An answer offered in the freeing cycle of its own number waits while
+  ``partialR_ready`` is low, and when further numbers are freed in the next cycles it can go in in the cycle in which
+  the newer copy is taken. The agent's bound must therefore end before the earliest freeing. The bound of 256 cycles
+  leaves two cycles, and the rule that a tick in the transfer cycle does not count provides one of them. At two and
+  three numbers the counter's order keeps the offer at the earliest freeing itself from meeting a newer copy, so the
+  model passes with a bound of 11 cycles and fails at 12.
+- An answer that waits on ``partialR_ready`` stays offered and may go in past the agent's bound. An answer past the
+  bound is discarded only if it goes in before a newer copy takes its number, and one offered in a freeing cycle can
+  miss this. The agent must never offer it.
+- A freeing hands in nothing when the agent's answer in the cycle before freed the number, and such a cycle is not
+  counted in ANSWERS_LOST.
+- The next freeing is never the number being freed in the current cycle, because the mirror still shows it owed.
+  Otherwise every number costs two cycles and the latest freeing moves past 401 cycles.
+- A set and a clear of one mirror bit in one cycle leave it clear, and the mirror is cleared by every answer that
+  enters the partition, the agent's and the top's alike. Otherwise a freeing is handed in for a number that is not
+  owed.
+- The presented copy keeps its number however long it waits, because the counter can come round while it waits.
+
 
 Results
 -------

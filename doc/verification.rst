@@ -162,3 +162,135 @@ What the bench does not check
   the register acknowledge, make no difference because the request withdrawn by either reset clears the handshake
   within the reset's minimum length. A direct completion request held for one more cycle at the start of a ring reset
   meets a top that is already in reset.
+
+
+Answer time-out
+---------------
+
+An agent that takes a snoop copy and never answers it leaves its sequence number owed. The time-out at the top frees
+such a number once its answer is lost, at the third tick of the 128-cycle counter after the copy was taken. The freeing
+cycle is chosen a cycle ahead. In it ``partialR_ready`` is low and the partition's partial port carries the lost
+number, which the partition discards as a late answer. The reference model follows this unit cycle by cycle from the
+ports. It keeps a mirror of the owed numbers (set by each snoop transfer, cleared by each partial transfer into the
+partition and while the partition is in reset), an age for each number, and the tick, which comes when the counter
+reads 127. The counter counts from the first cycle of the top's own reset stage, so the first tick falls 132 cycles
+after ``ring_rst_n`` rises. In each cycle the model chooses the next freeing as the RTL must: the lowest lost number
+that is not being freed in this cycle and whose answer the agent is not offering. From this it predicts
+``partialR_ready`` in every cycle, the cycle and number of every freeing, ANSWERS_LOST and ANSWER_CAPTURE. A freed copy
+is removed as a late answer would be, and is not counted in PARTIALS_DISCARDED. A clear of the capture whose AHB window
+holds a freeing may read either way.
+
+The testbench adds three checks in every cycle on every ring, outside reset:
+
+- ``partialR_ready`` is low exactly in the cycles that the model gives as freeing cycles (in the model).
+- In a freeing cycle the partition's partial port (``partition_partial_valid`` and ``partition_partial_data`` inside
+  the top) carries the chosen number, valid only while the number is still owed. In every other cycle it carries the
+  agent's answer unchanged. An answer offered while ``partialR_ready`` is low is therefore never taken.
+- The bench agent keeps its own obligations. An answer that is offered and not taken is offered again unchanged in the
+  next cycle, and a new answer to an owed copy comes no later than 256 cycles after the copy's transfer. A test that
+  breaks the limit on purpose says so, and only for that ring.
+
+The bench agents hold an answer until it is taken, drop every copy and every planned answer at a ring reset, can
+withhold the answers of chosen copies for good (``silent``, ``withhold_next``), answer one copy exactly a given number
+of cycles after its transfer, offer one answer with any number from a chosen cycle, and stall ``snoopR_ready`` after the
+last withheld copy until a chosen cycle. The bench logs every snoop and partial transfer, so a test can see the first
+copy that a freed number allows. On a ring whose every slot holds a foreign request, that copy is on ``snoopR_data`` two
+cycles after the freeing.
+
+The released runs never reach a time-out, because every agent answers within 160 cycles. Their logs on the patched RTL
+with this bench and model are the same, line for line, as those of the released bench on the released RTL.
+``+test=registers`` still writes and reads 0x180 as an unmapped word. It is now ANSWERS_LOST(0), which ignores the
+write and reads zero there.
+
+================================ =========================================================================================
+Run                              What it checks
+================================ =========================================================================================
+``+test=timeout``                The agent of ring 0 stops answering in mid-traffic, 16 copies stay owed and the agent
+                                 then answers new copies again. Every request is merged as missed until the time-out and
+                                 normally after it (model). No copy comes before the oldest number can be freed (259
+                                 cycles after its copy, plus 2 to the pins), and the first one comes within 401 cycles
+                                 of the last copy taken, with 22 cycles allowed for the copy to reach the pins through
+                                 the ring's gaps. ANSWERS_LOST(0) reads 16 and ANSWER_CAPTURE(0) the first number freed.
+                                 Writing 0, or 1 to any bit but bit 0, keeps the capture, writing 1 to bit 0 clears it,
+                                 the count ignores writes, and word 0x188 reads zero. On ring 1 one answer is withheld
+                                 and, once its number is freed and before it is used again, sent: PARTIALS_DISCARDED(1)
+                                 rises by one, ANSWERS_LOST(1) does not, and the next copy with that number is merged
+                                 with its own answer. This stale answer breaks the 256-cycle limit on purpose.
+``+test=timeout_capture``        Four trains of 15 freeings on rings 2 and 3: 15 copies are withheld just after a tick,
+                                 so they are lost at one tick and freed in 15 consecutive cycles. In each train the
+                                 sixteenth copy is taken in a chosen cycle and answered exactly 256 cycles later, in the
+                                 first freeing cycle (ring 2) and in the 14th (ring 3). The answer sees ready low, waits
+                                 to the end of the train, is taken before its own number could be freed, is discarded
+                                 (PARTIALS_DISCARDED +1) and is never merged, and its number is not counted as lost.
+                                 Trains 0 and 2 hold a read of ANSWERS_LOST(2) started at offsets 0 and 4 from the tick.
+                                 The count read gives the cycle in which the ring side takes the access (freeings 8 and
+                                 12 of the train), and the two reads must lie 4 cycles apart. Trains 1 and 3 hold a
+                                 clearing write of ANSWER_CAPTURE(3) started at the same offsets. The capture must then
+                                 hold the number freed in the clearing cycle, so that the capture wins over the clear.
+                                 ANSWERS_LOST(2) and (3) read 15 more after each train.
+``+test=timeout_wrap``           All 16 numbers owed on rings 0 and 1, taken between two ticks, so they are lost at one
+                                 tick. The first copy afterwards must come exactly when the oldest number is freed, with
+                                 the numbers freed one per cycle from the lowest, from the second cycle after the tick.
+                                 On ring 1 the agent offers, in the first freeing cycle, the answer of a lost number
+                                 that the train has not reached (a deliberate break of the 256-cycle limit). That
+                                 number is skipped, the answer waits through the other 15 freeings and is taken in the
+                                 cycle after them, and the number is freed by it (discarded and counted) and not counted
+                                 as lost. ANSWERS_LOST reads 16 and 15, ANSWER_CAPTURE the lowest number freed.
+``+test=timeout_bound``          On a ring with every slot full, copies taken in the cycle of a tick, in the cycle before
+                                 one and 50 cycles after one are freed 386, 259 and 336 cycles after they were taken.
+                                 Each freeing is measured from the first copy after it. One answer withheld on ring 2,
+                                 which is then disabled, and on ring 3, which is disabled and enabled again with a drain
+                                 of 800 cycles: both numbers are freed, ring 3 while it drains, and both counts and
+                                 captures read back. STATUS is read during the drain.
+``+test=timeout_resets``         A 16-cycle ring reset while 16 numbers of ring 3 are owed at age 2, with a register
+                                 access in the first cycle after it. The agent drops its copies at the reset. The count
+                                 and capture read zero after it, no number is lost in the 500 cycles that follow, and
+                                 copies flow from every number. Then an 8-cycle fabric reset placed over the freeing of a
+                                 withheld number on ring 1. The ring side goes on, and the first access that the slave
+                                 takes after the reset reads ANSWERS_LOST(1) as 1.
+================================ =========================================================================================
+
+Results on the patched RTL
+--------------------------
+
+Every released run and every new run passes in the simulator, and the five new runs pass again from random start
+states 1, 6 and 8 of ``chambal_rsb`` with the same figures. The Verilator build of the same file list passes the five
+new runs too, in 2,727, 3,929, 2,061, 3,251 and 2,621 cycles (its random streams differ, so the figures below are
+the simulator's).
+
+========================= ============ ========================================================================
+Run                       Ring cycles  Figures
+========================= ============ ========================================================================
+``timeout``               2,721        ring 0 freed 16 numbers in cycles 797 to 812, first copy 345 cycles after
+                                       the oldest was taken; ring 1 stale answer freed 326 cycles after its copy
+``timeout_capture``       3,929        60 freeings per ring; read taken at freeing 8 (offset 0) and 12 (offset 4),
+                                       clear kept freeing 8 and 12; answers at the 256-cycle limit waited 15 and
+                                       2 cycles; 60 and 8 cycles with an answer held on rings 2 and 3
+``timeout_wrap``          1,925        first copies in cycles 806 and 928 as expected; the offered answer of a lost
+                                       number waited 15 cycles (cycles 925 to 940)
+``timeout_bound``         3,251        freed 386, 259 and 336 cycles after the copy
+``timeout_resets``        2,617        ANSWERS_LOST(1) read 1 in the first access after the fabric reset
+========================= ============ ========================================================================
+
+Each new check was seen to fail on a changed copy of the RTL or of the bench agent: the offered number no longer
+skipped (``+test=timeout_wrap``, partition port in cycle 934), ``partialR_ready`` left high in a freeing cycle
+(``+test=timeout``, cycle 797), the clear winning over a freeing in its cycle (``+test=timeout_capture``, freeing 9
+kept instead of 8), a wrong number on the partition's port in a freeing cycle (``+test=timeout``, cycle 797), and an
+agent that drops an answer that was not taken (``+test=timeout_capture``, cycle 926).
+
+What these runs do not check
+----------------------------
+
+- The tick's phase is seen only through the freeing cycles. A counter that ticked at another count would fail
+  ``+test=timeout_bound`` and ``+test=timeout_wrap``, but the runs do not read the counter.
+- A freeing that reached the partition with a wrong answer byte would not be seen, because the partition discards it
+  and the bench compares only the number and valid of the partition's port in a freeing cycle.
+- The capture check assumes that a read and a write started at the same offset are taken by the ring side in the same
+  cycle. The two sweeps agreed at both offsets, but the runs do not observe the write's cycle directly.
+- An answer offered within the 256-cycle limit cannot be held until its own number is lost, because a train of
+  freeings is at most 16 cycles long and a number is lost at a tick. The runs cover the nearest case, an answer offered
+  at the limit inside a train, and cover the skip of an offered lost number only with an agent that breaks the limit.
+- Count wrap at 65,536, a time-out on all four rings at once, and a time-out across a ring reset whose length is other
+  than 16 cycles.
+- A ring reset during a clearing write of ANSWER_CAPTURE, or during a train of freeings, and a freeing in the first
+  cycles after a ring reset.

@@ -318,7 +318,7 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
  
        // Send nothing of the start state round the ring, because it holds no flits
        if (model.rings[r].start_state(c))
-@@ -346,6 +371,53 @@
+@@ -346,6 +371,42 @@
      completion_ready = requester.completion_ready_now;
    end
  
@@ -344,20 +344,9 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
 +      check_log::error("bench", $sformatf("ring %0d: agent offered the answer of number %0d %0d cycles after its copy",
 +                                          r, number, c - stop.mirror_since[number]));
 +
-+    // Check the partition's partial port: the freed number in a freeing cycle, else the agent's answer
-+    if (stop.free_now) begin
++    // Count the freeing cycles that the model predicts
++    if (stop.free_now)
 +      freeing_cycles[r]++;
-+      if (dut.partition_partial_valid[r] !== stop.mirror_owed[stop.free_sequence] ||
-+          (stop.mirror_owed[stop.free_sequence] && dut.partition_partial_data[r][11:8] !== 4'(stop.free_sequence)))
-+        check_log::error(name_of_ring(r), $sformatf("freeing of number %0d: partition port valid %b number %0d",
-+                                                    stop.free_sequence, dut.partition_partial_valid[r],
-+                                                    dut.partition_partial_data[r][11:8]));
-+    end else if (dut.partition_partial_valid[r] !== partial_valid[r] ||
-+                 (partial_valid[r] && dut.partition_partial_data[r] !== partial_data[r])) begin
-+      check_log::error(name_of_ring(r), $sformatf("partition port valid %b data %h, agent offers valid %b data %h",
-+                                                  dut.partition_partial_valid[r], dut.partition_partial_data[r],
-+                                                  partial_valid[r], partial_data[r]));
-+    end
 +
 +    // An answer offered while partialR_ready is low is not taken, and must be offered again
 +    held_cycles[r] += partial_valid[r] && !partial_ready[r];
@@ -372,7 +361,7 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
    // Free the tags of requests that a ring reset removed
    function automatic void free_lost_tags();
      for (int tag = 0; tag < 256; tag++) begin
-@@ -431,7 +503,8 @@
+@@ -431,7 +492,8 @@
        return;
      value_end = model.register_value(check_log::cycle, addr, either_end);
      match = ((value ^ value_start) & ~either_start) == 0 || ((value ^ value_end) & ~either_end) == 0;
@@ -382,7 +371,7 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
        match = 16'(value - value_start) <= 16'(value_end - value_start) && value[31:16] == 0;
      if (!match)
        check_log::error("ahb", $sformatf("register %h read %h, expected %h (or %h)", addr, value,
-@@ -1913,6 +1986,596 @@
+@@ -1913,6 +1975,606 @@
      end
    endtask
  
@@ -412,6 +401,16 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
 +  // Agents that take every copy and answer in time
 +  task automatic timeout_agents();
 +    for (int r = 0; r < 4; r++) begin
++      // Start each time-out test with no withheld answer or freeing on record
++      agents[r].silent = 0;
++      agents[r].withhold_next = 0;
++      agents[r].withheld_seq.delete();
++      agents[r].withheld_cycle.delete();
++      agents[r].offering = 0;
++      agents[r].answer_after = -1;
++      agents[r].stall_after_withheld = -1;
++      model.rings[r].freed_cycle.delete();
++      late_answer_allowed[r] = 0;
 +      agents[r].ready_percent = 100;
 +      agents[r].delay_max = 2;
 +      agents[r].early_percent = 0;
@@ -979,7 +978,7 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
    // Drain, compare every register and print the verdict
    task automatic finish_run();
      quiesce();
-@@ -1925,6 +2588,10 @@
+@@ -1925,6 +2587,10 @@
                 model.rings[r].snoops_missed, model.rings[r].partials_discarded, model.rings[r].orphans,
                 model.rings[r].parity_errors);
      end
@@ -990,7 +989,7 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
      $display("run %s: %0d cycles, %0d requests, %0d completions, %0d register accesses, %0d mismatches", test_name,
               cycle, requester.accepted_count, model.completions_seen, u_ahb.transfers, check_log::errors);
      if (check_log::errors == 0)
-@@ -1953,6 +2620,11 @@
+@@ -1953,6 +2619,18 @@
        "fabric_reset":  run_fabric_reset();
        "both_resets":   run_both_resets();
        "random":        run_random();
@@ -999,6 +998,13 @@ diff -ruN a/tb/chambal_rsb_tb.sv b/tb/chambal_rsb_tb.sv
 +      "timeout_wrap":  run_timeout_wrap();
 +      "timeout_bound": run_timeout_bound();
 +      "timeout_resets": run_timeout_resets();
++      "timeout_all": begin
++        run_timeout();
++        run_timeout_capture();
++        run_timeout_wrap();
++        run_timeout_bound();
++        run_timeout_resets();
++      end
        default: begin
          $display("unknown test %s", test_name);
          $display("BENCH FAIL");

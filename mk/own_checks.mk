@@ -14,7 +14,8 @@ OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:sca
               check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro \
               check-handoff:handoff check-gds-repeat:gds_repeat \
               check-corridor:corridor check-flat-timing-corridor:flat_timing_corridor \
-              check-corridor-timeout:corridor_timeout check-flat-timing-timeout:flat_timing_timeout
+              check-corridor-timeout:corridor_timeout check-flat-timing-timeout:flat_timing_timeout \
+              check-scan-timeout:scan_shift_timeout check-reset-x-timeout:reset_x_timeout
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
                  selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
                  selftest-corridor

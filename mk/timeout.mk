@@ -14,6 +14,10 @@ TIMEOUT_RELEASED := $(sort $(wildcard rtl/*.v tb/*.sv tb/cells/*.v model/ref/*.s
 # Patched copies of the sources
 
 TIMEOUT_SRC_KEY = $(call once,timeout_src,$(call chain_key,timeout,$(TIMEOUT_RELEASED) $(TIMEOUT_PATCHES) mk/timeout.mk))
+
+# The synthesized netlists and the ECO follow the RTL and its patch alone, so
+# a change of the bench leaves the layout as it is
+TIMEOUT_RTL_KEY = $(call once,timeout_rtl,$(call chain_key,timeout_rtl,$(wildcard rtl/*.v) eco/answer_timeout_rtl.patch))
 TIMEOUT_SRC_STAMP = $(TIMEOUT_DIR)/stamps/src-$(TIMEOUT_SRC_KEY)
 
 timeout-sources: $$(TIMEOUT_SRC_STAMP)
@@ -33,12 +37,13 @@ $(TIMEOUT_DIR)/stamps/src-%:
 # Bench runs on the patched sources: the released runs unchanged, then the
 # time-out's own
 
-TIMEOUT_RUNS := $(SIM_RUNS) timeout timeout_capture timeout_wrap timeout_bound timeout_resets
+TIMEOUT_RUNS := $(SIM_RUNS) timeout timeout_capture timeout_wrap timeout_bound timeout_resets timeout_all
 SIM_ARGS_timeout := +test=timeout
 SIM_ARGS_timeout_capture := +test=timeout_capture
 SIM_ARGS_timeout_wrap := +test=timeout_wrap
 SIM_ARGS_timeout_bound := +test=timeout_bound
 SIM_ARGS_timeout_resets := +test=timeout_resets
+SIM_ARGS_timeout_all := +test=timeout_all
 TIMEOUT_SIM := $(TIMEOUT_DIR)/sim
 
 sim-timeout: $$(TIMEOUT_SRC_STAMP)
@@ -55,7 +60,7 @@ sim-timeout: $$(TIMEOUT_SRC_STAMP)
 
 TIMEOUT_MODULES := $(TOP_MODULES) answer_timeout timeout_tick find_first_set
 TIMEOUT_RTL = $(addprefix $(TIMEOUT_SRC)/rtl/,$(addsuffix .v,$(TIMEOUT_MODULES)))
-TIMEOUT_SYNTH_KEY = $(call once,timeout_synth,$(call chain_key,$(TIMEOUT_SRC_KEY) $(TOP_SYNTH_KEY),$(TOP_SDC) tools/synth.tcl))
+TIMEOUT_SYNTH_KEY = $(call once,timeout_synth,$(call chain_key,$(TIMEOUT_RTL_KEY) $(TOP_SYNTH_KEY),$(TOP_SDC) tools/synth.tcl))
 TIMEOUT_SYNTH_STAMP = $(TIMEOUT_DIR)/stamps/synth-$(TIMEOUT_SYNTH_KEY)
 
 synth-timeout: $$(TIMEOUT_SYNTH_STAMP)
@@ -71,7 +76,7 @@ $(TIMEOUT_DIR)/stamps/synth-%: | $$(TIMEOUT_SRC_STAMP) $(KIT_STAMP) $(TOP_VIEWS)
 
 TIMEOUT_LOGIC_SOURCES = $(addprefix $(TIMEOUT_SRC)/rtl/,find_first_set.v timeout_tick.v answer_timeout.v) \
     eco/answer_timeout_logic.v
-TIMEOUT_LOGIC_KEY = $(call once,timeout_logic,$(call chain_key,$(TIMEOUT_SRC_KEY) $(KIT_KEY),eco/answer_timeout_logic.v \
+TIMEOUT_LOGIC_KEY = $(call once,timeout_logic,$(call chain_key,$(TIMEOUT_RTL_KEY) $(KIT_KEY),eco/answer_timeout_logic.v \
     eco/answer_timeout_logic.sdc flow/chambal_rsb/timeout_netlist.py tools/synth.tcl))
 TIMEOUT_LOGIC_STAMP = $(TIMEOUT_DIR)/stamps/logic-$(TIMEOUT_LOGIC_KEY)
 TIMEOUT_PREFIX := timeout_eco_
@@ -170,3 +175,24 @@ check-corridor-timeout: | $(KIT_STAMP)
 check-flat-timing-timeout:
 	@$(MAKE) --no-print-directory check-flat-timing TOP_RESULTS=$(TIMEOUT_ECO_DIR) \
 	    TOP_SPEF=$(OWN_SIGNOFF_RC)/chambal_rsb_timeout/parasitics/SS.spef OWN_DIR=$(OWN_DIR)/timeout
+
+# Scan flush of the ECO's netlist, whose chains 16 and 17 carry the new
+# registers
+.PHONY: check-scan-timeout
+check-scan-timeout:
+	@$(MAKE) --no-print-directory check-scan TOP_RESULTS=$(TIMEOUT_ECO_DIR) OWN_TOP_REPORTS=$(TIMEOUT_REPORTS) \
+	    OWN_DIR=$(OWN_DIR)/timeout
+
+# Four-state reset run of the patched RTL: no control output unknown after
+# reset, with the time-out units in
+.PHONY: check-reset-x-timeout
+$(OWN_DIR)/timeout/reset_x/files.f: designs/chambal_rsb_timeout.json $(RESET_X_BENCH) mk/timeout.mk | $$(TIMEOUT_SRC_STAMP)
+	@mkdir -p $(dir $@)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+	@printf '%s\n' $(RESET_X_MODELS) $(RESET_X_BENCH) >> $@
+
+check-reset-x-timeout: $(OWN_DIR)/timeout/reset_x/files.f
+	@echo "check-reset-x-timeout: patched chambal_rsb RTL from an unknown start, resets at their minimum length"
+	@$(call simulate,$<,reset_x_tb,,$(OWN_DIR)/timeout/reset_x/run.log,,) | grep --line-buffered '^reset_x:\|ERROR'; \
+	status=$${PIPESTATUS[0]}; \
+	[ $$status -eq 0 ] && grep -q '^reset_x: PASS' $(OWN_DIR)/timeout/reset_x/run.log
