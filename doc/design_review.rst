@@ -366,9 +366,9 @@ tables and the released margins.
        figure already at its 2 ps bar.
      - Serious
      - The freeing cycle is chosen a cycle ahead from registers, and ``partialR_ready`` is low in it, so the agent's
-       answer waits and every select comes from a register. The agent's inputs pass one AND-OR gate, placed before
-       their port buffers, where it drives one buffer input. A first layout with the gate after the port buffer missed
-       by 45 ps (runs/chambal_rsb-timeout-1.rst).
+       answer waits and every select comes from a register. The agent's inputs pass one AND-OR cell beside each
+       partition pin. A first layout of the plan's mux missed by 54.6 ps in the flow's report
+       (runs/chambal_rsb-timeout-1.rst, trial 1).
      - The time-out ECO's sign-off slack, flat timing and the hand-off check's views-against-flat bar.
    * - 31
      - The plan relied on a rule that an agent never answers, after a ring reset, a copy taken before it. The released

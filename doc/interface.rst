@@ -174,7 +174,8 @@ number, so that an agent that stops answering blocks its ring for a bounded time
 
 - A tick comes once every 128 ring cycles, counted from the end of the ring reset. An owed number is lost at the third
   tick after the transfer of its copy, so between 257 and 384 cycles after that transfer.
-- Lost numbers are freed one per cycle, the lowest number first, starting two cycles after the tick. In a **freeing
+- Lost numbers are freed one per cycle, the lowest number first, starting two cycles after the tick. A number whose
+  answer the agent offers is not chosen. In a **freeing
   cycle** ``partialR_ready`` is low, so an answer that the agent offers then waits one cycle. The stop hands itself the
   freed number as a late answer, which frees it for the next copy.
 - A freeing is counted in ANSWERS_LOST and captured in ANSWER_CAPTURE, and is not counted in PARTIALS_DISCARDED.

@@ -348,14 +348,15 @@ cycle of the transfer finds the number not yet owed, so the first tick that coun
 transfer and the third 257 to 384 cycles after it.
 
 The unit chooses each freeing one cycle ahead, the lowest lost number first, and never the number that it frees in the
-current cycle. In the freeing cycle it holds ``partialR_ready`` low and hands the partition a partial response with the
+current cycle or a number whose answer the agent offers in the current cycle, since that answer would wait through
+the freeing and could then meet a newer copy. In the freeing cycle it holds ``partialR_ready`` low and hands the partition a partial response with the
 number, while the number is still owed. The partition's window for that number closed over 250 cycles before, and a
 new copy of it cannot exist while it is owed, so the partition discards the answer and clears its owed bit, as it does
 for any late answer. The unit masks the partition's discard event of that cycle, which reaches the counters one cycle
 later, and counts the freeing in ANSWERS_LOST instead.
 
 The selects of the partition's partial valid and number come from registers, so the agent's inputs pass one AND-OR
-gate, which stands before their port buffers at the north edge. The earliest freeing is 259 cycles after the copy's
+cell, which stands beside the partition pin that it drives. The earliest freeing is 259 cycles after the copy's
 transfer, 3 cycles after the latest answer that the agent may give, so an answer within the agent's limit always finds
 its own copy owed.
 

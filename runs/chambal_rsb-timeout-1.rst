@@ -1,0 +1,52 @@
+Answer time-out ECO of the corridor top
+=======================================
+
+The time-out of release 1.3 (Chambal-RSB specification, section Answer time-out) is a functional ECO of the corridor
+ECO's routed top, made by ``make timeout-chambal_rsb`` (``flow/chambal_rsb/timeout_eco.tcl``). The partition is
+unchanged. This record is of the working build; no clean-checkout run of the ECO has been made yet.
+
+Trials at the flow's final report
+---------------------------------
+
+Each trial ran the whole stage (about three minutes) and was judged on the flow's final report at SS and FF. The
+figures are the flow's, in ps.
+
+=== ========================================================================= ========= ======= ================
+No. Change                                                                    Setup SS  Hold FF Worst group
+=== ========================================================================= ========= ======= ================
+1   Freeing when the agent is idle, the agent's valid selecting the answer     -54.6     5.7     partial0
+2   Freeing chosen a cycle ahead with ready low; new leaves by distance alone -155.7     10.1    new logic
+3   New leaves on the ungated ring clock only                                  -54.6     9.4     a register read
+4   Joins ahead of the port buffers, each beside its buffer                     -4.1     10.2    partial1
+5   As 4, new leaves beside released leaves near the mean arrival                7.6     11.5    partial1
+6   Joins back at the partition pins, each beside its pin                        7.8     11.6    partial1
+7   Offered number excluded from the choice; synthesis split the joins         -50.2      7.1    partial1
+8   One kit cell per join, buffered taps on both sides, scan on the new flops    4.7      8.7    partial1
+=== ========================================================================= ========= ======= ================
+
+Trial 1 missed because the agent's own valid selected the partition's answer bits, two gate levels on a path that
+had about 40 ps; the design review (row 30) found the same. In trial 2 some new registers hung on the gated clocks
+of the context table, which gave up to 48 ps of skew between new registers; trial 3 took only leaves of the ungated
+ring clock. Trial 5 passed the flow but failed sign-off's electrical check, which wants a buffer at every port
+first, so trial 6 moved the joins back to the partition pins. Trial 7's synthesis split each join into two gates and
+the comparison with the offered number loaded the agent's nets; trial 8 instantiates one kit cell for each join and
+feeds every other new load through a small buffer.
+
+Sign-off of trial 8
+-------------------
+
+``signoff run signoff/chambal_rsb_timeout.toml`` on that layout: 30 checks passed and ``record`` failed, since
+runs/signoff.csv had no row for the ECO yet::
+
+    PASS  slack        48 of 48 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL chambal_rsb_timeout (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Setup slack 4.5 ps at SS and hold slack 8.3 ps at FF (sign-off figures), 2,119 cells added, none removed, resized or
+moved. The worst paths are the agents' answer inputs, which now pass one join cell, and the top's registers' mean
+arrival rose by about 10 ps in the flow's report because the new registers arrive late on their new leaves, which
+costs every port budget the same. Not yet run on this layout: the hand-off, flat timing and the views-against-flat
+bar.
