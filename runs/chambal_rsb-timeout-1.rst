@@ -50,3 +50,7 @@ moved. The worst paths are the agents' answer inputs, which now pass one join ce
 arrival rose by about 10 ps in the flow's report because the new registers arrive late on their new leaves, which
 costs every port budget the same. Not yet run on this layout: the hand-off, flat timing and the views-against-flat
 bar.
+
+A second whole run with ``--record`` on the same layout (working build of commit 1dc7dc9) gave SIGNOFF PASS with 30
+checks and wrote the ECO's row of runs/signoff.csv (excerpt in ``runs/chambal_rsb_timeout-signoff-1.txt``): setup
++4.5 ps, hold +8.3 ps, 6,123 cells at synthesis, 108.6 mW. The release bars (``--release``) were not run.
