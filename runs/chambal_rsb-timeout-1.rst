@@ -54,3 +54,6 @@ bar.
 A second whole run with ``--record`` on the same layout (working build of commit 1dc7dc9) gave SIGNOFF PASS with 30
 checks and wrote the ECO's row of runs/signoff.csv (excerpt in ``runs/chambal_rsb_timeout-signoff-1.txt``): setup
 +4.5 ps, hold +8.3 ps, 6,123 cells at synthesis, 108.6 mW. The release bars (``--release``) were not run.
+
+Flat timing across the ECO's top and the partition on their sign-off extraction (``make check-flat-timing-timeout``,
+same build) passes: setup +15.3 ps at SS and hold +8.3 ps at FF in functional mode, +95.3 and +8.3 ps in shift.
