@@ -64,6 +64,34 @@ if {[info exists ::env(PICTURE_CORRIDOR)]} {
     puts "picture: corridor at ($x1, $y1) to ($x2, $y2)"
 }
 
+# Highlight the cells that a functional ECO added, where asked
+# (PICTURE_NEW: a file with one instance name a line, the components of the
+# ECO's DEF that its start lacks), and label them below their centre
+set new_insts {}
+if {[info exists ::env(PICTURE_NEW)]} {
+    set source [open $::env(PICTURE_NEW)]
+    set names [split [string trim [read $source]] \n]
+    close $source
+    set xs 0.0
+    set ys 0.0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "picture: no instance $name"
+        }
+        lassign [centre [$inst getBBox]] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        lappend new_insts $inst
+    }
+    set new_count [llength $new_insts]
+    if {$new_count == 0} {
+        error "picture: $::env(PICTURE_NEW) names no cell"
+    }
+    lappend labels [list [expr {$xs / $new_count}] [expr {$ys / $new_count - 9.0}] "$new_count cells added by the ECO" white 10 center]
+    puts "picture: $new_count cells of the ECO, centre ([format %.1f [expr {$xs / $new_count}]], [format %.1f [expr {$ys / $new_count}]])"
+}
+
 # Mark the north and south pin groups of the pin plan, each by a blockage of
 # this session alone along the edge, and label them inside the partitions.
 # Neighbouring scan chains share a label, as do the AHB-Lite signals with
@@ -142,6 +170,9 @@ gui::show {
     select -type Inst -filter Master=ring_stop -highlight 7
     select -type Inst -filter Master=fakeregfile_64x64 -highlight 1
     select -type Obstruction -highlight 4
+    foreach inst $new_insts {
+        gui::highlight_inst [$inst getName] 2
+    }
     foreach label $labels {
         lassign $label x y text color size anchor
         add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
