@@ -172,14 +172,19 @@ handoff-manifest:
 
 # Self-contained constraints
 
-# Each mode SDC, and the partition's flow constraints, is written from the
-# committed file with every budget's reference pin resolved on the routed
-# level in the folder. HANDOFF_DIR and SIGNOFF_REPORTS may name copies.
+# Each mode's SDC at each corner, and the partition's flow constraints, is
+# written from the committed file with every budget's reference pin resolved
+# on the routed level in the folder. HANDOFF_DIR and SIGNOFF_REPORTS may name copies.
 HANDOFF_LEVELS := ring_stop chambal_rsb
 HANDOFF_PARTITION := ring_stop
 HANDOFF_MODES := func shift
 HANDOFF_CORNER_CODES := slow:SS typical:TT fast:FF
-HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+HANDOFF_CORNER_NAMES := $(foreach entry,$(HANDOFF_CORNER_CODES),$(firstword $(subst :, ,$(entry))))
+# One file for each level, mode and corner, because sign-off resolves the
+# budgets at each corner's own mean clock arrival, and one for the
+# partition's flow constraints, resolved at the three corners together
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                         $(foreach corner,$(HANDOFF_CORNER_NAMES),$(level)/$(level)_$(mode)_$(corner).sdc))) \
                      $(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).sdc
 
 # One session of a hand-off script, on one thread
@@ -201,12 +206,17 @@ handoff_signoff_rc = $(foreach entry,$(HANDOFF_CORNER_CODES),\
     HANDOFF_SPEF_$(firstword $(subst :, ,$(entry)))=$(abspath $(SIGNOFF_REPORTS))/$(call handoff_report,$(1))/parasitics/$(lastword $(subst :, ,$(entry))).spef)
 
 $(HANDOFF_DIR)/%.sdc: scripts/handoff_sdc.tcl scripts/handoff_views.tcl
-	@sdc=constraints/$(notdir $*).sdc; \
+	@name=$(notdir $*); corners=$${name##*_}; \
+	case $$corners in \
+	    slow|typical|fast) name=$${name%_*} ;; \
+	    *) corners="$(HANDOFF_CORNER_NAMES)" ;; \
+	esac; \
+	sdc=constraints/$$name.sdc; \
 	revision=$$(git log -1 --format='commit %h' -- $$sdc 2>/dev/null); \
 	git diff --quiet HEAD -- $$sdc 2>/dev/null || revision="$${revision:-no commit}, with local changes"; \
 	$(call handoff_session,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc/$(notdir $*).log,\
 	    HANDOFF_LEVEL=$(patsubst %/,%,$(dir $*)) HANDOFF_SDC=$$sdc HANDOFF_SDC_NAME=$$sdc \
-	    HANDOFF_SDC_REVISION="$$revision" HANDOFF_SDC_OUT=$(abspath $@) \
+	    HANDOFF_SDC_REVISION="$$revision" HANDOFF_SDC_OUT=$(abspath $@) HANDOFF_CORNERS="$$corners" \
 	    $(call handoff_signoff_rc,$(patsubst %/,%,$(dir $*)))); \
 	status=$$?; \
 	grep '^handoff_sdc:' $(HANDOFF_CHECKS)/sdc/$(notdir $*).log; \
@@ -238,7 +248,7 @@ $(HANDOFF_TIMING)/%.txt:
 	@level=$(call handoff_word,1,$*); mode=$(call handoff_word,2,$*); corner=$(call handoff_word,3,$*); \
 	$(call handoff_session,scripts/handoff_timing.tcl,$(HANDOFF_TIMING)/$*.log,\
 	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$$level/$${level}_$$mode.sdc HANDOFF_RESULT=$(abspath $@) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$$level/$${level}_$${mode}_$$corner.sdc HANDOFF_RESULT=$(abspath $@) \
 	    $(if $(filter signoff_rc,$(call handoff_word,4,$*)),\
 	        HANDOFF_SPEF_$$corner=$(abspath $(SIGNOFF_REPORTS))/$(call handoff_report,$(call handoff_word,1,$*))/parasitics/$(call handoff_code,$(call handoff_word,3,$*)).spef)); \
 	status=$$?; \

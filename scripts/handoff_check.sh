@@ -53,7 +53,9 @@ for level in $levels; do
         expected+=" $level/${level}_$corner.lib $level/${level}_$corner.spef"
     done
     for mode in func shift; do
-        expected+=" $level/${level}_$mode.sdc"
+        for corner in $corners; do
+            expected+=" $level/${level}_${mode}_$corner.sdc"
+        done
     done
 done
 present=0
@@ -187,7 +189,7 @@ sessions=""
 for level in $levels; do
     for corner in $corners; do
         for mode in func shift; do
-            sessions+="$level $mode $corner ${level}_$mode.sdc"$'\n'
+            sessions+="$level $mode $corner ${level}_${mode}_$corner.sdc"$'\n'
         done
         [ $level = $partition ] && sessions+="$level flow $corner $partition.sdc"$'\n'
     done
@@ -300,7 +302,7 @@ run_views() {
     local method=$1 mode=$2 corner=$3 code=$4
     local name=$method.$mode.$corner
     VIEWS_METHOD=$method VIEWS_MODE=$mode VIEWS_CORNER=$corner VIEWS_PARTITION=$partition VIEWS_TOP=$top \
-    VIEWS_SDC=$folder/$top/${top}_$mode.sdc VIEWS_RESULT=$work/views/$name.txt VIEWS_LIBS="$(kit_libs "$code")" \
+    VIEWS_SDC=$folder/$top/${top}_${mode}_$corner.sdc VIEWS_RESULT=$work/views/$name.txt VIEWS_LIBS="$(kit_libs "$code")" \
     VIEWS_PARTITION_LIB=$folder/$partition/${partition}_$corner.lib \
     VIEWS_PARTITION_NETLIST=$folder/$partition/$partition.v VIEWS_PARTITION_SPEF=$folder/$partition/${partition}_$corner.spef \
     VIEWS_TOP_NETLIST=$folder/$top/$top.v VIEWS_TOP_SPEF=$folder/$top/${top}_$corner.spef \

@@ -10,7 +10,18 @@ source [file join [file dirname [info script]] handoff_views.tcl]
 set level [handoff_setting HANDOFF_LEVEL]
 set committed [handoff_setting HANDOFF_SDC]
 set target [handoff_setting HANDOFF_SDC_OUT]
-set corners {slow typical fast}
+# The corners to resolve at: one for a mode's constraints, which are written
+# for each corner as sign-off resolves them, one corner a session; all three
+# for the partition's flow constraints
+set corners [handoff_setting HANDOFF_CORNERS]
+foreach corner $corners {
+  if {$corner ni {slow typical fast}} {
+    handoff_stop "HANDOFF_CORNERS names '$corner', not slow, typical or fast"
+  }
+}
+if {[llength $corners] == 0} {
+  handoff_stop "HANDOFF_CORNERS names no corner"
+}
 
 # Read the committed constraints and find the budgets that they take from
 # the clock arrivals
@@ -38,11 +49,13 @@ if {[llength $procedure_lines] != 1 || [dict size $arrivals] == 0} {
     [dict size $arrivals] budgets at a mean arrival, expected one and at least one"
 }
 
-# Time the routed level at every corner together, so that each reference
-# pin is the one nearest its clock's mean arrival at all three
+# Time the routed level at the corners named. With one corner, each
+# reference pin is the register nearest its clock's mean arrival at that
+# corner, which sign-off picks when it times that corner; with several, the
+# register nearest the mean at all of them.
 suppress_message STA 1212
 
-# With all corners loaded, the register files' single typical view is read
+# With several corners loaded, the register files' single typical view is read
 # for each corner (STA-1140), and the kit's fast and slow libraries differ in
 # a few XOR arcs (STA-1111). Neither changes a clock arrival.
 suppress_message STA 1140
@@ -89,9 +102,16 @@ puts $out "# [handoff_setting HANDOFF_SDC_NAME] ([handoff_setting HANDOFF_SDC_RE
 puts $out "# resolved against the routed $level netlist of this folder and the extraction of that layout"
 puts $out "# that sign-off timed, one file a corner:"
 puts $out [join $layout_lines \n]
-puts $out "# Each reference pin is the register clock pin nearest its clock's mean arrival"
-puts $out "# at the slow, typical and fast corners together. Regenerate this file whenever"
-puts $out "# the layout or the constraints change."
+if {[llength $corners] == 1} {
+  puts $out "# For the $corners corner only. Each reference pin is the register clock pin"
+  puts $out "# nearest its clock's mean arrival at this corner, as sign-off resolves it when"
+  puts $out "# it times this corner. Regenerate this file whenever the layout or the"
+  puts $out "# constraints change."
+} else {
+  puts $out "# Each reference pin is the register clock pin nearest its clock's mean arrival"
+  puts $out "# at the [join $corners {, }] corners together. Regenerate this file whenever"
+  puts $out "# the layout or the constraints change."
+}
 puts $out ""
 set index 0
 foreach line $lines {
