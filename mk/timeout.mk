@@ -102,9 +102,12 @@ TIMEOUT_FLOW = $(TOP_BACK_FLOW) FLOW_VARIANT=$(TIMEOUT_VARIANT)
 # New registers per leaf buffer, as the released tree's leaves drive, at most
 # four new leaves on a released net of the tree, each beside a released leaf
 # within 8 ps of the released registers' mean arrival, and taps on partition
-# pins through a small buffer
+# pins through a small buffer. The new leaves are the released leaves' own
+# cell, whose input loads the released net with 0.80 fF where BUFx12f loads
+# it with 2.18 fF: with BUFx12f the six nets above the leaves took up to 8.7 fF
+# more and the released registers arrived 4 to 22 ps later at SS.
 TIMEOUT_LEAF_SIZE := 19
-TIMEOUT_LEAF_BUFFER := BUFx12f_ASAP7_75t_R
+TIMEOUT_LEAF_BUFFER := BUFx8_ASAP7_75t_R
 TIMEOUT_LEAVES_PER_NET := 4
 TIMEOUT_LEAF_WINDOW := 8
 TIMEOUT_TAP_BUFFER := BUFx2_ASAP7_75t_R

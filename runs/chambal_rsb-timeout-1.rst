@@ -22,6 +22,9 @@ No. Change                                                                    Se
 6   Joins back at the partition pins, each beside its pin                        7.8     11.6    partial1
 7   Offered number excluded from the choice; synthesis split the joins         -50.2      7.1    partial1
 8   One kit cell per join, buffered taps on both sides, scan on the new flops    4.7      8.7    partial1
+9   As 8, new leaves of the released leaves' cell (BUFx8) in place of BUFx12f    7.4     10.6    partial1
+10  As 9, the ring reset's new loads behind a buffer placed with the new cells   -12.8     9.2    partial1
+11  As 9, that buffer added after the new cells are placed                      0.3     10.6    partial0
 === ========================================================================= ========= ======= ================
 
 Trial 1 missed because the agent's own valid selected the partition's answer bits, two gate levels on a path that
@@ -31,6 +34,25 @@ ring clock. Trial 5 passed the flow but failed sign-off's electrical check, whic
 first, so trial 6 moved the joins back to the partition pins. Trial 7's synthesis split each join into two gates and
 the comparison with the offered number loaded the agent's nets; trial 8 instantiates one kit cell for each join and
 feeds every other new load through a small buffer.
+
+Trial 8 passed sign-off (below), but a comparison of its clock tree with the corridor ECO's, node by node at SS on
+sign-off's extraction, showed that its 19 new BUFx12f leaves, 2.18 fF of input each and three or four on each of the
+six nets above the released leaves, had slowed those nets by 2.4 to 11.7 ps (``clkbuf_6_1__f``, a BUFx6f, went from
+7 to 11 loads), so that every released register of the top arrived 3.8 to 19.2 ps later (10.7 ps on average) and
+the reset synchronizer's first stage stood 30.5 ps from the port registers' mean in the own clock-skew check, over its
+30 ps limit. Trial 9 uses the released leaves' own cell, BUFx8 (0.80 fF), for the new leaves, which drive 19
+registers each as the released leaves do. In the flow's clock report the top's registers then spread -7.5 to
++13.9 ps about their mean at SS (trial 8: -19.9 to +12.3 ps), the mean is 402.1 ps (trial 8: 404.8; release 1.2:
+394.7), and the partitions' registers arrive 3.2 to 10.4 ps before it (trial 8: 5.9 to 13.0). Repair adds 88 buffers
+(trial 8: 92), so the ECO adds 2,115 cells.
+
+Sign-off of trial 9 passed every check but the electrical one: 21 of the new cells read the ring reset straight from
+the released register ``u_reset_control.ring_reset_n``, an x1 flop, and its net had 334 ps of slew at SS, over the
+320 ps limit (in trial 8 it had stayed under). Released nets are held during repair, so trial 10 moved those 21
+inputs to a buffer beside the register. Built with the new cells, that buffer changed where placement and repair put
+the rest, and the join on ``partial1_data[8]`` then drove a tap buffer 37 um away (-12.8 ps). Trial 11 adds the
+buffer only once the new cells stand, so their placement is that of trial 9; repair then adds 82 buffers, and the ECO
+adds 2,110 cells.
 
 Sign-off of trial 8
 -------------------
@@ -47,13 +69,16 @@ runs/signoff.csv had no row for the ECO yet::
 
 Setup slack 4.5 ps at SS and hold slack 8.3 ps at FF (sign-off figures), 2,119 cells added, none removed, resized or
 moved. The worst paths are the agents' answer inputs, which now pass one join cell, and the top's registers' mean
-arrival rose by about 10 ps in the flow's report because the new registers arrive late on their new leaves, which
-costs every port budget the same. Not yet run on this layout: the hand-off, flat timing and the views-against-flat
+arrival rose by about 10 ps in the flow's report, which costs every port budget the same; the cause, found after
+this run, was the load of the new leaves on the released tree (trial 9 above), not the new registers, which arrived
+355.8 to 374.9 ps at SS in sign-off, before the released registers' new mean of 375.0 ps. Not yet run on this layout: the hand-off, flat timing and the views-against-flat
 bar.
 
 A second whole run with ``--record`` on the same layout (working build of commit 1dc7dc9) gave SIGNOFF PASS with 30
 checks and wrote the ECO's row of runs/signoff.csv (excerpt in ``runs/chambal_rsb_timeout-signoff-1.txt``): setup
-+4.5 ps, hold +8.3 ps, 6,123 cells at synthesis, 108.6 mW. The release bars (``--release``) were not run.
++4.5 ps, hold +8.3 ps, 6,123 cells at synthesis, 108.6 mW. A later ``--release`` run on the same layout passed
+with 31 checks. The hand-off of that layout timed 1.42 ps kinder than sign-off with one constraints file a mode (the
+hand-off now writes one a mode and corner), and the own clock-skew check, run on it by hand, failed at 30.5 ps.
 
 Flat timing across the ECO's top and the partition on their sign-off extraction (``make check-flat-timing-timeout``,
 same build) passes: setup +15.3 ps at SS and hold +8.3 ps at FF in functional mode, +95.3 and +8.3 ps in shift.

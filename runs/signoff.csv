@@ -43,19 +43,19 @@ chambal_rsb_timeout,bench_full_rate_to_ns,4468
 chambal_rsb_timeout,bench_hop_latency_cycles,6
 chambal_rsb_timeout,bench_responses_per_ring_cycle,1
 chambal_rsb_timeout,bench_snoops_per_ring_cycle,1
-chambal_rsb_timeout,cell_area_um2,1582.7
+chambal_rsb_timeout,cell_area_um2,1580.09
 chambal_rsb_timeout,core_area_um2,40688.4
 chambal_rsb_timeout,die_area_um2,41189.2
 chambal_rsb_timeout,excepted_endpoints,532
 chambal_rsb_timeout,exceptions,16
-chambal_rsb_timeout,hold_slack_ns,0.008297
+chambal_rsb_timeout,hold_slack_ns,0.010217
 chambal_rsb_timeout,max_delays_ns,1
 chambal_rsb_timeout,period_ns,1
-chambal_rsb_timeout,power_mw,108.604
-chambal_rsb_timeout,setup_slack_ns,0.004504
+chambal_rsb_timeout,power_mw,108.552
+chambal_rsb_timeout,setup_slack_ns,0.002155
 chambal_rsb_timeout,synth_cells,6123
 chambal_rsb_timeout,timed_endpoints,11194
-chambal_rsb_timeout,wire_length_um,161077
+chambal_rsb_timeout,wire_length_um,161009
 ring_stop,bench_completion_latency_cycles,7
 ring_stop,bench_full_rate_from_ns,2468
 ring_stop,bench_full_rate_to_ns,4468

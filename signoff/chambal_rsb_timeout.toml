@@ -26,14 +26,15 @@ layers = ["M8", "M9"]
 except = ["u_answer_timeout*", "u_timeout_tick*", "timeout_eco_*"]
 reason = "functional ECO that adds the answer time-out of each ring at the top"
 
-# Cells as the ECO's plan states them: the patch's 1,940 cells (307 scan
-# registers and 40 joins), 19 clock leaves, 58 tap buffers, one scan-enable
-# buffer and 101 buffers that repair adds on the new nets alone, 2,119 in all;
-# nothing released is removed, resized or moved
+# Cells as the ECO's plan states them: the patch's 1,949 cells (307 scan
+# registers, 40 joins and 1,602 gates), 19 clock leaves, 58 tap buffers, one
+# scan-enable and one ring-reset buffer, and 82 buffers that repair adds on
+# the new nets alone, 2,110 in all; nothing released is removed, resized or
+# moved
 [[goal]]
 figure = "cells_added"
-min = 2119
-max = 2119
+min = 2110
+max = 2110
 
 [[goal]]
 figure = "cells_removed"

@@ -50,6 +50,17 @@ proc register_qn_net {name} {
   return [$iterm getNet]
 }
 
+# The QN pin of a released register
+proc register_qn_iterm {name} {
+  set net [register_qn_net $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 66 "Register $name drives no net from QN."
+}
+
 proc register_d_iterm {name} {
   global block
   set found {}
@@ -97,8 +108,9 @@ proc tap {port net} {
   dict set touched_nets [$net getName] $net
 }
 
-# A tap on a partition pin goes through a buffer beside the pin, so that the
-# released net only gains one small input
+# A tap on a partition pin, or on a released register that the logic loads
+# heavily, goes through a buffer beside the pin, so that the released net
+# only gains one small input
 set tap_buffers {}
 proc tap_pin {port iterm} {
   global block db prefix port_net touched_nets tap_buffers
@@ -706,6 +718,37 @@ foreach row $scan_rows {
 close $report
 lappend new_insts $scan_buffer
 dict set new_names [$scan_buffer getName] 1
+
+# The ring reset reaches the new registers' synchronous resets, 21 inputs in
+# all, from a released x1 register. Once the new cells stand, those inputs
+# move to a buffer of their own beside the register, whose net repair may
+# buffer further, since the released net is held. Left on the released net
+# they gave it 334 ps of slew at SS, over the 320 ps limit. The buffer comes
+# after placement, so that the new cells stand where they stood without it.
+set reset_iterm [register_qn_iterm u_reset_control.ring_reset_n]
+set reset_net [$reset_iterm getNet]
+set reset_buffer [odb::dbInst_create $block [$db findMaster $::env(TIMEOUT_TAP_BUFFER)] "${prefix}ring_reset_tap"]
+set reset_output [odb::dbNet_create $block "${prefix}ring_reset"]
+set moved_loads 0
+foreach iterm [$reset_net getITerms] {
+  if {![$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $reset_output
+    incr moved_loads
+  }
+}
+if {$moved_loads == 0} {
+  utl::error FLW 67 "No new cell reads the ring reset."
+}
+[$reset_buffer findITerm A] connect $reset_net
+[$reset_buffer findITerm Y] connect $reset_output
+lassign [pin_point $reset_iterm] x y
+$reset_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+$reset_buffer setPlacementStatus PLACED
+lappend new_insts $reset_buffer
+dict set new_names [$reset_buffer getName] 1
+dict set touched_nets [$reset_net getName] $reset_net
+puts "timeout: $moved_loads ring-reset inputs behind [$reset_buffer getName]"
 
 # Supply the new cells
 global_connect
