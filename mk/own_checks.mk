@@ -15,7 +15,8 @@ OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:sca
               check-handoff:handoff check-gds-repeat:gds_repeat \
               check-corridor:corridor check-flat-timing-corridor:flat_timing_corridor \
               check-corridor-timeout:corridor_timeout check-flat-timing-timeout:flat_timing_timeout \
-              check-scan-timeout:scan_shift_timeout check-reset-x-timeout:reset_x_timeout
+              check-scan-timeout:scan_shift_timeout check-reset-x-timeout:reset_x_timeout \
+              check-clock-skew-timeout:clock_skew_timeout check-slvt-timeout:slvt_share_timeout
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
                  selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
                  selftest-corridor
@@ -279,6 +280,15 @@ selftest-scan: $(SCAN_MODELS)
 
 check-slvt:
 	@python3 scripts/slvt_share.py ring_stop $(RS_LAYOUT) chambal_rsb $(TOP_LAYOUT)
+
+# The same two checks on the time-out ECO's top, which is the one handed over
+.PHONY: check-clock-skew-timeout check-slvt-timeout
+check-clock-skew-timeout:
+	@$(MAKE) --no-print-directory check-clock-skew TOP_RESULTS=$(TIMEOUT_ECO_DIR) \
+	    TOP_SPEF=$(OWN_SIGNOFF_RC)/chambal_rsb_timeout/parasitics/SS.spef OWN_DIR=$(OWN_DIR)/timeout
+
+check-slvt-timeout:
+	@python3 scripts/slvt_share.py chambal_rsb_timeout $(TIMEOUT_ECO_DIR)/6_final.def
 
 selftest-slvt:
 	@mkdir -p $(OWN_DIR)/selftest
