@@ -1,6 +1,70 @@
 Chambal-RSB releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the answer time-out (Chambal-RSB interface, section Answer time-out): a sequence number whose answer
+never comes is freed after a bounded time, so that an agent that hangs or loses an answer no longer makes its stop
+merge every later foreign request of its ring as missed. It is a functional ECO of the top of release 1.2. The RTL
+and bench changes are patches in ``eco/`` that make applies to a copy, and the layout change is a scripted stage on
+the corridor ECO's routed database; the released RTL, bench, scripts and the 1.2 databases stay as they were, and
+make still builds them with the same checksums. The figures come from one run on a clean checkout of commit a3f6d00
+with an empty build folder (``make signoff``, then ``make release``), whose records are in ``runs/release-5.txt``.
+The partition, the top of release 1.2, its corridor ECO and the time-out ECO each give SIGNOFF PASS and pass the
+release bars. The own checks pass 15 of 16: the hand-off check misses its views-against-flat bar by 0.04 ps (below),
+which stands in signoff/pending, so ``make signoff`` ends with "not signed off". The commits after
+a3f6d00, the release commit among them, change only the records, the documents, the README and the tools' notes.
+
+What changed:
+
+- Each ring counts the ticks of one 128-cycle tick counter for every owed number. A number is lost at the third tick
+  after its copy was taken, 257 to 384 cycles, and freed in a freeing cycle chosen a cycle ahead, lowest number first,
+  never the number that the agent offers in that cycle: 259 to 401 cycles after the copy was taken. In a freeing
+  cycle ``partialR_ready`` is low, at most 16 cycles in a row, and the partition takes the freeing as a late answer,
+  so the partition is unchanged. ANSWERS_LOST (0x180 + 0x20r) counts the lost numbers, and ANSWER_CAPTURE
+  (0x184 + 0x20r, write 1 to clear) holds the first lost number. Every latency bound and the throughput of one snoop
+  and one response per cycle hold (the released bench runs unchanged on the patched RTL).
+- New agent obligations: offer a late answer no later than 256 cycles after the copy was taken and hold it until it
+  is taken, and after a ring reset never answer a copy taken before it (Chambal-RSB integration, section The agent).
+  An answer after its number's time-out is then always seen as late and discarded.
+- The top that ``make handoff`` delivers is the time-out ECO's. It adds 2,110 cells and removes, resizes or moves
+  none: 307 registers, all scan flops on chains 16 and 17, 1,602 gates of the new logic, 40 kit cells that join it to
+  the released nets beside the pins they drive, 58 tap buffers, 19 clock leaf buffers (BUFx8, the released leaves'
+  cell) beside released leaves, one buffer each for the scan enable and the ring reset, and 82 repair buffers. No pin
+  is added or moved, and the corridor stays open (``check-corridor-timeout``). The released tree keeps its cells; the
+  nets above its leaves now also drive the new leaves, so the top's released registers arrive 2.2 to 9.4 ps later at
+  SS in sign-off (mean 5.5 ps) and the new registers 364.2 to 382.6 ps. ``runs/chambal_rsb_timeout.png`` shows where
+  the new cells went, and ``runs/chambal_rsb-timeout-1.rst`` the eleven trials behind the stage.
+- The hand-off constraints are written for each mode and corner (``LEVEL_func_slow.sdc`` and so on), each resolved as
+  sign-off resolves that corner. One file a mode, resolved at the three corners together, timed an earlier layout of
+  the time-out ECO 1.42 ps kinder than sign-off; each file now times exactly as sign-off does. Rename the files that
+  your flow reads.
+- Two own checks are added for the handed-over top: the clock-skew check (25.1 ps at SS, 10.2 ps at FF, against
+  30 ps) and the SLVT share (6.0%, against 28%). An earlier layout of the ECO, with BUFx12f leaves, failed the first
+  at 30.5 ps.
+- Margins, release 1.2 as handed over (the corridor ECO) against release 1.3 (the time-out ECO), in ps: setup at SS
+  +23.6 -> +2.2, hold at FF +10.9 -> +10.2, setup in shift +166.4 -> +96.0; flat timing across the levels, setup +24.8
+  -> +9.5 and hold +10.9 -> +10.2. The partition's own figures (+46.1 and +12.0) and those of the released top (+28.8
+  and +10.9, flat +31.2 and +10.9) are unchanged. The worst paths are now the agents' answer inputs, which pass one
+  join cell: the ``partial`` groups fell from 43.6 to 58.4 ps of setup to 2.2 to 9.4 ps, and the ring inputs from 29.3
+  to 23.2 ps (rings 0 and 2). Port-register skew rose from 4.8 to 8.2 ps and clock slew from 22.0 to 35.9 ps at
+  typical, power from 107.8 to 108.6 mW, and the drop stays at 1.14% of the rail.
+
+What stays open:
+
+- The views against flat timing. On the time-out ECO's top the partition's views are 2.04 ps kinder than flat timing
+  on hold at FF at ``u_ring_stop1/event_error_entry[1]`` (views 51.72 ps, flat 49.68 ps), in both modes, over the 2 ps
+  bar. The views were as kind there in release 1.2, where flat timing left 52.8 ps and the bar did not apply; the
+  ECO made the capturing register's clock 3.2 ps later at FF. A view has one delay table an arc, so its
+  clock-to-output arcs cannot be made shorter for hold alone. It stands in signoff/pending.
+- The ECO's leaves load the released tree, so the partitions' registers now arrive 3.0 to 10.2 ps before the top's
+  mean at SS in the flow's clock report (release 1.2: within 4 ps). Every port budget counts from the new mean.
+- The setup margin of the handed-over top is 2.2 ps, on the agent's ``partial0_valid`` input.
+- A snoop copy that the agent never takes still blocks its ring (Chambal-RSB design review, row 35).
+- The tool row of release 1.1 for the corridor's width and tracks. The sign-off command's help was read again at
+  version 1.6d, with the same result.
+
 Release 1.2
 -----------
 

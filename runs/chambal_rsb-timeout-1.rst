@@ -3,7 +3,7 @@ Answer time-out ECO of the corridor top
 
 The time-out of release 1.3 (Chambal-RSB specification, section Answer time-out) is a functional ECO of the corridor
 ECO's routed top, made by ``make timeout-chambal_rsb`` (``flow/chambal_rsb/timeout_eco.tcl``). The partition is
-unchanged. This record is of the working build; no clean-checkout run of the ECO has been made yet.
+unchanged. This record is of the working build; the clean-checkout run of the release is ``runs/release-5.txt``.
 
 Trials at the flow's final report
 ---------------------------------
@@ -11,21 +11,21 @@ Trials at the flow's final report
 Each trial ran the whole stage (about three minutes) and was judged on the flow's final report at SS and FF. The
 figures are the flow's, in ps.
 
-=== ========================================================================= ========= ======= ================
-No. Change                                                                    Setup SS  Hold FF Worst group
-=== ========================================================================= ========= ======= ================
-1   Freeing when the agent is idle, the agent's valid selecting the answer     -54.6     5.7     partial0
-2   Freeing chosen a cycle ahead with ready low; new leaves by distance alone -155.7     10.1    new logic
-3   New leaves on the ungated ring clock only                                  -54.6     9.4     a register read
-4   Joins ahead of the port buffers, each beside its buffer                     -4.1     10.2    partial1
-5   As 4, new leaves beside released leaves near the mean arrival                7.6     11.5    partial1
-6   Joins back at the partition pins, each beside its pin                        7.8     11.6    partial1
-7   Offered number excluded from the choice; synthesis split the joins         -50.2      7.1    partial1
-8   One kit cell per join, buffered taps on both sides, scan on the new flops    4.7      8.7    partial1
-9   As 8, new leaves of the released leaves' cell (BUFx8) in place of BUFx12f    7.4     10.6    partial1
-10  As 9, the ring reset's new loads behind a buffer placed with the new cells   -12.8     9.2    partial1
-11  As 9, that buffer added after the new cells are placed                      0.3     10.6    partial0
-=== ========================================================================= ========= ======= ================
+=== ========================================================================== ======== ======= ===============
+No. Change                                                                     Setup SS Hold FF Worst group
+=== ========================================================================== ======== ======= ===============
+1   Freeing when the agent is idle, the agent's valid selecting the answer        -54.6     5.7 partial0
+2   Freeing chosen a cycle ahead with ready low; new leaves by distance alone    -155.7    10.1 new logic
+3   New leaves on the ungated ring clock only                                     -54.6     9.4 a register read
+4   Joins ahead of the port buffers, each beside its buffer                        -4.1    10.2 partial1
+5   As 4, new leaves beside released leaves near the mean arrival                   7.6    11.5 partial1
+6   Joins back at the partition pins, each beside its pin                           7.8    11.6 partial1
+7   Offered number excluded from the choice; synthesis split the joins            -50.2     7.1 partial1
+8   One kit cell per join, buffered taps on both sides, scan on the new flops       4.7     8.7 partial1
+9   As 8, new leaves of the released leaves' cell (BUFx8) in place of BUFx12f       7.4    10.6 partial1
+10  As 9, the ring reset's new loads behind a buffer placed with the new cells    -12.8     9.2 partial1
+11  As 9, that buffer added after the new cells are placed                          0.3    10.6 partial0
+=== ========================================================================== ======== ======= ===============
 
 Trial 1 missed because the agent's own valid selected the partition's answer bits, two gate levels on a path that
 had about 40 ps; the design review (row 30) found the same. In trial 2 some new registers hung on the gated clocks
@@ -82,3 +82,18 @@ hand-off now writes one a mode and corner), and the own clock-skew check, run on
 
 Flat timing across the ECO's top and the partition on their sign-off extraction (``make check-flat-timing-timeout``,
 same build) passes: setup +15.3 ps at SS and hold +8.3 ps at FF in functional mode, +95.3 and +8.3 ps in shift.
+
+Sign-off of trial 11
+--------------------
+
+``signoff run signoff/chambal_rsb_timeout.toml --record`` on the layout of trial 11 (working build of commit
+17da8d1) gave SIGNOFF PASS with 30 checks and rewrote the ECO's row of runs/signoff.csv (excerpt in
+``runs/chambal_rsb_timeout-signoff-2.txt``): setup +2.2 ps at SS on the
+``partial0_valid`` input, hold +10.2 ps at FF, 2,110 cells added and none removed, resized or moved, 2,565 nets
+rerouted, port-register skew 8.2 ps, clock slew 35.9 ps at typical, 108.6 mW. Against the corridor ECO's sign-off,
+the top's released registers arrive 2.2 to 9.4 ps later at SS (mean 5.5 ps; trial 8: 3.8 to 19.2 ps, mean 10.7 ps)
+and 1.0 to 5.2 ps later at FF, and the new registers arrive 364.2 to 382.6 ps at SS. On the same build the hand-off
+times exactly as sign-off in every mode and corner, and ``make own-checks`` passed 15 of 16: flat timing +9.5 ps
+setup and +10.2 ps hold, the clock-skew check on the ECO's top 25.1 ps at SS and 10.2 ps at FF, SLVT 6.0%, while
+the hand-off check missed its views-against-flat bar by 0.04 ps at ``u_ring_stop1/event_error_entry[1]`` (views
+51.72 ps, flat 49.68 ps on hold at FF), the row in signoff/pending.

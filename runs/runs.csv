@@ -45,3 +45,6 @@ chambal_rsb-signoff-3,chambal_rsb,signoff,46.9,0.0,9.8,0,0,1255,"whole sign-off 
 release-2,both,signoff,46.1 / 46.9,0.0,12.0 / 9.8,0,0,3082 / 1255,"release 1.0.1 on a clean checkout of 4c53bf6: SIGNOFF PASS and release bars at both levels; hand-off within 0.40 ps and views within 2 ps of flat; own checks 8 of 8"
 chambal_rsb-pins-1,chambal_rsb,signoff,28.3,0.0,8.4,3 tracks on 3 edges (none short),0,1280,"top rebuilt with the north and south pin plan and the tree balanced to the partition's measured mean insertion; local inputs on BUFx12f port buffers; flat +31.0 / +10.4 ps"
 release-4,both,signoff,46.1 / 23.6 (top 28.8),0.0,12.0 / 10.9,3 tracks on 3 edges (none short),0,3082 / 1313,"release 1.2 on a clean checkout of 23d6273: SIGNOFF PASS and release bars on the partition, the rebuilt top and its corridor ECO; hand-off within 0.39 ps, views within 2.0 ps of flat; own checks 10 of 10; flat +31.2 / +10.9 ps (ECO +24.8 / +10.9)"
+chambal_rsb-timeout-8,chambal_rsb,signoff,4.5,0.0,8.3,,0,1583,"time-out ECO trial 8 (BUFx12f leaves): SIGNOFF PASS and release bars; released registers 3.8 to 19.2 ps later at SS; own clock-skew check 30.5 ps, over 30; flat +15.3 / +8.3 ps"
+chambal_rsb-timeout-11,chambal_rsb,signoff,2.2,0.0,10.2,,0,1580,"time-out ECO trial 11 (BUFx8 leaves, ring-reset buffer): SIGNOFF PASS; 2,110 cells added; released registers 2.2 to 9.4 ps later at SS; own checks 15 of 16 (views 2.04 ps kind, listed); flat +9.5 / +10.2 ps"
+release-5,both,signoff,46.1 / 2.2 (corridor ECO 23.6),0.0,12.0 / 10.2,3 tracks on 3 edges (none short),0,3082 / 1580,"release 1.3 on a clean checkout of a3f6d00: SIGNOFF PASS and release bars on the partition, the 1.2 top, its corridor ECO and the time-out ECO; hand-off exact (0.000 ps); own checks 15 of 16, views 2.04 ps kind at one output (listed); flat +9.5 / +10.2 ps (corridor ECO +24.8 / +10.9)"
