@@ -28,7 +28,7 @@ TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY),flow/cham
 HANDOFF_TOP_REPORT := chambal_rsb_timeout
 handoff_report = $(if $(filter chambal_rsb,$(1)),$(HANDOFF_TOP_REPORT),$(1))
 
-HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_VIEWS_KEY) $(TIMEOUT_VIEW_KEY),$(HANDOFF_FILES) \
+HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_SIGNOFF_VIEWS_KEY) $(TIMEOUT_VIEW_KEY),$(HANDOFF_FILES) \
     $(wildcard $(SIGNOFF_REPORTS)/*/parasitics/*.spef)))
 
 TOP_VIEW_STAMP = $(TOP_STAMPS)/views-$(TOP_VIEW_KEY)
@@ -127,11 +127,11 @@ define handoff_check
 	done
 endef
 
-$(TOP_STAMPS)/handoff-%: | $$(RS_VIEWS_STAMP) $$(TIMEOUT_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
+$(TOP_STAMPS)/handoff-%: | $$(RS_SIGNOFF_VIEWS_STAMP) $$(TIMEOUT_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
 	@echo "handoff: collecting into $(HANDOFF_DIR)"
 	@rm -f $(TOP_STAMPS)/handoff-*
 	@rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,ring_stop,$(RS_RESULTS),$(RING_STOP_VIEWS))
+	$(call handoff_level,ring_stop,$(RS_RESULTS),$(RING_STOP_SIGNOFF_VIEWS))
 	$(call handoff_pins,ring_stop,$(RS_FLOW))
 	$(call handoff_level,chambal_rsb,$(TIMEOUT_ECO_DIR),$(TIMEOUT_VIEW_DIR))
 	$(call handoff_pins,chambal_rsb,$(TIMEOUT_FLOW))

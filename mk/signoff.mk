@@ -19,6 +19,7 @@ signoff:
 	$(MAKE) --no-print-directory final-ring_stop
 	@echo "signoff: writing the views of the routed ring_stop"
 	$(MAKE) --no-print-directory views-ring_stop
+	$(MAKE) --no-print-directory views-ring_stop-signoff
 	@echo "signoff: building chambal_rsb to GDS"
 	$(MAKE) --no-print-directory final-chambal_rsb
 	@echo "signoff: the monitor corridor ECO of the routed chambal_rsb"

@@ -40,7 +40,10 @@ step place_chambal_rsb make place-chambal_rsb
 
 # Constraints of every level on its placed layout
 step early_ring_stop signoff run signoff/ring_stop.toml --early "$(make -s print-placed-ring_stop)" --out "$out/early_ring_stop"
-step early_chambal_rsb signoff run signoff/chambal_rsb.toml --early "$(make -s print-placed-chambal_rsb)" --out "$out/early_chambal_rsb"
+# The top reads the views of the placed partition, since its sign-off views
+# need the routed one
+step early_chambal_rsb signoff run signoff/chambal_rsb.toml --early "$(make -s print-placed-chambal_rsb)" \
+    -D ring_stop_views=build/ring_stop/views --out "$out/early_chambal_rsb"
 
 # Floorplan and scan targets, and the check's own bad cases
 step floorplan make check-floorplan

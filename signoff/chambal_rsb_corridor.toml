@@ -2,9 +2,11 @@
 include = "signoff/chambal_rsb.limits.toml"
 design = "designs/chambal_rsb.json"
 
-# The partition's views; an early run can point this at views of its placed database with -D
+# The partition's sign-off views, whose clock pin the top's leaf loads as it
+# loads the clock wire inside; the layout was built on the released views.
+# An early run can point this at views of its placed database with -D
 [vars]
-ring_stop_views = "build/ring_stop/views"
+ring_stop_views = "build/ring_stop/signoff_views"
 
 [files]
 synth = "build/chambal_rsb/synth/chambal_rsb.v"
