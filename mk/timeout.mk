@@ -99,21 +99,46 @@ TIMEOUT_LOGS = $(TOP_DIR)/flow/logs/asap7/chambal_rsb/$(TIMEOUT_VARIANT)
 TIMEOUT_REPORTS = $(TOP_DIR)/flow/reports/asap7/chambal_rsb/$(TIMEOUT_VARIANT)
 TIMEOUT_FLOW = $(TOP_BACK_FLOW) FLOW_VARIANT=$(TIMEOUT_VARIANT)
 
-# New registers per leaf buffer, as the released tree's leaves drive, at most
-# four new leaves on a released net of the tree, each beside a released leaf
-# within 8 ps of the released registers' mean arrival, and taps on partition
-# pins through a small buffer. The new leaves are the released leaves' own
-# cell, whose input loads the released net with 0.80 fF where BUFx12f loads
-# it with 2.18 fF: with BUFx12f the six nets above the leaves took up to 8.7 fF
-# more and the released registers arrived 4 to 22 ps later at SS.
+# The new registers' clock branch leaves the released tree at the net of the
+# second root buffer, a BUFx16f, whose output gains one BUFx2 input beside
+# it, and at no other released net. Leaves drive as many registers as the
+# released leaves do, and clusters take five leaves. The chain ahead of the
+# trunk is sized by the stage to the released registers' mean late arrival,
+# in LVT, whose fast-corner share of the slow delay (0.55) is the released
+# tree's (0.54), so that the fast corner comes out balanced as well.
+TIMEOUT_CLOCK_TAP_NET := clknet_2_0_0_ring_clk_port2156
+TIMEOUT_CLOCK_RULE := CTS_NDR_0
+TIMEOUT_CLOCK_TAP_CELL := BUFx2_ASAP7_75t_R
+TIMEOUT_CLOCK_CHAIN_CELL := BUFx4_ASAP7_75t_L
+TIMEOUT_CLOCK_CHAIN_MAX := 16
+TIMEOUT_CLOCK_TRIM_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R \
+    BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# The placement estimate reads the branch 6 to 8 ps earlier against the
+# released mean than sign-off's extraction of the routed branch does (trials
+# 6 and 8 of release 1.3.1: 0.3 and -0.8 ps against 6.5 and 6.7 ps late), so
+# the chain aims 7 ps early
+TIMEOUT_CLOCK_OFFSET := 7
+TIMEOUT_CLOCK_TRUNK_CELL := BUFx16f_ASAP7_75t_R
+TIMEOUT_CLUSTER_CELL := BUFx12f_ASAP7_75t_R
+TIMEOUT_CLUSTER_SIZE := 5
 TIMEOUT_LEAF_SIZE := 19
 TIMEOUT_LEAF_BUFFER := BUFx8_ASAP7_75t_R
-TIMEOUT_LEAVES_PER_NET := 4
-TIMEOUT_LEAF_WINDOW := 8
+# Taps on partition pins go through a small buffer, and hold buffers ahead
+# of a partial response join become plain buffers
 TIMEOUT_TAP_BUFFER := BUFx2_ASAP7_75t_R
+TIMEOUT_JOIN_REPEATER := BUFx2
+# Setup repair of the new logic aims 20 ps past the limit: its longest path
+# (free_sequence to lost_count, 27 cells) kept 6.4 ps in sign-off without
+TIMEOUT_SETUP_MARGIN := 20
 TIMEOUT_SETTINGS = TIMEOUT_START=$(abspath $(CORRIDOR_DIR)) TIMEOUT_CELLS=$(abspath $(TIMEOUT_DIR)/logic/cells.tcl) \
     TIMEOUT_PREFIX=$(TIMEOUT_PREFIX) TIMEOUT_LEAF_SIZE=$(TIMEOUT_LEAF_SIZE) TIMEOUT_LEAF_BUFFER=$(TIMEOUT_LEAF_BUFFER) \
-    TIMEOUT_LEAVES_PER_NET=$(TIMEOUT_LEAVES_PER_NET) TIMEOUT_LEAF_WINDOW=$(TIMEOUT_LEAF_WINDOW) TIMEOUT_TAP_BUFFER=$(TIMEOUT_TAP_BUFFER) TIMEOUT_CLOCK_PORT=ring_clk \
+    TIMEOUT_CLOCK_TAP_NET=$(TIMEOUT_CLOCK_TAP_NET) TIMEOUT_CLOCK_RULE=$(TIMEOUT_CLOCK_RULE) \
+    TIMEOUT_CLOCK_TAP_CELL=$(TIMEOUT_CLOCK_TAP_CELL) TIMEOUT_CLOCK_CHAIN_CELL=$(TIMEOUT_CLOCK_CHAIN_CELL) \
+    TIMEOUT_CLOCK_CHAIN_MAX=$(TIMEOUT_CLOCK_CHAIN_MAX) TIMEOUT_CLOCK_TRIM_CELLS='$(TIMEOUT_CLOCK_TRIM_CELLS)' \
+    TIMEOUT_CLOCK_OFFSET=$(TIMEOUT_CLOCK_OFFSET) \
+    TIMEOUT_CLOCK_TRUNK_CELL=$(TIMEOUT_CLOCK_TRUNK_CELL) TIMEOUT_CLUSTER_CELL=$(TIMEOUT_CLUSTER_CELL) \
+    TIMEOUT_CLUSTER_SIZE=$(TIMEOUT_CLUSTER_SIZE) TIMEOUT_JOIN_REPEATER=$(TIMEOUT_JOIN_REPEATER) \
+    TIMEOUT_TAP_BUFFER=$(TIMEOUT_TAP_BUFFER) TIMEOUT_SETUP_MARGIN=$(TIMEOUT_SETUP_MARGIN) TIMEOUT_CLOCK_PORT=ring_clk \
     TIMEOUT_SCAN_FLOP=SDFHx1 TIMEOUT_SCAN_CHAINS='16 17' \
     TIMEOUT_SCAN_REPORT=$(abspath $(TOP_DIR)/flow/reports/asap7/chambal_rsb/base/scan_chains.txt) \
     CORRIDOR_AREA='$(CORRIDOR_AREA)' CORRIDOR_LAYER=$(CORRIDOR_LAYER) CORRIDOR_TRACK=$(CORRIDOR_TRACK)
@@ -142,13 +167,13 @@ $(TOP_STAMPS)/timeout-%: | $$(CORRIDOR_STAMP) $$(TIMEOUT_LOGIC_STAMP)
 # keep-out opened on the corridor's layer in the abstract
 
 TIMEOUT_VIEW_DIR = $(TOP_DIR)/timeout_views
-TIMEOUT_VIEW_KEY = $(call once,timeout_views,$(call chain_key,$(TIMEOUT_KEY),flow/chambal_rsb/views.tcl \
+TIMEOUT_VIEW_KEY = $(call once,timeout_views,$(call chain_key,$(TIMEOUT_KEY) $(RS_SIGNOFF_VIEWS_KEY),flow/chambal_rsb/views.tcl \
     flow/scripts/view_derates.tcl flow/chambal_rsb/corridor_abstract.py $(TOP_VIEW_CONSTRAINTS)))
 TIMEOUT_VIEW_STAMP = $(TOP_STAMPS)/timeout_views-$(TIMEOUT_VIEW_KEY)
 
 views-timeout: $$(TIMEOUT_VIEW_STAMP)
 
-$(TOP_STAMPS)/timeout_views-%: | $$(TIMEOUT_STAMP)
+$(TOP_STAMPS)/timeout_views-%: | $$(TIMEOUT_STAMP) $$(RS_SIGNOFF_VIEWS_STAMP)
 	@echo "views-timeout: LEF abstract and timing views of the time-out ECO's top"
 	rm -f $(TOP_STAMPS)/timeout_views-*
 	rm -rf $(TIMEOUT_VIEW_DIR)
@@ -159,8 +184,8 @@ $(TOP_STAMPS)/timeout_views-%: | $$(TIMEOUT_STAMP)
 	    $(TIMEOUT_FLOW) run RUN_SCRIPT=$(abspath flow/chambal_rsb/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	        CORNERS=$$corner VIEWS_DIR=$(abspath $(TIMEOUT_VIEW_DIR)) VIEW_CONSTRAINTS=$(abspath $(TOP_VIEW_CONSTRAINTS)) \
 	        VIEW_SPEF=$(abspath $(TOP_DIR)/timeout_views_rc)/parasitics/$$code.spef \
-	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(KIT_LIB_DIR))/fakeregfile_64x64.lib $(abspath $(RING_STOP_VIEWS))/ring_stop_typical.lib' \
-	        || exit 1; \
+	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(KIT_LIB_DIR))/fakeregfile_64x64.lib $(abspath $(RING_STOP_SIGNOFF_VIEWS))/ring_stop_typical.lib' \
+	        RING_STOP_VIEWS=$(abspath $(RING_STOP_SIGNOFF_VIEWS)) || exit 1; \
 	done
 	python3 flow/chambal_rsb/corridor_abstract.py $(TIMEOUT_VIEW_DIR)/chambal_rsb.lef $(CORRIDOR_LAYER) \
 	    '$(CORRIDOR_AREA)' '$(CORRIDOR_KEEPOUT)'

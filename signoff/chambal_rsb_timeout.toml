@@ -2,9 +2,11 @@
 include = "signoff/chambal_rsb.limits.toml"
 design = "designs/chambal_rsb_timeout.json"
 
-# The partition's views; an early run can point this at views of its placed database with -D
+# The partition's sign-off views, whose clock pin the top's leaf loads as it
+# loads the clock wire inside; the layout was built on the released views.
+# An early run can point this at views of its placed database with -D
 [vars]
-ring_stop_views = "build/ring_stop/views"
+ring_stop_views = "build/ring_stop/signoff_views"
 
 # The reference is the patched RTL as synthesized; the layout is the ECO of
 # the corridor top
@@ -14,11 +16,12 @@ def = "build/chambal_rsb/flow/results/asap7/chambal_rsb/timeout/6_final.def"
 gds = "build/chambal_rsb/flow/results/asap7/chambal_rsb/timeout/6_final.gds"
 
 # The ECO starts from the corridor ECO's routed database. It adds the
-# time-out's cells in free sites, hangs its registers on new leaf buffers of
-# the clock tree, and routes the new nets and the released nets that gained or
-# lost a pin. No released cell is moved, resized or removed, no pin moves and
-# the M8 and M9 mesh is untouched. The new registers and leaf buffers are the
-# only change to the clock tree.
+# time-out's cells in free sites, clocks its registers from a branch of its
+# own that leaves the released tree at the root buffer's net, resizes the
+# hold buffers ahead of three partial response joins in place, and routes the
+# new nets and the released nets that gained or lost a pin. No released cell
+# is moved or removed, no pin moves and the M8 and M9 mesh is untouched. The
+# new registers and the branch are the only change to the clock tree.
 [frozen]
 start = "build/chambal_rsb/flow/results/asap7/chambal_rsb/corridor/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -26,15 +29,19 @@ layers = ["M8", "M9"]
 except = ["u_answer_timeout*", "u_timeout_tick*", "timeout_eco_*"]
 reason = "functional ECO that adds the answer time-out of each ring at the top"
 
-# Cells as the ECO's plan states them: the patch's 1,949 cells (307 scan
-# registers, 40 joins and 1,602 gates), 19 clock leaves, 58 tap buffers, one
-# scan-enable and one ring-reset buffer, and 82 buffers that repair adds on
-# the new nets alone, 2,110 in all; nothing released is removed, resized or
-# moved
+# Cells as the ECO's plan states them, before its run: the patch's 1,949
+# cells (307 scan registers, 40 joins and 1,602 gates), 58 tap buffers, one
+# scan-enable and one ring-reset buffer, and the clock branch's tap buffer,
+# trunk buffer, 4 cluster buffers and 19 leaf buffers, 2,034 in all; then 1 to
+# 16 chain stages, as many as the balance to the released mean takes, and at
+# most 150 buffers that repair adds on the new nets alone. Three released
+# HB1xp67 cells ahead of partial response joins (rebuffer2192,
+# max_length5135, max_length5136) become BUFx2 of the same threshold voltage;
+# nothing released is removed or moved.
 [[goal]]
 figure = "cells_added"
-min = 2110
-max = 2110
+min = 2035
+max = 2200
 
 [[goal]]
 figure = "cells_removed"
@@ -42,7 +49,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+min = 3
+max = 3
 
 [[goal]]
 figure = "cells_moved"

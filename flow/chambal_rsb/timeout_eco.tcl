@@ -256,6 +256,77 @@ dict for {port iterm} $split_iterms {
 }
 puts "timeout: created [llength $new_insts] cells and [dict size $new_nets] nets"
 
+# Resize the hold buffers ahead of each partial response join
+# The released top's repair left HB1xp67 cells as repeaters on some of the
+# agent's partial response paths (49 ps at SS ahead of one join). Each one
+# between the port buffer and a join becomes a plain buffer of the same
+# threshold voltage in place, one site wider, and its two nets are routed
+# again.
+set resized {}
+set resized_corner {}
+proc free_on_right {inst width} {
+  global block
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set x2 [expr {$x1 + $width}]
+  set y1 [$box yMin]
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] == $y1 && [$other_box xMin] < $x2 && [$other_box xMax] > $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+dict for {port iterm} $split_iterms {
+  if {![string match partition_partial_* $port]} {
+    continue
+  }
+  set net [dict get $port_net [string map {partition_ agent_} $port]]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^HB[0-9]+xp[0-9]+(_ASAP7_75t_.*)$} $master_name -> flavor]} {
+      set master [$db findMaster $::env(TIMEOUT_JOIN_REPEATER)$flavor]
+      if {$master eq "NULL"} {
+        utl::error FLW 71 "No master $::env(TIMEOUT_JOIN_REPEATER)$flavor."
+      }
+      if {![free_on_right $driver [$master getWidth]]} {
+        utl::error FLW 72 "No free site to widen [$driver getName] in place."
+      }
+      # Keep the cell's lower left corner where it was, whatever its orientation
+      set corner [list [[$driver getBBox] xMin] [[$driver getBBox] yMin]]
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster $master
+      $driver setDoNotTouch $kept
+      lassign [$driver getLocation] x y
+      $driver setLocation [expr {$x + [lindex $corner 0] - [[$driver getBBox] xMin]}] \
+        [expr {$y + [lindex $corner 1] - [[$driver getBBox] yMin]}]
+      dict set resized_corner [$driver getName] $corner
+      foreach pin [$driver getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+          dict set touched_nets [[$pin getNet] getName] [$pin getNet]
+        }
+      }
+      dict set resized [$driver getName] $master_name
+      puts "timeout: [$driver getName] $master_name resized to [$master getName] ahead of the join of $port"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Keep the agent's answer nets light: the join gate takes the net itself, and
 # every other new load (the comparison with the number being freed) goes
 # through a small buffer, fed from ahead of the released buffer that drives
@@ -443,9 +514,17 @@ foreach inst [lrange $new_insts 0 end-[llength $tap_buffers]] {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# Spread the new cells over the free sites around those starting points
+# Spread the new cells over the free sites around those starting points,
+# then put the tap buffers back beside the pins that they serve
+set tap_locations {}
+foreach buffer $tap_buffers {
+  dict set tap_locations $buffer [$buffer getLocation]
+}
 lock_start LOCKED
 global_placement -incremental -skip_io
+dict for {buffer location} $tap_locations {
+  $buffer setLocation {*}$location
+}
 
 # Put each join beside the released cell whose pin it drives, so that the
 # released paths through it gain a gate and no wire
@@ -465,17 +544,17 @@ foreach {port iterm} $split_iterms {
 detailed_placement -max_displacement {200 40}
 restore_start
 
-# Hang the new registers on new leaf buffers of the released tree
-# The registers are split by place into groups of at most a leaf's load. Each
-# group's buffer stands beside the nearest released leaf buffer of the
-# ungated ring clock whose own late arrival lies near the released registers'
-# mean, on the same input net, so the new registers arrive with the old ones.
-# The released nets gain one buffer input and almost no wire, and the new
-# leaf's longer wire to its registers is its own.
+# Clock the new registers from a branch of their own
+# The branch leaves the released tree at one net near its root, through one
+# small buffer beside that net's driver, so that no released net below it
+# gains a pin or a wire. A chain of buffers sets its delay ahead of a trunk buffer,
+# cluster buffers and leaf buffers, and the chain is sized until the new
+# registers' mean late arrival meets the released registers' mean. On
+# released leaf nets, as in the first layouts of this ECO, new leaves slowed
+# every released register below them by 2 to 19 ps.
 # Follow a clock net up through buffers and inverters to its port. A net
 # behind a clock gate is gated, and no new register may hang there.
 proc clock_root {net} {
-  set block [$net getBlock]
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -504,47 +583,56 @@ proc clock_root {net} {
   return none
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -clock $::env(TIMEOUT_CLOCK_PORT)] -filter "is_clock"] {
-  if {![string match "${prefix}*" [get_full_name $pin]] && ![string match u_answer_timeout* [get_full_name $pin]]
-      && ![string match u_timeout_tick* [get_full_name $pin]]} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      lappend arrivals $arrival
-    }
+set tap_net [$block findNet $::env(TIMEOUT_CLOCK_TAP_NET)]
+if {$tap_net eq "NULL" || [clock_root $tap_net] ne $::env(TIMEOUT_CLOCK_PORT)} {
+  utl::error FLW 60 "$::env(TIMEOUT_CLOCK_TAP_NET) is not an ungated net of the $::env(TIMEOUT_CLOCK_PORT) tree."
+}
+set tap_driver NULL
+foreach iterm [$tap_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tap_driver $iterm
   }
 }
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "timeout: released registers' mean late arrival %.1f ps over %d registers" $target [llength $arrivals]]
+lassign [pin_point $tap_driver] tap_x tap_y
+set clock_rule [$block findNonDefaultRule $::env(TIMEOUT_CLOCK_RULE)]
+if {$clock_rule eq "NULL"} {
+  utl::error FLW 65 "No non-default rule $::env(TIMEOUT_CLOCK_RULE) for the branch."
+}
 
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+set clock_buffers {}
+proc clock_cell {master_name name x y} {
+  global block db new_names new_insts clock_buffers
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] "${::prefix}$name"]
+  if {$inst eq "NULL"} {
+    utl::error FLW 69 "Cannot create clock cell $name of $master_name."
   }
-  set driver NULL
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
-    }
-  }
-  if {$driver ne "NULL" && $registers > 0 && [string match clkbuf_leaf_* [$driver getName]]
-      && [clock_root $net] eq $::env(TIMEOUT_CLOCK_PORT)} {
-    set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
-    lappend leaves [list [pin_point [$driver findITerm Y]] [[$driver findITerm A] getNet] $arrival [$driver getName]]
-  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  dict set new_names [$inst getName] 1
+  lappend new_insts $inst
+  lappend clock_buffers $inst
+  return $inst
 }
-if {[llength $leaves] == 0} {
-  utl::error FLW 60 "No leaf buffer of the released clock tree found."
+proc clock_net {name {rule NULL}} {
+  global block
+  set net [odb::dbNet_create $block "${::prefix}$name"]
+  $net setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  return $net
 }
-puts "timeout: [llength $leaves] leaves of the released $::env(TIMEOUT_CLOCK_PORT) tree"
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
 
-# Split the registers by place, halving the longer side each time
+# Split pins by place, halving the longer side each time
 proc split_groups {iterms size} {
   if {[llength $iterms] <= $size} {
     return [list $iterms]
@@ -561,63 +649,149 @@ proc split_groups {iterms size} {
                  [split_groups [lrange $sorted $half end] $size]]
 }
 
-set leaf_master [$db findMaster $::env(TIMEOUT_LEAF_BUFFER)]
-set parent_use {}
-set clock_buffers {}
+# Tap buffer beside the tapped net's driver, where the pin adds no delay to
+# the released loads at the far end, and the tapped net keeps its wires. The
+# trunk buffer stands among the clusters, away from the released root
+# buffers, whose nets gained up to 0.6 fF from the branch's wires when it
+# stood beside them, and a rerouted root net came out 1.5 ps slower.
+set tap_buffer [clock_cell $::env(TIMEOUT_CLOCK_TAP_CELL) clock_tap $tap_x $tap_y]
+[$tap_buffer findITerm A] connect $tap_net
+set chain_input [clock_net clock_tap_net $clock_rule]
+[$tap_buffer findITerm Y] connect $chain_input
+set trunk_buffer [clock_cell $::env(TIMEOUT_CLOCK_TRUNK_CELL) clock_trunk $tap_x $tap_y]
+set trunk_net [clock_net clock_trunk_net $clock_rule]
+[$trunk_buffer findITerm Y] connect $trunk_net
+
+# Leaf buffers at the middle of their registers
+set leaf_inputs {}
 set group 0
 foreach members [split_groups $clock_iterms $::env(TIMEOUT_LEAF_SIZE)] {
-  set x 0
-  set y 0
+  lassign [centroid [lmap iterm $members {pin_point $iterm}]] x y
+  set leaf [clock_cell $::env(TIMEOUT_LEAF_BUFFER) clkbuf_$group $x $y]
+  set net [clock_net clknet_$group]
+  [$leaf findITerm Y] connect $net
   foreach iterm $members {
-    lassign [pin_point $iterm] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
+    $iterm connect $net
   }
-  set x [expr {$x / [llength $members]}]
-  set y [expr {$y / [llength $members]}]
-  set best {}
-  set best_cost {}
-  foreach leaf $leaves {
-    lassign $leaf point parent arrival name
-    if {[dict exists $parent_use [$parent getName]] && [dict get $parent_use [$parent getName]] >= $::env(TIMEOUT_LEAVES_PER_NET)} {
-      continue
-    }
-    if {abs($arrival - $target) > $::env(TIMEOUT_LEAF_WINDOW)} {
-      continue
-    }
-    lassign $point lx ly
-    set cost [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best_cost eq {} || $cost < $best_cost} {
-      set best_cost $cost
-      set best $leaf
-    }
-  }
-  if {$best eq {}} {
-    utl::error FLW 65 "No released leaf is left to drive group $group."
-  }
-  lassign $best point parent arrival name
-  dict incr parent_use [$parent getName]
-  set buffer [odb::dbInst_create $block $leaf_master "${prefix}clkbuf_$group"]
-  set net [odb::dbNet_create $block "${prefix}clknet_$group"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  lappend leaf_inputs [$leaf findITerm A]
+  puts [format "timeout: %d registers on %s at (%.1f, %.1f) um" [llength $members] [$leaf getName] \
+    [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  incr group
+}
+
+# Cluster buffers at the middle of their leaves, on the trunk
+set cluster 0
+set cluster_points {}
+foreach members [split_groups $leaf_inputs $::env(TIMEOUT_CLUSTER_SIZE)] {
+  lassign [centroid [lmap iterm $members {pin_point $iterm}]] x y
+  set buffer [clock_cell $::env(TIMEOUT_CLUSTER_CELL) clock_cluster_$cluster $x $y]
+  set net [clock_net clock_cluster_net_$cluster $clock_rule]
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
   foreach iterm $members {
     $iterm connect $net
   }
-  lassign $point bx by
-  $buffer setLocation [expr {round($bx)}] [expr {round($by)}]
-  $buffer setPlacementStatus PLACED
-  dict set new_names [$buffer getName] 1
-  lappend new_insts $buffer
-  lappend clock_buffers $buffer
-  dict set touched_nets [$parent getName] $parent
-  puts [format "timeout: %d registers on %s, beside %s (late %.1f ps)" [llength $members] [$buffer getName] $name $arrival]
-  incr group
+  lappend cluster_points [list $x $y]
+  incr cluster
 }
-lock_start LOCKED
-detailed_placement -max_displacement {200 40}
-restore_start
+lassign [centroid $cluster_points] x y
+$trunk_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+puts "timeout: branch from $::env(TIMEOUT_CLOCK_TAP_NET) with $group leaves on $cluster cluster buffers"
+
+# Mean late arrival of the released and of the new registers
+proc clock_means {} {
+  global new_names
+  estimate_parasitics -placement
+  # The database keeps the escapes of bracketed names and the timer drops them
+  set plain {}
+  foreach name [dict keys $new_names] {
+    dict set plain [string map {\\ {}} $name] 1
+  }
+  set released {}
+  set added {}
+  foreach pin [get_pins -of_objects [all_registers -clock $::env(TIMEOUT_CLOCK_PORT)] -filter "is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    if {[dict exists $plain [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
+      lappend added $arrival
+    } else {
+      lappend released $arrival
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$released] / [llength $released]}] \
+               [expr {[tcl::mathop::+ {*}$added] / [llength $added]}] [llength $added]]
+}
+
+# Rebuild the delay chain from tap to trunk, one cell a stage
+set chain_cells {}
+proc build_chain {masters} {
+  global chain_cells chain_input trunk_buffer tap_x tap_y new_names new_insts clock_buffers clock_rule
+  foreach inst $chain_cells {
+    set output [[$inst findITerm Y] getNet]
+    dict unset new_names [$inst getName]
+    set new_insts [lsearch -all -inline -not -exact $new_insts $inst]
+    set clock_buffers [lsearch -all -inline -not -exact $clock_buffers $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set chain_cells {}
+  set net $chain_input
+  set stage 0
+  foreach master $masters {
+    set inst [clock_cell $master clock_delay_$stage $tap_x $tap_y]
+    [$inst findITerm A] connect $net
+    set net [clock_net clock_delay_net_$stage $clock_rule]
+    [$inst findITerm Y] connect $net
+    lappend chain_cells $inst
+    incr stage
+  }
+  [$trunk_buffer findITerm A] disconnect
+  [$trunk_buffer findITerm A] connect $net
+  lock_start LOCKED
+  detailed_placement -max_displacement {200 40}
+  restore_start
+}
+
+# Add stages until the branch reaches the released mean less the offset,
+# then try each trim cell as the last stage and keep the closest
+set_propagated_clock [all_clocks]
+set stages {}
+build_chain $stages
+lassign [clock_means] target mean registers
+set target [expr {$target - $::env(TIMEOUT_CLOCK_OFFSET)}]
+puts [format "timeout: released mean %.1f ps, branch alone %.1f ps over %d registers" $target $mean $registers]
+if {$registers != [llength $clock_iterms]} {
+  utl::error FLW 73 "Only $registers of the [llength $clock_iterms] new registers have a clock arrival."
+}
+while {$mean < $target && [llength $stages] < $::env(TIMEOUT_CLOCK_CHAIN_MAX)} {
+  lappend stages $::env(TIMEOUT_CLOCK_CHAIN_CELL)
+  build_chain $stages
+  lassign [clock_means] released mean registers
+  puts [format "timeout: %d chain stages, branch %.1f ps" [llength $stages] $mean]
+}
+if {$mean < $target} {
+  utl::error FLW 70 "The branch stays below the released mean with $::env(TIMEOUT_CLOCK_CHAIN_MAX) stages."
+}
+set best [list [expr {abs($mean - $target)}] $stages]
+set trials [list [lrange $stages 0 end-1]]
+foreach master $::env(TIMEOUT_CLOCK_TRIM_CELLS) {
+  lappend trials [lreplace $stages end end $master]
+}
+foreach trial $trials {
+  build_chain $trial
+  lassign [clock_means] released mean registers
+  puts [format "timeout: chain (%s), branch %.1f ps" [join $trial " "] $mean]
+  if {abs($mean - $target) < [lindex $best 0]} {
+    set best [list [expr {abs($mean - $target)}] $trial]
+  }
+}
+set stages [lindex $best 1]
+build_chain $stages
+lassign [clock_means] released mean registers
+puts [format "timeout: branch of %d chain stages (%s), new registers' mean %.1f ps against the released %.1f ps less %.1f ps" \
+  [llength $stages] [join $stages " "] $mean $released $::env(TIMEOUT_CLOCK_OFFSET)]
 
 # Check that no released cell moved or changed
 set moved 0
@@ -627,7 +801,14 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $start_insts $name] location orient master
+  if {[dict exists $resized $name]} {
+    set master [[$inst getMaster] getName]
+    if {[list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] eq [dict get $resized_corner $name]} {
+      set location [$inst getLocation]
+    }
+  }
   if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+    puts "timeout: released cell $name moved or changed"
     incr moved
   }
 }
@@ -783,7 +964,10 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Keep the joins as chosen, so that repair does not weaken them
+# Keep the joins as chosen, so that repair does not weaken them, and the tap
+# buffers where they stand. Hold repair once made a tap on a join's output a
+# hold buffer 42 um away, which loaded the join with 6 fF; it buffers the
+# taps' own outputs instead.
 foreach {port iterm} $split_iterms {
   foreach pin [[logic_net $port] getITerms] {
     if {[$pin isOutputSignal]} {
@@ -791,9 +975,12 @@ foreach {port iterm} $split_iterms {
     }
   }
 }
+foreach buffer $tap_buffers {
+  $buffer setDoNotTouch 1
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(TIMEOUT_SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 # Hold is mended on the new side, never on a join into a released register,
 # whose old path would carry the delay too.
