@@ -49,12 +49,22 @@ def load(path):
     return rows
 
 
-def compare(views, flat, bar, exempt, label, out):
+def compare(views, flat, bar, exempt, label, out, extremes):
     if set(views) != set(flat):
         only = sorted(set(views) ^ set(flat))[:3]
         raise Unread(f"{label}: the views and flat timing list different pins, such as {only}")
     misses = 0
     for check, column in CHECKS:
+        # Kindest pin on each side of the exemption, for the summary
+        for pin, row in flat.items():
+            flat_slack = row[column - 2]
+            views_slack = views[pin][column - 2]
+            if flat_slack is None or views_slack is None:
+                continue
+            side = "judged" if flat_slack <= exempt else "exempt"
+            key = (side, check)
+            if key not in extremes or views_slack - flat_slack > extremes[key][0]:
+                extremes[key] = (views_slack - flat_slack, pin, label.split()[1], flat_slack)
         for group in GROUPS:
             for direction in ("input", "output"):
                 pins = [pin for pin, row in flat.items() if row[0] == group and row[1] == direction]
@@ -101,15 +111,22 @@ def main(arguments):
         print("views_compare: ERROR no mode or no corner given")
         return 2
     misses = 0
+    extremes = {}
     try:
         for mode in modes:
             for corner in corners:
                 views = load(os.path.join(folder, f"views.{mode}.{corner}.txt"))
                 flat = load(os.path.join(folder, f"flat.{mode}.{corner}.txt"))
-                misses += compare(views, flat, bar, exempt, f"{mode:5} {corner:7}", print)
+                misses += compare(views, flat, bar, exempt, f"{mode:5} {corner:7}", print, extremes)
     except Unread as error:
         print(f"views_compare: ERROR {error}")
         return 2
+    for side, text in (("judged", f"{exempt:.0f} ps or less"), ("exempt", f"above {exempt:.0f} ps")):
+        for check, _ in CHECKS:
+            if (side, check) in extremes:
+                kindness, pin, corner, flat_slack = extremes[(side, check)]
+                print(f"views_compare: kindest {check:5} at {text} of flat slack: {kindness:+.2f} ps at"
+                      f" {pin[0]}/{pin[1]}, {corner} corner, flat {flat_slack:.1f} ps")
     if misses:
         print(f"views_compare: FAIL the views are more than {bar:.0f} ps kinder than flat timing"
               f" at {misses} pin checks with {exempt:.0f} ps or less of flat slack")
