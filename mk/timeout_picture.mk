@@ -1,6 +1,7 @@
 # Picture of the answer time-out ECO's routed top for runs/: the corridor as
 # for the corridor ECO, and the cells that the ECO added (components of its
-# DEF that the corridor ECO's DEF lacks, fillers and taps aside) highlighted
+# DEF that the corridor ECO's DEF lacks, fillers and taps aside) highlighted,
+# and its clock branch apart
 
 .PHONY: picture-timeout
 
@@ -20,5 +21,5 @@ picture-timeout:
 	test -s $(TIMEOUT_PICTURE_NEW)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TIMEOUT_ECO_DIR)/6_final.def) \
 	    PICTURE_LEFS="$$(echo $(TOP_LEFS))" PICTURE_FILE=$(abspath runs/chambal_rsb_timeout.png) \
-	    PICTURE_CORRIDOR='$(CORRIDOR_AREA)' PICTURE_NEW=$(abspath $(TIMEOUT_PICTURE_NEW)) PICTURE_WIDTH=960 \
+	    PICTURE_CORRIDOR='$(CORRIDOR_AREA)' PICTURE_NEW=$(abspath $(TIMEOUT_PICTURE_NEW)) PICTURE_CLOCK='$(TIMEOUT_PREFIX)cl*' PICTURE_WIDTH=1280 \
 	    openroad -no_init -threads 1 -exit flow/chambal_rsb/picture.tcl

@@ -89,6 +89,33 @@ if {[info exists ::env(PICTURE_NEW)]} {
         error "picture: $::env(PICTURE_NEW) names no cell"
     }
     lappend labels [list [expr {$xs / $new_count}] [expr {$ys / $new_count - 9.0}] "$new_count cells added by the ECO" white 10 center]
+    # Set the clock cells apart (PICTURE_CLOCK: a pattern of their names and
+    # their nets' names) and label them at their trunk, the first match
+    if {[info exists ::env(PICTURE_CLOCK)]} {
+        set clock_insts [lsearch -all -inline -glob [lmap inst $new_insts {$inst getName}] $::env(PICTURE_CLOCK)]
+        if {[llength $clock_insts] == 0} {
+            error "picture: no added cell matches $::env(PICTURE_CLOCK)"
+        }
+        set new_insts {}
+        foreach inst [lmap name $names {$block findInst $name}] {
+            if {[lsearch -exact $clock_insts [$inst getName]] < 0} {
+                lappend new_insts $inst
+            }
+        }
+        set clock_nets {}
+        foreach net [$block getNets] {
+            if {[string match $::env(PICTURE_CLOCK) [$net getName]]} {
+                lappend clock_nets [$net getName]
+            }
+        }
+        set trunk [$block findInst [lindex [lsort [lsearch -all -inline -glob $clock_insts *trunk*]] 0]]
+        if {$trunk eq "NULL"} {
+            error "picture: no trunk among the clock cells"
+        }
+        lassign [centre [$trunk getBBox]] x y
+        lappend labels [list [expr {$x + 2.0}] [expr {$y + 4.0}] "clock branch, [llength $clock_insts] cells" yellow 10 "left center"]
+        puts "picture: [llength $clock_insts] clock cells and [llength $clock_nets] clock nets of the ECO"
+    }
     puts "picture: $new_count cells of the ECO, centre ([format %.1f [expr {$xs / $new_count}]], [format %.1f [expr {$ys / $new_count}]])"
 }
 
@@ -137,13 +164,24 @@ foreach {group edge first last entries} $::pin_plan_groups {
         lappend marks [list $edge $family $low $high $text]
     }
 }
-set row 0
-foreach mark $marks {
+# Stack each label in the first row along its edge where it clears the
+# labels already there, taking 6 pixels a character at the picture's scale
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set character [expr {6.0 * $die_width / $::env(PICTURE_WIDTH)}]
+set row_ends {}
+foreach mark [lsort -real -index 2 $marks] {
     lassign $mark edge family low high text
-    set depth [expr {6.0 + 4.0 * ($row % 3)}]
+    set middle [expr {($low + $high) / 2.0}]
+    set half [expr {$character * ([string length $text] + 2) / 2.0}]
+    for {set row 0} {$row < 6} {incr row} {
+        if {![dict exists $row_ends $edge,$row] || [dict get $row_ends $edge,$row] < $middle - $half} {
+            break
+        }
+    }
+    dict set row_ends $edge,$row [expr {$middle + $half}]
+    set depth [expr {5.0 + 3.5 * $row}]
     set y [expr {$edge eq "north" ? $die_top - $depth : $depth}]
-    lappend labels [list [expr {($low + $high) / 2.0}] $y $text white 7 center]
-    incr row
+    lappend labels [list $middle $y $text white 7 center]
 }
 puts "picture: [llength $marks] labelled pin groups"
 
@@ -172,6 +210,14 @@ gui::show {
     select -type Obstruction -highlight 4
     foreach inst $new_insts {
         gui::highlight_inst [$inst getName] 2
+    }
+    if {[info exists clock_insts]} {
+        foreach name $clock_nets {
+            gui::highlight_net $name 5
+        }
+        foreach name $clock_insts {
+            gui::highlight_inst $name 5
+        }
     }
     foreach label $labels {
         lassign $label x y text color size anchor
