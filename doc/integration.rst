@@ -37,8 +37,9 @@ LEF abstract        ``LEVEL/LEVEL.lef``                      Written from the fi
 Liberty             ``LEVEL/LEVEL_slow.lib``,                A timing model of the final database on sign-off's     Built
                     ``LEVEL_typical.lib``,                   extraction, one corner a session, from the flow's
                     ``LEVEL_fast.lib``                       constraints without driving cells. Its setup and hold
-                                                             tables carry the level's derates (see Timing views
-                                                             below).
+                                                             tables carry the level's derates, and the partition's
+                                                             ``clk`` pin the load that the top's leaf sees (see
+                                                             Timing views below).
 Netlist             ``LEVEL/LEVEL.v``                        The flow's final netlist, scan chains stitched,        Built
                                                              without fill and tap cells.
 SPEF                ``LEVEL/LEVEL_slow.spef``,               The parasitics that the level's sign-off run           Built
@@ -71,13 +72,12 @@ set of extraction rules, so the three SPEF files of a level carry the same paras
 written without time stamps, so the same layouts give the same bytes, and the manifest's checksums repeat from one
 build to the next.
 
-The top that is handed over is the answer time-out ECO of release 1.3, made on the corridor ECO of the top of
+The top that is handed over is the answer time-out ECO of release 1.3.1, made on the corridor ECO of the top of
 release 1.2. The partition, the top of release 1.2, its corridor ECO and the time-out ECO passed their whole sign-off
-and the release bars on layouts built from a clean checkout (release-5); of the own checks, the hand-off check misses
-its views-against-flat bar by 0.04 ps (Known weaknesses below). The partition's layout is that of release 1.0, and
-its timing views those of release 1.0.1. The top was rebuilt for release 1.2 with the pin plan and the balanced clock
-tree (chambal_rsb-pins-1), and the two ECOs keep its pins, outline and placement. Each figure below is that of the run
-that it names.
+and the release bars on layouts built from a clean checkout (release-6), and every own check passed. The partition's
+layout is that of release 1.0, and its timing views are the sign-off views of release 1.3.1 (Timing views below). The
+top was rebuilt for release 1.2 with the pin plan and the balanced clock tree (chambal_rsb-pins-1), and the two ECOs
+keep its pins, outline and placement. Each figure below is that of the run that it names.
 
 
 Outline and pins
@@ -187,7 +187,7 @@ routed top, built by ``make corridor-chambal_rsb`` and signed off with its own c
 (``runs/chambal_rsb_corridor-eco-1.rst``). In release 1.2 the same ECO script runs on the rebuilt top
 (``runs/release-4.txt``), and in release 1.3 the time-out ECO starts from the corridor ECO's database, routes with
 M6 blocked in the corridor and over the keep-out, and leaves both open (``check-corridor-timeout``,
-``runs/release-5.txt``). ``make handoff`` delivers the time-out ECO's top, with its
+``runs/release-5.txt``, and for its rebuild in release 1.3.1 ``runs/release-6.txt``). ``make handoff`` delivers the time-out ECO's top, with its
 abstract open on M6 over the corridor and the keep-out and the corridor stated in
 ``chambal_rsb/chambal_rsb_corridor.txt``. Route the monitor's wires from M5 to M6 inside the keep-out and west along
 the corridor, and place the block on a multiple of 0.064 um in y so that the die's M6 tracks fall on the corridor's.
@@ -219,35 +219,39 @@ insertion delay (196.1 ps late at the slow corner, 88.2 ps early at the fast cor
 so that in release 1.2 the registers of both levels shared one mean arrival within 4 ps, and every port budget
 counts from that arrival. The top's sign-off, which sees the partitions as timing views, and flat timing across the
 levels then counted from the same mean: their reference registers arrived at 391.6 ps and 388.3 ps at the slow
-corner, where release 1.1 had 360.4 ps and 380.3 ps. The time-out ECO of release 1.3 hangs its 307 registers on 19
-new BUFx8 leaves beside released ones, and those leaves load the nets above the released leaves: in the flow's report
-the top's mean rose 7.2 ps at the slow corner, and the partitions' registers now arrive 3.0 to 10.2 ps before it. The hand-off constraints count from the
-top's reference register of each corner. Budget the block as a clock sink with the insertion delays below.
+corner, where release 1.1 had 360.4 ps and 380.3 ps. The time-out ECO clocks its 307 registers from a branch of its
+own, which leaves the tree through one BUFx2 beside the driver of the second root net, ``clknet_2_0_0``. The new wires
+beside the released tree still slow the released registers by 1.0 to 3.0 ps at the slow corner, both levels alike
+(chambal_rsb-timeout-2). The hand-off constraints count from the top's reference register of each corner. Budget the
+block as a clock sink with the insertion delays below.
 
 The figures come from the clock report of the final stage of the routed top that is handed over
-(``6_final_clock.txt`` of the time-out ECO's layout, release-5); the last column gives release 1.2's top (release-4)
+(``6_final_clock.txt`` of the time-out ECO's layout, release-6); the last column gives release 1.2's top (release-4)
 for the slow corner. Late arrivals are at the slow corner and early ones at the fast corner, from the clock pin. A
 partition's registers are given by its pin and its measured mean insertion.
 
 ==================================== ===== =========================== ========================== ===========================
 Sinks                                Count Late, slow corner (ps)      Early, fast corner (ps)    Release 1.2, late (ps)
 ==================================== ===== =========================== ========================== ===========================
-``ring_clk``, top registers          1,422 393.9 to 416.2, mean 401.9  183.6 to 194.5, mean 187.6 390.8 to 397.7, mean 394.7
-``ring_clk``, top port registers     475   394.6 to 412.1, mean 402.1  184.0 to 193.2, mean 188.6 392.4 to 397.3, mean 395.5
-``ring_clk``, partition ``clk`` pins 4     195.5 to 202.8              92.7 to 100.4              195.3 to 202.4
-``ring_clk``, partition registers    all   means 391.6 to 398.9, -10.2 means 180.9 to 188.6, -6.7 -3.3 to +3.8 from the top's
-                                           to -3.0 from the top's      to +1.0 from the top's
-``ring_clk``, context-bank clocks    8     356.7 to 369.6              164.0 to 172.0             355.9 to 368.7
-``fab_clk``, registers               50    172.2 to 175.3, mean 174.0  80.3 to 82.0, mean 81.1    172.2 to 175.1, mean 173.9
+``ring_clk``, top registers          1,422 389.1 to 410.9, mean 396.7  181.3 to 202.1, mean 187.4 390.8 to 397.7, mean 394.7
+``ring_clk``, top port registers     475   389.2 to 410.9, mean 396.7  181.4 to 202.1, mean 190.4 392.4 to 397.3, mean 395.5
+``ring_clk``, partition ``clk`` pins 4     196.2 to 203.4              93.0 to 100.7              195.3 to 202.4
+``ring_clk``, partition registers    all   means 392.3 to 399.5, -4.4  means 181.2 to 188.9, -6.3 -3.3 to +3.8 from the top's
+                                           to +2.8 from the top's      to +1.4 from the top's
+``ring_clk``, context-bank clocks    8     357.2 to 370.4              164.2 to 172.4             355.9 to 368.7
+``fab_clk``, registers               50    172.3 to 175.3, mean 174.0  80.3 to 82.1, mean 81.1    172.2 to 175.1, mean 173.9
 ==================================== ===== =========================== ========================== ===========================
 
-The context banks are clocked 32 to 45 ps before the top's mean through their clock gates (release 1.2: 26 to 39 ps),
-which helps the hold that their inputs need. The top's registers include the time-out ECO's 307 (1,115 in release 1.2), and its
-port registers rose from 263 to 475. Sign-off's clock check measured a port-register skew of 8.2 ps at the top (release 1.2: 4.8 ps) and
-6.0 ps in the partition, and a clock slew of 35.9 ps (release 1.2: 22.0 ps) and 36.5 ps at the typical corner
-(release-5 and ring_stop-signoff-3), against 30 ps and 60 ps. The own clock-skew check, which takes the registers on port paths of both levels in flat
-timing, finds them within 25.1 ps of their mean at the slow corner on the time-out ECO's top, the furthest a new
-register, and within 14.0 ps on the top of release 1.2 (21.1 ps in release 1.1).
+The context banks are clocked 26 to 40 ps before the top's mean through their clock gates (release 1.2: 26 to 39 ps),
+which helps the hold that their inputs need. The top's registers include the time-out ECO's 307 (1,115 in release
+1.2), and its port registers rose from 263 to 475. The new registers arrive 387.6 to 409.2 ps at the slow corner in
+flat timing, 1.2 ps after the released mean on average, and 8.3 ps after it at the fast corner. Sign-off's clock
+check measured a port-register skew of 15.8 ps at the top (release 1.3: 8.2 ps, release 1.2: 4.8 ps) and 6.0 ps in
+the partition, and a clock slew of 36.5 ps at the typical corner at both levels (release 1.2's top: 22.0 ps),
+against 30 ps and 60 ps (release-6 and ring_stop-signoff-3). The own clock-skew check, which takes the registers on
+port paths of both levels in flat timing, finds them within 25.1 ps of their mean at the slow corner and 18.3 ps at
+the fast corner on the time-out ECO's top, the furthest a new register, and within 14.0 ps on the top of release 1.2
+(21.1 ps in release 1.1).
 
 
 Reset and programming
@@ -511,23 +515,28 @@ Known weaknesses
        mean insertion (Clocks above).
      - Chambal-RSB specification, section Clock tree
    * - The partition's timing views against flat timing
-     - Open in 1.3, listed in the pending list. The views carry the derates and the boundary wire in their checks
-       (1.0.1), and the hand-off check holds them within 2 ps of flat timing wherever flat timing leaves 50 ps or
-       less. On the time-out ECO's top they are 2.04 ps kinder on hold at ``u_ring_stop1/event_error_entry[1]``, a
-       pin that the ECO brought to 49.7 ps of flat slack. Their clock pin and outputs are lumped loads, which is kind
-       on hold at the outputs by about 2 ps. Above 50 ps they were up to 7.8 ps kinder on setup and 18.0 ps on hold in
-       release 1.0.1, which was not analysed further.
+     - Fixed in 1.3.1 for the clock pin. The views carry the derates and the boundary wire in their checks (1.0.1),
+       and the sign-off views give the ``clk`` pin the load that the top's leaf sees. The hand-off check finds them at
+       most 0.62 ps kinder on setup and 0.81 ps on hold wherever flat timing leaves 50 ps or less (release 1.3: 2.04 ps,
+       over the 2 ps bar). Open: the output arcs still time the top's wire as if lumped at the pin, about 0.9 ps kind
+       on hold at one output, and above 50 ps the views are up to 4.9 ps kinder on setup and 16.6 ps on hold (not
+       broken down).
      - Timing views, and The hand-off check, below
    * - The time-out ECO moved the top's mean clock arrival
-     - Open in 1.3. The ECO's 307 registers hang on 19 new BUFx8 leaves beside released ones, and the new leaves
-       load the nets above the released leaves. In sign-off at SS the released registers of the top arrive 2.2 to
-       9.4 ps later (mean 5.5 ps), and in the flow's report the top's registers arrive from 393.9 to 416.2 ps
-       (release 1.2: 390.8 to 397.7) with a mean 7.2 ps later, so the partitions' registers arrive 3.0 to 10.2 ps
-       before it at SS (release 1.2: within 4 ps), port-register skew rose from 4.8 to 8.2 ps, and the ring inputs
-       lost about 6 ps of setup (29.3 to 23.2 ps on ring 0) and gained about 2 ps of hold, the ring outputs the
-       reverse. Every figure still meets its limit. With BUFx12f leaves, in an earlier layout, the shift reached
-       19.2 ps and the own clock-skew check failed (Chambal-RSB releases, section Release 1.3).
-     - Clocks above, and Chambal-RSB releases, section Release 1.3
+     - Mostly fixed in 1.3.1. The ECO's registers hang on a branch of their own, and no released clock net below its
+       tap gains a pin. The released registers of both levels still arrive 1.0 to 3.0 ps later at SS and 0.5 to 1.8 ps
+       at FF (release 1.3: up to 10.5 ps at SS), from the new wires beside the released tree in extraction, so the
+       partitions' means stand -4.4 to +2.8 ps from the top's in the flow's report. The aim of about 1 ps is not met.
+       The branch is balanced at SS only, and its registers arrive 8.3 ps after the released mean at FF and spread
+       over 21.6 ps at SS, so port-register skew is 15.8 ps (limit 30 ps). The farthest new leaves give up to
+       50.2 ps of clock slew at SS, over the flow's own limit of 45 ps, while sign-off's limit of 60 ps at the
+       typical corner holds (36.5 ps).
+     - Clocks above, and Chambal-RSB releases, section Release 1.3.1
+   * - The agents' answer inputs pass one join cell
+     - Open as designed for the ECO. Each join costs its pin about 30 ps of setup at SS, its own delay and the slew
+       that it gives the partition's input, so the ``partial`` groups keep 11.4 to 39.7 ps (release 1.2: 43.6 to
+       58.4 ps). ``partial1_data[8]`` is the top's worst setup path.
+     - Chambal-RSB releases, section Release 1.3.1
    * - Flat timing of release 1.0
      - Fixed in 1.0.1. The check read the partitions' parasitics twice, so its figures of release 1.0 (+4.1 ps setup,
        +13.4 ps hold) were too low.
@@ -590,8 +599,8 @@ Each written file begins with a header that says it is generated and must not be
 the layout with their SHA-256. Regenerate the files with ``make handoff`` whenever the layout or the constraints
 change, because a reference pin belongs to one layout.
 
-On the layouts of release 1.3 (``ring_stop.gds`` SHA-256 ``636a5fc2``, ``chambal_rsb.gds`` of the time-out ECO
-``cafd9fe6``, release-5) the generator chose these pins, the same that sign-off picks at each corner:
+On the layouts of release 1.3.1 (``ring_stop.gds`` SHA-256 ``636a5fc2``, ``chambal_rsb.gds`` of the time-out ECO
+``59b5bded``, release-6) the generator chose these pins, the same that sign-off picks at each corner:
 
 =============== ======== ========= ========================================================================================= ==================
 Level           Clock    Corner    Reference pin                                                                             Mean (ps)
@@ -600,9 +609,9 @@ Level           Clock    Corner    Reference pin                                
 ``ring_stop``   ring_clk typical   ``u_outstanding_table.entry_tag[1423]$_DFFE_PP_/CLK``                                     125.7
 ``ring_stop``   ring_clk fast      ``u_outstanding_table.entry_waiting[66]$_SDFF_PP0_/CLK``                                  96.6
 ``ring_stop``   ring_clk all three ``r4_request[62]$_DFF_P_/CLK`` (flow constraints)                                         179.0, 125.7, 96.6
-``chambal_rsb`` ring_clk slow      ``u_register_file.gen_ring[3].u_ring_counters.snoop_missed_count[2]$_SDFF_PP0_/CLK``      370.7
-``chambal_rsb`` ring_clk typical   ``u_register_file.gen_ring[0].u_ring_counters.partial_discarded_count[1]$_SDFF_PP0_/CLK`` 262.2
-``chambal_rsb`` ring_clk fast      ``u_context_table.staged_tag[6]$_DFF_P_/CLK``                                             201.0
+``chambal_rsb`` ring_clk slow      ``u_request_steering.head_data[40]$_DFFE_PP_/CLK``                                        367.2
+``chambal_rsb`` ring_clk typical   ``u_request_steering.head_data[31]$_DFFE_PP_/CLK``                                        260.9
+``chambal_rsb`` ring_clk fast      ``u_request_steering.head_data[31]$_DFFE_PP_/CLK``                                        200.7
 ``chambal_rsb`` fab_clk  slow      ``u_ahb_slave.read_data[12]$_DFFE_PP_/CLK``                                               161.0
 ``chambal_rsb`` fab_clk  typical   ``u_ahb_slave.access_write$_DFFE_PP_/CLK``                                                114.1
 ``chambal_rsb`` fab_clk  fast      ``u_ahb_slave.read_data[4]$_DFFE_PP_/CLK``                                                87.4
@@ -620,7 +629,7 @@ bar. The folder's SPEF is sign-off's extraction with the date of its header clea
 run the step on its own with ``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPORTS=...``. Run sign-off on the new
 layouts before ``make handoff``, because the step reads sign-off's report and extraction.
 
-On the release layouts of release 1.3 (release-5) the step gave the following worst slacks (ps); the top is the
+On the release layouts of release 1.3.1 (release-6) the step gave the following worst slacks (ps); the top is the
 time-out ECO's. The written constraints time exactly as sign-off in every mode and corner, on either parasitics
 (release 1.2, with one file a mode: within 0.39 ps; on an earlier layout of the time-out ECO such a file was
 1.42 ps off).
@@ -641,18 +650,18 @@ Level           Mode  Corner  Check Sign-off Written SDC   Difference On the han
 ``ring_stop``   shift typical hold    21.614        21.614     +0.000          21.614
 ``ring_stop``   shift fast    setup 6549.558      6549.558     +0.000        6549.558
 ``ring_stop``   shift fast    hold    11.987        11.987     +0.000          11.987
-``chambal_rsb`` func  slow    setup    2.155         2.155     +0.000           2.155
-``chambal_rsb`` func  slow    hold    34.173        34.173     +0.000          34.173
-``chambal_rsb`` func  typical setup  169.234       169.234     +0.000         169.234
-``chambal_rsb`` func  typical hold    22.473        22.473     +0.000          22.473
-``chambal_rsb`` func  fast    setup  261.267       261.267     +0.000         261.267
-``chambal_rsb`` func  fast    hold    10.217        10.217     +0.000          10.217
-``chambal_rsb`` shift slow    setup   96.041        96.041     +0.000          96.041
-``chambal_rsb`` shift slow    hold    34.173        34.173     +0.000          34.173
-``chambal_rsb`` shift typical setup  398.201       398.201     +0.000         398.201
-``chambal_rsb`` shift typical hold    22.473        22.473     +0.000          22.473
-``chambal_rsb`` shift fast    setup  562.060       562.060     +0.000         562.060
-``chambal_rsb`` shift fast    hold    10.217        10.217     +0.000          10.217
+``chambal_rsb`` func  slow    setup   11.435        11.435     +0.000          11.435
+``chambal_rsb`` func  slow    hold    38.715        38.715     +0.000          38.715
+``chambal_rsb`` func  typical setup  178.919       178.919     +0.000         178.919
+``chambal_rsb`` func  typical hold    22.461        22.461     +0.000          22.461
+``chambal_rsb`` func  fast    setup  261.360       261.360     +0.000         261.360
+``chambal_rsb`` func  fast    hold    11.239        11.239     +0.000          11.239
+``chambal_rsb`` shift slow    setup   94.124        94.124     +0.000          94.124
+``chambal_rsb`` shift slow    hold    38.715        38.715     +0.000          38.715
+``chambal_rsb`` shift typical setup  396.627       396.627     +0.000         396.627
+``chambal_rsb`` shift typical hold    22.461        22.461     +0.000          22.461
+``chambal_rsb`` shift fast    setup  560.745       560.745     +0.000         560.745
+``chambal_rsb`` shift fast    hold    11.239        11.239     +0.000          11.239
 =============== ===== ======= ===== ======== ============= ========== ===============
 
 Note the following limits of the written constraints:
@@ -676,6 +685,17 @@ distributed wire, so data arrive later than in flat timing. That is pessimistic 
 hold table also gets the delay of its input's wire from the pin to its farthest load. The clock-to-output arcs are
 delays, which you derate yourself, and stay as written. At the slow corner the partition's setup tables rose by up to
 24.5 ps and its hold tables by up to 28.2 ps.
+
+The partition's views in the hand-off are its sign-off views (``make views-ring_stop-signoff``, release 1.3.1). The
+released views give the ``clk`` pin the whole clock net inside as one lumped load, 5.6 to 6.2 fF, and that net has a
+508 ohm segment, so your leaf on the pin was 0.8 ps slower on the views than in flat timing. The sign-off views are
+those views with one change. The ``clk`` capacitance is the lumped load that gives the partition's 3,779 flops the
+same mean clock arrival as its clock net does, when a BUFx6f at a 21 ps slew drives both. That load is 4.5 to 4.8 fF
+at the fast corner and 4.6 to 5.1 fF at the slow one, for rise and fall and for early and late delays. It is measured
+one corner a session on the routed partition and its sign-off extraction. If your leaf on the pin is much stronger
+or weaker, measure it again with your cell. Sign-off of every top configuration and the hand-off use the sign-off
+views. The top's layouts were built on the released views, which the top's flow still reads, so that the 1.2 top
+and its corridor ECO keep their checksums. The output arcs still time your wire as if it were lumped at the pin.
 
 Release 1.0's views left both out. Its top read 40.6 ps more setup slack on the views than the own flat timing check.
 The paths showed three causes: the flat check read each partition's parasitics twice, which doubles their wire
@@ -710,16 +730,21 @@ following:
 For the last item the top is timed twice in each mode at each corner, on the views and flat with the partition's
 netlist and SPEF in each instance, both with the folder's written constraints of the mode and corner, so that both see
 the same port budgets. The worst slack of the paths through each partition pin is compared pin by pin. On the layouts
-of release 1.3 (release-5) the views are 2.04 ps kinder than flat timing on hold at the fast corner at
+of release 1.3.1 (release-6), with the sign-off views, the views are at most 0.62 ps kinder than flat timing on setup
+(``u_ring_stop2/partial_data[10]`` at the slow corner) and 0.81 ps on hold (``u_ring_stop0/ring_in_rsp[7]`` at the
+typical corner) at any pin with 50 ps or less of flat slack, and the check passes. Above 50 ps they are up to 4.90 ps
+kinder on setup (``u_ring_stop3/completion_request_data[14]``, 447.5 ps flat, slow corner) and 16.61 ps on hold
+(``u_ring_stop3/snoop_data[77]``, 297.8 ps flat, slow corner). On the layouts of release 1.3 (release-5), with the
+released views, the views were 2.04 ps kinder than flat timing on hold at the fast corner at
 ``u_ring_stop1/event_error_entry[1]`` in both modes (views 51.72 ps, flat 49.68 ps), over the bar, and the check
-fails there and nowhere else. The path runs from the partition's output register through its output buffer and the
+failed there and nowhere else. The path runs from the partition's output register through its output buffer and the
 top's wire to ``u_register_file.gen_ring[1].u_ring_counters.error_entry[1]``. On the views the top's clock leaf that
 reaches the partition's ``clk`` pin drives the pin's lumped capacitance and is 0.8 ps slower than against the
 distributed clock wire inside, the clock-to-output arc is timed against the top's wire lumped at the pin, and the
 slower data slew shortens the hold check by 0.3 ps. The views were as kind at that pin in release 1.2 (2.04 ps), where
-flat timing left it 52.8 ps and the bar did not apply; the time-out ECO's clock leaves made the capturing register's
-clock 3.2 ps later at FF. The view has one delay table an arc, so its clock-to-output arcs cannot be made shorter for hold
-without being made kinder on setup; a view pair for early and late analysis would be needed. On the layouts of
+flat timing left it 52.8 ps and the bar did not apply; the time-out ECO's clock leaves of release 1.3 made the capturing register's
+clock 3.2 ps later at FF. The sign-off views remove the first part. The second, about 0.9 ps there, depends on your
+wire beyond the pin, which the partition cannot measure. On the layouts of
 release 1.2 (release-4) the views were at most 2.0 ps kinder at any pin with 50 ps or less of flat slack, at
 ``u_ring_stop1/partial_data[10]`` (setup at SS), exactly at the bar. The top keeps every partition
 input within 40 ps of slew for this (Chambal-RSB specification, section Partition budgets): at 61 ps a view came out

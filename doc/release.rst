@@ -1,6 +1,67 @@
 Chambal-RSB releases
 ====================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 rebuilds the time-out ECO of release 1.3 on the same corridor ECO, with a clock of its own and more
+margin on the agents' answer inputs, and it gives the partition timing views that bound flat timing at its clock
+pin. Nothing changes at the block's pins or in its protocol, registers or agent obligations. The figures come from
+one run on a clean checkout of commit d46b7c5 with an empty build folder (``make signoff``, then ``make release`` and
+``make handoff``), whose records are in ``runs/release-6.txt``. The partition, the top of release 1.2, its corridor
+ECO and the time-out ECO each give SIGNOFF PASS and pass the release bars, every own check passes, and
+``make signoff`` ends signed off. signoff/pending holds only the tool row for the corridor. The release commit
+differs from d46b7c5 only in the records, the documents and the README.
+
+What changed in the views:
+
+- The partition's Liberty views in the hand-off are its sign-off views. They are the views of release 1.0.1 with one
+  change: the ``clk`` pin's capacitance is the load that the top's clock leaf (BUFx6f at a 21 ps slew) really sees,
+  4.3 to 5.1 fF by corner and edge, where the released views gave the whole clock net inside, 5.6 to 6.2 fF. Your
+  leaf on that pin is now timed as fast as in flat timing, and the partition's registers are clocked 0.5 to 1.8 ps
+  earlier on the views. Re-time the partition's boundary with the new views.
+- Sign-off of every top configuration and the hand-off read the sign-off views. The layouts of the 1.2 top and its
+  corridor ECO were built on the released views and keep their checksums. The time-out ECO's layout stage also
+  reads the released views.
+- Against flat timing the views are now at most 0.62 ps kinder on setup and 0.81 ps kinder on hold wherever flat
+  timing leaves 50 ps or less (bar 2 ps; release 1.3: 1.90 and 2.04 ps). Above 50 ps they are up to 4.9 ps kinder on
+  setup and 16.6 ps on hold, on the ``completion_request_data`` and ``snoop_data`` outputs. The hand-off check now
+  states both figures.
+
+What changed in the top's timing:
+
+- The time-out ECO adds 2,105 cells and resizes 3. Its 307 registers now hang on a clock branch of their own: one
+  BUFx2 beside the driver of the tree's second root net, a chain of five buffers that sets the branch's delay to the
+  released registers' mean, a trunk, 4 cluster and 19 leaf buffers. No released clock net below that net gains a
+  pin. The top's released registers now arrive 1.5 to 3.0 ps later at SS than in release 1.2 and 0.7 to 1.4 ps at FF
+  (release 1.3: up to 10.5 and 5.8 ps). The partitions' registers arrive 1.0 to 2.8 ps later, so the two levels keep
+  their common mean within 0.5 ps. In the flow's clock report the partitions' means stand -4.4 to +2.8 ps from the
+  top's at SS (release 1.3: -10.2 to -3.0; release 1.2: -3.3 to +3.8).
+- The three hold buffers (HB1xp67) that the 1.2 top's repair had left ahead of the joins of ``partial0_valid`` and
+  ``partial0_data[10]`` and ``[11]`` are BUFx2 in place. Every tap buffer stands beside the pin that it serves. The
+  ``partial`` groups have 11.4 to 39.7 ps of setup at SS (release 1.3: 2.2 to 9.4 ps). The worst is
+  ``partial1_data[8]``, where the join cell alone costs about 30 ps of the 41.5 ps of release 1.2.
+- Margins of the handed-over top, release 1.3 against 1.3.1: setup at SS +2.2 -> +11.4 ps, hold at FF +10.2 ->
+  +11.2 ps, setup in shift +96.0 -> +94.1 ps. Flat timing across the levels: setup +9.5 -> +13.4 ps and hold
+  +10.2 -> +11.6 ps. The ring inputs got back 4.4 of the 6 ps that release 1.3 took. On the sign-off views the 1.2
+  top gives +27.8 / +10.9 ps and its corridor ECO +25.1 / +10.9 ps (on the released views: +28.8 and +23.6 ps of
+  setup). Port-register skew is 15.8 ps (release 1.3: 8.2 ps), because the new registers spread over 21.6 ps at SS.
+  The own clock-skew check gives 25.1 ps at SS and 18.3 ps at FF against 30 ps.
+- ``runs/chambal_rsb-timeout-2.rst`` holds the eleven trials and the analyses, and ``runs/chambal_rsb_timeout.png``
+  shows the new cells and the clock branch.
+
+What stays open:
+
+- The released registers move up to 3.0 ps at SS, not about 1 ps. The tap costs 0.6 ps, and the rest is the
+  capacitance that the ECO's new wires add beside the released tree in extraction.
+- The branch is balanced at SS. At FF its registers arrive 8.3 ps after the released mean, and its leaves spread
+  them over 21.6 ps at SS.
+- The views' output arcs still time your wire as if lumped at the pin, 0.9 ps kind at one output. An early and late
+  pair of views would be needed.
+- A snoop copy that the agent never takes still blocks its ring (Chambal-RSB design review, row 35).
+- The tool row for the corridor's width and tracks. The sign-off command's help was read again at version 1.6d, with
+  the same result.
+
 Release 1.3
 -----------
 

@@ -48,3 +48,7 @@ release-4,both,signoff,46.1 / 23.6 (top 28.8),0.0,12.0 / 10.9,3 tracks on 3 edge
 chambal_rsb-timeout-8,chambal_rsb,signoff,4.5,0.0,8.3,,0,1583,"time-out ECO trial 8 (BUFx12f leaves): SIGNOFF PASS and release bars; released registers 3.8 to 19.2 ps later at SS; own clock-skew check 30.5 ps, over 30; flat +15.3 / +8.3 ps"
 chambal_rsb-timeout-11,chambal_rsb,signoff,2.2,0.0,10.2,,0,1580,"time-out ECO trial 11 (BUFx8 leaves, ring-reset buffer): SIGNOFF PASS; 2,110 cells added; released registers 2.2 to 9.4 ps later at SS; own checks 15 of 16 (views 2.04 ps kind, listed); flat +9.5 / +10.2 ps"
 release-5,both,signoff,46.1 / 2.2 (corridor ECO 23.6),0.0,12.0 / 10.2,3 tracks on 3 edges (none short),0,3082 / 1580,"release 1.3 on a clean checkout of a3f6d00: SIGNOFF PASS and release bars on the partition, the 1.2 top, its corridor ECO and the time-out ECO; hand-off exact (0.000 ps); own checks 15 of 16, views 2.04 ps kind at one output (listed); flat +9.5 / +10.2 ps (corridor ECO +24.8 / +10.9)"
+chambal_rsb-timeout-2-6,chambal_rsb,signoff,-7.8,,,,0,,"time-out ECO rebuild, trial 6 (own clock branch tapped beside the driver of clknet_2_0_0): SIGNOFF FAIL on partial1_data[8], a tap on the join's output moved 42 um by hold repair"
+chambal_rsb-timeout-2-10,chambal_rsb,signoff,6.4,0.0,11.2,,0,,"time-out ECO rebuild, trial 10 (tap buffers put back beside their pins): SIGNOFF PASS; worst path inside the new logic (free_sequence to lost_count)"
+chambal_rsb-timeout-2-11,chambal_rsb,signoff,11.4,0.0,11.2,,0,1581,"time-out ECO rebuild, trial 11 (setup repair margin 20 ps on the new logic): SIGNOFF PASS; 2,105 added, 3 resized; released registers 1.0 to 3.0 ps later at SS; hand-off views within 0.81 ps of flat"
+release-6,both,signoff,46.1 / 11.4 (corridor ECO 25.1),0.0,12.0 / 11.2,3 tracks on 3 edges (none short),0,3082 / 1581,"release 1.3.1 on a clean checkout of d46b7c5: SIGNOFF PASS and release bars on the partition, the 1.2 top, its corridor ECO and the rebuilt time-out ECO; signed off, own checks 16 of 16; hand-off exact, views within 0.81 ps of flat; flat +13.4 / +11.6 ps (corridor ECO +24.8 / +10.9)"

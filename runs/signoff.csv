@@ -5,7 +5,7 @@ chambal_rsb,bench_full_rate_to_ns,4468
 chambal_rsb,bench_hop_latency_cycles,6
 chambal_rsb,bench_responses_per_ring_cycle,1
 chambal_rsb,bench_snoops_per_ring_cycle,1
-chambal_rsb,cell_area_um2,1312.5
+chambal_rsb,cell_area_um2,1312.52
 chambal_rsb,core_area_um2,40688.4
 chambal_rsb,die_area_um2,41189.2
 chambal_rsb,excepted_endpoints,452
@@ -13,11 +13,11 @@ chambal_rsb,exceptions,16
 chambal_rsb,hold_slack_ns,0.010911
 chambal_rsb,max_delays_ns,1
 chambal_rsb,period_ns,1
-chambal_rsb,power_mw,107.77
-chambal_rsb,setup_slack_ns,0.028814
+chambal_rsb,power_mw,107.767
+chambal_rsb,setup_slack_ns,0.027813
 chambal_rsb,synth_cells,4235
 chambal_rsb,timed_endpoints,9966
-chambal_rsb,wire_length_um,145070
+chambal_rsb,wire_length_um,145067
 chambal_rsb_corridor,bench_completion_latency_cycles,7
 chambal_rsb_corridor,bench_full_rate_from_ns,2468
 chambal_rsb_corridor,bench_full_rate_to_ns,4468
@@ -43,19 +43,19 @@ chambal_rsb_timeout,bench_full_rate_to_ns,4468
 chambal_rsb_timeout,bench_hop_latency_cycles,6
 chambal_rsb_timeout,bench_responses_per_ring_cycle,1
 chambal_rsb_timeout,bench_snoops_per_ring_cycle,1
-chambal_rsb_timeout,cell_area_um2,1580.09
+chambal_rsb_timeout,cell_area_um2,1581.22
 chambal_rsb_timeout,core_area_um2,40688.4
 chambal_rsb_timeout,die_area_um2,41189.2
 chambal_rsb_timeout,excepted_endpoints,532
 chambal_rsb_timeout,exceptions,16
-chambal_rsb_timeout,hold_slack_ns,0.010217
+chambal_rsb_timeout,hold_slack_ns,0.011239
 chambal_rsb_timeout,max_delays_ns,1
 chambal_rsb_timeout,period_ns,1
-chambal_rsb_timeout,power_mw,108.552
-chambal_rsb_timeout,setup_slack_ns,0.002155
+chambal_rsb_timeout,power_mw,108.61
+chambal_rsb_timeout,setup_slack_ns,0.011435
 chambal_rsb_timeout,synth_cells,6123
 chambal_rsb_timeout,timed_endpoints,11194
-chambal_rsb_timeout,wire_length_um,161009
+chambal_rsb_timeout,wire_length_um,161211
 ring_stop,bench_completion_latency_cycles,7
 ring_stop,bench_full_rate_from_ns,2468
 ring_stop,bench_full_rate_to_ns,4468
