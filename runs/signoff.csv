@@ -24,7 +24,7 @@ chambal_rsb_corridor,bench_full_rate_to_ns,4468
 chambal_rsb_corridor,bench_hop_latency_cycles,6
 chambal_rsb_corridor,bench_responses_per_ring_cycle,1
 chambal_rsb_corridor,bench_snoops_per_ring_cycle,1
-chambal_rsb_corridor,cell_area_um2,1312.5
+chambal_rsb_corridor,cell_area_um2,1312.52
 chambal_rsb_corridor,core_area_um2,40688.4
 chambal_rsb_corridor,die_area_um2,41189.2
 chambal_rsb_corridor,excepted_endpoints,452
@@ -33,10 +33,10 @@ chambal_rsb_corridor,hold_slack_ns,0.010926
 chambal_rsb_corridor,max_delays_ns,1
 chambal_rsb_corridor,period_ns,1
 chambal_rsb_corridor,power_mw,107.79
-chambal_rsb_corridor,setup_slack_ns,0.023576
+chambal_rsb_corridor,setup_slack_ns,0.025073
 chambal_rsb_corridor,synth_cells,4235
 chambal_rsb_corridor,timed_endpoints,9966
-chambal_rsb_corridor,wire_length_um,145870
+chambal_rsb_corridor,wire_length_um,145873
 chambal_rsb_timeout,bench_completion_latency_cycles,7
 chambal_rsb_timeout,bench_full_rate_from_ns,2468
 chambal_rsb_timeout,bench_full_rate_to_ns,4468

@@ -133,6 +133,7 @@ Other targets:
 | `make timeout-chambal_rsb`, `make views-timeout`, `make picture-timeout` | the answer time-out ECO of the corridor ECO's routed top, its views, and its picture (runs/chambal_rsb_timeout.png) |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, self-contained SDC per mode and corner and pin order of both levels (the top as the time-out ECO), and the kit setup script, in build/handoff, timed against the sign-off runs |
 | `make margins` | the top's sign-off slack by pin group, after `make signoff` |
+| `make clock-shift-timeout` | the clock arrivals of the time-out ECO's registers against the corridor ECO's, flat across both levels at SS, TT and FF, after `make signoff` |
 
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
 
