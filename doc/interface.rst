@@ -174,13 +174,13 @@ number, so that an agent that stops answering blocks its ring for a bounded time
 
 - A tick comes once every 128 ring cycles, counted from the end of the ring reset. An owed number is lost at the third
   tick after the transfer of its copy, so between 257 and 384 cycles after that transfer.
-- Lost numbers are freed one per cycle, the lowest number first, starting two cycles after the tick. A number whose
-  answer the agent offers is not chosen. In a **freeing
-  cycle** ``partialR_ready`` is low, so an answer that the agent offers then waits one cycle. The stop hands itself the
-  freed number as a late answer, which frees it for the next copy.
+- Lost numbers are freed one per cycle, the lowest number first, starting two cycles after the tick. The partition
+  frees a number by itself; since release 2.0 a freeing does not use the answer port, and ``partialR_ready`` does not
+  fall in a **freeing cycle** (in releases 1.3 and 1.3.1 it was low in that cycle).
 - A freeing is counted in ANSWERS_LOST and captured in ANSWER_CAPTURE, and is not counted in PARTIALS_DISCARDED.
-- An answer that arrives after its number was lost but before it was freed frees the number itself. It is discarded and
-  counted in PARTIALS_DISCARDED, and nothing is counted as lost. Its freeing cycle still comes and frees nothing.
+- An answer that arrives after its number was lost but before or in its freeing cycle frees the number itself. It is
+  discarded and counted in PARTIALS_DISCARDED, and nothing is counted as lost. A freeing cycle that finds the number
+  already free frees nothing.
 - An answer that arrives after its number was freed, while no newer copy has the number, is discarded and counted in
   PARTIALS_DISCARDED. Once a newer copy has the number, a stale answer cannot be told from the newer copy's answer. The
   256-cycle limit above rules it out: the earliest freeing is 259 cycles after the transfer of the copy.
@@ -338,7 +338,7 @@ Several completions of one ring waiting                     The order in which o
 Two completions needing one context bank                    The context table is read once, at the grant, so two rings never read it in the same cycle.
 Late, missing, stale or extra partial response              See Snoop copy and partial response.
 Answer that never comes                                     Freed by the answer time-out, see Answer time-out.
-Freeing cycle against an offered answer                     The freeing goes first; ``partialR_ready`` is low and the answer waits one cycle.
+Freeing cycle against an offered answer                     The answer is taken and goes first; the freeing frees nothing (since 2.0).
 Snoop queue full                                            The new copy is dropped and its request is merged as missed.
 Completion port not ready                                   Completions wait in their entries, which keep retrying foreign requests for their lines.
 Disable and re-enable in mid-traffic                        See Ring enable and drain.
@@ -417,6 +417,8 @@ Port                           Dir    Width  Description
 ``event_parity_error``         out    1
 ``event_error_die``            out    2      Die and entry of the orphan or parity event
 ``event_error_entry``          out    7
+``event_answer_lost``          out    1      The answer time-out freed an owed number (since 2.0)
+``event_lost_sequence``        out    4      That number
 ============================== ====== ====== ======================================================================
 
 ``completion_grant`` may depend combinationally on ``completion_request_valid`` of the same cycle. The partition

@@ -277,8 +277,56 @@ When the number due for a new copy is still owed, presented, or holding an early
 and the request is merged as missed. A late answer is discarded and frees its number, so it cannot be taken for a newer
 copy after the number wraps. This relies on the agent answering each copy that it takes at most once and within 256
 cycles. An answer whose number is not owed is discarded. Both kinds of discarded answer are counted in
-PARTIALS_DISCARDED. An answer that never comes is timed out at the top (Answer time-out, below), which frees its
-number through this same late-answer rule, so the partition is as released in 1.0.
+PARTIALS_DISCARDED. An answer that never comes is timed out by the partition (Answer time-out, below), which frees
+its number by clearing its owed bit.
+
+Answer time-out
+~~~~~~~~~~~~~~~
+
+Since release 2.0 the time-out is part of the partition: one ``answer_timeout`` unit beside the snoop queue, which
+holds the answer-owed bits. The unit sees the owed bits, the snoop transfers and the answer transfers in every cycle,
+so it frees a number by clearing its owed bit, with no copy of the bits and without the agent's answer port. (Releases
+1.3 and 1.3.1 held the time-out at the top as a functional ECO: it kept a copy of the owed bits and freed a number by
+handing the partition a late answer, which put a join cell on every answer bit between the agent's pins and the
+partition.)
+
+The unit has a 7-bit counter that is cleared while the partition's internal reset stage is low and counts every cycle
+after it. That stage rises in the same cycle as the top's ``ring_reset_n``, so the tick keeps the phase of release 1.3.
+The tick comes when the counter reads 127, once every 128 cycles. Each number has a 2-bit age, cleared at the snoop
+transfer of the number, and each tick raises the age of every owed number by one up to 3, which marks the number lost.
+A tick in the cycle of the transfer finds the number not yet owed, so the first tick that counts falls 1 to 128 cycles
+after the transfer and the third 257 to 384 cycles after it.
+
+The unit chooses each freeing one cycle ahead, the lowest lost number first and never the number that it frees in the
+current cycle, and registers the choice, so that the freeing's select comes from registers. In the freeing cycle the
+unit clears the number's owed bit in the snoop queue. The freeing counts when the number is still owed and no answer
+with that number is transferred in the same cycle: the unit then raises ``event_answer_lost`` for one cycle, one cycle
+later, with the number on ``event_lost_sequence``. An answer that is transferred in the freeing cycle wins. Its window
+closed over 250 cycles before, so it is discarded as late and counted in PARTIALS_DISCARDED, as any late answer is, and
+the freeing counts nothing. A number whose answer came between the choice and the freeing is no longer owed, and its
+freeing counts nothing. The answer port is not touched, so ``partial_ready`` no longer falls in a freeing cycle.
+
+The earliest freeing is 259 cycles after the copy's transfer (the third tick at 257 cycles, the age in the next cycle
+and the choice a cycle ahead), 3 cycles after the latest answer that the agent may give, so an answer within the
+agent's limit always finds its own copy owed. Numbers lost at one tick are freed in consecutive cycles, so the last
+of sixteen is free at most 384 + 2 + 15 = 401 cycles after its transfer. A new copy cannot have a number while it is
+owed, so a freeing never meets a snoop transfer of its number.
+
+The value of 256 cycles is far above any answer that a working agent gives late. The response window is 4 cycles, and
+the counter stops once 15 more copies have been made, about 16 cycles at full rate, so an answer that is later than
+that already costs missed requests. A lost answer costs its ring at most 401 cycles (0.4 us) of missed requests, short
+against the time that a die takes to give up on a retried request.
+
+The unit's counter, ages, choice and event register clear with the partition's internal reset stage, which is exactly
+when the owed bits clear. The top's registers clear on ``ring_reset_n``, which rises in the same cycle, so a freeing
+cut by a ring reset is neither counted nor left half done. A fabric reset touches neither. The unit adds no register
+on the snoop, response or completion paths, so the hop latency (6), the completion latency (at most 8) and one snoop
+copy and one merged response per cycle are unchanged.
+
+At synthesis the unit costs each partition 49 flops (counter 7, ages 32, choice 5, event 5) and their logic, and the
+top keeps 21 flops a ring for the two registers. The top loses the copies of the owed bits, the ages, the choice, the
+tick counter, the discard mask and the join cells of release 1.3.1. The sizes per level and per unit are in the run
+record of release 2.0.
 
 Completion
 ~~~~~~~~~~
@@ -333,42 +381,14 @@ to be free behind the completion register, and it keeps enough room that complet
 reaches only registers inside the partition. When a completion is transferred, the top names its entry to the
 partition on ``completion_done_valid`` and ``completion_done_entry``.
 
-Answer time-out
-~~~~~~~~~~~~~~~
+Lost-answer registers
+~~~~~~~~~~~~~~~~~~~~~
 
-Since release 1.3 the top holds one ``answer_timeout`` unit for each ring and one ``timeout_tick`` counter. The unit
-keeps a copy of its partition's answer-owed bits. It sets a bit on each snoop transfer (``snoopR_valid`` and
-``snoopR_ready``, number in ``snoopR_data[87:84]``) and clears it on each partial transfer into the partition, so it
-follows the partition's own rule in every cycle. Both are cleared while the partition's ``out_of_reset`` is low, which
-is exactly when the partition clears its own bits.
-
-Each owed number has a 2-bit age, cleared at its snoop transfer. The tick comes when the 7-bit counter reads 127, once
-every 128 cycles, and raises the age of every owed number by one up to 3, which marks the number lost. A tick in the
-cycle of the transfer finds the number not yet owed, so the first tick that counts falls 1 to 128 cycles after the
-transfer and the third 257 to 384 cycles after it.
-
-The unit chooses each freeing one cycle ahead, the lowest lost number first, and never the number that it frees in the
-current cycle or a number whose answer the agent offers in the current cycle, since that answer would wait through
-the freeing and could then meet a newer copy. In the freeing cycle it holds ``partialR_ready`` low and hands the partition a partial response with the
-number, while the number is still owed. The partition's window for that number closed over 250 cycles before, and a
-new copy of it cannot exist while it is owed, so the partition discards the answer and clears its owed bit, as it does
-for any late answer. The unit masks the partition's discard event of that cycle, which reaches the counters one cycle
-later, and counts the freeing in ANSWERS_LOST instead.
-
-The selects of the partition's partial valid and number come from registers, so the agent's inputs pass one AND-OR
-cell, which stands beside the partition pin that it drives. The earliest freeing is 259 cycles after the copy's
-transfer, 3 cycles after the latest answer that the agent may give, so an answer within the agent's limit always finds
-its own copy owed.
-
-The value of 256 cycles is far above any answer that a working agent gives late. The response window is 4 cycles, and
-the counter stops once 15 more copies have been made, about 16 cycles at full rate, so an answer that is later than
-that already costs missed requests. A lost answer costs its ring at most 401 cycles (0.4 us) of missed requests, short
-against the time that a die takes to give up on a retried request. A power-of-two tick needs one 7-bit counter for the
-four rings and 2 bits for each number.
-
-The unit adds no register on the snoop, response or completion paths, so the hop latency (6), the completion latency
-(at most 8) and one snoop copy and one merged response per cycle are unchanged. A freeing takes the partial port for one
-cycle, which only happens after an answer was lost.
+The top holds one ``answer_registers`` unit for each ring. It counts the partition's ``event_answer_lost`` pulses in
+ANSWERS_LOST and captures the first ``event_lost_sequence`` in ANSWER_CAPTURE (Chambal-RSB interface, section Answer
+time-out), and clears both on the ring reset. The time-out itself is in the partition (Answer time-out, above). In
+releases 1.3 and 1.3.1 the top held the whole time-out, as a functional ECO, and freed a number by handing the partition
+a late answer through the agent's answer port; release 2.0 folds it into the partition's RTL.
 
 Register file and handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,8 +401,8 @@ access, holds the read data and an error flag, and raises the acknowledge. The f
 request low. A new access starts only after the acknowledge is seen low. Address and data stay steady while they are
 sampled, so only the request and the acknowledge are synchronized. The ring side refuses a die-number write while any
 ring is enabled or any table is not empty. The counters count one-cycle event pulses from the partitions. The
-time-out units hold ANSWERS_LOST and ANSWER_CAPTURE, decode their own words and give zero outside an access, so their
-read data is ORed into the register file's.
+lost-answer registers hold ANSWERS_LOST and ANSWER_CAPTURE, decode their own words and give zero outside an access, so
+their read data is ORed into the register file's.
 
 
 Clocks, modes and scan
@@ -542,8 +562,9 @@ Monitor corridor
 
 The monitor's wires leave the keep-out through a corridor on M6 that runs west to the block's edge, from x = 0 to
 70 um and from y = 76.976 to 79.024 um (2.048 um). It is made by a metal-only ECO of the routed top
-(``make corridor-chambal_rsb``) from release 1.1 on, and in release 1.2 of the top rebuilt with the pin plan;
-release 1.0.1 has no corridor. In the corridor and over the
+(``make corridor-chambal_rsb``) in releases 1.1 to 1.3.1, and from release 2.0 kept free by the top's floorplan:
+the flow cuts the M6 supply straps there as soon as the grid is built and blocks M6 over both areas, a track wider,
+for the whole of routing, then takes the blockages out; release 1.0.1 has no corridor. In the corridor and over the
 keep-out the block has no M6 wire, via, fill, pin or blockage, and its abstract leaves M6 open there.
 
 The west edge is the shortest way out that stays in the band, so the corridor crosses no partition, and the west
@@ -560,11 +581,13 @@ width on a 0.192 um pitch (12 tracks), a guard of 2 tracks, and four digital lin
 a 0.128 um pitch (8 tracks), 22 tracks in all. M5 below and M7 above cross the corridor at right angles. The block
 must be placed on a multiple of 0.064 um in y against the die's M6 grid, or the tracks shift inside the corridor.
 
-The ECO routes again every signal net with M6 within a track of the corridor or the keep-out (77 nets on the top of
-release 1.1, 85 on that of release 1.2), around M6 blockages a track wider than the two areas, and takes the blockages
-out afterwards. It cuts the eight M6 supply straps that cross the keep-out, and removes their M6 vias there, 0.072 um
-short of it, the spacing that wide metal needs from a die wire. Each half of a cut strap keeps at least six M7 via
-arrays. No cell is added, removed, resized or moved (design review rows 22 to 25).
+In release 2.0 the top's floorplan cuts the eight M6 supply straps that cross the keep-out right after the grid is
+built, 0.072 um short of it, the spacing that wide metal needs from a die wire, with their M6 vias there, so that each
+half keeps at least six M7 via arrays, as the ECO of releases 1.1 to 1.3.1 did. M6 routing blockages a track wider
+than the corridor and the keep-out stand through global and detailed routing and are taken out after it, so that the
+database, the abstract and the GDS keep M6 open there. The ECO of those releases routed again every signal net with
+M6 within a track of the two areas (77 nets on the top of release 1.1, 85 on that of release 1.2), and added, removed,
+resized or moved no cell (design review rows 22 to 25).
 
 The channel between the partitions of a row is 6 um and holds no cells. Ring bits cross it as straight wires on M4,
 since the partition's ring-in pins face the feedthrough-out pins of its neighbour at the same height, and its
@@ -586,7 +609,7 @@ Edge                                   Pins    Layer   Pitch                 Edg
 ====================================== ======= ======= ===================== ====================
 Partition west (ring in, feedthrough)  256     M4      0.192 um (4 tracks)   58.32 um
 Partition east (ring out, feedthrough) 256     M4      0.192 um (4 tracks)   58.32 um
-Partition band-facing (local group)    281     M5      0.192 um (4 tracks)   120.744 um
+Partition band-facing (local group)    286     M5      0.192 um (4 tracks)   120.744 um
 Top west, each row                     256     M4      0.192 um              58.32 um
 Top east, each row                     256     M4      0.192 um              58.32 um
 Top north (local interfaces)           552     M7      0.256 um (4 tracks)   256.088 um
@@ -596,6 +619,65 @@ Top south (AHB-Lite, clocks, test)     130     M7      0.256 um (4 tracks)   256
 Ring pairs alternate up the partition edge. Bit *k* of ``ring_in`` is at the height of bit *k* of ``feedthrough_out``
 on the other edge, and bit *k* of ``feedthrough_in`` at the height of bit *k* of ``ring_out``. Ring *r*'s in and out
 ports at the top then stand at the same heights as the partition pins they feed, and no ring bit jogs.
+
+Partition pin plan
+~~~~~~~~~~~~~~~~~~
+
+From release 2.0 every band-facing pin of the partition stands where the plan below puts it, and the pin placer places
+none. The pins of release 1.0 stood where the pin placer had put them, so ``snoop_data`` lay in three pieces out of
+bit order and, in each snoop group, 2,830 of 4,005 bit pairs crossed in the band (Chambal-RSB design review, row 28).
+
+A band-facing pin is an M5 rectangle of 0.024 x 0.084 um at the south edge of the partition in R0. Pins stand on every
+fourth M5 track, at x = 0.012 + 0.192 *n* um of the partition's width, which leaves three tracks between neighbours. A
+position is skipped where the pin's wire would come within 0.072 um of one of the partition's M5 supply straps
+(0.12 um wide, two every 5.4 um from x = 1.32 um), which run from the core's south edge over the whole core, so that
+every pin's wire enters the core on its own track. No pin stands within 1 um of the front of a register file, since
+the four macros stand on this edge (x = 19.58 to 31.74 um and 50.24 to 66.96 um), or within 4 um of a corner. That
+leaves three spans: 4.0 to 18.6 um, 32.7 to 49.2 um and 68.0 to 116.7 um.
+
+The groups follow where their wires go:
+
+* Every bus runs from bit 0 at its west end, as the top's north groups do. The south row is mirrored about the x
+  axis, which keeps x, so one order serves both rows, and no two bits of a group cross in the band.
+* The snoop copy and the partial response go to the top's north pins of the partition's column (rings 0 and 2 over
+  the west column, 1 and 3 over the east), which lie at x = 30.8 to 56.7 um (north row) and 57.2 to 84.6 um (south
+  row) of the partition's width for the snoop groups, and 85.6 to 93.5 um for the partial groups. A group of 90 pins
+  needs 17.3 um and fits only the east span, so the snoop group starts there, ends with its valid and ready next to
+  the partial group, and the partial group follows at 87.6 to 90.4 um, between the two rows' partial groups of the top.
+* ``inject_*`` come from the request steering in the middle of the band and need 18 um, so they take the rest of the
+  east span. ``completion_*`` go to the completion merge in the band, and the events to the counters, so they take
+  the middle span, with the reset and test controls. The configuration and status pins take the west span.
+* ``clk`` stands alone at the west end of the east span, near the middle of the partition, with the positions beside
+  it free.
+* Each scan chain *k* has a group of its own, its ``scan_in`` bit and then its ``scan_out`` bit, in the part of the
+  partition whose flops the chain stitches (the flops are cut by x into four parts, west to east).
+
+``flow/ring_stop/pin_plan.tcl`` holds the plan, the flow places it before the pin placer runs, and the floorplan
+check holds every band-facing pin to its group's span, the grid and the order.
+
+============= ================================================================================ ========== ========= ====
+Group         Ports, west to east                                                              First (um) Last (um) Pins
+============= ================================================================================ ========== ========= ====
+control       ``die_number[0:1]``, ``ring_enable``, ``drain_cycles[0:11]``, ``out_of_reset``,       4.044     7.692   18
+              ``table_empty``, ``draining``
+scan_chain0   ``scan_in[0]``, ``scan_out[0]``                                                      12.684    12.876    2
+scan_chain1   ``scan_in[1]``, ``scan_out[1]``                                                      32.844    33.036    2
+completion    ``completion_request_valid``, ``completion_request_entry[0:6]``,                     33.420    41.484   39
+              ``completion_request_data[0:21]``, ``completion_grant``, ``completion_done_valid``,
+              ``completion_done_entry[0:6]``
+events        ``event_injected``, ``event_snoop_missed``, ``event_partial_discarded``,             41.868    45.708   19
+              ``event_orphan``, ``event_parity_error``, ``event_error_die[0:1]``,
+              ``event_error_entry[0:6]``, ``event_answer_lost``, ``event_lost_sequence[0:3]``
+reset         ``rst_n``, ``scan_en``, ``test_mode``                                                46.092    46.476    3
+clk           ``clk``                                                                              68.172    68.172    1
+snoop         ``snoop_data[0:87]``, ``snoop_valid``, ``snoop_ready``                               68.748    87.180   90
+partial       ``partial_valid``, ``partial_ready``, ``partial_data[0:11]``                         87.564    90.444   14
+scan_chain2   ``scan_in[2]``, ``scan_out[2]``                                                      90.828    91.020    2
+inject        ``inject_valid``, ``inject_ready``, ``inject_data[0:91]``                            91.404   111.564   94
+scan_chain3   ``scan_in[3]``, ``scan_out[3]``                                                     111.948   112.140    2
+============= ================================================================================ ========== ========= ====
+
+The 286 pins take 108 um of the 120.744 um edge. The ring pins on the west and east edges are as released.
 
 Top pin plan
 ~~~~~~~~~~~~
@@ -618,10 +700,11 @@ The groups stand where their logic is:
   the west column and rings 1 and 3 over the east column. The inputs into a partition are the tightest paths, because
   the partitions' registers share the top's mean clock arrival. So the handshake pins stand first: each snoop group
   ends with its valid and ready, and the snoop group of the south row's ring (2 or 3), whose wires also cross the band,
-  ends over the partition's ``snoop_ready`` pin (x = 84.6 um of the partition's width). The partial response groups
-  follow, the south row's ring first, over the partition's ``partial_data`` pins (x = 90 to 103 um), so that their
-  valid pins stand within 14 um of the partition's ``partial_valid`` (x = 71.7 um). The snoop data pins of the
-  partition lie between x = 4 and 45 um, and the snoop outputs have the margin for the jog in the band.
+  ends over the partition's ``snoop_ready`` pin of release 1.0 (x = 84.6 um of the partition's width). The partial
+  response groups follow, the south row's ring first, over the partition's ``partial_data`` pins of release 1.0 (x =
+  90 to 103 um). This plan was fixed in release 1.2 against the partition of release 1.0 and is kept, pin for pin, in
+  release 2.0, whose partition pins (Partition pin plan, above) were placed under it: the snoop group at 68.7 to 87.2
+  um and the partial group at 87.6 to 90.4 um of the partition's width.
 * The local request and the completion are served by the request steering and the completion merge in the band. They
   stand in the middle of the north edge, the request over the east end of the west column and the completion over
   the west end of the east column, so that the steering reaches the injection queues of both columns and the merge
