@@ -425,6 +425,93 @@ owed; disabled and draining rings; the register addresses against the map; the r
 acknowledge is high; and the latency and throughput bounds.
 
 
+Review of release 2.0
+---------------------
+
+Release 2.0 moves the answer time-out into the partition, gives the partition's band-facing pins a plan and keeps the
+monitor corridor free in the top's floorplan. Its plan was reviewed before the RTL changed, by a reviewer who had no
+part in it and worked from the requirements, the plan and the released RTL. The reviewer worked the freeing against
+late and reused answers, resets of each domain in a freeing with an access in the first cycle after them, the counts,
+the pin plan against the top's groups in both rows, utilization, the local budgets and row 35.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 38
+     - The port table of the interface still said that ``partialR_ready`` is low in a freeing cycle, against the 2.0
+       rule that a freeing no longer uses the answer port. A bench written from the table would flag every freeing.
+     - Minor
+     - The row now reads "High whenever the ring domain is out of reset".
+     - ``test=timeout_partition`` (ready never low), ``test=timeout_answer_race``
+   * - 39
+     - The plan called a number lost by its age alone. Ages are cleared only at a transfer, so a number freed in cycle
+       T+2 keeps age 3, could be chosen again in T+3 and freed in T+4, the cycle in which its next copy is transferred,
+       which would clear the new copy's owed bit and discard its answer in time.
+     - Minor
+     - A number is lost while it is owed and its age is 3, and the choice reads the owed bits of its own cycle, as the
+       RTL does.
+     - ``test=timeout_partition`` (the freed number's next copy is merged with its own answer), ``test=timeout_wrap``
+   * - 40
+     - Three pin positions stand exactly 0.072 um from an M5 strap, and the plan's table took one as clear and two as
+       blocked, following floating-point rounding. A flow that checks each group's last position would stop.
+     - Minor
+     - Positions are counted in database units and a gap of exactly 0.072 um is clear. The table follows the flow's
+       placement.
+     - The partition's floorplan check (pin plan) and its flow, which stops when a group misses its last position
+       (runs/ring_stop-pins-1.rst)
+   * - 41
+     - The abstract opens M6 over the corridor and the keep-out only through the script that the corridor ECO's views
+       ran. With the ECOs retired, the top's own views would show M6 blocked there, and the corridor check would read
+       an ECO database that no longer exists.
+     - Serious
+     - The top's views step opens the corridor and the keep-out in the abstract, and the corridor check reads the top's
+       own DEF and abstract.
+     - ``make check-corridor`` on the top of release 2.0, and the hand-off check's corridor lines
+   * - 42
+     - The partition's new scan pins stand up to 19 um from the top's scan pins, which were placed over the pins of
+       release 1.0, so the sentence that the chains stand together over the partition's pins no longer held.
+     - Minor
+     - None in the layout: these are shift paths at 100 MHz and the top's pins may not move. The top pin plan's text
+       says where the pins now stand.
+     - Sign-off of the top in shift mode, and the scan flush
+   * - 43
+     - The plan's count rule and the age clear, if decoded from the pins, would load ``snoopR_ready`` and
+       ``partialR_data[11:8]`` with a second decoder, on the inputs whose flat margin was smallest in release 1.2.
+     - Minor
+     - The unit takes the snoop queue's decoded transfer and answer selects, so no pin drives a new decoder.
+     - The partition's sign-off slack by pin group and flat timing (runs/ring_stop-pins-1.rst, run record of release
+       2.0)
+   * - 44
+     - The plan quoted synthesized figures and a run record that did not exist yet.
+     - Minor
+     - The figures are the plan's count until the synthesis of release 2.0 is recorded.
+     - The run record of release 2.0
+   * - 45
+     - Row 35 again: a copy held presented by ``snoopR_ready`` low is never owed, so the time-out cannot free it.
+       Freeing the ring would mean lowering ``snoopR_valid`` without a transfer or changing the data under a raised
+       valid, and the partition cannot tell a slow agent from a dead one.
+     - Minor
+     - None in 2.0. Either change breaks the handshake at the die's edge, which this release keeps, and counting the
+       stall would need a register outside the frozen map. Row 35 stays open.
+     - ``test=partials`` (stalled ready, as released)
+
+The reviewer found these sound: an answer before, in and after the freeing cycle, each counted once as the interface
+says; a stale answer meeting a reused number only when the agent breaks its 256-cycle limit, since the earliest
+freeing is 259 cycles after the transfer; the bound of 259 to 401 cycles; the reset stages, since the unit's internal
+stage and the top's ``ring_reset_n`` rise in the same cycle and a freeing in the two cycles after a ring reset is
+asserted is cleared before it can be counted; a fabric reset, which touches neither level's time-out; the counts with
+several numbers lost at one tick, a disabled or draining ring and a capture in its clearing cycle; the pin plan
+against the top's north groups in both rows, with no bit pair of a group crossing; the partition's utilization, about
+52.6% against 52 +- 3; and the budgets of the new ports. Not checked by the reviewer: the routability of the band pins
+of ``u_ring_stop2`` under the keep-out, the timing of the inject pins to the queue's macros, and the corridor's floorplan
+steps beyond row 41. The layouts of release 2.0 answer these.
+
 Checked and found sound
 -----------------------
 

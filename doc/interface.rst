@@ -135,7 +135,7 @@ Port                 Dir    Width   Description
 ``snoopR_ready``     in     1       The agent takes it
 ``snoopR_data``      out    88      [83:0] request flit bits [83:0] (addr, opcode, die, attr); [87:84] seq
 ``partialR_valid``   in     1       A partial response is offered
-``partialR_ready``   out    1       High whenever the ring domain is out of reset, except in a freeing cycle
+``partialR_ready``   out    1       High whenever the ring domain is out of reset
 ``partialR_data``    in     12      [7:0] answer; [11:8] seq of the snoop copy it answers
 ==================== ====== ======= ======================================================================
 

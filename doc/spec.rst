@@ -293,12 +293,13 @@ partition.)
 The unit has a 7-bit counter that is cleared while the partition's internal reset stage is low and counts every cycle
 after it. That stage rises in the same cycle as the top's ``ring_reset_n``, so the tick keeps the phase of release 1.3.
 The tick comes when the counter reads 127, once every 128 cycles. Each number has a 2-bit age, cleared at the snoop
-transfer of the number, and each tick raises the age of every owed number by one up to 3, which marks the number lost.
+transfer of the number, and each tick raises the age of every owed number by one up to 3. A number is lost while it is
+owed and its age is 3, so a freed number is not lost again, even though its age stays at 3 until its next transfer.
 A tick in the cycle of the transfer finds the number not yet owed, so the first tick that counts falls 1 to 128 cycles
 after the transfer and the third 257 to 384 cycles after it.
 
-The unit chooses each freeing one cycle ahead, the lowest lost number first and never the number that it frees in the
-current cycle, and registers the choice, so that the freeing's select comes from registers. In the freeing cycle the
+The unit chooses each freeing one cycle ahead from the owed bits and ages of that cycle, the lowest lost number first
+and never the number that it frees in the current cycle, and registers the choice, so that the freeing's select comes from registers. In the freeing cycle the
 unit clears the number's owed bit in the snoop queue. The freeing counts when the number is still owed and no answer
 with that number is transferred in the same cycle: the unit then raises ``event_answer_lost`` for one cycle, one cycle
 later, with the number on ``event_lost_sequence``. An answer that is transferred in the freeing cycle wins. Its window
@@ -323,8 +324,9 @@ cut by a ring reset is neither counted nor left half done. A fabric reset touche
 on the snoop, response or completion paths, so the hop latency (6), the completion latency (at most 8) and one snoop
 copy and one merged response per cycle are unchanged.
 
-At synthesis the unit costs each partition 49 flops (counter 7, ages 32, choice 5, event 5) and their logic, and the
-top keeps 21 flops a ring for the two registers. The top loses the copies of the owed bits, the ages, the choice, the
+By the plan the unit costs each partition 49 flops (counter 7, ages 32, choice 5, event 5) and their logic, and the
+top keeps 21 flops a ring for the two registers. The unit takes the snoop queue's decoded transfer and answer selects,
+so the agent's pins drive no new decoder. The top loses the copies of the owed bits, the ages, the choice, the
 tick counter, the discard mask and the join cells of release 1.3.1. The sizes per level and per unit are in the run
 record of release 2.0.
 
@@ -632,8 +634,8 @@ fourth M5 track, at x = 0.012 + 0.192 *n* um of the partition's width, which lea
 position is skipped where the pin's wire would come within 0.072 um of one of the partition's M5 supply straps
 (0.12 um wide, two every 5.4 um from x = 1.32 um), which run from the core's south edge over the whole core, so that
 every pin's wire enters the core on its own track. No pin stands within 1 um of the front of a register file, since
-the four macros stand on this edge (x = 19.58 to 31.74 um and 50.24 to 66.96 um), or within 4 um of a corner. That
-leaves three spans: 4.0 to 18.6 um, 32.7 to 49.2 um and 68.0 to 116.7 um.
+the four macros stand on this edge (x = 19.58 to 36.30 um and 54.80 to 66.96 um), or within 4 um of a corner. That
+leaves three spans: 4.0 to 18.6 um, 37.3 to 53.8 um and 68.0 to 116.7 um.
 
 The groups follow where their wires go:
 
@@ -643,14 +645,17 @@ The groups follow where their wires go:
   the west column, 1 and 3 over the east), which lie at x = 30.8 to 56.7 um (north row) and 57.2 to 84.6 um (south
   row) of the partition's width for the snoop groups, and 85.6 to 93.5 um for the partial groups. A group of 90 pins
   needs 17.3 um and fits only the east span, so the snoop group starts there, ends with its valid and ready next to
-  the partial group, and the partial group follows at 87.6 to 90.4 um, between the two rows' partial groups of the top.
+  the partial group, and the partial group follows at 87.4 to 90.3 um, between the two rows' partial groups of the top.
 * ``inject_*`` come from the request steering in the middle of the band and need 18 um, so they take the rest of the
-  east span. ``completion_*`` go to the completion merge in the band, and the events to the counters, so they take
-  the middle span, with the reset and test controls. The configuration and status pins take the west span.
+  east span, beside the injection queue's macros. ``completion_*`` go to the completion merge in the band, and the
+  events to the counters, so they take the middle span, with the reset and test controls. The configuration and status
+  pins take the west span.
 * ``clk`` stands alone at the west end of the east span, near the middle of the partition, with the positions beside
   it free.
 * Each scan chain *k* has a group of its own, its ``scan_in`` bit and then its ``scan_out`` bit, in the part of the
-  partition whose flops the chain stitches (the flops are cut by x into four parts, west to east).
+  partition whose flops the chain stitches (the flops are cut by x into four parts, west to east), at the east end of
+  the span that holds that part. They stand up to 19 um from the top's scan pins, which were placed over the pins of
+  release 1.0. That costs wire on shift paths at 100 MHz only.
 
 ``flow/ring_stop/pin_plan.tcl`` holds the plan, the flow places it before the pin placer runs, and the floorplan
 check holds every band-facing pin to its group's span, the grid and the order.
@@ -661,20 +666,20 @@ Group         Ports, west to east                                               
 control       ``die_number[0:1]``, ``ring_enable``, ``drain_cycles[0:11]``, ``out_of_reset``,       4.044     7.692   18
               ``table_empty``, ``draining``
 scan_chain0   ``scan_in[0]``, ``scan_out[0]``                                                      12.684    12.876    2
-scan_chain1   ``scan_in[1]``, ``scan_out[1]``                                                      32.844    33.036    2
-completion    ``completion_request_valid``, ``completion_request_entry[0:6]``,                     33.420    41.484   39
-              ``completion_request_data[0:21]``, ``completion_grant``, ``completion_done_valid``,
-              ``completion_done_entry[0:6]``
-events        ``event_injected``, ``event_snoop_missed``, ``event_partial_discarded``,             41.868    45.708   19
+completion    ``completion_request_valid``, ``completion_request_entry[0:6]``,                     37.452    45.516   39
+              ``completion_request_data[0:21]``, ``completion_grant``,
+              ``completion_done_valid``, ``completion_done_entry[0:6]``
+events        ``event_injected``, ``event_snoop_missed``, ``event_partial_discarded``,             45.900    49.356   19
               ``event_orphan``, ``event_parity_error``, ``event_error_die[0:1]``,
               ``event_error_entry[0:6]``, ``event_answer_lost``, ``event_lost_sequence[0:3]``
-reset         ``rst_n``, ``scan_en``, ``test_mode``                                                46.092    46.476    3
+reset         ``rst_n``, ``scan_en``, ``test_mode``                                                49.740    50.508    3
+scan_chain1   ``scan_in[1]``, ``scan_out[1]``                                                      50.892    51.084    2
 clk           ``clk``                                                                              68.172    68.172    1
-snoop         ``snoop_data[0:87]``, ``snoop_valid``, ``snoop_ready``                               68.748    87.180   90
-partial       ``partial_valid``, ``partial_ready``, ``partial_data[0:11]``                         87.564    90.444   14
-scan_chain2   ``scan_in[2]``, ``scan_out[2]``                                                      90.828    91.020    2
-inject        ``inject_valid``, ``inject_ready``, ``inject_data[0:91]``                            91.404   111.564   94
-scan_chain3   ``scan_in[3]``, ``scan_out[3]``                                                     111.948   112.140    2
+snoop         ``snoop_data[0:87]``, ``snoop_valid``, ``snoop_ready``                               68.748    86.988   90
+partial       ``partial_valid``, ``partial_ready``, ``partial_data[0:11]``                         87.372    90.252   14
+scan_chain2   ``scan_in[2]``, ``scan_out[2]``                                                      90.636    90.828    2
+inject        ``inject_valid``, ``inject_ready``, ``inject_data[0:91]``                            91.212   111.180   94
+scan_chain3   ``scan_in[3]``, ``scan_out[3]``                                                     111.564   111.756    2
 ============= ================================================================================ ========== ========= ====
 
 The 286 pins take 108 um of the 120.744 um edge. The ring pins on the west and east edges are as released.
@@ -703,8 +708,8 @@ The groups stand where their logic is:
   ends over the partition's ``snoop_ready`` pin of release 1.0 (x = 84.6 um of the partition's width). The partial
   response groups follow, the south row's ring first, over the partition's ``partial_data`` pins of release 1.0 (x =
   90 to 103 um). This plan was fixed in release 1.2 against the partition of release 1.0 and is kept, pin for pin, in
-  release 2.0, whose partition pins (Partition pin plan, above) were placed under it: the snoop group at 68.7 to 87.2
-  um and the partial group at 87.6 to 90.4 um of the partition's width.
+  release 2.0, whose partition pins (Partition pin plan, above) were placed under it: the snoop group at 68.7 to 87.0
+  um and the partial group at 87.4 to 90.3 um of the partition's width.
 * The local request and the completion are served by the request steering and the completion merge in the band. They
   stand in the middle of the north edge, the request over the east end of the west column and the completion over
   the west end of the east column, so that the steering reaches the injection queues of both columns and the merge
@@ -719,7 +724,8 @@ The groups stand where their logic is:
   nearest pins to ``fab_clk`` are 1.0 and 1.5 um away.
 * Each scan chain has one group, its ``scan_in`` bit and then its ``scan_out`` bit. A partition's chain *k* starts
   and ends at pins of the partition's band-facing edge, and chain *k* of the north partition of a column and chain
-  *k* of the south one stand together over those pins. Chains 16 and 17 start and end in the west and east halves of
+  *k* of the south one stand together over the partition's scan pins of release 1.0. The pins of release 2.0 stand
+  up to 19 um from them (Partition pin plan). Chains 16 and 17 start and end in the west and east halves of
   the band, and chain 18, the fabric clock's, next to the AHB-Lite slave.
 
 The table lists the groups in the order of the pin order file of ``make handoff``: the north edge eastwards, then the
@@ -784,7 +790,10 @@ Macros in the partition
 
 The two 64x64 and two 32x46 macros stand along the band-facing edge, 28 um and 16.8 um tall in a 58.32 um partition, in
 back-to-back pairs turned (R0 or MY) so that each pin edge faces the logic. The flow places each pair under the mean
-position of the ports that its pins reach, which puts the injection queue's pair west of the table's pair. A gap
+position of the placed ports that its pins reach. Those are the ring pins on the west edge for every macro, so the
+pulls tie, and a set order then puts the table's pair west, beside the ring inputs that its search serves, and the
+injection queue's pair east, beside the inject pins of the pin plan. Releases 1.0 to 1.3.1 had the pairs the other way
+round, decided by rounding. A gap
 beside a macro is either closed or at least 14 um wide plus the halos, because shorter rows get no tap cells. The
 macros' inputs need about 50 ps of hold at all corners, so room for a few buffers is left beside each pin edge. The
 local pins on M5 pass over the macros, which block only M1 to M4.
