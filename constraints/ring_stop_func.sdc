@@ -45,7 +45,8 @@ set local_inputs [get_ports {rst_n scan_en test_mode scan_in die_number ring_ena
   snoop_ready partial_valid partial_data}]
 set local_outputs [get_ports {scan_out out_of_reset table_empty draining inject_ready
   snoop_valid snoop_data partial_ready event_injected event_snoop_missed
-  event_partial_discarded event_orphan event_parity_error event_error_die event_error_entry}]
+  event_partial_discarded event_orphan event_parity_error event_error_die event_error_entry
+  event_answer_lost event_lost_sequence}]
 set_input_delay {*}$ring -max 500 $local_inputs
 set_input_delay {*}$ring -min 0 $local_inputs
 set_output_delay {*}$ring -max 500 $local_outputs

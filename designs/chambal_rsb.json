@@ -10,6 +10,7 @@
     "rtl/completion_engine.v",
     "rtl/injection_queue.v",
     "rtl/snoop_queue.v",
+    "rtl/answer_timeout.v",
     "rtl/drain_control.v",
     "rtl/ring_stop.v",
     "rtl/sync_2ff.v",
@@ -22,6 +23,7 @@
     "rtl/register_handshake_fabric.v",
     "rtl/register_handshake_ring.v",
     "rtl/ring_counters.v",
+    "rtl/answer_registers.v",
     "rtl/register_file.v",
     "rtl/chambal_rsb.v"
   ],

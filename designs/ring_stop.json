@@ -10,6 +10,7 @@
     "rtl/completion_engine.v",
     "rtl/injection_queue.v",
     "rtl/snoop_queue.v",
+    "rtl/answer_timeout.v",
     "rtl/drain_control.v",
     "rtl/ring_stop.v"
   ],

@@ -32,7 +32,7 @@ $(KIT_STAMP):
 RS_DIR := $(BUILD)/ring_stop
 RS_SDC ?= constraints/ring_stop.sdc
 RS_MODULES := ring_stop request_parity outstanding_table find_first_set completion_engine \
-              injection_queue snoop_queue drain_control sram_2p_64x64 sram_2p_32x46 clock_gate
+              injection_queue snoop_queue answer_timeout drain_control sram_2p_64x64 sram_2p_32x46 clock_gate
 RS_RTL ?= $(addprefix rtl/,$(addsuffix .v,$(RS_MODULES)))
 RS_CONFIG := flow/ring_stop/config.mk
 RS_RESULTS := $(RS_DIR)/flow/results/asap7/ring_stop/base

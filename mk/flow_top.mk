@@ -13,7 +13,7 @@ TOP_DIR := $(BUILD)/chambal_rsb
 TOP_SDC ?= constraints/chambal_rsb.sdc
 TOP_MODULES := chambal_rsb ahb_slave completion_merge context_table register_file ring_counters \
                register_handshake_fabric register_handshake_ring request_steering reset_control \
-               reset_sync sync_2ff sram_2p_64x64 clock_gate
+               reset_sync sync_2ff sram_2p_64x64 clock_gate answer_registers
 TOP_RTL := $(addprefix rtl/,$(addsuffix .v,$(TOP_MODULES)))
 TOP_CONFIG := flow/chambal_rsb/config.mk
 TOP_RESULTS := $(TOP_DIR)/flow/results/asap7/chambal_rsb/base

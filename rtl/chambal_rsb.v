@@ -102,6 +102,10 @@ module chambal_rsb (
     logic [3:0]       event_parity_error;
     logic [3:0][1:0]  event_error_die;
     logic [3:0][6:0]  event_error_entry;
+    logic [3:0]       event_answer_lost;
+    logic [3:0][3:0]  event_lost_sequence;
+    logic [3:0][15:0] lost_read_data;
+    logic [15:0]      register_file_read_data;
     logic             access_request;
     logic             access_write;
     logic [9:0]       access_address;
@@ -248,7 +252,7 @@ module chambal_rsb (
         .access_write            (access_write),
         .access_address          (access_address),
         .access_write_data       (access_write_data),
-        .access_read_data        (register_read_data),
+        .access_read_data        (register_file_read_data),
         .access_error            (register_error),
         .die_number              (die_number),
         .ring_enable             (ring_enable),
@@ -265,6 +269,26 @@ module chambal_rsb (
         .completed               (completion_done_valid),
         .retried                 (completion_done_retried)
     );
+
+    // Count the answers that the partitions time out
+    for (genvar ring = 0; ring < 4; ring++) begin : gen_lost
+        answer_registers #(
+            .RING (ring)
+        ) u_answer_registers (
+            .clk                 (ring_clk),
+            .reset_n             (ring_reset_n),
+            .event_answer_lost   (event_answer_lost[ring]),
+            .event_lost_sequence (event_lost_sequence[ring]),
+            .access_valid        (register_access_valid),
+            .access_write        (access_write),
+            .access_address      (access_address),
+            .access_clear        (access_write_data[0]),
+            .read_data           (lost_read_data[ring])
+        );
+    end
+
+    assign register_read_data = register_file_read_data | lost_read_data[0] | lost_read_data[1] | lost_read_data[2]
+                              | lost_read_data[3];
 
     // Place one stop on each ring
     // Each ring crosses both partitions of its row and passes the feedthrough register of the
@@ -311,7 +335,9 @@ module chambal_rsb (
         .event_orphan             (event_orphan[0]),
         .event_parity_error       (event_parity_error[0]),
         .event_error_die          (event_error_die[0]),
-        .event_error_entry        (event_error_entry[0])
+        .event_error_entry        (event_error_entry[0]),
+        .event_answer_lost        (event_answer_lost[0]),
+        .event_lost_sequence      (event_lost_sequence[0])
     );
 
     ring_stop u_ring_stop1 (
@@ -356,7 +382,9 @@ module chambal_rsb (
         .event_orphan             (event_orphan[1]),
         .event_parity_error       (event_parity_error[1]),
         .event_error_die          (event_error_die[1]),
-        .event_error_entry        (event_error_entry[1])
+        .event_error_entry        (event_error_entry[1]),
+        .event_answer_lost        (event_answer_lost[1]),
+        .event_lost_sequence      (event_lost_sequence[1])
     );
 
     ring_stop u_ring_stop2 (
@@ -401,7 +429,9 @@ module chambal_rsb (
         .event_orphan             (event_orphan[2]),
         .event_parity_error       (event_parity_error[2]),
         .event_error_die          (event_error_die[2]),
-        .event_error_entry        (event_error_entry[2])
+        .event_error_entry        (event_error_entry[2]),
+        .event_answer_lost        (event_answer_lost[2]),
+        .event_lost_sequence      (event_lost_sequence[2])
     );
 
     ring_stop u_ring_stop3 (
@@ -446,7 +476,9 @@ module chambal_rsb (
         .event_orphan             (event_orphan[3]),
         .event_parity_error       (event_parity_error[3]),
         .event_error_die          (event_error_die[3]),
-        .event_error_entry        (event_error_entry[3])
+        .event_error_entry        (event_error_entry[3]),
+        .event_answer_lost        (event_answer_lost[3]),
+        .event_lost_sequence      (event_lost_sequence[3])
     );
 
 

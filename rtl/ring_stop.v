@@ -44,7 +44,9 @@ module ring_stop #(
     output logic        event_orphan,
     output logic        event_parity_error,
     output logic [1:0]  event_error_die,
-    output logic [6:0]  event_error_entry
+    output logic [6:0]  event_error_entry,
+    output logic        event_answer_lost,
+    output logic [3:0]  event_lost_sequence
 );
 
     // Tie off the scan outputs. The flow drives them when it stitches the chains.
@@ -434,6 +436,11 @@ module ring_stop #(
         .head_tag     (head_tag)
     );
 
+    logic [15:0] owed;
+    logic [15:0] transfer_select;
+    logic [15:0] partial_select;
+    logic [15:0] free_select;
+
     snoop_queue u_snoop_queue (
         .clk               (clk),
         .out_of_reset      (internal_out_of_reset),
@@ -446,8 +453,24 @@ module ring_stop #(
         .partial_transfer  (partial_valid && partial_ready),
         .partial_data      (partial_data),
         .partial_discarded (partial_discarded),
+        .owed              (owed),
+        .transfer_select   (transfer_select),
+        .partial_select    (partial_select),
+        .free_select       (free_select),
         .merge_answered    (merge_answered),
         .merge_answer      (merge_answer)
+    );
+
+    // Free the numbers of answers that never come
+    answer_timeout u_answer_timeout (
+        .clk                 (clk),
+        .out_of_reset        (internal_out_of_reset),
+        .owed                (owed),
+        .transfer_select     (transfer_select),
+        .partial_select      (partial_select),
+        .free_select         (free_select),
+        .event_answer_lost   (event_answer_lost),
+        .event_lost_sequence (event_lost_sequence)
     );
 
     drain_control u_drain_control (

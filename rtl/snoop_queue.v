@@ -11,6 +11,10 @@ module snoop_queue (
     input  logic             partial_transfer,
     input  logic [11:0]      partial_data,
     output logic             partial_discarded,
+    output logic [15:0]      owed,
+    output logic [15:0]      transfer_select,
+    output logic [15:0]      partial_select,
+    input  logic [15:0]      free_select,
     output logic             merge_answered,
     output logic [7:0]       merge_answer
 );
@@ -19,7 +23,6 @@ module snoop_queue (
     logic [7:2][3:0]  stage_sequence;
     logic [5:2]       stage_waiting;
     logic [3:0]       next_sequence;
-    logic [15:0]      owed;
     logic [15:0]      window_open;
     logic [15:0]      held;
     logic [15:0][7:0] held_answer;
@@ -105,8 +108,6 @@ module snoop_queue (
     // for every number in parallel to keep the input path short.
     logic        snoop_transfer;
     logic [3:0]  partial_sequence;
-    logic [15:0] transfer_select;
-    logic [15:0] partial_select;
     logic [15:0] copy_select;
     logic [15:0] window_close;
     logic [15:0] merge_select;
@@ -130,14 +131,15 @@ module snoop_queue (
     assign partial_discarded = partial_transfer && !(|answer_accepted);
 
     // Open the window at the copy and close it when the slot reaches cycle 6.
-    // Hold an answer in time until the slot's merge in cycle 7.
+    // Hold an answer in time until the slot's merge in cycle 7. The time-out
+    // frees a lost number by clearing its owed bit.
     always_ff @(posedge clk) begin
         if (!out_of_reset) begin
             owed <= '0;
             window_open <= '0;
             held <= '0;
         end else begin
-            owed <= (owed | transfer_select) & ~partial_select;
+            owed <= (owed | transfer_select) & ~partial_select & ~free_select;
             window_open <= (window_open | copy_select) & ~window_close;
             held <= (held | answer_accepted) & ~merge_select;
         end
