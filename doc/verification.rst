@@ -9,7 +9,8 @@ bench tests the partition where it stands, through all four instances.
 
 You run it with ``make sim`` (the project's simulator, every run from zero and from three random start states) or
 ``make sim-verilator`` (as sign-off builds it). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
-watchdog. The twelve runs take about 3 s together in Verilator, after a build of about a minute.
+watchdog. There are 23 runs: the twelve below and the eleven of the answer time-out (Answer time-out, below). The
+twelve took about 3 s together in Verilator, after a build of about a minute.
 
 Runs
 ----
@@ -128,7 +129,7 @@ the bench counts them from the reference model. The entries waiting for the comp
 across the four rings in the window. In ``make sim-verilator`` the window is 2468 to 4468 ns, with the same
 injection rates.
 
-Sign-off runs the twelve runs on the RTL, on the synthesized and on the final netlists from three random starts and
+Sign-off runs the twelve runs of the table above (the bench's list in designs/chambal_rsb.json) on the RTL, on the synthesized and on the final netlists from three random starts and
 from all ones, counts coverage, and draws mutants. The latest sign-off of each level is recorded in runs/.
 
 What the bench does not check
@@ -164,43 +165,38 @@ What the bench does not check
   meets a top that is already in reset.
 
 
+
 Answer time-out
 ---------------
 
-An agent that takes a snoop copy and never answers it leaves its sequence number owed. The time-out at the top frees
-such a number once its answer is lost, at the third tick of the 128-cycle counter after the copy was taken. The freeing
-cycle is chosen a cycle ahead. In it ``partialR_ready`` is low and the partition's partial port carries the lost
-number, which the partition discards as a late answer. The reference model follows this unit cycle by cycle from the
-ports. It keeps a mirror of the owed numbers (set by each snoop transfer, cleared by each partial transfer into the
-partition and while the partition is in reset), an age for each number, and the tick, which comes when the counter
-reads 127. The counter counts from the first cycle of the top's own reset stage, so the first tick falls 132 cycles
-after ``ring_rst_n`` rises. In each cycle the model chooses the next freeing as the RTL must: the lowest lost number
-that is not being freed in this cycle and whose answer the agent is not offering. From this it predicts
-``partialR_ready`` in every cycle, the cycle and number of every freeing, ANSWERS_LOST and ANSWER_CAPTURE. A freed copy
-is removed as a late answer would be, and is not counted in PARTIALS_DISCARDED. A clear of the capture whose AHB window
-holds a freeing may read either way.
+An agent that takes a snoop copy and never answers it leaves its sequence number owed. Since release 2.0 the partition
+frees such a number itself once its answer is lost, at the third tick of its 128-cycle counter after the copy was
+taken, by clearing the owed bit. The freeing does not use the answer port, so ``partialR_ready`` stays high in a
+freeing cycle. The top counts each freeing in ANSWERS_LOST and captures the first in ANSWER_CAPTURE.
 
-The testbench adds three checks in every cycle on every ring, outside reset:
+The reference model follows the unit cycle by cycle from the ports. It keeps the owed numbers as the ports show them
+(set by each snoop transfer, cleared by each partial transfer, by each freeing and while the partition is in reset),
+an age for each number, and the tick, which comes when the counter reads 127. The counter counts from the cycle in
+which the partition's reset stage rises, so the first tick falls 132 cycles after ``ring_rst_n`` rises. In each cycle
+the model chooses the next freeing as the unit must: the lowest lost number that is not being freed in this cycle. The
+choice does not look at the answer port. A freeing counts only when its number is still owed and no answer with that
+number is taken in the same cycle. That answer wins and is discarded as late, like any late answer. From this the
+model predicts the cycle and number of every counted freeing, ANSWERS_LOST and ANSWER_CAPTURE, and checks that
+``partialR_ready`` is high in every cycle out of reset. A clear of the capture whose AHB window holds a freeing may
+read either way.
 
-- ``partialR_ready`` is low exactly in the cycles that the model gives as freeing cycles (in the model).
-- In a freeing cycle the partition's partial port (``partition_partial_valid`` and ``partition_partial_data`` inside
-  the top) carries the chosen number, valid only while the number is still owed. In every other cycle it carries the
-  agent's answer unchanged. An answer offered while ``partialR_ready`` is low is therefore never taken.
-- The bench agent keeps its own obligations. An answer that is offered and not taken is offered again unchanged in the
-  next cycle, and a new answer to an owed copy comes no later than 256 cycles after the copy's transfer. A test that
-  breaks the limit on purpose says so, and only for that ring.
+The testbench also checks the bench agent's own obligations on every ring. An answer that is offered and not taken
+is offered again unchanged in the next cycle, and a new answer to an owed copy comes no later than 256 cycles after the
+copy's transfer. A test that breaks the limit on purpose says so, and only for that ring. The bench agents drop every
+copy and every planned answer at a ring reset, can withhold the answers of chosen copies for good (``silent``,
+``withhold_next``), answer one copy exactly a given number of cycles after its transfer, offer one answer with any
+number from a chosen cycle, and stall ``snoopR_ready`` after the last withheld copy until a chosen cycle. The bench
+logs every snoop and partial transfer. On a ring whose every slot holds a foreign request and whose counter waits at
+an owed number, the first copy after that number is freed is on ``snoopR_data`` two cycles after the freeing, so the
+runs measure a freeing cycle from the ports alone. No run reads a signal inside the design.
 
-The bench agents hold an answer until it is taken, drop every copy and every planned answer at a ring reset, can
-withhold the answers of chosen copies for good (``silent``, ``withhold_next``), answer one copy exactly a given number
-of cycles after its transfer, offer one answer with any number from a chosen cycle, and stall ``snoopR_ready`` after the
-last withheld copy until a chosen cycle. The bench logs every snoop and partial transfer, so a test can see the first
-copy that a freed number allows. On a ring whose every slot holds a foreign request, that copy is on ``snoopR_data`` two
-cycles after the freeing.
-
-The released runs never reach a time-out, because every agent answers within 160 cycles. Their logs on the patched RTL
-with this bench and model are the same, line for line, as those of the released bench on the released RTL.
-``+test=registers`` still writes and reads 0x180 as an unmapped word. It is now ANSWERS_LOST(0), which ignores the
-write and reads zero there.
+The time-out runs are part of ``make sim``. The first six came with the time-out of releases 1.3 and 1.3.1 and are
+unchanged except where release 2.0 changed the interface (below). The last five are new with release 2.0.
 
 ================================ =========================================================================================
 Run                              What it checks
@@ -215,82 +211,164 @@ Run                              What it checks
                                  the count ignores writes, and word 0x188 reads zero. On ring 1 one answer is withheld
                                  and, once its number is freed and before it is used again, sent: PARTIALS_DISCARDED(1)
                                  rises by one, ANSWERS_LOST(1) does not, and the next copy with that number is merged
-                                 with its own answer. This stale answer breaks the 256-cycle limit on purpose.
+                                 with its own answer.
 ``+test=timeout_capture``        Four trains of 15 freeings on rings 2 and 3: 15 copies are withheld just after a tick,
                                  so they are lost at one tick and freed in 15 consecutive cycles. In each train the
                                  sixteenth copy is taken in a chosen cycle and answered exactly 256 cycles later, in the
-                                 first freeing cycle (ring 2) and in the 14th (ring 3). The answer sees ready low, waits
-                                 to the end of the train, is taken before its own number could be freed, is discarded
-                                 (PARTIALS_DISCARDED +1) and is never merged, and its number is not counted as lost.
-                                 Trains 0 and 2 hold a read of ANSWERS_LOST(2) started at offsets 0 and 4 from the tick.
-                                 The count read gives the cycle in which the ring side takes the access (freeings 8 and
-                                 12 of the train), and the two reads must lie 4 cycles apart. Trains 1 and 3 hold a
-                                 clearing write of ANSWER_CAPTURE(3) started at the same offsets. The capture must then
-                                 hold the number freed in the clearing cycle, so that the capture wins over the clear.
-                                 ANSWERS_LOST(2) and (3) read 15 more after each train.
+                                 first freeing cycle (ring 2) and in the 14th (ring 3). The answer is taken in that
+                                 cycle, is discarded (PARTIALS_DISCARDED +1), is never merged, and its number is not
+                                 counted as lost. Trains 0 and 2 hold a read of ANSWERS_LOST(2) started at offsets 0 and
+                                 4 from the tick, which gives the cycle in which the ring side takes the access, and the
+                                 two reads must lie 4 cycles apart. Trains 1 and 3 hold a clearing write of
+                                 ANSWER_CAPTURE(3) started at the same offsets, and the capture must then hold the number
+                                 freed in the clearing cycle, because the capture wins over the clear.
 ``+test=timeout_wrap``           All 16 numbers owed on rings 0 and 1, taken between two ticks, so they are lost at one
                                  tick. The first copy afterwards must come exactly when the oldest number is freed, with
                                  the numbers freed one per cycle from the lowest, from the second cycle after the tick.
                                  On ring 1 the agent offers, in the first freeing cycle, the answer of a lost number
-                                 that the train has not reached (a deliberate break of the 256-cycle limit). That
-                                 number is skipped, the answer waits through the other 15 freeings and is taken in the
-                                 cycle after them, and the number is freed by it (discarded and counted) and not counted
-                                 as lost. ANSWERS_LOST reads 16 and 15, ANSWER_CAPTURE the lowest number freed.
+                                 that the train has not reached (a deliberate break of the 256-cycle limit). The answer
+                                 is taken in that cycle and frees the number (discarded and counted), which the train
+                                 then skips. ANSWERS_LOST reads 16 and 15, ANSWER_CAPTURE the lowest number freed.
 ``+test=timeout_bound``          On a ring with every slot full, copies taken in the cycle of a tick, in the cycle before
                                  one and 50 cycles after one are freed 386, 259 and 336 cycles after they were taken.
-                                 Each freeing is measured from the first copy after it. One answer withheld on ring 2,
-                                 which is then disabled, and on ring 3, which is disabled and enabled again with a drain
-                                 of 800 cycles: both numbers are freed, ring 3 while it drains, and both counts and
-                                 captures read back. STATUS is read during the drain.
+                                 One answer withheld on ring 2, which is then disabled, and on ring 3, which is disabled
+                                 and enabled again with a drain of 800 cycles: both numbers are freed, ring 3 while it
+                                 drains, and both counts and captures read back.
 ``+test=timeout_resets``         A 16-cycle ring reset while 16 numbers of ring 3 are owed at age 2, with a register
-                                 access in the first cycle after it. The agent drops its copies at the reset. The count
-                                 and capture read zero after it, no number is lost in the 500 cycles that follow, and
-                                 copies flow from every number. Then an 8-cycle fabric reset placed over the freeing of a
-                                 withheld number on ring 1. The ring side goes on, and the first access that the slave
-                                 takes after the reset reads ANSWERS_LOST(1) as 1.
+                                 access in the first cycle after it. The count and capture read zero after it, no number
+                                 is lost in the 500 cycles that follow, and copies flow. Then an 8-cycle fabric reset
+                                 over the freeing of a withheld number on ring 1, and ANSWERS_LOST(1) reads 1 in the
+                                 first access that the slave takes after it.
+``+test=timeout_all``            The five runs above, one after the other, with a fresh start-up each.
+``+test=timeout_partition``      One copy on each ring taken and never answered, in the cycle of a tick, in the cycle
+                                 before one, and 50 and 100 cycles after one. Each number must be freed exactly two
+                                 cycles after the third tick that follows its copy (386, 259, 336 and 286 cycles after
+                                 it, inside 259 to 401), ANSWERS_LOST rises by one, ANSWER_CAPTURE (cleared before)
+                                 holds the number, PARTIALS_DISCARDED does not move, and ``partialR_ready`` is high in
+                                 every cycle from the copy to 10 cycles after the freeing. The first copy after the
+                                 freeing takes the freed number, and its request is merged with its own answer.
+``+test=timeout_answer_race``    One copy on each ring never answered, and its answer offered once at an offset of -3 to
+                                 +3 cycles from the freeing cycle that the tick rule gives, one offset per ring in each
+                                 of three rounds (0 and +1 three times each, -1 twice). Each offered answer must be taken
+                                 in the cycle it is offered. Up to and in the freeing cycle the answer frees the number:
+                                 PARTIALS_DISCARDED +1, ANSWERS_LOST +0. From the next cycle on the freeing counts:
+                                 ANSWERS_LOST +1, and the answer, which then finds no copy, PARTIALS_DISCARDED +1. The
+                                 freeing cycle found this way, the last offset at which the answer wins, must be offset 0.
+``+test=timeout_reset_ring``     Every number owed on all four rings and lost at one tick. A 16-cycle ring reset is
+                                 asserted in the eighth cycle of the train of freeings. In the first cycle after it a
+                                 read of ANSWERS_LOST(2) and then a clear of ANSWER_CAPTURE(2) start, and in a second
+                                 round the same two in the other order. Afterwards ANSWERS_LOST, ANSWER_CAPTURE and
+                                 PARTIALS_DISCARDED read zero on every ring. The first copy after the reset has number
+                                 0, the copies of the next 300 cycles use all 16 numbers and no request is missed on an
+                                 owed number, and no number is lost up to 600 cycles after the old tick. Last, one copy a
+                                 ring is freed exactly two cycles after the third tick counted from the reset.
+``+test=timeout_reset_fabric``   The same train on all four rings, with an 8-cycle fabric reset asserted in its eighth
+                                 cycle. All 16 numbers of every ring are freed across the reset. The first access that
+                                 the slave takes after it is a read of ANSWERS_LOST(1), which must answer OKAY with 16 more
+                                 than before, and in a second round a clear of ANSWER_CAPTURE(2), which must answer OKAY.
+                                 Every count then reads 16 more, and every capture holds number 0 except the one cleared.
+``+test=timeout_reused``         One copy on each ring never answered and 15 more answered, so the counter waits at the
+                                 withheld number until it is freed. On rings 0 and 2 the agent sends the stale answer 5
+                                 cycles after the freeing, while no copy has the number: it is taken and discarded
+                                 (PARTIALS_DISCARDED +1), ANSWERS_LOST rises by one only, and the next copy, which takes
+                                 the number, is merged with its own answer. On rings 1 and 3 a newer copy takes the
+                                 number first, and the stale answer (0xA5) comes in its window. As the interface states,
+                                 it cannot be told from the newer copy's answer: it is taken for that copy, and the
+                                 request is merged as answered with 0xA5 and not counted as discarded. The agent breaks
+                                 the 256-cycle limit here on purpose.
 ================================ =========================================================================================
 
-Results on the patched RTL
---------------------------
+Changes for release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Every released run and every new run passes in the simulator, and the five new runs pass again from random start
-states 1, 6 and 8 of ``chambal_rsb`` with the same figures. The Verilator build of the same file list passes the five
-new runs too, in 2,727, 3,929, 2,061, 3,251 and 2,621 cycles (its random streams differ, so the figures below are
-the simulator's).
+The bench and model of releases 1.3 and 1.3.1 were folded into model/ref and tb. Only the two rules that release 2.0
+changed were changed in them:
+
+- ``partialR_ready`` no longer falls in a freeing cycle. The model checks it high in every cycle out of reset, where it
+  checked it low exactly in the freeing cycles before. ``+test=timeout_capture`` now expects the answer given at the
+  256-cycle limit to be taken in the cycle it is offered, where it waited to the end of the train before, and
+  ``+test=timeout_wrap`` expects the offered answer of a lost number in the first freeing cycle, where it was taken in
+  the cycle after the train.
+- An answer taken in the freeing cycle of its own number wins: it is discarded as late and the freeing counts nothing.
+  The choice of the next freeing no longer leaves out a number whose answer the agent offers. So in
+  ``+test=timeout_wrap``, when the offered number is the next one that the unit chooses in the answer's cycle, the
+  train spends one cycle on it, and the expected first copy moves one cycle later. With seed 1 that case does not occur.
+
+The read of ANSWERS_LOST(2) in ``+test=timeout_capture`` is now taken at freeing 7 of the train, one earlier than in
+release 1.3, because the partition raises its event a cycle after the freeing. The run compares the read with the
+clear, so its checks are unchanged.
+
+Results on the RTL of release 2.0
+---------------------------------
+
+``make sim`` passes all 92 runs: the 23 runs from zero and again from random start states 1, 6 and 8 of
+``chambal_rsb``, with the same figures. ``make sim-verilator`` was not run on this RTL.
 
 ========================= ============ ========================================================================
 Run                       Ring cycles  Figures
 ========================= ============ ========================================================================
 ``timeout``               2,721        ring 0 freed 16 numbers in cycles 797 to 812, first copy 345 cycles after
                                        the oldest was taken; ring 1 stale answer freed 326 cycles after its copy
-``timeout_capture``       3,929        60 freeings per ring; read taken at freeing 8 (offset 0) and 12 (offset 4),
-                                       clear kept freeing 8 and 12; answers at the 256-cycle limit waited 15 and
-                                       2 cycles; 60 and 8 cycles with an answer held on rings 2 and 3
-``timeout_wrap``          1,925        first copies in cycles 806 and 928 as expected; the offered answer of a lost
-                                       number waited 15 cycles (cycles 925 to 940)
+``timeout_capture``       3,929        60 freeings per ring; reads taken at freeings 7 (offset 0) and 11 (offset
+                                       4), clears kept freeings 7 and 11; answers at the 256-cycle limit taken
+                                       at once
+``timeout_wrap``          1,925        first copies in cycles 806 and 928 as expected; the offered answer of a
+                                       lost number taken in cycle 925, the first freeing cycle
 ``timeout_bound``         3,251        freed 386, 259 and 336 cycles after the copy
 ``timeout_resets``        2,617        ANSWERS_LOST(1) read 1 in the first access after the fabric reset
+``timeout_all``           11,659       as the five runs above
+``timeout_partition``     2,367        freed 386, 259, 336 and 286 cycles after the copy, each in its due cycle;
+                                       ``partialR_ready`` never low
+``timeout_answer_race``   3,681        answers at -3 to 0 counted as discarded only, at +1 to +3 as lost and
+                                       discarded; freeing cycle found at offset 0
+``timeout_reset_ring``    4,915        8 of 16 numbers freed on every ring when the reset is asserted; first
+                                       access ERROR, the second OKAY, then every register zero; 174 to 197
+                                       copies in 300 cycles using all 16 numbers from 0
+``timeout_reset_fabric``  3,073        ANSWERS_LOST(1) read 0x10 (OKAY) in the first access after the reset
+``timeout_reused``        2,257        stale answer without a copy discarded; stale answer 0xA5 merged into the
+                                       newer copy's request on rings 1 and 3
 ========================= ============ ========================================================================
 
-Each new check was seen to fail on a changed copy of the RTL or of the bench agent: the offered number no longer
-skipped (``+test=timeout_wrap``, partition port in cycle 934), ``partialR_ready`` left high in a freeing cycle
-(``+test=timeout``, cycle 797), the clear winning over a freeing in its cycle (``+test=timeout_capture``, freeing 9
-kept instead of 8), a wrong number on the partition's port in a freeing cycle (``+test=timeout``, cycle 797), and an
-agent that drops an answer that was not taken (``+test=timeout_capture``, cycle 926).
+Each new check was seen to fail on a changed copy of the RTL, kept outside rtl/. The table lists the runs of the eleven
+above that fail on each change.
+
+========================================================== =======================================================
+Change                                                     Runs that fail
+========================================================== =======================================================
+``partialR_ready`` low in a freeing cycle (release 1.3)    all eleven
+A freeing counted although an answer wins in its cycle     ``timeout_answer_race``
+A freeing counted although its number is no longer owed    ``timeout_answer_race``
+The tick one count early                                   ``timeout_bound``, ``timeout_wrap``, ``timeout_all``,
+                                                           ``timeout_partition``, ``timeout_answer_race``,
+                                                           ``timeout_reset_ring``
+The tick counter kept through a ring reset                 all eleven
+ANSWERS_LOST kept through a ring reset                     all eleven
+ANSWER_CAPTURE kept through a ring reset                   ``timeout``, ``timeout_wrap``, ``timeout_bound``,
+                                                           ``timeout_resets``, ``timeout_all``, ``timeout_reset_ring``
+Both registers cleared by the fabric reset as well         ``timeout_resets``, ``timeout_all``, ``timeout_reset_fabric``
+The clear winning over a freeing in its cycle              ``timeout_capture``, ``timeout_all``
+The owed bit not cleared by a freeing                      all eleven
+The number being freed chosen again for the next cycle     ``timeout``, ``timeout_capture``, ``timeout_wrap``,
+                                                           ``timeout_all``, ``timeout_reset_fabric``
+A wrong number on ``event_lost_sequence``                  all but ``timeout_answer_race``
+A number lost at the second tick                           all but ``timeout_reused``
+========================================================== =======================================================
 
 What these runs do not check
 ----------------------------
 
-- The tick's phase is seen only through the freeing cycles. A counter that ticked at another count would fail
-  ``+test=timeout_bound`` and ``+test=timeout_wrap``, but the runs do not read the counter.
-- A freeing that reached the partition with a wrong answer byte would not be seen, because the partition discards it
-  and the bench compares only the number and valid of the partition's port in a freeing cycle.
+- The tick's phase is seen only through the freeing cycles. The runs do not read the counter.
+- Whether the choice of the next freeing looks at an answer taken in the same cycle. The specification says that it
+  does not, and the model follows it, but the counts are the same either way, and only the cycle of the next lost
+  number's freeing differs. ``+test=timeout_wrap`` would see it only for one seed-dependent number, which seed 1 does
+  not draw.
+- An answer offered within the 256-cycle limit cannot be held until its own number is lost, because the port never
+  refuses it. The runs reach a lost number's answer only with an agent that breaks the limit.
+- The race runs use one lost number a ring, so they do not cover an answer of a lost number that meets a train of
+  freeings of other numbers in its own freeing cycle.
 - The capture check assumes that a read and a write started at the same offset are taken by the ring side in the same
-  cycle. The two sweeps agreed at both offsets, but the runs do not observe the write's cycle directly.
-- An answer offered within the 256-cycle limit cannot be held until its own number is lost, because a train of
-  freeings is at most 16 cycles long and a number is lost at a tick. The runs cover the nearest case, an answer offered
-  at the limit inside a train, and cover the skip of an offered lost number only with an agent that breaks the limit.
-- Count wrap at 65,536, a time-out on all four rings at once, and a time-out across a ring reset whose length is other
-  than 16 cycles.
-- A ring reset during a clearing write of ANSWER_CAPTURE, or during a train of freeings, and a freeing in the first
-  cycles after a ring reset.
+  cycle. The runs do not observe the write's cycle directly.
+- Count wrap at 65,536, a time-out across a ring reset whose length is other than 16 cycles, a ring reset that cuts a
+  clearing write of ANSWER_CAPTURE, and a freeing in the first cycles after a ring reset (a number cannot be lost
+  before the third tick after the reset).
+- ``event_answer_lost`` and ``event_lost_sequence`` are judged only through the two registers.

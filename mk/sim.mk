@@ -14,7 +14,9 @@ SIM_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v
 
 # Runs and their plusargs, each followed by the ring clock's period as sign-off gives it
 SIM_RUNS := workload latency conflicts partials completions enable registers \
-            ring_reset fabric_reset both_resets random_1 random_2
+            ring_reset fabric_reset both_resets random_1 random_2 \
+            timeout timeout_capture timeout_wrap timeout_bound timeout_resets timeout_all \
+            timeout_partition timeout_answer_race timeout_reset_ring timeout_reset_fabric timeout_reused
 SIM_ARGS_workload := +test=workload
 SIM_ARGS_latency := +test=latency
 SIM_ARGS_conflicts := +test=conflicts
@@ -27,6 +29,17 @@ SIM_ARGS_fabric_reset := +test=fabric_reset
 SIM_ARGS_both_resets := +test=both_resets
 SIM_ARGS_random_1 := +test=random +seed=1
 SIM_ARGS_random_2 := +test=random +seed=2
+SIM_ARGS_timeout := +test=timeout
+SIM_ARGS_timeout_capture := +test=timeout_capture
+SIM_ARGS_timeout_wrap := +test=timeout_wrap
+SIM_ARGS_timeout_bound := +test=timeout_bound
+SIM_ARGS_timeout_resets := +test=timeout_resets
+SIM_ARGS_timeout_all := +test=timeout_all
+SIM_ARGS_timeout_partition := +test=timeout_partition
+SIM_ARGS_timeout_answer_race := +test=timeout_answer_race
+SIM_ARGS_timeout_reset_ring := +test=timeout_reset_ring
+SIM_ARGS_timeout_reset_fabric := +test=timeout_reset_fabric
+SIM_ARGS_timeout_reused := +test=timeout_reused
 SIM_PERIOD := +period_ns=1
 
 # Every run again from random start states of the design. Starts 6 and 8 leave valid

@@ -168,6 +168,26 @@ module chambal_rsb_tb;
   // Directed cases
   int             response_slot_cases;
 
+  // Response of the last register access: 0 OKAY, 1 ERROR, 2 abandoned
+  int             last_response;
+
+  // Snoop transfers by ring
+  longint         copy_cycle [4][$];
+  int             copy_seq [4][$];
+
+  // Answers left waiting for partialR_ready, and freeing cycles, by ring
+  bit             answer_held [4];
+  bit [11:0]      held_data [4];
+  int             held_cycles [4];
+  int             freeing_cycles [4];
+  bit             late_answer_allowed [4];
+  longint         answer_taken [4][16];
+
+  // Cycles with partialR_ready low inside a watched stretch, by ring
+  longint         ready_watch_from [4];
+  longint         ready_watch_to [4];
+  int             ready_low_cycles [4];
+
   // Clocks, from +period_ns for the ring clock
   initial begin
     void'($value$plusargs("period_ns=%f", ring_period));
@@ -211,6 +231,13 @@ module chambal_rsb_tb;
       partial_data[r] = 0;
       snoop_count[r] = 0;
       merge_count[r] = 0;
+      answer_held[r] = 0;
+      held_cycles[r] = 0;
+      freeing_cycles[r] = 0;
+      late_answer_allowed[r] = 0;
+      ready_watch_from[r] = -1;
+      ready_watch_to[r] = -1;
+      ready_low_cycles[r] = 0;
       search_count[r] = 0;
       tag_hit_count[r] = 0;
     end
@@ -276,7 +303,16 @@ module chambal_rsb_tb;
         agents[r].accepted(c, int'(snoop_data[r][87:84]), window_end,
                            agents[r].early_pending && agents[r].early_data[11:8] == snoop_data[r][87:84]);
       model.rings[r].observe_partial(c, partial_valid[r], partial_ready[r], partial_data[r]);
-      agents[r].partial_done(partial_valid[r] && partial_ready[r]);
+      check_answer_port(r, c);
+      model.rings[r].observe_timeout(c, snoop_valid[r] && snoop_ready[r], snoop_data[r][87:84], partial_valid[r],
+                                     partial_ready[r], partial_data[r]);
+      agents[r].partial_done(partial_valid[r] && partial_ready[r], c);
+      if (partial_valid[r] && partial_ready[r])
+        answer_taken[r][partial_data[r][11:8]] = c;
+      if (snoop_valid[r] && snoop_ready[r] && ring_rst_n) begin
+        copy_cycle[r].push_back(c);
+        copy_seq[r].push_back(int'(snoop_data[r][87:84]));
+      end
 
       // Send nothing of the start state round the ring, because it holds no flits
       if (model.rings[r].start_state(c))
@@ -346,6 +382,47 @@ module chambal_rsb_tb;
     completion_ready = requester.completion_ready_now;
   end
 
+  // Judge the answer port of ring r in cycle c, before the model takes the cycle's freeing
+  function automatic void check_answer_port(int r, longint c);
+    ring_stop_ref stop;
+    int number;
+    stop = model.rings[r];
+    number = int'(partial_data[r][11:8]);
+    if (!ring_rst_n || stop.in_reset || c < stop.reset_end + stop.OPEN_DELAY) begin
+      answer_held[r] = 0;
+      return;
+    end
+
+    // Check that an answer left waiting is offered again unchanged
+    if (answer_held[r] && !(partial_valid[r] && partial_data[r] == held_data[r]))
+      check_log::error("bench", $sformatf("ring %0d: agent withdrew or changed the answer %h that was not taken", r,
+                                          held_data[r]));
+
+    // Check that a new answer to an owed copy comes within 256 cycles of its transfer
+    if (partial_valid[r] && !answer_held[r] && !late_answer_allowed[r] && stop.mirror_owed[number] &&
+        c - stop.mirror_since[number] > 256)
+      check_log::error("bench", $sformatf("ring %0d: agent offered the answer of number %0d %0d cycles after its copy",
+                                          r, number, c - stop.mirror_since[number]));
+
+    // Count the freeing cycles that the model predicts
+    if (stop.free_now)
+      freeing_cycles[r]++;
+
+    // Count cycles with ready low in a stretch that a test watches
+    if (c >= ready_watch_from[r] && c <= ready_watch_to[r] && !partial_ready[r])
+      ready_low_cycles[r]++;
+
+    // An answer offered while partialR_ready is low is not taken, and must be offered again.
+    // Since release 2.0 ready stays high in a freeing cycle, so this only follows the agent.
+    held_cycles[r] += partial_valid[r] && !partial_ready[r];
+    answer_held[r] = partial_valid[r] && !partial_ready[r];
+    held_data[r] = partial_data[r];
+  endfunction
+
+  function automatic string name_of_ring(int r);
+    return $sformatf("ring%0d", r);
+  endfunction
+
   // Free the tags of requests that a ring reset removed
   function automatic void free_lost_tags();
     for (int tag = 0; tag < 256; tag++) begin
@@ -397,6 +474,7 @@ module chambal_rsb_tb;
     bit [31:0] rdata;
     predicted = model.write_begin(check_log::cycle, addr, data, size);
     u_ahb.access(addr, 1, size, data, 2'b10, rdata, result);
+    last_response = result;
     model.write_end(check_log::cycle, result == 1);
     if (result == 2)
       return;
@@ -418,6 +496,7 @@ module chambal_rsb_tb;
     predicted = (size != 3'b010) ? 1 : model.ring_reset_response(check_log::cycle);
     value_start = model.register_value(check_log::cycle, addr, either_start);
     u_ahb.access(addr, 0, size, 0, 2'b10, value, result);
+    last_response = result;
     if (settle)
       ring_cycles(12);
     if (result == 2)
@@ -431,7 +510,8 @@ module chambal_rsb_tb;
       return;
     value_end = model.register_value(check_log::cycle, addr, either_end);
     match = ((value ^ value_start) & ~either_start) == 0 || ((value ^ value_end) & ~either_end) == 0;
-    if (!match && addr >= 12'h100 && addr < 12'h180 && addr[4:0] != 5'h1c)
+    if (!match && ((addr >= 12'h100 && addr < 12'h180 && addr[4:0] != 5'h1c) ||
+                   (addr >= 12'h180 && addr < 12'h200 && addr[4:0] == 5'h00)))
       match = 16'(value - value_start) <= 16'(value_end - value_start) && value[31:16] == 0;
     if (!match)
       check_log::error("ahb", $sformatf("register %h read %h, expected %h (or %h)", addr, value,
@@ -1913,6 +1993,1225 @@ module chambal_rsb_tb;
     end
   endtask
 
+  // Answer time-out
+
+  function automatic bit [11:0] lost_address(int r);
+    return 12'h180 + 12'(32 * r);
+  endfunction
+
+  function automatic bit [11:0] capture_address(int r);
+    return 12'h184 + 12'(32 * r);
+  endfunction
+
+  function automatic bit [11:0] discarded_address(int r);
+    return 12'h110 + 12'(32 * r);
+  endfunction
+
+  // Read a register, judged by the model and against a value the test states
+  task automatic expect_register(bit [11:0] addr, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(addr, value, 3'b010, 0);
+    $display("[%0d] %s reads %h", cycle, what, value);
+    if (value != expected)
+      check_log::error("bench", $sformatf("%s reads %h, expected %h", what, value, expected));
+  endtask
+
+  // Agents that take every copy and answer in time
+  task automatic timeout_agents();
+    for (int r = 0; r < 4; r++) begin
+      // Start each time-out test with no withheld answer or freeing on record
+      agents[r].silent = 0;
+      agents[r].withhold_next = 0;
+      agents[r].withheld_seq.delete();
+      agents[r].withheld_cycle.delete();
+      agents[r].offering = 0;
+      agents[r].answer_after = -1;
+      agents[r].stall_after_withheld = -1;
+      model.rings[r].freed_cycle.delete();
+      late_answer_allowed[r] = 0;
+      agents[r].ready_percent = 100;
+      agents[r].delay_max = 2;
+      agents[r].early_percent = 0;
+      links[r].hit_percent = 5;
+    end
+  endtask
+
+  task automatic wait_withheld(int r, int count, int limit = 600);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (agents[r].withheld_seq.size() >= count)
+        return;
+      ring_cycles(1);
+    end
+    check_log::error("bench", $sformatf("ring %0d: only %0d of %0d copies withheld", r,
+                                        agents[r].withheld_seq.size(), count));
+  endtask
+
+  task automatic wait_copies(int r, int count, int limit = 600);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (agents[r].accepted_copies >= count)
+        return;
+      ring_cycles(1);
+    end
+    check_log::error("bench", $sformatf("ring %0d: only %0d of %0d copies taken", r, agents[r].accepted_copies,
+                                        count));
+  endtask
+
+  // Wait until the model has freed count more numbers on ring r
+  task automatic wait_freed(int r, int count, int limit = 800);
+    int target;
+    target = model.rings[r].freed_cycle.size() + count;
+    for (int waited = 0; waited < limit; waited++) begin
+      if (model.rings[r].freed_cycle.size() >= target)
+        return;
+      ring_cycles(1);
+    end
+    check_log::error("bench", $sformatf("ring %0d: %0d numbers freed, %0d expected", r,
+                                        model.rings[r].freed_cycle.size(), target));
+  endtask
+
+  // First snoop transfer on ring r from cycle from, or -1
+  function automatic longint first_copy_after(int r, longint from);
+    for (int i = 0; i < copy_cycle[r].size(); i++)
+      if (copy_cycle[r][i] >= from)
+        return copy_cycle[r][i];
+    return -1;
+  endfunction
+
+  task automatic wait_copy_after(int r, longint from, int limit, output longint found);
+    found = -1;
+    for (int waited = 0; waited < limit && found < 0; waited++) begin
+      ring_cycles(1);
+      found = first_copy_after(r, from);
+    end
+    if (found < 0)
+      check_log::error("bench", $sformatf("ring %0d: no snoop copy from cycle %0d within %0d cycles", r, from, limit));
+  endtask
+
+  function automatic int count_lost(int r);
+    int count;
+    count = 0;
+    for (int number = 0; number < 16; number++)
+      count += model.rings[r].mirror_owed[number] && model.rings[r].mirror_age[number] == 3;
+    return count;
+  endfunction
+
+  // The agent keeps one copy's answer. Once the number is freed it sends the stale answer,
+  // which must be discarded, and the next copy with that number gets its own answer.
+  task automatic stale_answer(int r);
+    int number;
+    longint taken;
+    longint freed;
+    longint reused;
+    bit [31:0] lost;
+    bit [31:0] discarded;
+    bit [31:0] merged;
+    ring_slot slot;
+    check_log::note($sformatf("ring %0d: one answer withheld, then sent after its time-out", r));
+    reg_read(lost_address(r), lost, 3'b010, 0);
+    links[r].fill_percent = 60;
+    agents[r].withhold_next = 1;
+    wait_withheld(r, agents[r].withheld_seq.size() + 1);
+    number = agents[r].withheld_seq[$];
+    taken = agents[r].withheld_cycle[$];
+    wait_copies(r, agents[r].accepted_copies + 5);
+    links[r].fill_percent = 0;
+
+    // Let the time-out free the number while the ring carries no copies
+    wait_freed(r, 1, 600);
+    freed = model.rings[r].freed_cycle[$];
+    $display("[%0d] ring %0d: number %0d taken in cycle %0d, freed in cycle %0d (%0d cycles)", cycle, r, number,
+             taken, freed, freed - taken);
+    ring_cycles(20);
+    expect_register(lost_address(r), lost + 1, $sformatf("ANSWERS_LOST(%0d)", r));
+    reg_read(discarded_address(r), discarded, 3'b010, 0);
+
+    // Send the stale answer before the number is used again
+    agents[r].schedule(cycle + 2, {4'(number), 8'h5a});
+    ring_cycles(20);
+    if (first_copy_after(r, freed) >= 0)
+      check_log::error("bench", $sformatf("ring %0d: a copy was made before the stale answer", r));
+    expect_register(discarded_address(r), discarded + 1, $sformatf("PARTIALS_DISCARDED(%0d)", r));
+    expect_register(lost_address(r), lost + 1, $sformatf("ANSWERS_LOST(%0d)", r));
+
+    // The next copy with the number must get its own answer
+    links[r].fill_percent = 60;
+    reused = -1;
+    for (int waited = 0; waited < 400 && reused < 0; waited++) begin
+      ring_cycles(1);
+      for (int i = 0; i < copy_cycle[r].size(); i++)
+        if (copy_cycle[r][i] > freed && copy_seq[r][i] == number) begin
+          reused = copy_cycle[r][i];
+          break;
+        end
+    end
+    ring_cycles(2);
+    slot = null;
+    foreach (model.rings[r].slots[t])
+      if (model.rings[r].slots[t].accepted && model.rings[r].slots[t].accept_cycle == reused)
+        slot = model.rings[r].slots[t];
+    if (reused < 0 || slot == null) begin
+      check_log::error("bench", $sformatf("ring %0d: number %0d not used again", r, number));
+      return;
+    end
+    ring_cycles(20);
+    merged = response_out(r, slot.cycle);
+    $display("[%0d] ring %0d: number %0d used again in cycle %0d, response %h", cycle, r, number, reused, merged);
+    if (!slot.answered || !merged[8 + die] || merged[12])
+      check_log::error("bench", $sformatf("ring %0d: copy that reused number %0d was not merged with its own answer (%h)",
+                                          r, number, merged));
+  endtask
+
+  // An agent stops answering in mid-traffic and recovers. Requests are merged as missed until
+  // the time-out frees its numbers, the count and the capture are read and cleared.
+  task automatic run_timeout();
+    longint oldest;
+    longint newest;
+    longint first;
+    int missed;
+    int copies;
+    start_up(1, 64);
+    timeout_agents();
+    set_fill(60);
+    requester.request_percent = 10;
+    ring_cycles(300);
+
+    check_log::note("ring 0 agent stops answering");
+    agents[0].silent = 1;
+    wait_withheld(0, 16, 400);
+    ring_cycles(20);
+    agents[0].silent = 0;
+    oldest = agents[0].withheld_cycle[0];
+    newest = agents[0].withheld_cycle[15];
+    $display("[%0d] ring 0: 16 copies taken without answer in cycles %0d to %0d, counter held at %0d", cycle, oldest,
+             newest, agents[0].withheld_seq[0]);
+
+    // Copies resume only once the oldest number is freed
+    wait_copy_after(0, newest + 1, 700, first);
+    $display("[%0d] ring 0: first copy after the stop in cycle %0d, %0d cycles after the oldest was taken", cycle,
+             first, first - oldest);
+    if (first >= 0 && first < oldest + 259 + 2)
+      check_log::error("bench", $sformatf("ring 0: copy in cycle %0d, before the oldest number could be freed", first));
+    if (first > newest + 401 + 2 + 20)
+      check_log::error("bench", $sformatf("ring 0: copies held until cycle %0d", first));
+    wait_freed(0, 16 - model.rings[0].freed_cycle.size(), 400);
+    ring_cycles(20);
+    $display("[%0d] ring 0: numbers freed in cycles %0d to %0d, %0d cycles with an answer not taken", cycle,
+             model.rings[0].freed_cycle[0], model.rings[0].freed_cycle[15], held_cycles[0]);
+    if (model.rings[0].freed_cycle[15] - model.rings[0].freed_cycle[0] > 15 + 128)
+      check_log::error("bench", "ring 0: freeings of one tick not in consecutive cycles");
+
+    check_log::note("ring 0 count and capture");
+    expect_register(lost_address(0), 16, "ANSWERS_LOST(0)");
+    expect_register(capture_address(0), {27'b0, 4'(model.rings[0].freed_number[0]), 1'b1}, "ANSWER_CAPTURE(0)");
+    check_register(discarded_address(0));
+    reg_write(capture_address(0), 32'h0);
+    expect_register(capture_address(0), {27'b0, 4'(model.rings[0].freed_number[0]), 1'b1}, "ANSWER_CAPTURE(0)");
+    reg_write(capture_address(0), 32'hffff_fffe);
+    expect_register(capture_address(0), {27'b0, 4'(model.rings[0].freed_number[0]), 1'b1}, "ANSWER_CAPTURE(0)");
+    reg_write(capture_address(0), 32'h1);
+    expect_register(capture_address(0), 0, "ANSWER_CAPTURE(0)");
+    reg_write(lost_address(0), 32'hffff_ffff);
+    expect_register(lost_address(0), 16, "ANSWERS_LOST(0)");
+    expect_register(lost_address(0) + 12'h8, 0, "word 0x188");
+
+    // Merge normally after the time-out
+    check_log::note("ring 0 merges normally");
+    missed = model.rings[0].snoops_missed;
+    copies = agents[0].accepted_copies;
+    ring_cycles(300);
+    if (model.rings[0].snoops_missed != missed || agents[0].accepted_copies < copies + 100)
+      check_log::error("bench", $sformatf("ring 0: %0d requests missed and %0d copies taken after the time-out",
+                                          model.rings[0].snoops_missed - missed, agents[0].accepted_copies - copies));
+
+    stale_answer(1);
+    set_fill(40);
+    ring_cycles(100);
+  endtask
+
+  // Leave 15 copies unanswered on rings 2 and 3 just after a tick, so that they are lost at one
+  // tick and freed in a train of 15 cycles. The sixteenth copy is taken in a chosen cycle and
+  // answered exactly 256 cycles later, inside the train.
+  task automatic capture_train(output longint lost_tick, output longint taken [4]);
+    longint tick;
+    int offer [4];
+    int base [4];
+    tick = model.rings[2].next_tick(cycle);
+    while (cycle < tick + 2)
+      ring_cycles(1);
+    lost_tick = tick + 3 * 128;
+
+    // Take the sixteenth copy so that its answer is offered in the first and in the 14th cycle of the train
+    offer[2] = 2;
+    offer[3] = 15;
+    for (int r = 2; r < 4; r++) begin
+      taken[r] = lost_tick + offer[r] - 256;
+      base[r] = agents[r].withheld_seq.size();
+      agents[r].withhold_next = 15;
+      agents[r].stall_after_withheld = taken[r] - 1;
+      links[r].fill_percent = 100;
+    end
+    wait_withheld(2, base[2] + 15, 60);
+    wait_withheld(3, base[3] + 15, 60);
+    set_fill(0);
+    ring_cycles(20);
+    for (int r = 2; r < 4; r++)
+      if (agents[r].withheld_cycle[$] >= tick + 128)
+        check_log::error("bench", $sformatf("ring %0d: copies not taken between two ticks", r));
+    for (int r = 2; r < 4; r++)
+      agents[r].answer_after = 256;
+    while (cycle < taken[2] - 30)
+      ring_cycles(1);
+    set_fill(100);
+    while (cycle < taken[3] + 2)
+      ring_cycles(1);
+    set_fill(0);
+    for (int r = 2; r < 4; r++)
+      if (copy_cycle[r][$] != taken[r])
+        check_log::error("bench", $sformatf("ring %0d: sixteenth copy taken in cycle %0d, not %0d", r,
+                                            copy_cycle[r][$], taken[r]));
+  endtask
+
+  // The answer given 256 cycles after its copy was taken at once, although a freeing of another
+  // number fell in that cycle, and was discarded as late
+  task automatic check_answer_at_limit(int r, longint lost_tick, longint taken);
+    int number;
+    longint answered;
+    number = copy_seq[r][$];
+    answered = answer_taken[r][number];
+    $display("[%0d] ring %0d: copy %0d taken in cycle %0d, answer offered in cycle %0d and taken in cycle %0d", cycle,
+             r, number, taken, taken + 256, answered);
+    if (answered != taken + 256)
+      check_log::error("bench", $sformatf("ring %0d: answer offered in cycle %0d taken in cycle %0d", r, taken + 256,
+                                          answered));
+    foreach (model.rings[r].freed_number[i])
+      if (model.rings[r].freed_number[i] == number && model.rings[r].freed_since[i] == taken)
+        check_log::error("bench", $sformatf("ring %0d: number %0d freed by the time-out although answered", r,
+                                            number));
+  endtask
+
+  // Freeings in consecutive cycles across a read of ANSWERS_LOST(2) and across a clearing write of
+  // ANSWER_CAPTURE(3). The read shows the cycle in which the ring side takes an access started at a
+  // given offset from the tick, and the clear started at the same offset must keep the number freed
+  // in that cycle, because the capture wins over the clear.
+  task automatic run_timeout_capture();
+    longint lost_tick;
+    longint taken [4];
+    longint start;
+    int sample [2];
+    int first_freed;
+    int count;
+    int held;
+    bit [31:0] value;
+    bit [31:0] discarded [4];
+    start_up(2, 64);
+    timeout_agents();
+    set_fill(40);
+    ring_cycles(200);
+    set_fill(0);
+    ring_cycles(20);
+    count = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      int offset;
+      offset = (trial < 2) ? 0 : 4;
+      check_log::note($sformatf("train %0d: 15 numbers lost on rings 2 and 3, %s at offset %0d", trial,
+                                trial % 2 ? "clear of ANSWER_CAPTURE(3)" : "read of ANSWERS_LOST(2)", offset));
+      for (int r = 2; r < 4; r++)
+        reg_read(discarded_address(r), discarded[r], 3'b010, 0);
+      capture_train(lost_tick, taken);
+      if (count_lost(2) != 0 || count_lost(3) != 0)
+        check_log::error("bench", "rings 2 and 3: numbers lost before their tick");
+      first_freed = model.rings[3].freed_cycle.size();
+      held = held_cycles[2] + held_cycles[3];
+      while (cycle < lost_tick + offset)
+        ring_cycles(1);
+      start = cycle;
+      if (trial % 2 == 0) begin
+        reg_read(lost_address(2), value, 3'b010, 0);
+        sample[trial / 2] = int'(value) - count;
+        $display("[%0d] ANSWERS_LOST(2) read %0d in an access started in cycle %0d, so taken in cycle %0d", cycle,
+                 value, start, lost_tick + 2 + sample[trial / 2]);
+        if (value - count < 1 || value - count > 14)
+          check_log::error("bench", $sformatf("read of ANSWERS_LOST(2) at offset %0d not inside the train", offset));
+      end else begin
+        int kept;
+        int expected;
+        reg_write(capture_address(3), 32'h1);
+        ring_cycles(20);
+        reg_read(capture_address(3), value, 3'b010, 0);
+        expected = sample[trial / 2];
+        kept = -1;
+        for (int i = first_freed; i < model.rings[3].freed_cycle.size(); i++)
+          if (value[0] && model.rings[3].freed_number[i] == int'(value[4:1]))
+            kept = int'(model.rings[3].freed_cycle[i] - lost_tick - 2);
+        $display("[%0d] ANSWER_CAPTURE(3) reads %h after a clear started in cycle %0d: freeing %0d of the train kept, %0d expected",
+                 cycle, value, start, kept, expected);
+        if (kept != expected)
+          check_log::error("bench", $sformatf("clear of ANSWER_CAPTURE(3) kept freeing %0d of the train, not %0d (the one in its cycle)",
+                                              kept, expected));
+      end
+      ring_cycles(30);
+      count += 15;
+      for (int r = 2; r < 4; r++)
+        check_answer_at_limit(r, lost_tick, taken[r]);
+      $display("[%0d] rings 2 and 3: %0d cycles with an answer not taken", cycle,
+               held_cycles[2] + held_cycles[3] - held);
+      expect_register(lost_address(2), count, "ANSWERS_LOST(2)");
+      expect_register(lost_address(3), count, "ANSWERS_LOST(3)");
+      for (int r = 2; r < 4; r++)
+        expect_register(discarded_address(r), discarded[r] + 1, $sformatf("PARTIALS_DISCARDED(%0d)", r));
+    end
+    if (sample[1] - sample[0] != 4)
+      check_log::error("bench", $sformatf("reads at offsets 0 and 4 taken %0d cycles apart", sample[1] - sample[0]));
+    set_fill(40);
+    ring_cycles(200);
+  endtask
+
+  // Withhold all 16 numbers between two ticks. They are lost at one tick and freed one per
+  // cycle from the lowest, so the copy of the oldest number shows the order.
+  task automatic wrap_ring(int r, output longint expected, output longint lost_tick);
+    longint tick;
+    int oldest;
+    tick = model.rings[r].next_tick(cycle);
+    while (cycle < tick + 2)
+      ring_cycles(1);
+    links[r].fill_percent = 100;
+    agents[r].silent = 1;
+    wait_withheld(r, 16, 100);
+    links[r].fill_percent = 0;
+    agents[r].silent = 0;
+    oldest = agents[r].withheld_seq[0];
+    if (agents[r].withheld_cycle[15] >= tick + 128)
+      check_log::error("bench", $sformatf("ring %0d: copies not taken between two ticks", r));
+    lost_tick = tick + 3 * 128;
+    expected = lost_tick + 2 + oldest + 2;
+    $display("[%0d] ring %0d: 16 copies taken in cycles %0d to %0d, numbers lost at the tick of cycle %0d, oldest %0d",
+             cycle, r, agents[r].withheld_cycle[0], agents[r].withheld_cycle[15], lost_tick, oldest);
+  endtask
+
+  task automatic run_timeout_wrap();
+    longint expected [4];
+    longint lost_tick [4];
+    longint first;
+    int cancelled;
+    int rank;
+    int lowest;
+    start_up(3, 64);
+    timeout_agents();
+    set_fill(50);
+    ring_cycles(200 + $urandom_range(0, 40));
+    set_fill(0);
+    ring_cycles(20);
+
+    check_log::note("16 numbers owed on rings 0 and 1");
+    wrap_ring(0, expected[0], lost_tick[0]);
+    ring_cycles(7);
+    wrap_ring(1, expected[1], lost_tick[1]);
+
+    // On ring 1 the agent offers, in the first freeing cycle, the answer of a lost number that the
+    // train has not reached. The offer breaks the 256-cycle limit on purpose. The answer is taken
+    // at once and frees its number, which the train then skips. Only when that number is the next
+    // one that the unit chooses in the answer's cycle does the train spend a cycle on it.
+    cancelled = (agents[1].withheld_seq[0] + 8) % 16;
+    if (cancelled == 0)
+      cancelled = (agents[1].withheld_seq[0] + 9) % 16;
+    late_answer_allowed[1] = 1;
+    agents[1].offer_seq = 4'(cancelled);
+    agents[1].offer_answer = 8'h3c;
+    agents[1].offer_from = lost_tick[1] + 2;
+    rank = 0;
+    for (int number = 0; number < agents[1].withheld_seq[0]; number++)
+      if (number != cancelled)
+        rank++;
+    if (cancelled == 1 && agents[1].withheld_seq[0] > 1)
+      rank++;
+    expected[1] = lost_tick[1] + 2 + rank + 2;
+
+    // Traffic returns before the loss
+    set_fill(100);
+    for (int r = 0; r < 2; r++) begin
+      wait_copy_after(r, agents[r].withheld_cycle[15] + 1, 600, first);
+      $display("[%0d] ring %0d: first copy after the wrap in cycle %0d, expected %0d", cycle, r, first, expected[r]);
+      if (first != expected[r])
+        check_log::error("bench", $sformatf("ring %0d: first copy in cycle %0d, expected %0d", r, first, expected[r]));
+    end
+    ring_cycles(60);
+    late_answer_allowed[1] = 0;
+    $display("[%0d] ring 1: answer of lost number %0d offered in cycle %0d, taken in cycle %0d", cycle, cancelled,
+             lost_tick[1] + 2, agents[1].offer_taken);
+    if (agents[1].offer_taken != lost_tick[1] + 2)
+      check_log::error("bench", $sformatf("ring 1: answer of number %0d taken in cycle %0d, expected %0d",
+                                          cancelled, agents[1].offer_taken, lost_tick[1] + 2));
+    foreach (model.rings[1].freed_number[i])
+      if (model.rings[1].freed_number[i] == cancelled)
+        check_log::error("bench", $sformatf("ring 1: number %0d freed by the time-out while its answer was offered",
+                                            cancelled));
+    set_fill(40);
+    ring_cycles(100);
+
+    check_log::note("counts after the wrap");
+    expect_register(lost_address(0), 16, "ANSWERS_LOST(0)");
+    expect_register(capture_address(0), 32'h1, "ANSWER_CAPTURE(0)");
+    expect_register(lost_address(1), 15, "ANSWERS_LOST(1)");
+    lowest = (cancelled == 0) ? 1 : 0;
+    expect_register(capture_address(1), {27'b0, 4'(lowest), 1'b1}, "ANSWER_CAPTURE(1)");
+    check_register(discarded_address(0));
+    check_register(discarded_address(1));
+  endtask
+
+  // A copy taken in a chosen cycle and never answered, with every slot of the ring full so
+  // that the copy after the freeing shows its cycle
+  task automatic bound_case(int r, longint taken, int expected);
+    longint first;
+    int freed;
+    agents[r].stall_from = cycle + 2;
+    agents[r].stall_to = taken - 1;
+    while (cycle < taken - 3)
+      ring_cycles(1);
+    agents[r].withhold_next = 1;
+    wait_withheld(r, agents[r].withheld_seq.size() + 1, 20);
+    if (agents[r].withheld_cycle[$] != taken)
+      check_log::error("bench", $sformatf("ring %0d: copy taken in cycle %0d, not %0d", r, agents[r].withheld_cycle[$],
+                                          taken));
+    wait_copy_after(r, taken + 30, 600, first);
+    freed = int'(first - 2 - agents[r].withheld_cycle[$]);
+    $display("[%0d] ring %0d: copy taken in cycle %0d (next tick %0d), freed %0d cycles later, expected %0d", cycle,
+             r, taken, model.rings[r].next_tick(taken), freed, expected);
+    if (freed < 259 || freed > 386 || (expected > 0 && freed != expected))
+      check_log::error("bench", $sformatf("ring %0d: number freed %0d cycles after its copy was taken", r, freed));
+  endtask
+
+  // The bound of the time-out, and time-outs on a disabled and a draining ring
+  task automatic run_timeout_bound();
+    longint tick;
+    start_up(0, 64);
+    timeout_agents();
+    set_fill(30);
+    links[0].fill_percent = 100;
+    ring_cycles(100);
+
+    check_log::note("ring 0 time-out bound");
+    tick = model.rings[0].next_tick(cycle + 40);
+    bound_case(0, tick, 386);
+    tick = model.rings[0].next_tick(cycle + 40);
+    bound_case(0, tick - 1, 259);
+    tick = model.rings[0].next_tick(cycle + 40);
+    bound_case(0, tick + 50, 386 - 50);
+
+    // Withhold one answer on rings 2 and 3, then disable both and re-enable ring 3 with a long drain
+    check_log::note("time-outs on a disabled and a draining ring");
+    for (int r = 2; r < 4; r++) begin
+      links[r].fill_percent = 60;
+      agents[r].withhold_next = 1;
+    end
+    wait_withheld(2, 1);
+    wait_withheld(3, 1);
+    links[2].fill_percent = 30;
+    reg_write(CONTROL, {20'b0, 4'b0011, 6'b0, die});
+    reg_write(DRAIN_CYCLES, 800);
+    reg_write(CONTROL, {20'b0, 4'b1011, 6'b0, die});
+    ring_cycles(20);
+    check_register(STATUS);
+    for (int waited = 0; waited < 600 && (model.rings[2].freed_cycle.size() == 0 ||
+                                          model.rings[3].freed_cycle.size() == 0); waited++)
+      ring_cycles(1);
+    if (model.rings[2].freed_cycle.size() != 1 || model.rings[3].freed_cycle.size() != 1)
+      check_log::error("bench", "rings 2 and 3: withheld numbers not freed");
+    else if (model.rings[3].drain_state(model.rings[3].freed_cycle[0]) != 1)
+      check_log::error("bench", "ring 3 was not draining at its time-out");
+    ring_cycles(20);
+    check_register(STATUS);
+    expect_register(lost_address(2), 1, "ANSWERS_LOST(2)");
+    expect_register(capture_address(2), {27'b0, 4'(agents[2].withheld_seq[0]), 1'b1}, "ANSWER_CAPTURE(2)");
+    expect_register(lost_address(3), 1, "ANSWERS_LOST(3)");
+    expect_register(capture_address(3), {27'b0, 4'(agents[3].withheld_seq[0]), 1'b1}, "ANSWER_CAPTURE(3)");
+    reg_write(DRAIN_CYCLES, 64);
+    reg_write(CONTROL, {20'b0, 4'b1111, 6'b0, die});
+    ring_cycles(300);
+  endtask
+
+  // Each reset alone in the middle of a time-out
+  task automatic run_timeout_resets();
+    bit [31:0] rdata;
+    int result;
+    int copies;
+    longint lost_tick;
+    longint asserted;
+    start_up(1, 64);
+    timeout_agents();
+    set_fill(50);
+    ring_cycles(200);
+
+    // Ring reset while 16 numbers age on ring 3
+    check_log::note("ring reset in the middle of a time-out");
+    agents[3].silent = 1;
+    wait_withheld(3, 16, 200);
+    agents[3].silent = 0;
+    ring_cycles(200);
+    $display("[%0d] ring 3: %0d numbers owed, oldest age %0d", cycle, model.rings[3].owed_in_mirror(),
+             model.rings[3].mirror_age[agents[3].withheld_seq[0]]);
+    fork
+      pulse_ring_reset(16);
+      begin
+        @(posedge ring_clk iff ring_rst_n === 1'b0);
+        @(posedge ring_clk iff ring_rst_n === 1'b1);
+        access_after_reset();
+      end
+    join
+    ring_cycles(20);
+    expect_register(lost_address(3), 0, "ANSWERS_LOST(3)");
+    expect_register(capture_address(3), 0, "ANSWER_CAPTURE(3)");
+    configure(1, 4'hf, 64);
+    copies = agents[3].accepted_copies;
+    ring_cycles(500);
+    expect_register(lost_address(3), 0, "ANSWERS_LOST(3)");
+    if (agents[3].accepted_copies < copies + 100)
+      check_log::error("bench", $sformatf("ring 3: only %0d copies after the ring reset", agents[3].accepted_copies - copies));
+
+    // Fabric reset across the freeing of one number on ring 1
+    check_log::note("fabric reset in the middle of a time-out");
+    agents[1].withhold_next = 1;
+    wait_withheld(1, 1);
+    lost_tick = model.rings[1].loss_tick(agents[1].withheld_seq[0], cycle);
+    while (cycle < lost_tick - 40)
+      ring_cycles(1);
+    links[1].fill_percent = 0;
+    while (cycle < lost_tick - 6)
+      ring_cycles(1);
+    asserted = cycle;
+    pulse_fab_reset(8);
+    if (model.rings[1].freed_cycle.size() != 1 || model.rings[1].freed_cycle[0] < asserted ||
+        model.rings[1].freed_cycle[0] > cycle)
+      check_log::error("bench", "ring 1: the freeing did not fall inside the fabric reset");
+
+    // Read the count in the first cycle that the slave takes
+    @(posedge fab_clk);
+    u_ahb.access(lost_address(1), 0, 3'b010, 32'h0, 2'b10, rdata, result);
+    $display("[%0d] first access after the fabric reset: ANSWERS_LOST(1) reads %h (%s)", cycle, rdata,
+             result ? "ERROR" : "OKAY");
+    if (result != 0 || rdata != 1)
+      check_log::error("ahb", $sformatf("ANSWERS_LOST(1) read %h (%s) in the first access after the fabric reset",
+                                        rdata, result ? "ERROR" : "OKAY"));
+    expect_register(capture_address(1), {27'b0, 4'(agents[1].withheld_seq[0]), 1'b1}, "ANSWER_CAPTURE(1)");
+    set_fill(40);
+    ring_cycles(200);
+  endtask
+
+  // Time-out in the partition
+
+  // Freeing cycle of a lone lost number whose copy was taken in cycle taken: two cycles after
+  // the third tick that follows the transfer
+  function automatic longint freeing_due(int r, longint taken);
+    longint tick;
+    tick = taken;
+    for (int count = 0; count < 3; count++)
+      tick = model.rings[r].next_tick(tick + 1);
+    return tick + 2;
+  endfunction
+
+  function automatic ring_slot copy_slot(int r, longint taken);
+    foreach (model.rings[r].slots[t])
+      if (model.rings[r].slots[t].accepted && model.rings[r].slots[t].accept_cycle == taken)
+        return model.rings[r].slots[t];
+    return null;
+  endfunction
+
+  function automatic int copy_number(int r, longint taken);
+    for (int i = copy_cycle[r].size() - 1; i >= 0; i--)
+      if (copy_cycle[r][i] == taken)
+        return copy_seq[r][i];
+    return -1;
+  endfunction
+
+  // Put one foreign flit on ring r so that its copy is on the pins in cycle at
+  function automatic void put_foreign(int r, longint at);
+    bit [95:0] flit;
+    flit = foreign_flit(line_on(r), die + 2'd1, 2'd0);
+    void'(links[r].put(at - model.rings[r].copy_delay, flit, fresh_response(flit)));
+  endfunction
+
+  // Check that the copy taken on ring r in cycle taken was merged with an answer in time
+  task automatic check_merged(int r, longint taken, string what, input int answer = -1);
+    ring_slot slot;
+    bit [31:0] merged;
+    slot = copy_slot(r, taken);
+    if (slot == null) begin
+      check_log::error("bench", $sformatf("ring %0d: no copy taken in cycle %0d (%s)", r, taken, what));
+      return;
+    end
+    merged = response_out(r, slot.cycle);
+    $display("[%0d] ring %0d: %s, copy taken in cycle %0d, response %h", cycle, r, what, taken, merged);
+    if (!slot.answered || !merged[8 + die] || merged[12])
+      check_log::error("bench", $sformatf("ring %0d: %s not merged as answered (%h)", r, what, merged));
+    if (answer >= 0 && merged[7:0] != 8'(answer))
+      check_log::error("bench", $sformatf("ring %0d: %s merged answer %h, expected %h", r, what, merged[7:0],
+                                          8'(answer)));
+  endtask
+
+  // One copy on each ring of the mask, taken in the cycle that at gives, whose answer is withheld.
+  // The rings carry no other traffic meanwhile.
+  task automatic lone_copies(bit [3:0] mask, longint at [4], output int number [4]);
+    longint last;
+    int base [4];
+    last = cycle;
+    for (int r = 0; r < 4; r++) begin
+      number[r] = -1;
+      if (!mask[r])
+        continue;
+      links[r].fill_percent = 0;
+      base[r] = copy_cycle[r].size();
+      agents[r].withhold_next = 1;
+      put_foreign(r, at[r]);
+      if (at[r] > last)
+        last = at[r];
+    end
+    while (cycle < last + 4)
+      ring_cycles(1);
+    for (int r = 0; r < 4; r++) begin
+      if (!mask[r])
+        continue;
+      if (copy_cycle[r].size() != base[r] + 1 || copy_cycle[r][$] != at[r]) begin
+        check_log::error("bench", $sformatf("ring %0d: lone copy not taken in cycle %0d", r, at[r]));
+        agents[r].withhold_next = 0;
+        continue;
+      end
+      number[r] = copy_seq[r][$];
+      $display("[%0d] ring %0d: copy %0d taken in cycle %0d and never answered, freeing due in cycle %0d", cycle,
+               r, number[r], at[r], freeing_due(r, at[r]));
+    end
+  endtask
+
+  // Take 15 more copies on ring r, each answered in time, so that the counter comes back to the
+  // withheld number and waits there
+  task automatic wrap_counter(int r);
+    int target;
+    target = agents[r].accepted_copies + 15;
+    links[r].fill_percent = 100;
+    for (int waited = 0; waited < 100 && agents[r].accepted_copies < target; waited++)
+      ring_cycles(1);
+    links[r].fill_percent = 0;
+    ring_cycles(10);
+    if (agents[r].accepted_copies != target)
+      check_log::error("bench", $sformatf("ring %0d: %0d copies taken after the withheld one, not 15", r,
+                                          15 + agents[r].accepted_copies - target));
+  endtask
+
+  // Fill ring r from shortly before the due freeing. The counter waits at the withheld number,
+  // so the first copy after the freeing takes that number two cycles after the freeing. The
+  // agent answers that copy in time, and its request must merge the answer.
+  task automatic reuse_after_freeing(int r, longint taken, int number, output longint freed);
+    longint due;
+    longint from;
+    longint first;
+    int reused;
+    freed = -1;
+    due = freeing_due(r, taken);
+    while (cycle < due - 20)
+      ring_cycles(1);
+    from = cycle;
+    links[r].fill_percent = 100;
+    wait_copy_after(r, from, 450, first);
+    links[r].fill_percent = 0;
+    if (first < 0)
+      return;
+    freed = first - 2;
+    reused = copy_number(r, first);
+    $display("[%0d] ring %0d: number %0d freed in cycle %0d, %0d cycles after its copy (due in cycle %0d)", cycle, r,
+             number, freed, freed - taken, due);
+    if (freed - taken < 259 || freed - taken > 401)
+      check_log::error("bench", $sformatf("ring %0d: number freed %0d cycles after its copy, outside 259 to 401", r,
+                                          freed - taken));
+    if (freed != due)
+      check_log::error("bench", $sformatf("ring %0d: number freed in cycle %0d, due in cycle %0d", r, freed, due));
+    if (reused != number)
+      check_log::error("bench", $sformatf("ring %0d: first copy after the freeing has number %0d, not %0d", r,
+                                          reused, number));
+    ring_cycles(20);
+    check_merged(r, first, $sformatf("copy that reuses number %0d", number));
+  endtask
+
+  task automatic reuse_on_all_rings(longint taken [4], int number [4], output longint freed [4]);
+    fork
+      wrap_counter(0);
+      wrap_counter(1);
+      wrap_counter(2);
+      wrap_counter(3);
+    join
+    fork
+      reuse_after_freeing(0, taken[0], number[0], freed[0]);
+      reuse_after_freeing(1, taken[1], number[1], freed[1]);
+      reuse_after_freeing(2, taken[2], number[2], freed[2]);
+      reuse_after_freeing(3, taken[3], number[3], freed[3]);
+    join
+  endtask
+
+  // A copy taken and never answered is freed by the partition, counted and captured, and its
+  // number serves a later copy. The copies are taken in the cycle of a tick, in the cycle
+  // before one, and 50 and 100 cycles after one, so the freeings fall 386, 259, 336 and 286
+  // cycles after them.
+  task automatic run_timeout_partition();
+    longint tick;
+    longint taken [4];
+    longint freed [4];
+    int number [4];
+    int offset [4];
+    bit [31:0] lost [4];
+    bit [31:0] discarded [4];
+    start_up(2, 64);
+    timeout_agents();
+    set_fill(40);
+    ring_cycles(200);
+    set_fill(0);
+    ring_cycles(30);
+
+    // Note the counts and clear the captures
+    check_log::note("counts before the time-out, captures cleared");
+    for (int r = 0; r < 4; r++) begin
+      reg_read(lost_address(r), lost[r], 3'b010, 0);
+      reg_read(discarded_address(r), discarded[r], 3'b010, 0);
+      reg_write(capture_address(r), 32'h1);
+      expect_register(capture_address(r), 0, $sformatf("ANSWER_CAPTURE(%0d)", r));
+    end
+
+    // Take one copy a ring and never answer it
+    check_log::note("one copy a ring taken and never answered");
+    offset = '{0, -1, 50, 100};
+    tick = model.rings[0].next_tick(cycle + 20);
+    for (int r = 0; r < 4; r++) begin
+      taken[r] = tick + offset[r];
+      ready_watch_from[r] = taken[r];
+      ready_watch_to[r] = freeing_due(r, taken[r]) + 10;
+      ready_low_cycles[r] = 0;
+    end
+    lone_copies(4'hf, taken, number);
+    reuse_on_all_rings(taken, number, freed);
+    ring_cycles(20);
+
+    // Check the registers and the answer port
+    check_log::note("counts and captures after the freeings");
+    for (int r = 0; r < 4; r++) begin
+      $display("[%0d] ring %0d: partialR_ready low in %0d of the cycles from the copy to 10 after the freeing", cycle,
+               r, ready_low_cycles[r]);
+      if (ready_low_cycles[r] != 0)
+        check_log::error("bench", $sformatf("ring %0d: partialR_ready fell around the freeing", r));
+      ready_watch_to[r] = -1;
+      expect_register(lost_address(r), lost[r] + 1, $sformatf("ANSWERS_LOST(%0d)", r));
+      expect_register(capture_address(r), {27'b0, 4'(number[r]), 1'b1}, $sformatf("ANSWER_CAPTURE(%0d)", r));
+      expect_register(discarded_address(r), discarded[r], $sformatf("PARTIALS_DISCARDED(%0d)", r));
+    end
+    set_fill(40);
+    ring_cycles(200);
+  endtask
+
+  // The answer of a lost number offered around its freeing cycle, one offset per ring in each
+  // round. Up to and in the freeing cycle the answer is taken, frees the number and is counted
+  // as discarded, and nothing is lost. From the next cycle on the freeing is counted as lost,
+  // and the answer, which then finds no copy, as discarded.
+  task automatic run_timeout_answer_race();
+    int offsets [3][4];
+    int number [4];
+    longint taken [4];
+    longint due [4];
+    bit [31:0] lost [4];
+    bit [31:0] discarded [4];
+    bit [31:0] value;
+    int last_won;
+    int first_lost;
+    last_won = -100;
+    first_lost = 100;
+    offsets = '{'{-3, -2, -1, 0}, '{1, 2, 3, -1}, '{0, 1, 0, 1}};
+    start_up(3, 64);
+    timeout_agents();
+    set_fill(40);
+    ring_cycles(200);
+    set_fill(0);
+    ring_cycles(30);
+
+    for (int round = 0; round < 3; round++) begin
+      longint base;
+      longint last;
+      check_log::note($sformatf("round %0d: answers offered %0d, %0d, %0d and %0d cycles from the freeing", round,
+                                offsets[round][0], offsets[round][1], offsets[round][2], offsets[round][3]));
+      for (int r = 0; r < 4; r++) begin
+        reg_read(lost_address(r), lost[r], 3'b010, 0);
+        reg_read(discarded_address(r), discarded[r], 3'b010, 0);
+      end
+
+      // Take one copy a ring at a random distance from a tick
+      base = model.rings[0].next_tick(cycle + 20) + $urandom_range(0, 127);
+      for (int r = 0; r < 4; r++)
+        taken[r] = base + r;
+      lone_copies(4'hf, taken, number);
+
+      // Offer each answer once, at its offset from the freeing cycle
+      last = 0;
+      for (int r = 0; r < 4; r++) begin
+        due[r] = freeing_due(r, taken[r]);
+        late_answer_allowed[r] = 1;
+        agents[r].offer_seq = 4'(number[r]);
+        agents[r].offer_answer = 8'h30 + 8'(r);
+        agents[r].offer_from = due[r] + offsets[round][r];
+        if (due[r] + offsets[round][r] > last)
+          last = due[r] + offsets[round][r];
+      end
+      while (cycle < last + 20)
+        ring_cycles(1);
+
+      // Judge each ring's counts
+      for (int r = 0; r < 4; r++) begin
+        int k;
+        int lost_step;
+        int discarded_step;
+        k = offsets[round][r];
+        late_answer_allowed[r] = 0;
+        if (agents[r].offer_taken != due[r] + k)
+          check_log::error("bench", $sformatf("ring %0d: answer offered in cycle %0d taken in cycle %0d", r, due[r] + k,
+                                              agents[r].offer_taken));
+        reg_read(lost_address(r), value, 3'b010, 0);
+        lost_step = int'(value - lost[r]);
+        reg_read(discarded_address(r), value, 3'b010, 0);
+        discarded_step = int'(value - discarded[r]);
+        $display("[%0d] ring %0d: answer of number %0d offered %0d cycles from freeing cycle %0d: ANSWERS_LOST +%0d, PARTIALS_DISCARDED +%0d",
+                 cycle, r, number[r], k, due[r], lost_step, discarded_step);
+        if (lost_step == 0 && k > last_won)
+          last_won = k;
+        if (lost_step == 1 && k < first_lost)
+          first_lost = k;
+        if (lost_step != (k > 0) || discarded_step != 1)
+          check_log::error("bench", $sformatf("ring %0d: answer %0d cycles from the freeing counted +%0d lost, +%0d discarded, expected +%0d and +1",
+                                              r, k, lost_step, discarded_step, k > 0));
+      end
+    end
+
+    // The freeing cycle is the last offset at which the answer still wins
+    $display("[%0d] freeing cycle found at offset %0d from the due cycle, first lost at offset %0d", cycle, last_won,
+             first_lost);
+    if (last_won != 0 || first_lost != 1)
+      check_log::error("bench", "the answer race does not turn between offsets 0 and 1");
+    set_fill(40);
+    ring_cycles(200);
+  endtask
+
+  // The stale answer comes after the freeing while no copy has the number, so it is discarded.
+  // The next copy then takes the number and gets its own answer.
+  task automatic stale_without_copy(int r, longint taken, int number);
+    longint due;
+    longint at;
+    due = freeing_due(r, taken);
+    agents[r].offer_seq = 4'(number);
+    agents[r].offer_answer = 8'ha5;
+    agents[r].offer_from = due + 5;
+    at = due + 20;
+    while (cycle < at - 6)
+      ring_cycles(1);
+    put_foreign(r, at);
+    while (cycle < at + 20)
+      ring_cycles(1);
+    $display("[%0d] ring %0d: stale answer of number %0d offered in cycle %0d, %0d cycles after the freeing, taken in cycle %0d",
+             cycle, r, number, due + 5, 5, agents[r].offer_taken);
+    if (agents[r].offer_taken != due + 5)
+      check_log::error("bench", $sformatf("ring %0d: stale answer not taken in cycle %0d", r, due + 5));
+    if (copy_number(r, at) != number)
+      check_log::error("bench", $sformatf("ring %0d: copy of cycle %0d has number %0d, not %0d", r, at,
+                                          copy_number(r, at), number));
+    check_merged(r, at, $sformatf("newer copy with number %0d and its own answer", number));
+  endtask
+
+  // A newer copy has the number when the stale answer comes. The stale answer is taken as that
+  // copy's answer and merged into its request. The interface states this as the limit of the
+  // 256-cycle rule, which the agent breaks here. The agent never gives the newer copy's own answer.
+  task automatic stale_with_newer_copy(int r, longint taken, int number);
+    longint due;
+    longint at;
+    due = freeing_due(r, taken);
+    at = due + 12;
+    while (cycle < at - 6)
+      ring_cycles(1);
+    agents[r].withhold_next = 1;
+    put_foreign(r, at);
+    agents[r].offer_seq = 4'(number);
+    agents[r].offer_answer = 8'ha5;
+    agents[r].offer_from = at + 1;
+    while (cycle < at + 20)
+      ring_cycles(1);
+    $display("[%0d] ring %0d: stale answer of number %0d offered in cycle %0d, a cycle after a newer copy took the number, taken in cycle %0d",
+             cycle, r, number, at + 1, agents[r].offer_taken);
+    if (copy_number(r, at) != number)
+      check_log::error("bench", $sformatf("ring %0d: copy of cycle %0d has number %0d, not %0d", r, at,
+                                          copy_number(r, at), number));
+    if (agents[r].offer_taken != at + 1)
+      check_log::error("bench", $sformatf("ring %0d: stale answer not taken in cycle %0d", r, at + 1));
+    check_merged(r, at, "limit of the 256-cycle rule: stale answer taken for the newer copy", 8'ha5);
+  endtask
+
+  // Late answers that meet a freed number: on rings 0 and 2 no newer copy has it, on rings 1 and
+  // 3 a newer copy has it
+  task automatic run_timeout_reused();
+    longint tick;
+    longint taken [4];
+    int number [4];
+    bit [31:0] lost [4];
+    bit [31:0] discarded [4];
+    start_up(0, 64);
+    timeout_agents();
+    set_fill(40);
+    ring_cycles(200);
+    set_fill(0);
+    ring_cycles(30);
+    for (int r = 0; r < 4; r++) begin
+      reg_read(lost_address(r), lost[r], 3'b010, 0);
+      reg_read(discarded_address(r), discarded[r], 3'b010, 0);
+      reg_write(capture_address(r), 32'h1);
+    end
+
+    check_log::note("one copy a ring never answered, then 15 copies answered");
+    tick = model.rings[0].next_tick(cycle + 20);
+    for (int r = 0; r < 4; r++)
+      taken[r] = tick + 10 + 5 * r;
+    lone_copies(4'hf, taken, number);
+    fork
+      wrap_counter(0);
+      wrap_counter(1);
+      wrap_counter(2);
+      wrap_counter(3);
+    join
+
+    check_log::note("stale answers after the freeings");
+    for (int r = 0; r < 4; r++)
+      late_answer_allowed[r] = 1;
+    fork
+      stale_without_copy(0, taken[0], number[0]);
+      stale_with_newer_copy(1, taken[1], number[1]);
+      stale_without_copy(2, taken[2], number[2]);
+      stale_with_newer_copy(3, taken[3], number[3]);
+    join
+    for (int r = 0; r < 4; r++)
+      late_answer_allowed[r] = 0;
+    ring_cycles(20);
+
+    // A stale answer without a copy is discarded; one that meets a newer copy is not
+    check_log::note("counts after the stale answers");
+    for (int r = 0; r < 4; r++) begin
+      expect_register(lost_address(r), lost[r] + 1, $sformatf("ANSWERS_LOST(%0d)", r));
+      expect_register(capture_address(r), {27'b0, 4'(number[r]), 1'b1}, $sformatf("ANSWER_CAPTURE(%0d)", r));
+      expect_register(discarded_address(r), discarded[r] + ((r % 2 == 0) ? 1 : 0),
+                      $sformatf("PARTIALS_DISCARDED(%0d)", r));
+    end
+    set_fill(40);
+    ring_cycles(200);
+  endtask
+
+  // Withhold every number on all four rings between two ticks, so that all sixteen are lost at
+  // one tick and freed in consecutive cycles from two cycles after it, lowest first
+  task automatic lose_all_numbers(output longint lost_tick);
+    longint tick;
+    int base [4];
+    set_fill(0);
+    ring_cycles(20);
+    tick = model.rings[0].next_tick(cycle + 1);
+    while (cycle < tick + 2)
+      ring_cycles(1);
+    for (int r = 0; r < 4; r++) begin
+      base[r] = agents[r].withheld_seq.size();
+      agents[r].silent = 1;
+      links[r].fill_percent = 100;
+    end
+    for (int r = 0; r < 4; r++)
+      wait_withheld(r, base[r] + 16, 100);
+    set_fill(0);
+    for (int r = 0; r < 4; r++) begin
+      agents[r].silent = 0;
+      if (agents[r].withheld_cycle[$] >= tick + 128)
+        check_log::error("bench", $sformatf("ring %0d: copies not taken between two ticks", r));
+    end
+    lost_tick = tick + 3 * 128;
+    $display("[%0d] every number owed on all rings, lost at the tick of cycle %0d, freeings due in cycles %0d to %0d",
+             cycle, lost_tick, lost_tick + 2, lost_tick + 17);
+  endtask
+
+  function automatic string response_name(int response);
+    return response == 0 ? "OKAY" : response == 1 ? "ERROR" : "abandoned";
+  endfunction
+
+  // Freeings that the model counted on ring r from cycle from
+  function automatic int freed_since(int r, longint from);
+    int count;
+    count = 0;
+    foreach (model.rings[r].freed_cycle[i])
+      count += model.rings[r].freed_cycle[i] >= from;
+    return count;
+  endfunction
+
+  // Copies after a ring reset use every number from 0, so no number stayed owed
+  task automatic check_numbers_flow(int first_copy [4]);
+    for (int r = 0; r < 4; r++) begin
+      bit [15:0] seen;
+      int count;
+      seen = 0;
+      count = copy_cycle[r].size() - first_copy[r];
+      for (int i = first_copy[r]; i < copy_cycle[r].size(); i++)
+        seen[copy_seq[r][i]] = 1;
+      $display("[%0d] ring %0d: %0d copies after the reset, first number %0d, numbers used %h", cycle, r, count,
+               count > 0 ? copy_seq[r][first_copy[r]] : -1, seen);
+      if (count < 64 || seen != 16'hffff || copy_seq[r][first_copy[r]] != 0)
+        check_log::error("bench", $sformatf("ring %0d: copies after the ring reset do not use every number from 0", r));
+      if (model.rings[r].held_number_drops != 0)
+        check_log::error("bench", $sformatf("ring %0d: %0d requests missed on an owed number after the ring reset", r,
+                                            model.rings[r].held_number_drops));
+    end
+  endtask
+
+  // A ring reset in a train of freeings on every ring, with a read of ANSWERS_LOST and a clear
+  // of ANSWER_CAPTURE from the first cycle after it, in either order
+  task automatic run_timeout_reset_ring();
+    longint taken [4];
+    longint freed [4];
+    int number [4];
+    start_up(1, 64);
+    timeout_agents();
+    set_fill(40);
+    ring_cycles(200);
+    for (int round = 0; round < 2; round++) begin
+      longint lost_tick;
+      int first_copy [4];
+      bit [31:0] value;
+      check_log::note($sformatf("ring reset in a train of freeings, %s first", round ? "clear of ANSWER_CAPTURE(2)" :
+                                "read of ANSWERS_LOST(2)"));
+      for (int r = 0; r < 4; r++)
+        reg_write(capture_address(r), 32'h1);
+      lose_all_numbers(lost_tick);
+      set_fill(50);
+      while (cycle < lost_tick + 8)
+        ring_cycles(1);
+      fork
+        pulse_ring_reset(16);
+        begin
+          @(posedge ring_clk iff ring_rst_n === 1'b0);
+          for (int r = 0; r < 4; r++) begin
+            $display("[%0d] ring %0d: %0d of 16 numbers freed when the ring reset is asserted", cycle, r,
+                     freed_since(r, lost_tick));
+            if (freed_since(r, lost_tick) == 0 || freed_since(r, lost_tick) >= 16)
+              check_log::error("bench", $sformatf("ring %0d: the ring reset missed the train of freeings", r));
+          end
+          @(posedge ring_clk iff ring_rst_n === 1'b1);
+          if (round == 0) begin
+            reg_read(lost_address(2), value, 3'b010, 0);
+            $display("[%0d] first access after the ring reset: ANSWERS_LOST(2) reads %h (%s)", cycle, value,
+                     response_name(last_response));
+            reg_write(capture_address(2), 32'h1);
+            $display("[%0d] then a clear of ANSWER_CAPTURE(2) (%s)", cycle, response_name(last_response));
+          end else begin
+            reg_write(capture_address(2), 32'h1);
+            $display("[%0d] first access after the ring reset: clear of ANSWER_CAPTURE(2) (%s)", cycle,
+                     response_name(last_response));
+            reg_read(lost_address(2), value, 3'b010, 0);
+            $display("[%0d] then ANSWERS_LOST(2) reads %h (%s)", cycle, value, response_name(last_response));
+          end
+        end
+      join
+      set_fill(0);
+      ring_cycles(20);
+
+      // Both registers and every counter are clear, and no freeing is left over
+      for (int r = 0; r < 4; r++) begin
+        expect_register(lost_address(r), 0, $sformatf("ANSWERS_LOST(%0d)", r));
+        expect_register(capture_address(r), 0, $sformatf("ANSWER_CAPTURE(%0d)", r));
+        expect_register(discarded_address(r), 0, $sformatf("PARTIALS_DISCARDED(%0d)", r));
+        first_copy[r] = copy_cycle[r].size();
+      end
+      configure(1, 4'hf, 64);
+      set_fill(60);
+      ring_cycles(300);
+      check_numbers_flow(first_copy);
+      set_fill(0);
+      while (cycle < lost_tick + 600)
+        ring_cycles(1);
+      for (int r = 0; r < 4; r++)
+        expect_register(lost_address(r), 0, $sformatf("ANSWERS_LOST(%0d)", r));
+      set_fill(40);
+      ring_cycles(100);
+      set_fill(0);
+      ring_cycles(30);
+    end
+
+    // The tick counts again from the end of the reset
+    check_log::note("freeings after the ring reset follow the new tick phase");
+    for (int r = 0; r < 4; r++)
+      taken[r] = model.rings[0].next_tick(cycle + 20) + 7 * r;
+    lone_copies(4'hf, taken, number);
+    reuse_on_all_rings(taken, number, freed);
+    ring_cycles(20);
+    for (int r = 0; r < 4; r++) begin
+      expect_register(lost_address(r), 1, $sformatf("ANSWERS_LOST(%0d)", r));
+      expect_register(capture_address(r), {27'b0, 4'(number[r]), 1'b1}, $sformatf("ANSWER_CAPTURE(%0d)", r));
+    end
+    set_fill(40);
+    ring_cycles(200);
+  endtask
+
+  // A fabric reset in a train of freeings on every ring, with a read of ANSWERS_LOST or a clear
+  // of ANSWER_CAPTURE as the first access that the slave takes after it
+  task automatic run_timeout_reset_fabric();
+    bit [31:0] lost [4];
+    start_up(2, 64);
+    timeout_agents();
+    set_fill(40);
+    ring_cycles(200);
+    for (int round = 0; round < 2; round++) begin
+      longint lost_tick;
+      longint asserted;
+      bit [31:0] value;
+      int target;
+      target = 1 + round;
+      check_log::note($sformatf("fabric reset in a train of freeings, %s first", round ?
+                                $sformatf("clear of ANSWER_CAPTURE(%0d)", target) :
+                                $sformatf("read of ANSWERS_LOST(%0d)", target)));
+      for (int r = 0; r < 4; r++) begin
+        reg_read(lost_address(r), lost[r], 3'b010, 0);
+        reg_write(capture_address(r), 32'h1);
+      end
+      lose_all_numbers(lost_tick);
+      set_fill(50);
+      while (cycle < lost_tick + 8)
+        ring_cycles(1);
+      asserted = cycle;
+      pulse_fab_reset(8);
+      $display("[%0d] fabric reset from cycle %0d, train of freeings in cycles %0d to %0d", cycle, asserted,
+               lost_tick + 2, lost_tick + 17);
+      for (int r = 0; r < 4; r++)
+        if (freed_since(r, lost_tick) != 16)
+          check_log::error("bench", $sformatf("ring %0d: %0d of 16 numbers freed across the fabric reset", r,
+                                              freed_since(r, lost_tick)));
+
+      // First access that the slave takes
+      @(posedge fab_clk);
+      if (round == 0) begin
+        reg_read(lost_address(target), value, 3'b010, 0);
+        $display("[%0d] first access after the fabric reset: ANSWERS_LOST(%0d) reads %h (%s)", cycle, target, value,
+                 response_name(last_response));
+        if (last_response != 0 || value != lost[target] + 16)
+          check_log::error("ahb", $sformatf("ANSWERS_LOST(%0d) read %h in the first access after the fabric reset",
+                                            target, value));
+      end else begin
+        reg_write(capture_address(target), 32'h1);
+        $display("[%0d] first access after the fabric reset: clear of ANSWER_CAPTURE(%0d) (%s)", cycle, target,
+                 response_name(last_response));
+        if (last_response != 0)
+          check_log::error("ahb", $sformatf("clear of ANSWER_CAPTURE(%0d) not answered OKAY after the fabric reset",
+                                            target));
+      end
+      ring_cycles(10);
+
+      // The count and the capture went on through the reset
+      for (int r = 0; r < 4; r++) begin
+        expect_register(lost_address(r), lost[r] + 16, $sformatf("ANSWERS_LOST(%0d)", r));
+        expect_register(capture_address(r), (round == 1 && r == target) ? 0 : 32'h1,
+                        $sformatf("ANSWER_CAPTURE(%0d)", r));
+      end
+      set_fill(40);
+      ring_cycles(200);
+    end
+  endtask
+
   // Drain, compare every register and print the verdict
   task automatic finish_run();
     quiesce();
@@ -1925,6 +3224,10 @@ module chambal_rsb_tb;
                model.rings[r].snoops_missed, model.rings[r].partials_discarded, model.rings[r].orphans,
                model.rings[r].parity_errors);
     end
+    for (int r = 0; r < 4; r++)
+      if (freeing_cycles[r] > 0)
+        $display("ring %0d: %0d freeing cycles, %0d cycles with an answer not taken, %0d numbers freed", r,
+                 freeing_cycles[r], held_cycles[r], model.rings[r].freed_cycle.size());
     $display("run %s: %0d cycles, %0d requests, %0d completions, %0d register accesses, %0d mismatches", test_name,
              cycle, requester.accepted_count, model.completions_seen, u_ahb.transfers, check_log::errors);
     if (check_log::errors == 0)
@@ -1953,6 +3256,23 @@ module chambal_rsb_tb;
       "fabric_reset":  run_fabric_reset();
       "both_resets":   run_both_resets();
       "random":        run_random();
+      "timeout":       run_timeout();
+      "timeout_capture": run_timeout_capture();
+      "timeout_wrap":  run_timeout_wrap();
+      "timeout_bound": run_timeout_bound();
+      "timeout_resets": run_timeout_resets();
+      "timeout_partition": run_timeout_partition();
+      "timeout_answer_race": run_timeout_answer_race();
+      "timeout_reset_ring": run_timeout_reset_ring();
+      "timeout_reset_fabric": run_timeout_reset_fabric();
+      "timeout_reused": run_timeout_reused();
+      "timeout_all": begin
+        run_timeout();
+        run_timeout_capture();
+        run_timeout_wrap();
+        run_timeout_bound();
+        run_timeout_resets();
+      end
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -18,6 +18,28 @@ class snoop_agent;
   int     delay_max;
   int     missing_release;
 
+  // Copies never answered, as an agent that hangs leaves them
+  bit     silent;
+  int     withhold_next;
+  int     withheld_seq[$];
+  longint withheld_cycle[$];
+
+  // One answer with a number of the bench's choice, offered from a chosen cycle until taken
+  longint offer_from;
+  bit [3:0] offer_seq;
+  bit [7:0] offer_answer;
+  longint offer_taken;
+  bit     offering;
+
+  // Cycles after its transfer at which the next copy is answered, or -1
+  int     answer_after;
+
+  // Last cycle of a ready stall that starts after the last copy of withhold_next, or -1
+  longint stall_after_withheld;
+
+  // An answer offered and not yet taken is offered again unchanged
+  bit     holding;
+
   // Answers waiting for the port, by cycle
   longint answer_cycle[$];
   bit [11:0] answer_data[$];
@@ -46,6 +68,16 @@ class snoop_agent;
     early_percent = 0;
     delay_max = 3;
     missing_release = 60;
+    silent = 0;
+    withhold_next = 0;
+    offer_from = -1;
+    offer_seq = 0;
+    offer_answer = 0;
+    offer_taken = -1;
+    offering = 0;
+    answer_after = -1;
+    stall_after_withheld = -1;
+    holding = 0;
     last_seq = 0;
     accepted_copies = 0;
     answers_sent = 0;
@@ -55,6 +87,12 @@ class snoop_agent;
   function void reset();
     answer_cycle.delete();
     answer_data.delete();
+    withheld_seq.delete();
+    withheld_cycle.delete();
+    offer_from = -1;
+    offering = 0;
+    answer_after = -1;
+    holding = 0;
     early_pending = 0;
     ready_now = 0;
     valid_now = 0;
@@ -80,6 +118,25 @@ class snoop_agent;
     accepted_copies++;
     answer = 8'($urandom());
     if (answered_early) begin
+      last_seq = seq;
+      return;
+    end
+    if (silent || withhold_next > 0) begin
+      if (withhold_next == 1 && stall_after_withheld >= 0) begin
+        stall_from = c + 1;
+        stall_to = stall_after_withheld;
+        stall_after_withheld = -1;
+      end
+      if (withhold_next > 0)
+        withhold_next--;
+      withheld_seq.push_back(seq);
+      withheld_cycle.push_back(c);
+      last_seq = seq;
+      return;
+    end
+    if (answer_after >= 0) begin
+      schedule(c + answer_after, {4'(seq), answer});
+      answer_after = -1;
       last_seq = seq;
       return;
     end
@@ -111,9 +168,12 @@ class snoop_agent;
     ready_now = $urandom_range(0, 99) < ready_percent;
     if (c >= stall_from && c <= stall_to)
       ready_now = 0;
+    if (holding)
+      return;
 
     // Answer a waiting copy in the cycle it is taken
     early_pending = 0;
+    offering = 0;
     if (copy_waiting && !ready_now && early_percent > 0 && $urandom_range(0, 99) < early_percent &&
         !(c >= stall_from && c <= stall_to)) begin
       ready_now = 1;
@@ -124,6 +184,10 @@ class snoop_agent;
     if (early_pending) begin
       valid_now = 1;
       data_now = early_data;
+    end else if (offer_from >= 0 && c >= offer_from) begin
+      offering = 1;
+      valid_now = 1;
+      data_now = {offer_seq, offer_answer};
     end else if (answer_cycle.size() > 0 && answer_cycle[0] <= c) begin
       valid_now = 1;
       data_now = answer_data[0];
@@ -133,12 +197,19 @@ class snoop_agent;
     end
   endfunction
 
-  function void partial_done(bit transferred);
+  function void partial_done(bit transferred, longint c);
+    holding = valid_now && !transferred;
     if (!transferred)
       return;
     answers_sent++;
     if (early_pending) begin
       early_pending = 0;
+      return;
+    end
+    if (offering) begin
+      offering = 0;
+      offer_from = -1;
+      offer_taken = c;
       return;
     end
     if (answer_cycle.size() > 0) begin

@@ -19,6 +19,7 @@ class chambal_rsb_ref;
   bit        write_drain;
   bit [11:0] write_drain_value;
   int        write_capture_ring;
+  int        write_lost_capture_ring;
   int        write_prediction;
   bit [1:0]  write_die;
   bit [3:0]  write_enable;
@@ -59,6 +60,7 @@ class chambal_rsb_ref;
     drain_cycles = 12'hfff;
     write_control = 0;
     write_capture_ring = -1;
+    write_lost_capture_ring = -1;
     write_prediction = 0;
     last_valid = 0;
     last_ready = 0;
@@ -298,6 +300,7 @@ class chambal_rsb_ref;
     write_control = 0;
     write_drain = 0;
     write_capture_ring = -1;
+    write_lost_capture_ring = -1;
     response = ring_reset_response(c);
     if (size != 3'b010)
       return 1;
@@ -337,6 +340,10 @@ class chambal_rsb_ref;
       write_capture_ring = (addr - 12'h100) / 32;
       rings[write_capture_ring].capture_clear_begin();
     end
+    if (addr >= 12'h180 && addr < 12'h200 && addr[4:0] == 5'h04 && data[0] && response != 1) begin
+      write_lost_capture_ring = (addr - 12'h180) / 32;
+      rings[write_lost_capture_ring].lost_capture_clear_begin();
+    end
     return response;
   endfunction
 
@@ -351,11 +358,18 @@ class chambal_rsb_ref;
     end
     if (write_capture_ring >= 0)
       rings[write_capture_ring].capture_clear_end();
+    if (write_lost_capture_ring >= 0) begin
+      if (error)
+        rings[write_lost_capture_ring].lost_capture_clearing = 0;
+      else
+        rings[write_lost_capture_ring].lost_capture_clear_end();
+    end
     if (write_drain && !error)
       drain_cycles = write_drain_value;
     write_drain = 0;
     write_control = 0;
     write_capture_ring = -1;
+    write_lost_capture_ring = -1;
   endfunction
 
   // Register value now, with the bits that may read either way
@@ -381,6 +395,17 @@ class chambal_rsb_ref;
     end
     if (addr == 12'h008)
       return {20'b0, drain_cycles};
+    if (addr >= 12'h180 && addr < 12'h200) begin
+      stop = rings[(addr - 12'h180) / 32];
+      if (addr[4:0] == 5'h00)
+        return 32'(stop.answers_lost % 65536);
+      if (addr[4:0] == 5'h04) begin
+        if (stop.lost_capture_uncertain)
+          either = 32'h1f;
+        return stop.lost_capture_valid ? {27'b0, stop.lost_capture_number, 1'b1} : 0;
+      end
+      return 0;
+    end
     if (addr < 12'h100 || addr >= 12'h180)
       return 0;
     stop = rings[(addr - 12'h100) / 32];

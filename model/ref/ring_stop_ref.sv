@@ -72,6 +72,29 @@ class ring_stop_ref;
   int       skipped_slots;
   int       idle_in_recent[16];
 
+  // Answer time-out: the partition's owed numbers as the ports show them, their ages and the lost ones
+  localparam int TICK_PERIOD = 128;
+  localparam int TICK_FIRST = 132;
+  bit       mirror_owed[16];
+  int       mirror_age[16];
+  longint   mirror_since[16];
+  int       answers_lost;
+  bit       free_now;
+  int       free_sequence;
+  bit       lost_capture_valid;
+  bit [3:0] lost_capture_number;
+  bit       lost_capture_uncertain;
+  bit       lost_capture_clearing;
+  bit       lost_capture_in_window;
+
+  // Freeings seen so far, and every freeing cycle including those that free nothing, for the tests
+  int       freeing_attempts;
+  longint   last_attempt_cycle;
+  int       last_attempt_number;
+  longint   freed_cycle[$];
+  int       freed_number[$];
+  longint   freed_since[$];
+
   function new(int ring_index);
     ring = ring_index;
     name = $sformatf("ring%0d", ring_index);
@@ -123,6 +146,22 @@ class ring_stop_ref;
     skipped_slots = 0;
     for (int i = 0; i < 16; i++)
       idle_in_recent[i] = 0;
+    for (int i = 0; i < 16; i++) begin
+      mirror_owed[i] = 0;
+      mirror_age[i] = 0;
+      mirror_since[i] = -1;
+    end
+    answers_lost = 0;
+    freeing_attempts = 0;
+    last_attempt_cycle = -1;
+    last_attempt_number = -1;
+    free_now = 0;
+    free_sequence = 0;
+    lost_capture_valid = 0;
+    lost_capture_number = 0;
+    lost_capture_uncertain = 0;
+    lost_capture_clearing = 0;
+    lost_capture_in_window = 0;
   endfunction
 
   function void begin_reset(longint c);
@@ -593,7 +632,7 @@ class ring_stop_ref;
     if (settling(c) || in_reset)
       return;
     if (!ready)
-      check_log::error(name, "partial_ready low out of reset");
+      check_log::error(name, $sformatf("partial_ready low out of reset%s", free_now ? " in a freeing cycle" : ""));
     if (!(valid && ready))
       return;
     matched = 0;
@@ -615,6 +654,136 @@ class ring_stop_ref;
     end
     if (!matched)
       partials_discarded++;
+  endfunction
+
+  // The time-out counter ticks when it reads 127. It counts from the first cycle of the
+  // top's own reset stage, five edges after ring_rst_n rises.
+  function bit tick_at(longint c);
+    if (in_reset || c < reset_end + TICK_FIRST)
+      return 0;
+    return (c - reset_end - TICK_FIRST) % TICK_PERIOD == 0;
+  endfunction
+
+  function longint next_tick(longint c);
+    for (longint t = c; t < c + 2 * TICK_PERIOD; t++)
+      if (tick_at(t))
+        return t;
+    return NEVER;
+  endfunction
+
+  // Lowest number whose answer is lost, or -1
+  function int lowest_lost();
+    for (int number = 0; number < 16; number++)
+      if (mirror_owed[number] && mirror_age[number] == 3)
+        return number;
+    return -1;
+  endfunction
+
+  function int owed_in_mirror();
+    int count;
+    count = 0;
+    for (int number = 0; number < 16; number++)
+      count += mirror_owed[number];
+    return count;
+  endfunction
+
+  // Tick at which an owed number becomes lost, judged after cycle c
+  function longint loss_tick(int number, longint c);
+    longint t;
+    if (!mirror_owed[number])
+      return NEVER;
+    t = c;
+    for (int age = mirror_age[number]; age < 3; age++)
+      t = next_tick(t + 1);
+    return t;
+  endfunction
+
+  // Answer time-out in cycle c, after the snoop and partial ports of that cycle are judged
+  function void observe_timeout(longint c, bit snoop_transfer, bit [3:0] snoop_seq, bit valid, bit ready,
+                                bit [11:0] data);
+    int freeing;
+    int answered;
+    int next_free;
+    bit tick;
+
+    // Clear the owed numbers while the partition is in reset, as the partition clears its own bits
+    if (in_reset || c < reset_end + OPEN_DELAY - 1) begin
+      for (int number = 0; number < 16; number++)
+        mirror_owed[number] = 0;
+      free_now = 0;
+      return;
+    end
+
+    // Free the number chosen a cycle ahead. The freeing counts only while the number is still
+    // owed and no answer with that number is taken in the same cycle, because that answer wins.
+    answered = (valid && ready) ? int'(data[11:8]) : -1;
+    freeing = -1;
+    if (free_now) begin
+      freeing_attempts++;
+      last_attempt_cycle = c;
+      last_attempt_number = free_sequence;
+    end
+    if (free_now && mirror_owed[free_sequence] && answered != free_sequence)
+      freeing = free_sequence;
+
+    // Choose the next freeing: the lowest lost number that is not freed now. The choice does not
+    // look at the answer port, so a number answered in this cycle can still be chosen.
+    next_free = -1;
+    for (int number = 0; number < 16; number++)
+      if (next_free < 0 && mirror_owed[number] && mirror_age[number] == 3 && !(free_now && free_sequence == number))
+        next_free = number;
+    tick = tick_at(c);
+
+    // Update the owed numbers and the ages
+    for (int number = 0; number < 16; number++) begin
+      if (snoop_transfer && snoop_seq == 4'(number)) begin
+        mirror_age[number] = 0;
+        mirror_since[number] = c;
+      end else if (tick && mirror_owed[number] && mirror_age[number] < 3) begin
+        mirror_age[number]++;
+      end
+      mirror_owed[number] = (mirror_owed[number] || (snoop_transfer && snoop_seq == 4'(number))) &&
+                            answered != number && !(free_now && free_sequence == number);
+    end
+    free_now = next_free >= 0;
+    free_sequence = next_free;
+    if (freeing < 0)
+      return;
+
+    // The partition clears the owed bit itself, and the freeing is not counted as discarded
+    answers_lost++;
+    freed_cycle.push_back(c);
+    freed_number.push_back(freeing);
+    freed_since.push_back(mirror_since[freeing]);
+    seq_freed_at[freeing] = c;
+    foreach (owed[i])
+      if (owed[i].seq == freeing) begin
+        owed.delete(i);
+        break;
+      end
+    if (lost_capture_clearing) begin
+      lost_capture_uncertain = 1;
+      lost_capture_in_window = 1;
+    end
+    if (!lost_capture_valid) begin
+      lost_capture_valid = 1;
+      lost_capture_number = 4'(freeing);
+    end
+  endfunction
+
+  function void lost_capture_clear_begin();
+    lost_capture_clearing = 1;
+    lost_capture_in_window = 0;
+  endfunction
+
+  // A freeing in the write's window may fall before or after the clear
+  function void lost_capture_clear_end();
+    lost_capture_clearing = 0;
+    if (!lost_capture_in_window) begin
+      lost_capture_valid = 0;
+      lost_capture_number = 0;
+      lost_capture_uncertain = 0;
+    end
   endfunction
 
   // Conflict verdict for a foreign flit, as 0, 1 or 2 for either
