@@ -47,6 +47,7 @@ export CORE_AREA ?= 1.08 1.08 119.664 57.24
 export POST_FLOORPLAN_TCL = $(SHARED_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(PARTITION_DIR)/ring_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
+export MACRO_ORDER = fakeregfile_64x64 fakeregfile_32x46
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(SHARED_DIR)/tapcell.tcl
@@ -56,7 +57,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/local_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/band_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 4

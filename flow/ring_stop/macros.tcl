@@ -89,7 +89,19 @@ foreach master [dict keys $groups] {
     set width [expr {[llength $members] * double($macro_width) / $dbu}]
     lappend wanted [list $master $group_pull $width $members]
 }
-set wanted [lsort -real -index 1 $wanted]
+# Break ties by the order of MACRO_ORDER
+# The nearest placed ports of every macro are the ring pins on the west edge,
+# so the pulls tie within a micron, and the order then came from rounding.
+# The outstanding table's banks go west, beside the ring inputs that they
+# serve, and the injection queue's files east, beside the inject pins.
+proc group_rank {group} {
+    set rank [lsearch -exact $::env(MACRO_ORDER) [lindex $group 0]]
+    return [expr {$rank < 0 ? 99 : $rank}]
+}
+set wanted [lsort -command {apply {{a b} {
+    set pulls [expr {round([lindex $a 1]) - round([lindex $b 1])}]
+    expr {$pulls != 0 ? $pulls : [group_rank $a] - [group_rank $b]}
+}}} $wanted]
 
 # Set the groups of one master west to east, at their pull where the gaps
 # allow

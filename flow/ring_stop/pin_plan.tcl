@@ -24,16 +24,16 @@ set ::pin_plan_corner 4.0
 set ::pin_plan_groups {
   control      south   4.044   7.692 {die_number[0:1] ring_enable drain_cycles[0:11] out_of_reset table_empty draining}
   scan_chain0  south  12.684  12.876 {scan_in[0] scan_out[0]}
-  scan_chain1  south  32.844  33.036 {scan_in[1] scan_out[1]}
-  completion   south  33.420  41.484 {completion_request_valid completion_request_entry[0:6] completion_request_data[0:21] completion_grant completion_done_valid completion_done_entry[0:6]}
-  events       south  41.868  45.708 {event_injected event_snoop_missed event_partial_discarded event_orphan event_parity_error event_error_die[0:1] event_error_entry[0:6] event_answer_lost event_lost_sequence[0:3]}
-  reset        south  46.092  46.476 {rst_n scan_en test_mode}
+  completion   south  37.452  45.516 {completion_request_valid completion_request_entry[0:6] completion_request_data[0:21] completion_grant completion_done_valid completion_done_entry[0:6]}
+  events       south  45.900  49.356 {event_injected event_snoop_missed event_partial_discarded event_orphan event_parity_error event_error_die[0:1] event_error_entry[0:6] event_answer_lost event_lost_sequence[0:3]}
+  reset        south  49.740  50.508 {rst_n scan_en test_mode}
+  scan_chain1  south  50.892  51.084 {scan_in[1] scan_out[1]}
   clk          south  68.172  68.172 {clk}
-  snoop        south  68.748  87.180 {snoop_data[0:87] snoop_valid snoop_ready}
-  partial      south  87.564  90.444 {partial_valid partial_ready partial_data[0:11]}
-  scan_chain2  south  90.828  91.020 {scan_in[2] scan_out[2]}
-  inject       south  91.404 111.564 {inject_valid inject_ready inject_data[0:91]}
-  scan_chain3  south 111.948 112.140 {scan_in[3] scan_out[3]}
+  snoop        south  68.748  86.988 {snoop_data[0:87] snoop_valid snoop_ready}
+  partial      south  87.372  90.252 {partial_valid partial_ready partial_data[0:11]}
+  scan_chain2  south  90.636  90.828 {scan_in[2] scan_out[2]}
+  inject       south  91.212 111.180 {inject_valid inject_ready inject_data[0:91]}
+  scan_chain3  south 111.564 111.756 {scan_in[3] scan_out[3]}
 }
 
 # Clock pins
