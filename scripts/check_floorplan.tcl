@@ -401,147 +401,197 @@ report pin_sides [expr {[llength $misplaced] == 0}] \
 
 # Check the north and south pins against the pin plan
 # Strap blocking is left to the flow, which skips blocked positions, so a
-# pin is held here only to its group's span, the grid and the plan's order.
-if {$design eq "chambal_rsb"} {
-  set plan_file [require_env FLOORPLAN_PIN_PLAN]
-  if {![file readable $plan_file]} {
-    stop_unread "cannot read the pin plan $plan_file"
+# pin is held here only to its group's span, the grid and the plan's order,
+# and to the macro fronts and corners where the plan sets them.
+set plan_file [require_env FLOORPLAN_PIN_PLAN]
+if {![file readable $plan_file]} {
+  stop_unread "cannot read the pin plan $plan_file"
+}
+if {[catch {source $plan_file} message]} {
+  stop_unread "pin plan $plan_file: $message"
+}
+foreach name {pin_plan_layer pin_plan_origin pin_plan_pitch pin_plan_groups pin_plan_clocks} {
+  if {![info exists $name]} {
+    stop_unread "the pin plan $plan_file sets no $name"
   }
-  if {[catch {source $plan_file} message]} {
-    stop_unread "pin plan $plan_file: $message"
+}
+if {[info procs pin_plan_ports] eq ""} {
+  stop_unread "the pin plan $plan_file defines no pin_plan_ports"
+}
+if {[llength $pin_plan_groups] == 0 || [llength $pin_plan_groups] % 5 != 0} {
+  stop_unread "the pin plan's groups are not a list of group, edge, first, last and ports"
+}
+set plan_edges {}
+foreach {group edge first last entries} $pin_plan_groups {
+  if {$edge ni {north south}} {
+    stop_unread "the pin plan puts $group on the $edge edge, and only north and south groups can be checked"
   }
-  foreach name {pin_plan_layer pin_plan_origin pin_plan_pitch pin_plan_groups pin_plan_clocks} {
-    if {![info exists $name]} {
-      stop_unread "the pin plan $plan_file sets no $name"
-    }
+  if {$edge ni $plan_edges} {
+    lappend plan_edges $edge
   }
-  if {[info procs pin_plan_ports] eq ""} {
-    stop_unread "the pin plan $plan_file defines no pin_plan_ports"
-  }
-  if {[llength $pin_plan_groups] == 0 || [llength $pin_plan_groups] % 5 != 0} {
-    stop_unread "the pin plan's groups are not a list of group, edge, first, last and ports"
-  }
-  set tolerance $pin_grid_tolerance_um
-  puts "check_floorplan: pin plan $plan_file, [expr {[llength $pin_plan_groups] / 5}] groups on $pin_plan_layer"
+}
+set group_count [expr {[llength $pin_plan_groups] / 5}]
+set tolerance $pin_grid_tolerance_um
+puts "check_floorplan: pin plan $plan_file, $group_count groups on $pin_plan_layer at the [join $plan_edges { and }] [expr {[llength $plan_edges] == 1 ? {edge} : {edges}}]"
 
-  # Find each pin's layer, nearest edge and x centre
-  set placed [dict create]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set shape [pin_shape $bterm]
-    if {$shape eq {}} {
-      continue
-    }
-    lassign $shape layer box
+# Find the ports that the plan leaves out
+# The top's plan names none, so its ring ports are taken as left out.
+if {[info exists pin_plan_other_edges]} {
+  set left_out $pin_plan_other_edges
+} else {
+  set left_out {^ring\d_}
+}
+
+# List the macro fronts on the plan's edges
+set fronts {}
+if {[info exists pin_plan_macro_clearance]} {
+  foreach inst $macros {
+    set box [box_um [$inst getBBox]]
     lassign [nearest_edge $box $die] edge distance
-    set x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
-    dict set placed [$bterm getName] [list $layer $edge $distance $x]
-  }
-
-  # Hold each group's pins to its edge, span, grid and order
-  set offenders {}
-  set group_of [dict create]
-  set planned 0
-  foreach {group edge first last entries} $pin_plan_groups {
-    set ports [pin_plan_ports $entries]
-    set previous ""
-    foreach name $ports {
-      dict lappend group_of $name $group
-      if {[$block findBTerm $name] eq "NULL"} {
-        lappend offenders "$name of $group is no port"
-        continue
-      }
-      if {![dict exists $placed $name]} {
-        lappend offenders "$name of $group has no pin"
-        continue
-      }
-      lassign [dict get $placed $name] layer pin_edge distance x
-      incr planned
-      if {$pin_edge ne $edge || $distance > $tolerance} {
-        lappend offenders [format "%s of %s stands %.3f um inside the %s edge, expected on the %s boundary" \
-          $name $group $distance $pin_edge $edge]
-      }
-      if {$layer ne $pin_plan_layer} {
-        lappend offenders "$name of $group is on $layer, expected $pin_plan_layer"
-      }
-      if {$x < $first - $tolerance || $x > $last + $tolerance} {
-        lappend offenders [format "%s at %.3f um is outside %s's span %.3f to %.3f um" $name $x $group $first $last]
-      }
-      set slot [expr {round(($x - $pin_plan_origin) / $pin_plan_pitch)}]
-      if {abs($x - $pin_plan_origin - $slot * $pin_plan_pitch) > $tolerance} {
-        lappend offenders [format "%s at %.3f um is off the pin grid" $name $x]
-      }
-      if {$previous ne "" && $x - [lindex $previous 1] < $tolerance} {
-        lappend offenders [format "%s at %.3f um is not east of %s at %.3f um" $name $x {*}$previous]
-      }
-      set previous [list $name $x]
-    }
-
-    # Count the pins in the span, whichever ports they belong to
-    set in_span 0
-    dict for {name pin} $placed {
-      lassign $pin layer pin_edge distance x
-      if {$pin_edge eq $edge && $x >= $first - $tolerance && $x <= $last + $tolerance} {
-        incr in_span
-      }
-    }
-    if {$in_span != [llength $ports]} {
-      lappend offenders "$group's span holds $in_span pins, expected [llength $ports]"
+    if {$edge in $plan_edges} {
+      lappend fronts [list [plain_name [$inst getName]] $edge \
+        [expr {[lindex $box 0] - $pin_plan_macro_clearance}] [expr {[lindex $box 2] + $pin_plan_macro_clearance}]]
     }
   }
+  puts "check_floorplan: [llength $fronts] macro fronts on the plan's edges, clearance $pin_plan_macro_clearance um"
+}
 
-  # Find pins that share a position
-  set positions [dict create]
+# Find each pin's layer, nearest edge and x centre
+set placed [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set shape [pin_shape $bterm]
+  if {$shape eq {}} {
+    continue
+  }
+  lassign $shape layer box
+  lassign [nearest_edge $box $die] edge distance
+  set x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+  dict set placed [$bterm getName] [list $layer $edge $distance $x]
+}
+
+# Hold each group's pins to its edge, span, grid and order
+set offenders {}
+set group_of [dict create]
+set planned 0
+foreach {group edge first last entries} $pin_plan_groups {
+  set ports [pin_plan_ports $entries]
+  set previous ""
+  foreach name $ports {
+    dict lappend group_of $name $group
+    if {[$block findBTerm $name] eq "NULL"} {
+      lappend offenders "$name of $group is no port"
+      continue
+    }
+    if {![dict exists $placed $name]} {
+      lappend offenders "$name of $group has no pin"
+      continue
+    }
+    lassign [dict get $placed $name] layer pin_edge distance x
+    incr planned
+    if {$pin_edge ne $edge || $distance > $tolerance} {
+      lappend offenders [format "%s of %s stands %.3f um inside the %s edge, expected on the %s boundary" \
+        $name $group $distance $pin_edge $edge]
+    }
+    if {$layer ne $pin_plan_layer} {
+      lappend offenders "$name of $group is on $layer, expected $pin_plan_layer"
+    }
+    if {$x < $first - $tolerance || $x > $last + $tolerance} {
+      lappend offenders [format "%s at %.3f um is outside %s's span %.3f to %.3f um" $name $x $group $first $last]
+    }
+    set slot [expr {round(($x - $pin_plan_origin) / $pin_plan_pitch)}]
+    if {abs($x - $pin_plan_origin - $slot * $pin_plan_pitch) > $tolerance} {
+      lappend offenders [format "%s at %.3f um is off the pin grid" $name $x]
+    }
+    if {$previous ne "" && $x - [lindex $previous 1] < $tolerance} {
+      lappend offenders [format "%s at %.3f um is not east of %s at %.3f um" $name $x {*}$previous]
+    }
+    set previous [list $name $x]
+
+    # Keep the pin clear of the corners and of the macro fronts
+    if {[info exists pin_plan_corner] && ($x < [lindex $die 0] + $pin_plan_corner - $tolerance
+        || $x > [lindex $die 2] - $pin_plan_corner + $tolerance)} {
+      lappend offenders [format "%s at %.3f um is within %.1f um of a corner" $name $x $pin_plan_corner]
+    }
+    foreach front $fronts {
+      lassign $front macro front_edge low high
+      if {$front_edge eq $pin_edge && $x > $low + $tolerance && $x < $high - $tolerance} {
+        lappend offenders [format "%s at %.3f um is within %.1f um of the front of %s" \
+          $name $x $pin_plan_macro_clearance $macro]
+      }
+    }
+  }
+
+  # Count the pins in the span, whichever ports they belong to
+  set in_span 0
   dict for {name pin} $placed {
     lassign $pin layer pin_edge distance x
-    if {$pin_edge in {north south}} {
-      dict lappend positions "$pin_edge [expr {round($x / $tolerance)}]" $name
+    if {$pin_edge eq $edge && $x >= $first - $tolerance && $x <= $last + $tolerance} {
+      incr in_span
     }
   }
-  dict for {position names} $positions {
-    if {[llength $names] > 1} {
-      lappend offenders "[join $names { and }] share a position on the [lindex $position 0] edge"
-    }
+  if {$in_span != [llength $ports]} {
+    lappend offenders "$group's span holds $in_span pins, expected [llength $ports]"
   }
-
-  # Find ports in no group or in several
-  # Ring ports stand on the west and east edges and are left out of the plan.
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[dict exists $group_of $name]} {
-      if {[llength [dict get $group_of $name]] > 1} {
-        lappend offenders "$name is in groups [join [dict get $group_of $name] { and }]"
-      }
-    } elseif {![regexp {^ring\d_} $name]} {
-      lappend offenders "$name is in no group"
-    } elseif {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] in {north south}} {
-      lappend offenders "$name is on the [lindex [dict get $placed $name] 1] edge"
-    }
-  }
-
-  # Keep the grid positions beside each clock pin free of other pins
-  foreach clock $pin_plan_clocks {
-    if {![dict exists $placed $clock]} {
-      lappend offenders "clock $clock has no pin"
-      continue
-    }
-    lassign [dict get $placed $clock] layer clock_edge distance clock_x
-    dict for {name pin} $placed {
-      lassign $pin layer pin_edge distance x
-      if {$name ne $clock && $pin_edge eq $clock_edge && abs(abs($x - $clock_x) - $pin_plan_pitch) <= $tolerance} {
-        lappend offenders [format "%s at %.3f um stands beside clock %s" $name $x $clock]
-      }
-    }
-  }
-
-  report pin_plan [expr {[llength $offenders] == 0}] \
-    [expr {[llength $offenders] == 0 ? "$planned pins in [expr {[llength $pin_plan_groups] / 5}] groups on the $pin_plan_layer grid in plan order, clocks [join $pin_plan_clocks { and }] clear" : "[llength $offenders] [expr {[llength $offenders] == 1 ? {fault} : {faults}}]: [first_few $offenders]"}]
 }
+
+# Find pins that share a position
+set positions [dict create]
+dict for {name pin} $placed {
+  lassign $pin layer pin_edge distance x
+  if {$pin_edge in $plan_edges} {
+    dict lappend positions "$pin_edge [expr {round($x / $tolerance)}]" $name
+  }
+}
+dict for {position names} $positions {
+  if {[llength $names] > 1} {
+    lappend offenders "[join $names { and }] share a position on the [lindex $position 0] edge"
+  }
+}
+
+# Find ports in no group or in several
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[dict exists $group_of $name]} {
+    if {[llength [dict get $group_of $name]] > 1} {
+      lappend offenders "$name is in groups [join [dict get $group_of $name] { and }]"
+    }
+  } elseif {![regexp $left_out $name]} {
+    lappend offenders "$name is in no group"
+  } elseif {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] in $plan_edges} {
+    lappend offenders "$name is on the [lindex [dict get $placed $name] 1] edge"
+  }
+}
+
+# Keep the grid positions beside each clock pin free of other pins
+foreach clock $pin_plan_clocks {
+  if {![dict exists $placed $clock]} {
+    lappend offenders "clock $clock has no pin"
+    continue
+  }
+  lassign [dict get $placed $clock] layer clock_edge distance clock_x
+  dict for {name pin} $placed {
+    lassign $pin layer pin_edge distance x
+    if {$name ne $clock && $pin_edge eq $clock_edge && abs(abs($x - $clock_x) - $pin_plan_pitch) <= $tolerance} {
+      lappend offenders [format "%s at %.3f um stands beside clock %s" $name $x $clock]
+    }
+  }
+}
+
+set clear_text ""
+if {[info exists pin_plan_macro_clearance]} {
+  append clear_text ", $pin_plan_macro_clearance um from [llength $fronts] macro fronts"
+}
+if {[info exists pin_plan_corner]} {
+  append clear_text ", $pin_plan_corner um from the corners"
+}
+report pin_plan [expr {[llength $offenders] == 0}] \
+  [expr {[llength $offenders] == 0 ? "$planned pins in $group_count groups on the $pin_plan_layer grid in plan order, clocks [join $pin_plan_clocks { and }] clear$clear_text" : "[llength $offenders] [expr {[llength $offenders] == 1 ? {fault} : {faults}}]: [first_few $offenders]"}]
 
 # Check that every macro's pin edge faces the logic
 # A strip in front of the pin edge must lie in the core, clear of other

@@ -56,8 +56,8 @@ def tcl_words(text):
     return words
 
 
-def read_plan():
-    with open(PLAN) as handle:
+def read_plan(path=PLAN):
+    with open(path) as handle:
         text = handle.read()
     settings = dict(re.findall(r"^set (?:::)?(pin_plan_\w+) ([^{\s]\S*)$", text, re.M))
     body = re.search(r"^set (?:::)?pin_plan_groups \{(.*?)^\}", text, re.M | re.S).group(1)
@@ -82,9 +82,9 @@ def expand(entries):
     return ports
 
 
-def read_directions():
+def read_directions(path=RTL):
     directions = {}
-    with open(RTL) as handle:
+    with open(path) as handle:
         for line in handle:
             port = re.match(r"\s*(input|output)\s+logic\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)", line)
             if not port:
