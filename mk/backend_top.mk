@@ -19,7 +19,7 @@ TOP_BACK_FLOW = $(TOP_FLOW) DELAY_CELLS_BARRED=
 TOP_CTS_HOOKS := flow/chambal_rsb/clock_setup.tcl flow/chambal_rsb/clock_repair.tcl flow/chambal_rsb/clock_report.tcl \
                  flow/chambal_rsb/partition_drive.tcl \
                  flow/chambal_rsb/partition_insertion.tcl constraints/ring_stop_func.sdc mk/backend_top.mk
-TOP_ROUTE_HOOKS := flow/chambal_rsb/route_setup.tcl flow/chambal_rsb/route_repair.tcl
+TOP_ROUTE_HOOKS := flow/chambal_rsb/route_setup.tcl flow/chambal_rsb/route_repair.tcl flow/chambal_rsb/corridor_open.tcl
 TOP_FINAL_HOOKS := flow/chambal_rsb/final_rc.tcl flow/chambal_rsb/final_checks.tcl flow/chambal_rsb/ir_drop.tcl \
                    scripts/gds_no_timestamps.py
 

@@ -29,7 +29,8 @@ TOP_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_2
 
 TOP_FLOOR_HOOKS := $(TOP_CONFIG) flow/scripts/scan_swap.tcl flow/chambal_rsb/floorplan.tcl \
                    flow/chambal_rsb/macros.tcl \
-                   flow/chambal_rsb/pdn.tcl flow/chambal_rsb/bumps.tcl $(TOP_VIEWS)
+                   flow/chambal_rsb/pdn.tcl flow/chambal_rsb/pdn_post.tcl flow/chambal_rsb/corridor.tcl \
+                   flow/chambal_rsb/bumps.tcl $(TOP_VIEWS)
 TOP_PLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/chambal_rsb/pins.tcl flow/chambal_rsb/pin_plan.tcl \
                    flow/chambal_rsb/port_buffers.tcl flow/chambal_rsb/placed.tcl flow/chambal_rsb/legal.tcl \
                    flow/chambal_rsb/group_slack.tcl

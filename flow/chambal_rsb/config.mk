@@ -51,6 +51,14 @@ export PORT_STRIP_WIDTH = 4.0
 export PARTITION_CHANNEL = 6.0
 export BAND_HEIGHT = 36.0
 export KEEPOUT_AREA = 70 68 90 88
+
+# Monitor corridor on M6 from the keep-out to the west edge, 32 tracks wide.
+# Wide metal keeps the spacing from the die's wires there, and the router a
+# track more.
+export CORRIDOR_AREA = 0 76.976 70 79.024
+export CORRIDOR_LAYER = M6
+export CORRIDOR_WIDE_SPACING = 0.072
+export CORRIDOR_TRACK = 0.064
 export CORE_MARGIN_WIDTH = 0.54
 
 # Derive the outline from the partition: two partitions and the channel across,
@@ -74,7 +82,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
 
 # Pins and port buffers
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
@@ -120,6 +128,7 @@ export HOLD_SLACK_MARGIN = 10
 # Global route, with the repair in route_repair.tcl in place of the flow's
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_setup.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/corridor_open.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 export ROUTE_SETUP_MARGIN = 20
 
