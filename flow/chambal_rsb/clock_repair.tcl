@@ -239,23 +239,57 @@ proc check_partition_clocks {step} {
   puts "clock repair: after $step every partition clock pin reaches its port"
 }
 
-# Delay the top's sinks while every partition is late. A buffer in front of
-# each subtree of the top's sinks delays all of them alike.
+# Find the register clock pins below a load pin of the tree
+proc subtree_sinks {root} {
+  set inst [get_cells -of_objects $root]
+  set master [get_property $inst ref_name]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    return [list $root]
+  }
+  if {![regexp {^(BUF|HB)} $master]} {
+    return {}
+  }
+  set sinks {}
+  set output [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+  foreach load [get_pins -of_objects $output -filter "direction == input"] {
+    lappend sinks {*}[subtree_sinks $load]
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delay the top's sinks while every partition is late. Each subtree of the
+# top's sinks gets the cell that delays its registers nearest to the shift
+# that the partitions need, since one cell for every subtree delayed a
+# small subtree far less than a large one and spread the top's registers.
 set stage 0
 set worst [worst_partition_offset]
 while {$worst < -$::env(PARTITION_CLOCK_TOLERANCE) && $stage < 3} {
-  set roots [top_sink_roots]
-  set best_cell ""
-  set best_worst $worst
-  foreach cell $delay_cells {
-    set buffers {}
-    foreach root $roots {
-      lappend buffers [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list $root] \
-        -buffer_name top_clock_delay -net_name top_clock_delay]]
+  set shift [expr {-$worst}]
+  set chosen {}
+  foreach root [top_sink_roots] {
+    set sinks [subtree_sinks $root]
+    if {[llength $sinks] == 0} {
+      continue
     }
-    estimate_parasitics -placement
-    set trial_worst [worst_partition_offset]
-    foreach buffer $buffers {
+    set before [mean_arrival $sinks]
+    set best_cell ""
+    set best_error $shift
+    foreach cell $delay_cells {
+      set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list $root] \
+        -buffer_name top_clock_delay -net_name top_clock_delay]]
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $sinks] - $before - $shift)}]
       set inst [[ord::get_db_block] findInst $buffer]
       set output [[$inst findITerm Y] getNet]
       set input [[$inst findITerm A] getNet]
@@ -267,24 +301,27 @@ while {$worst < -$::env(PARTITION_CLOCK_TOLERANCE) && $stage < 3} {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
+      if {$error < $best_error} {
+        set best_cell $cell
+        set best_error $error
+      }
     }
-    if {abs($trial_worst) < abs($best_worst)} {
-      set best_cell $cell
-      set best_worst $trial_worst
+    if {$best_cell ne ""} {
+      lappend chosen $root $best_cell
     }
   }
   estimate_parasitics -placement
-  if {$best_cell eq ""} {
+  if {[llength $chosen] == 0} {
     break
   }
-  foreach root $roots {
-    insert_buffer -buffer_cell $best_cell -load_pins [list $root] -buffer_name top_clock_delay -net_name top_clock_delay
+  foreach {root cell} $chosen {
+    insert_buffer -buffer_cell $cell -load_pins [list $root] -buffer_name top_clock_delay -net_name top_clock_delay
   }
   estimate_parasitics -placement
   set worst [worst_partition_offset]
   incr stage
-  puts [format "clock repair: the top's sinks delayed by %s at %d subtrees, worst partition %.1f ps from its aim" \
-    $best_cell [llength $roots] $worst]
+  puts [format "clock repair: the top's sinks delayed by %.1f ps at %d subtrees (%s), worst partition %.1f ps from its aim" \
+    $shift [expr {[llength $chosen] / 2}] [join [lsort -unique [dict values $chosen]] ", "] $worst]
 }
 
 set tolerance $::env(PARTITION_CLOCK_TOLERANCE)
@@ -386,7 +423,11 @@ report_clock_arrivals $::env(REPORTS_DIR)/4_cts_clock.txt
 # hand. The flow's constraints leave scan_en free, which would time the
 # shift paths at the ring clock, while in scan shift the clocks run at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
+# Bar the delay cells from setup repair, which took HB1xp67 (49 ps at SS)
+# as a rebuffer on port paths; hold repair needs them again.
+set_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*]
 unset_case_analysis [get_ports scan_en]
 
 # Repair hold at both corners, the shift paths included

@@ -20,7 +20,11 @@ puts "route repair: $violations slew, capacitance and fanout violations"
 # corners with scan_en free, as after the clock tree
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
+# Bar the delay cells from setup repair, which took HB1xp67 (49 ps at SS)
+# as a rebuffer on port paths; hold repair needs them again.
+set_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*]
 unset_case_analysis [get_ports scan_en]
 # Keep every partition input within 40 ps, then repair hold
 source [file join [file dirname [info script]] partition_drive.tcl]

@@ -7,8 +7,13 @@ source $::env(RING_STOP_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair setup and hold on the placed wires
+# The delay cells are barred from setup repair, which took HB1xp67 as a
+# rebuffer on port paths; hold repair needs them again.
 estimate_parasitics -placement
-repair_timing_helper
+set_dont_use [get_lib_cells */HB*]
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
 
 # Legalize the repair cells
 detailed_placement

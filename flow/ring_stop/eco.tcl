@@ -55,7 +55,9 @@ if {$limits > 0} {
     repair_design
 }
 if {$setup < $setup_goal} {
+    set_dont_use [get_lib_cells */HB*]
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    unset_dont_use [get_lib_cells */HB*]
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
