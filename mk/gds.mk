@@ -4,9 +4,9 @@
 
 GDS_REPEAT_DIR = $(OWN_DIR)/gds_repeat
 
-# Write the GDS of each level and of the top's corridor ECO twice more from
-# its routed database, as the final stage does, and hold both writes to the
-# checksum of the GDS as built. The GDS as built is put back in any case.
+# Write the GDS of each level twice more from its routed database, as the
+# final stage does, and hold both writes to the checksum of the GDS as
+# built. The GDS as built is put back in any case.
 check-gds-repeat:
 	@mkdir -p $(GDS_REPEAT_DIR); failed=0; \
 	bash scripts/gds_repeat.sh ring_stop $(RS_RESULTS)/6_final.gds $(GDS_REPEAT_DIR) \
@@ -15,13 +15,7 @@ check-gds-repeat:
 	bash scripts/gds_repeat.sh chambal_rsb $(TOP_RESULTS)/6_final.gds $(GDS_REPEAT_DIR) \
 	    bash -c '$(TOP_BACK_FLOW) do-gds && python3 scripts/gds_no_timestamps.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds' \
 	    || failed=$$((failed + 1)); \
-	bash scripts/gds_repeat.sh chambal_rsb_corridor $(CORRIDOR_DIR)/6_final.gds $(GDS_REPEAT_DIR) \
-	    bash -c '$(CORRIDOR_FLOW) do-gds && python3 scripts/gds_no_timestamps.py $(CORRIDOR_DIR)/6_1_merged.gds $(CORRIDOR_DIR)/6_final.gds' \
-	    || failed=$$((failed + 1)); \
-	bash scripts/gds_repeat.sh chambal_rsb_timeout $(TIMEOUT_ECO_DIR)/6_final.gds $(GDS_REPEAT_DIR) \
-	    bash -c '$(TIMEOUT_FLOW) do-gds && python3 scripts/gds_no_timestamps.py $(TIMEOUT_ECO_DIR)/6_1_merged.gds $(TIMEOUT_ECO_DIR)/6_final.gds' \
-	    || failed=$$((failed + 1)); \
-	echo "check-gds-repeat: $$((4 - failed)) of 4 layouts repeat"; \
+	echo "check-gds-repeat: $$((2 - failed)) of 2 layouts repeat"; \
 	[ $$failed -eq 0 ]
 
 # Bad case: a writer that keeps its time stamps gives other bytes a second

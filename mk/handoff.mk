@@ -19,17 +19,14 @@ HANDOFF_FILES := mk/handoff.mk flow/scripts/pin_order.tcl flow/kit/setup_kit.sh 
                  constraints/ring_stop.sdc constraints/ring_stop_func.sdc constraints/ring_stop_shift.sdc \
                  constraints/chambal_rsb_func.sdc constraints/chambal_rsb_shift.sdc \
                  scripts/handoff_views.tcl scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/handoff_compare.py \
-                 mk/corridor.mk mk/timeout.mk
+                 mk/corridor.mk
 
-TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY),flow/chambal_rsb/views.tcl flow/scripts/view_derates.tcl \
-    $(TOP_VIEW_CONSTRAINTS) $(RING_STOP_VIEWS)/ring_stop_typical.lib))
-# The top is handed over as its answer time-out ECO, which starts from the
-# corridor ECO, and whose sign-off runs under the ECO configuration's name
-HANDOFF_TOP_REPORT := chambal_rsb_timeout
-handoff_report = $(if $(filter chambal_rsb,$(1)),$(HANDOFF_TOP_REPORT),$(1))
+TOP_VIEW_KEY = $(call once,top_views,$(call chain_key,$(TOP_FINAL_KEY) $(RS_SIGNOFF_VIEWS_KEY) \
+    $(CORRIDOR_LAYER) $(CORRIDOR_AREA) $(CORRIDOR_KEEPOUT),flow/chambal_rsb/views.tcl flow/scripts/view_derates.tcl \
+    flow/chambal_rsb/corridor_abstract.py $(TOP_VIEW_CONSTRAINTS)))
 
-HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_SIGNOFF_VIEWS_KEY) $(TIMEOUT_VIEW_KEY),$(HANDOFF_FILES) \
-    $(wildcard $(SIGNOFF_REPORTS)/*/parasitics/*.spef)))
+HANDOFF_KEY = $(call once,handoff,$(call chain_key,$(RS_SIGNOFF_VIEWS_KEY) $(TOP_VIEW_KEY),$(HANDOFF_FILES) \
+    $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_REPORTS)/$(level)/parasitics/*.spef))))
 
 TOP_VIEW_STAMP = $(TOP_STAMPS)/views-$(TOP_VIEW_KEY)
 HANDOFF_STAMP = $(TOP_STAMPS)/handoff-$(HANDOFF_KEY)
@@ -40,23 +37,23 @@ HANDOFF_STAMP = $(TOP_STAMPS)/handoff-$(HANDOFF_KEY)
 handoff:
 	@echo "handoff: routed ring_stop"
 	$(MAKE) --no-print-directory final-ring_stop
-	@echo "handoff: views of the routed ring_stop"
+	@echo "handoff: views and sign-off views of the routed ring_stop"
 	$(MAKE) --no-print-directory views-ring_stop
-	@echo "handoff: routed chambal_rsb"
+	$(MAKE) --no-print-directory views-ring_stop-signoff
+	@echo "handoff: routed chambal_rsb and its views"
 	$(MAKE) --no-print-directory final-chambal_rsb
-	@echo "handoff: the corridor and time-out ECOs of chambal_rsb and the time-out ECO's views"
-	$(MAKE) --no-print-directory corridor-chambal_rsb
-	$(MAKE) --no-print-directory timeout-chambal_rsb
-	$(MAKE) --no-print-directory views-timeout
+	$(MAKE) --no-print-directory views-chambal_rsb
 	@test -s $(HANDOFF_DIR)/MANIFEST.txt || rm -f $(TOP_STAMPS)/handoff-*
 	$(MAKE) --no-print-directory handoff-files
 
 # Views of the routed top: abstract, and a timing view and parasitics for
-# each corner, each corner in a session of its own. The flow has no typical
-# corner at the top, so its libraries are named here.
+# each corner, each corner in a session of its own, on the partition's
+# sign-off views as sign-off times the top. The flow has no typical corner
+# at the top, so its libraries are named here. The abstract is then opened
+# over the corridor and the keep-out on the corridor's layer.
 views-chambal_rsb: $$(TOP_VIEW_STAMP)
 
-$(TOP_STAMPS)/views-%: | $$(TOP_FINAL_STAMP)
+$(TOP_STAMPS)/views-%: | $$(TOP_FINAL_STAMP) $$(RS_SIGNOFF_VIEWS_STAMP)
 	@echo "views-chambal_rsb: LEF abstract and timing views of the routed top"
 	rm -f $(TOP_STAMPS)/views-*
 	rm -rf $(TOP_VIEW_DIR)
@@ -67,9 +64,11 @@ $(TOP_STAMPS)/views-%: | $$(TOP_FINAL_STAMP)
 	    $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/chambal_rsb/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	        CORNERS=$$corner VIEWS_DIR=$(abspath $(TOP_VIEW_DIR)) VIEW_CONSTRAINTS=$(abspath $(TOP_VIEW_CONSTRAINTS)) \
 	        VIEW_SPEF=$(abspath $(TOP_DIR)/views_rc)/parasitics/$$code.spef \
-	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(KIT_LIB_DIR))/fakeregfile_64x64.lib $(abspath $(RING_STOP_VIEWS))/ring_stop_typical.lib' \
-	        || exit 1; \
+	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(KIT_LIB_DIR))/fakeregfile_64x64.lib $(abspath $(RING_STOP_SIGNOFF_VIEWS))/ring_stop_typical.lib' \
+	        RING_STOP_VIEWS=$(abspath $(RING_STOP_SIGNOFF_VIEWS)) || exit 1; \
 	done
+	python3 flow/chambal_rsb/corridor_abstract.py $(TOP_VIEW_DIR)/chambal_rsb.lef $(CORRIDOR_LAYER) \
+	    '$(CORRIDOR_AREA)' '$(CORRIDOR_KEEPOUT)'
 	touch $@
 
 # Collection
@@ -88,7 +87,7 @@ define handoff_level
 	@cp $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	@for entry in $(HANDOFF_CORNER_CODES); do \
 	    corner=$${entry%%:*}; code=$${entry##*:}; \
-	    spef=$(SIGNOFF_REPORTS)/$(call handoff_report,$(1))/parasitics/$$code.spef; \
+	    spef=$(SIGNOFF_REPORTS)/$(1)/parasitics/$$code.spef; \
 	    cp $(3)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; \
 	    if [ ! -s $$spef ]; then echo "handoff: FAIL $$spef is missing; run the sign-off of $(1) first"; exit 1; fi; \
 	    sed '1,10s/^\*DATE .*/*DATE ""/' $$spef > $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
@@ -127,14 +126,14 @@ define handoff_check
 	done
 endef
 
-$(TOP_STAMPS)/handoff-%: | $$(RS_SIGNOFF_VIEWS_STAMP) $$(TIMEOUT_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
+$(TOP_STAMPS)/handoff-%: | $$(RS_SIGNOFF_VIEWS_STAMP) $$(TOP_VIEW_STAMP) $$(HANDOFF_SCRIPTS)
 	@echo "handoff: collecting into $(HANDOFF_DIR)"
 	@rm -f $(TOP_STAMPS)/handoff-*
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,ring_stop,$(RS_RESULTS),$(RING_STOP_SIGNOFF_VIEWS))
 	$(call handoff_pins,ring_stop,$(RS_FLOW))
-	$(call handoff_level,chambal_rsb,$(TIMEOUT_ECO_DIR),$(TIMEOUT_VIEW_DIR))
-	$(call handoff_pins,chambal_rsb,$(TIMEOUT_FLOW))
+	$(call handoff_level,chambal_rsb,$(TOP_RESULTS),$(TOP_VIEW_DIR))
+	$(call handoff_pins,chambal_rsb,$(TOP_FLOW))
 	@echo "handoff: the monitor corridor of chambal_rsb"
 	@{ echo "# Generated file, do not edit. Written by mk/handoff.mk from mk/corridor.mk: the M6 corridor"; \
 	   echo "# from the monitor keep-out to the west edge, in um, which the block leaves open"; \
@@ -203,7 +202,7 @@ handoff-sdc: | $(KIT_STAMP)
 # written budgets start where sign-off's do
 #   $(call handoff_signoff_rc,LEVEL)
 handoff_signoff_rc = $(foreach entry,$(HANDOFF_CORNER_CODES),\
-    HANDOFF_SPEF_$(firstword $(subst :, ,$(entry)))=$(abspath $(SIGNOFF_REPORTS))/$(call handoff_report,$(1))/parasitics/$(lastword $(subst :, ,$(entry))).spef)
+    HANDOFF_SPEF_$(firstword $(subst :, ,$(entry)))=$(abspath $(SIGNOFF_REPORTS))/$(1)/parasitics/$(lastword $(subst :, ,$(entry))).spef)
 
 $(HANDOFF_DIR)/%.sdc: scripts/handoff_sdc.tcl scripts/handoff_views.tcl
 	@name=$(notdir $*); corners=$${name##*_}; \
@@ -236,7 +235,7 @@ handoff-timing: | $(KIT_STAMP)
 	@rm -rf $(HANDOFF_TIMING)
 	@mkdir -p $(HANDOFF_TIMING)
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_TIMING_RESULTS)
-	@HANDOFF_REPORT_chambal_rsb=$(HANDOFF_TOP_REPORT) python3 scripts/handoff_compare.py $(HANDOFF_TIMING) $(SIGNOFF_REPORTS) $(HANDOFF_DIR) \
+	@python3 scripts/handoff_compare.py $(HANDOFF_TIMING) $(SIGNOFF_REPORTS) $(HANDOFF_DIR) \
 	    '$(HANDOFF_LEVELS)' '$(HANDOFF_MODES)' | tee $(HANDOFF_TIMING)/compare.log; \
 	exit $${PIPESTATUS[0]}
 
@@ -250,7 +249,7 @@ $(HANDOFF_TIMING)/%.txt:
 	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$$level/$${level}_$${mode}_$$corner.sdc HANDOFF_RESULT=$(abspath $@) \
 	    $(if $(filter signoff_rc,$(call handoff_word,4,$*)),\
-	        HANDOFF_SPEF_$$corner=$(abspath $(SIGNOFF_REPORTS))/$(call handoff_report,$(call handoff_word,1,$*))/parasitics/$(call handoff_code,$(call handoff_word,3,$*)).spef)); \
+	        HANDOFF_SPEF_$$corner=$(abspath $(SIGNOFF_REPORTS))/$(call handoff_word,1,$*)/parasitics/$(call handoff_code,$(call handoff_word,3,$*)).spef)); \
 	status=$$?; \
 	grep '^handoff_timing:' $(HANDOFF_TIMING)/$*.log; \
 	[ $$status -eq 0 ] && test -s $@ || { echo "handoff: FAIL $* did not time, see $(HANDOFF_TIMING)/$*.log"; exit 1; }; \

@@ -12,11 +12,7 @@ OWN_CASES := tests/cases
 # Each check with its key in signoff/pending
 OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:scan_shift \
               check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro \
-              check-handoff:handoff check-gds-repeat:gds_repeat \
-              check-corridor:corridor check-flat-timing-corridor:flat_timing_corridor \
-              check-corridor-timeout:corridor_timeout check-flat-timing-timeout:flat_timing_timeout \
-              check-scan-timeout:scan_shift_timeout check-reset-x-timeout:reset_x_timeout \
-              check-clock-skew-timeout:clock_skew_timeout check-slvt-timeout:slvt_share_timeout
+              check-handoff:handoff check-gds-repeat:gds_repeat check-corridor:corridor
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
                  selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
                  selftest-corridor
@@ -148,12 +144,6 @@ check-flat-timing: $(RS_NETLIST) $(RS_SPEF) $(TOP_NETLIST) $(TOP_SPEF) | $(KIT_S
 	echo "check-flat-timing: $$((4 - failed)) of 4 runs passed"; \
 	[ $$failed -eq 0 ]
 
-# Flat timing of the corridor ECO's layout, on its sign-off extraction
-.PHONY: check-flat-timing-corridor
-check-flat-timing-corridor:
-	@$(MAKE) --no-print-directory check-flat-timing TOP_RESULTS=$(TOP_DIR)/flow/results/asap7/chambal_rsb/corridor \
-	    TOP_SPEF=$(OWN_SIGNOFF_RC)/chambal_rsb_corridor/parasitics/SS.spef OWN_DIR=$(OWN_DIR)/corridor
-
 selftest-flat-timing: | $(KIT_STAMP)
 	@mkdir -p $(OWN_DIR)/selftest; \
 	echo "selftest-flat-timing: a crossing path of delay cells must miss setup"; \
@@ -280,15 +270,6 @@ selftest-scan: $(SCAN_MODELS)
 
 check-slvt:
 	@python3 scripts/slvt_share.py ring_stop $(RS_LAYOUT) chambal_rsb $(TOP_LAYOUT)
-
-# The same two checks on the time-out ECO's top, which is the one handed over
-.PHONY: check-clock-skew-timeout check-slvt-timeout
-check-clock-skew-timeout:
-	@$(MAKE) --no-print-directory check-clock-skew TOP_RESULTS=$(TIMEOUT_ECO_DIR) \
-	    TOP_SPEF=$(OWN_SIGNOFF_RC)/chambal_rsb_timeout/parasitics/SS.spef OWN_DIR=$(OWN_DIR)/timeout
-
-check-slvt-timeout:
-	@python3 scripts/slvt_share.py chambal_rsb_timeout $(TIMEOUT_ECO_DIR)/6_final.def
 
 selftest-slvt:
 	@mkdir -p $(OWN_DIR)/selftest

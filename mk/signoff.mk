@@ -3,16 +3,15 @@
 .PHONY: signoff release
 
 SIGNOFF_RECORD := $(BUILD)/make_signoff
-# The partition, the top, the top's corridor ECO and the answer time-out ECO
-# on it, in that order
-SIGNOFF_LEVELS := ring_stop chambal_rsb chambal_rsb_corridor chambal_rsb_timeout
+# The partition, then the top
+SIGNOFF_LEVELS := ring_stop chambal_rsb
 
 # Build both levels to GDS, then run the sign-off command on each level in
 # turn, collect the hand-off views, which are timed against those runs, and
-# run the own checks, the hand-off check among them. Each build step is a make of its own, because the
-# partition's views and the top's keys are worked out from the stamps that
-# the step before leaves. The two sign-off runs never overlap, because one
-# takes about 20 minutes and up to 36 GB.
+# run the own checks, the hand-off check among them. Each build step is a
+# make of its own, because the partition's views and the top's keys are
+# worked out from the stamps that the step before leaves. The two sign-off
+# runs never overlap, because one takes about 20 minutes and up to 36 GB.
 signoff:
 	@mkdir -p $(SIGNOFF_RECORD)
 	@echo "signoff: building ring_stop to GDS"
@@ -22,12 +21,6 @@ signoff:
 	$(MAKE) --no-print-directory views-ring_stop-signoff
 	@echo "signoff: building chambal_rsb to GDS"
 	$(MAKE) --no-print-directory final-chambal_rsb
-	@echo "signoff: the monitor corridor ECO of the routed chambal_rsb"
-	$(MAKE) --no-print-directory corridor-chambal_rsb
-	@echo "signoff: the answer time-out ECO of the corridor top, and its patched sources and synthesis"
-	$(MAKE) --no-print-directory timeout-sources
-	$(MAKE) --no-print-directory synth-timeout
-	$(MAKE) --no-print-directory timeout-chambal_rsb
 	@for level in $(SIGNOFF_LEVELS); do \
 	    echo "signoff: signoff run signoff/$$level.toml, log in $(SIGNOFF_RECORD)/$$level.log"; \
 	    signoff run signoff/$$level.toml > $(SIGNOFF_RECORD)/$$level.log 2>&1; \
@@ -36,9 +29,6 @@ signoff:
 	@echo "signoff: hand-off views, timed against these sign-off runs, log in $(SIGNOFF_RECORD)/handoff.log"
 	@$(MAKE) --no-print-directory handoff > $(SIGNOFF_RECORD)/handoff.log 2>&1; \
 	    echo "signoff: handoff: exit $$?, $$(grep '^handoff_compare:' $(SIGNOFF_RECORD)/handoff.log | tail -n 1)"
-	@echo "signoff: views of the corridor ECO, log in $(SIGNOFF_RECORD)/views_corridor.log"
-	@$(MAKE) --no-print-directory views-corridor > $(SIGNOFF_RECORD)/views_corridor.log 2>&1; \
-	    echo "signoff: views-corridor: exit $$?"
 	@echo "signoff: own checks, log in $(SIGNOFF_RECORD)/own_checks.log"
 	@$(MAKE) --no-print-directory own-checks 2>&1 | tee $(SIGNOFF_RECORD)/own_checks.log | grep --line-buffered '^own-checks:'
 	@echo "signoff: summary"; \
@@ -73,7 +63,7 @@ release:
 	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) signed=0 ;; esac; \
 	done; \
 	if [ $$signed -eq 1 ]; then \
-	    echo "release: every level and the ECO pass the release bars"; \
+	    echo "release: every level passes the release bars"; \
 	else \
 	    echo "release: a level misses the release bars"; \
 	    exit 1; \
@@ -83,8 +73,6 @@ release:
 # for the run records
 .PHONY: margins
 margins:
-	@for level in chambal_rsb chambal_rsb_corridor chambal_rsb_timeout; do \
-	    echo "margins: $$level, functional mode"; \
-	    python3 scripts/group_margins.py flow/chambal_rsb/pin_plan.tcl \
-	        $(BUILD)/signoff/$$level/timing/func/SS/sta.tsv $(BUILD)/signoff/$$level/timing/func/FF/sta.tsv || exit 1; \
-	done
+	@echo "margins: chambal_rsb, functional mode"
+	@python3 scripts/group_margins.py flow/chambal_rsb/pin_plan.tcl \
+	    $(BUILD)/signoff/chambal_rsb/timing/func/SS/sta.tsv $(BUILD)/signoff/chambal_rsb/timing/func/FF/sta.tsv

@@ -3,7 +3,6 @@
 
 import hashlib
 import json
-import os
 import re
 import sys
 
@@ -46,9 +45,7 @@ results, signoff, handoff, levels, modes = sys.argv[1:]
 # Check that sign-off judged the layouts of this hand-off
 reports = {}
 for level in levels.split():
-    # A level may be signed off under another configuration's name, such as
-    # the top's ECO
-    path = f"{signoff}/{os.environ.get('HANDOFF_REPORT_' + level, level)}/report.json"
+    path = f"{signoff}/{level}/report.json"
     try:
         with open(path) as stream:
             reports[level] = json.load(stream)
