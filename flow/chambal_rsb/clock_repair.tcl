@@ -269,9 +269,10 @@ proc mean_arrival {pins} {
 }
 
 # Delay the top's sinks while every partition is late. Each subtree of the
-# top's sinks gets the cell that delays its registers nearest to the shift
-# that the partitions need, since one cell for every subtree delayed a
-# small subtree far less than a large one and spread the top's registers.
+# top's sinks gets up to three cells in a chain, each the one that brings
+# its registers nearest to the shift that the partitions need, since one
+# cell for every subtree delayed a small subtree far less than a large one
+# and spread the top's registers by 28 ps.
 set stage 0
 set worst [worst_partition_offset]
 while {$worst < -$::env(PARTITION_CLOCK_TOLERANCE) && $stage < 3} {
@@ -280,136 +281,151 @@ while {$worst < -$::env(PARTITION_CLOCK_TOLERANCE) && $stage < 3} {
   foreach root [top_sink_roots] {
     set sinks [subtree_sinks $root]
     if {[llength $sinks] == 0} {
+      puts "clock repair: subtree at [get_full_name $root] holds no register"
       continue
     }
     set before [mean_arrival $sinks]
-    set best_cell ""
-    set best_error $shift
-    foreach cell $delay_cells {
-      set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list $root] \
-        -buffer_name top_clock_delay -net_name top_clock_delay]]
-      estimate_parasitics -placement
-      set error [expr {abs([mean_arrival $sinks] - $before - $shift)}]
-      set inst [[ord::get_db_block] findInst $buffer]
-      set output [[$inst findITerm Y] getNet]
-      set input [[$inst findITerm A] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
+    set cells {}
+    set remaining $shift
+    while {[llength $cells] < 3 && $remaining > $::env(PARTITION_CLOCK_TOLERANCE)} {
+      set best_cell ""
+      set best_error $remaining
+      foreach cell $delay_cells {
+        set start [mean_arrival $sinks]
+        set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list $root] \
+          -buffer_name top_clock_delay -net_name top_clock_delay]]
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $sinks] - $start - $remaining)}]
+        set inst [[ord::get_db_block] findInst $buffer]
+        set output [[$inst findITerm Y] getNet]
+        set input [[$inst findITerm A] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        if {$error < $best_error} {
+          set best_cell $cell
+          set best_error $error
         }
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      if {$error < $best_error} {
-        set best_cell $cell
-        set best_error $error
+      if {$best_cell eq ""} {
+        break
       }
+      insert_buffer -buffer_cell $best_cell -load_pins [list $root] -buffer_name top_clock_delay \
+        -net_name top_clock_delay
+      estimate_parasitics -placement
+      lappend cells $best_cell
+      set remaining [expr {$shift - ([mean_arrival $sinks] - $before)}]
     }
-    if {$best_cell ne ""} {
-      lappend chosen $root $best_cell
+    if {[llength $cells] > 0} {
+      lappend chosen $root $cells
+      puts [format "clock repair: subtree at %s, %d registers, %s, %.1f ps off the shift" \
+        [get_full_name $root] [llength $sinks] [join $cells " and "] [expr {-$remaining}]]
     }
   }
   estimate_parasitics -placement
   if {[llength $chosen] == 0} {
     break
   }
-  foreach {root cell} $chosen {
-    insert_buffer -buffer_cell $cell -load_pins [list $root] -buffer_name top_clock_delay -net_name top_clock_delay
-  }
-  estimate_parasitics -placement
   set worst [worst_partition_offset]
   incr stage
-  puts [format "clock repair: the top's sinks delayed by %.1f ps at %d subtrees (%s), worst partition %.1f ps from its aim" \
-    $shift [expr {[llength $chosen] / 2}] [join [lsort -unique [dict values $chosen]] ", "] $worst]
+  puts [format "clock repair: the top's sinks delayed by %.1f ps at %d subtrees, worst partition %.1f ps from its aim" \
+    $shift [expr {[llength $chosen] / 2}] $worst]
 }
 
 set tolerance $::env(PARTITION_CLOCK_TOLERANCE)
-foreach pin [get_pins u_ring_stop*/clk] {
-  set name [get_full_name $pin]
-  set partition [get_full_name [get_cells -of_objects $pin]]
-  set pin_term [[[ord::get_db_block] findInst $partition] findITerm clk]
-  regsub -all {\W} $partition _ base
-  set offset [partition_offset $pin]
-  puts [format "clock repair: %s at first %.1f ps from its aim" $name $offset]
+# Balance every partition twice, since each move shifts the top's mean
+foreach pass {1 2} {
+  foreach pin [get_pins u_ring_stop*/clk] {
+    set name [get_full_name $pin]
+    set partition [get_full_name [get_cells -of_objects $pin]]
+    set pin_term [[[ord::get_db_block] findInst $partition] findITerm clk]
+    regsub -all {\W} $partition _ base
+    set offset [partition_offset $pin]
+    puts [format "clock repair: %s at first %.1f ps from its aim" $name $offset]
 
-  # Move a late pin up the tree, trying each earlier net with each cell
-  set stage 0
-  while {$offset < -$tolerance && $stage < 2} {
-    set old_net [$pin_term getNet]
-    set candidates {}
-    set net $old_net
-    for {set level 1} {$level <= 2} {incr level} {
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        break
+    # Move a late pin up the tree, trying each earlier net with each cell
+    set stage 0
+    while {$offset < -$tolerance && $stage < 2} {
+      set old_net [$pin_term getNet]
+      set candidates {}
+      set net $old_net
+      for {set level 1} {$level <= 2} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        set net [buffer_input_net $driver]
+        if {$net eq "" || [llength [$net getBTerms]] > 0} {
+          break
+        }
+        lappend candidates $net
       }
-      set net [buffer_input_net $driver]
-      if {$net eq "" || [llength [$net getBTerms]] > 0} {
-        break
-      }
-      lappend candidates $net
-    }
-    set best ""
-    set best_offset $offset
-    foreach net $candidates {
-      foreach branch_cell $branch_cells {
-        foreach pin_cell $lift_cells {
-          if {$branch_cell eq "" && $pin_cell eq ""} {
-            continue
-          }
-          hang_pin $pin $pin_term $net $branch_cell $pin_cell $base
-          set trial_offset [partition_offset $pin]
-          set slew [expr {max([net_slew $net], [branch_slew $pin_term $net])}]
-          unhang_pin $pin_term $old_net $base
-          if {$slew <= $slew_limit && abs($trial_offset) < abs($best_offset)} {
-            set best [list $net $branch_cell $pin_cell]
-            set best_offset $trial_offset
+      set best ""
+      set best_offset $offset
+      foreach net $candidates {
+        foreach branch_cell $branch_cells {
+          foreach pin_cell $lift_cells {
+            if {$branch_cell eq "" && $pin_cell eq ""} {
+              continue
+            }
+            hang_pin $pin $pin_term $net $branch_cell $pin_cell $base
+            set trial_offset [partition_offset $pin]
+            set slew [expr {max([net_slew $net], [branch_slew $pin_term $net])}]
+            unhang_pin $pin_term $old_net $base
+            if {$slew <= $slew_limit && abs($trial_offset) < abs($best_offset)} {
+              set best [list $net $branch_cell $pin_cell]
+              set best_offset $trial_offset
+            }
           }
         }
       }
-    }
-    estimate_parasitics -placement
-    if {$best eq ""} {
-      break
-    }
-    lassign $best net branch_cell pin_cell
-    hang_pin $pin $pin_term $net $branch_cell $pin_cell $base
-    remove_dead_buffers $old_net
-    estimate_parasitics -placement
-    set offset [partition_offset $pin]
-    incr stage
-    puts [format "clock repair: %s moved to %s through %s, %.1f ps from its aim" $name [$net getName] \
-      [join [lsearch -all -inline -not -exact [list $branch_cell $pin_cell] ""] " and "] $offset]
-  }
-
-  # Delay an early pin, trying each cell
-  set stage 0
-  while {$offset > $tolerance && $stage < 4} {
-    set best_cell ""
-    set best_offset $offset
-    foreach cell $delay_cells {
-      set net [$pin_term getNet]
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -buffer_name ${base}_clock_delay -net_name ${base}_clock_delay]
       estimate_parasitics -placement
-      set trial_offset [partition_offset $pin]
-      remove_delay_buffer [get_full_name $buffer] $pin_term $net
-      if {abs($trial_offset) < abs($best_offset)} {
-        set best_cell $cell
-        set best_offset $trial_offset
+      if {$best eq ""} {
+        break
       }
+      lassign $best net branch_cell pin_cell
+      hang_pin $pin $pin_term $net $branch_cell $pin_cell $base
+      remove_dead_buffers $old_net
+      estimate_parasitics -placement
+      set offset [partition_offset $pin]
+      incr stage
+      puts [format "clock repair: %s moved to %s through %s, %.1f ps from its aim" $name [$net getName] \
+        [join [lsearch -all -inline -not -exact [list $branch_cell $pin_cell] ""] " and "] $offset]
     }
-    estimate_parasitics -placement
-    if {$best_cell eq ""} {
-      break
+
+    # Delay an early pin, trying each cell
+    set stage 0
+    while {$offset > $tolerance && $stage < 4} {
+      set best_cell ""
+      set best_offset $offset
+      foreach cell $delay_cells {
+        set net [$pin_term getNet]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -buffer_name ${base}_clock_delay -net_name ${base}_clock_delay]
+        estimate_parasitics -placement
+        set trial_offset [partition_offset $pin]
+        remove_delay_buffer [get_full_name $buffer] $pin_term $net
+        if {abs($trial_offset) < abs($best_offset)} {
+          set best_cell $cell
+          set best_offset $trial_offset
+        }
+      }
+      estimate_parasitics -placement
+      if {$best_cell eq ""} {
+        break
+      }
+      insert_buffer -buffer_cell $best_cell -load_pins [list $pin] \
+        -buffer_name ${base}_clock_delay -net_name ${base}_clock_delay
+      estimate_parasitics -placement
+      set offset [partition_offset $pin]
+      incr stage
+      puts [format "clock repair: %s delayed by %s, %.1f ps from its aim" $name $best_cell $offset]
     }
-    insert_buffer -buffer_cell $best_cell -load_pins [list $pin] \
-      -buffer_name ${base}_clock_delay -net_name ${base}_clock_delay
-    estimate_parasitics -placement
-    set offset [partition_offset $pin]
-    incr stage
-    puts [format "clock repair: %s delayed by %s, %.1f ps from its aim" $name $best_cell $offset]
   }
 }
 check_partition_clocks balancing

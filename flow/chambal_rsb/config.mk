@@ -117,10 +117,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_repair.tcl
 export PARTITION_CLOCK_TOLERANCE = 3
-# The routed top's tree ran 6.4 to 6.6 ps faster at its leaves, against the
-# partitions' branches, than the placement estimates that the balancing reads
-# (chambal_rsb-pins-1), so the partitions' registers are aimed that much ahead.
-export PARTITION_CLOCK_LEAD = 6
+# The partitions' registers are aimed at the top's mean as the placement
+# estimates give it. Release 1.2's tree ran 6.5 ps faster at its leaves once
+# routed (chambal_rsb-pins-1) and had a lead of 6 ps; with the top's sinks
+# behind delay chains, routing moved both levels alike (chambal_rsb-2-0).
+export PARTITION_CLOCK_LEAD = 0
 export PARTITION_INSERTION_FILE ?= $(BUILD_DIR)/chambal_rsb/partition_insertion.tcl
 export CTS_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
