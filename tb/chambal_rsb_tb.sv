@@ -3273,6 +3273,13 @@ module chambal_rsb_tb;
         run_timeout_bound();
         run_timeout_resets();
       end
+      "timeout_partition_all": begin
+        run_timeout_partition();
+        run_timeout_answer_race();
+        run_timeout_reset_ring();
+        run_timeout_reset_fabric();
+        run_timeout_reused();
+      end
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
