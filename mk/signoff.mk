@@ -73,6 +73,15 @@ release:
 # for the run records
 .PHONY: margins
 margins:
+	@echo "margins: ring_stop, functional mode"
+	@python3 scripts/group_margins.py flow/ring_stop/pin_plan.tcl \
+	    $(BUILD)/signoff/ring_stop/timing/func/SS/sta.tsv $(BUILD)/signoff/ring_stop/timing/func/FF/sta.tsv
 	@echo "margins: chambal_rsb, functional mode"
 	@python3 scripts/group_margins.py flow/chambal_rsb/pin_plan.tcl \
 	    $(BUILD)/signoff/chambal_rsb/timing/func/SS/sta.tsv $(BUILD)/signoff/chambal_rsb/timing/func/FF/sta.tsv
+
+# Band wire of the snoop and partial groups of the routed top, with the bit
+# pairs that cross between the partitions' pins and the top's pins
+.PHONY: band-wire
+band-wire:
+	@python3 scripts/band_wire.py $(TOP_RESULTS)/6_final.def $(RING_STOP_VIEWS)/ring_stop.lef

@@ -25,6 +25,13 @@ def read_plan(path):
             else:
                 ports.append(entry)
         groups.append((match.group(1), match.group(2), set(ports)))
+    # The partition's plan names the ports of its other edges, the top's
+    # rings stand on its west and east edges
+    if re.search(r"^set (?:::)?pin_plan_other_edges", text, re.M):
+        for name, edge in (("ring_in", "west"), ("feedthrough_in", "west"), ("ring_out", "east"),
+                           ("feedthrough_out", "east")):
+            groups.append((name, edge, re.compile(r"^%s_" % name)))
+        return groups
     for ring in range(4):
         groups.append(("ring%d_in" % ring, "west", re.compile(r"^ring%d_in_" % ring)))
         groups.append(("ring%d_out" % ring, "east", re.compile(r"^ring%d_out_" % ring)))
