@@ -2,7 +2,7 @@
 
 include tools/own_checks.mk
 
-.PHONY: own-checks own-checks-selftest check-flat-timing check-reset-x check-scan check-slvt \
+.PHONY: own-checks own-checks-selftest check-flat-timing check-reset-x check-scan check-slvt check-pin-order selftest-pin-order \
         check-clock-skew check-withdrawn selftest-flat-timing selftest-reset-x selftest-scan \
         selftest-slvt selftest-clock-skew selftest-withdrawn
 
@@ -12,10 +12,11 @@ OWN_CASES := tests/cases
 # Each check with its key in signoff/pending
 OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:scan_shift \
               check-slvt:slvt_share check-clock-skew:clock_skew check-withdrawn:withdrawn_macro \
-              check-handoff:handoff check-gds-repeat:gds_repeat check-corridor:corridor
+              check-handoff:handoff check-gds-repeat:gds_repeat check-corridor:corridor \
+              check-pin-order:pin_order
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
                  selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
-                 selftest-corridor
+                 selftest-corridor selftest-pin-order
 
 # Run every check, count the misses and say which stand in signoff/pending
 own-checks:
@@ -298,3 +299,21 @@ selftest-withdrawn:
 	@bash scripts/check_withdrawn.sh $(OWN_CASES)/check_withdrawn | tee $(OWN_DIR)/selftest/check_withdrawn.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(call expect_miss,selftest-withdrawn,$(OWN_DIR)/selftest/check_withdrawn.log,$$status,check_withdrawn: FAIL)
+
+# Pin order of the handed-over top against release 1.3.1's, pin for pin: the
+# die's edge must not change
+
+PIN_ORDER_REFERENCE := tests/cases/pin_order/chambal_rsb_1.3.1.txt
+
+check-pin-order:
+	@mkdir -p $(OWN_DIR)
+	@set -o pipefail; python3 scripts/pin_order_compare.py $(HANDOFF_DIR)/chambal_rsb/chambal_rsb_pin_order.txt \
+	    $(PIN_ORDER_REFERENCE) 2>&1 | tee $(OWN_DIR)/pin_order.log
+
+selftest-pin-order:
+	@mkdir -p $(OWN_DIR)/selftest; \
+	echo "selftest-pin-order: a pin moved by one position must fail"; \
+	python3 scripts/pin_order_compare.py tests/cases/pin_order/partial0_valid_moved.txt $(PIN_ORDER_REFERENCE) \
+	    > $(OWN_DIR)/selftest/pin_order.log 2>&1; \
+	status=$$?; \
+	$(call expect_miss,selftest-pin-order,$(OWN_DIR)/selftest/pin_order.log,$$status,pin_order_compare: FAIL 1 differences)
