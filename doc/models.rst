@@ -6,8 +6,8 @@ relied on. The message model (``model/murphi/message.m``) follows requests, snoo
 between three dies that share one line. The pipeline model (``model/murphi/pipeline.m``) follows one ring stop cycle by
 cycle, with its registers, its table and its injection head, against an abstract ring of foreign stops. Both use the
 smallest sizes at which requests collide, and every field that a state does not use is undefined so that it does not
-split states. Since release 1.3 a third model, the answer model (``model/murphi/answers.m``), follows one stop's
-sequence numbers with the answer time-out at the top.
+split states. A third model, the answer model (``model/murphi/answers.m``), follows one stop's sequence numbers and
+the partition's answer time-out.
 
 Running the models
 ------------------
@@ -135,9 +135,10 @@ It leaves out the following, which the bench covers:
 Answer model
 ------------
 
-The answer model (``model/murphi/answers.m``) follows the snoop queue of one stop and the answer time-out at the top,
-cycle by cycle, against an abstract agent. It checks that the time-out frees every number that the agent owes without
-ever letting an answer reach the wrong request. You run it with ``make model-answers``, and ``make model`` runs it
+The answer model (``model/murphi/answers.m``) follows the snoop queue of one stop and the answer time-out in the
+partition of release 2.0, cycle by cycle, against an abstract agent. It checks that the time-out frees every number
+that the agent owes without ever letting an answer reach the wrong request, and that a freeing counts in ANSWERS_LOST
+exactly when it frees an answer that never came. You run it with ``make model-answers``, and ``make model`` runs it
 after the other two. Settings go in ``ANSWERS_SET``, for example:
 
 .. code-block:: sh
@@ -195,51 +196,62 @@ register for register. An answer is taken in time when its number's window is op
 the same cycle. It is held until its merge. Every other answer is discarded, and every answer clears the owed bit of
 its number.
 
-The top keeps the mirror of the owed bits, the 2-bit age of each mirrored number and the free-running tick. An age is
-cleared at the snoop transfer, rises at each later tick and stays at 3 (lost) until the number is freed. The top
-chooses each freeing one cycle ahead into two registers (``free_now`` and ``free_sequence``). It takes the lowest lost
-number that is not being freed in the current cycle and whose answer the agent does not offer in the current cycle
-(``offered_select``), whether or not that answer goes in. Lost numbers are therefore freed back to back, skipping any
-that the agent is answering. In a freeing cycle ``partialR_ready`` is low to the agent, and the partition gets the
-chosen number with valid equal to the mirror's owed bit of that number (``free_owed``). In every other cycle the
-agent's answer passes unchanged.
+The time-out stands beside the owed bits, as the ``answer_timeout`` unit does, and reads them directly. It keeps a
+2-bit age for each owed number and the free-running tick. An age is cleared at the snoop transfer, rises at each later
+tick while the number is owed and stays at 3 until the next transfer. A number is lost while it is owed and its age is
+3. The unit chooses each freeing one cycle ahead into two registers (``free_now`` and ``free_sequence``), from the owed
+bits and ages at the start of the cycle. It takes the lowest lost number other than the one that it frees in the
+current cycle, so lost numbers are freed back to back. In the freeing cycle it clears the number's owed bit. The
+freeing counts in ANSWERS_LOST when the number is still owed and no answer with that number goes in in the same cycle.
+An answer in the freeing cycle of its own number is judged like any other answer, so it is discarded as late, and the
+freeing counts nothing. A freeing that finds its number already free counts nothing either. The answer port is never
+touched, so ``partialR_ready`` stays high.
 
 The agent may take the presented copy in any cycle. It may answer it in the same cycle, keep it to answer later, or
-never answer it. It offers at most one answer per cycle, and it may start to offer an answer at any time up to
-``AGENT_LATENCY`` cycles after taking the copy, so the bound applies to the offer. An offered answer stays offered,
-unchanged, until it is transferred. Because ``partialR_ready`` is low in freeing cycles, the transfer can come after
-the bound. Past the bound the agent may still offer an answer for a copy whose number no newer copy has taken
-(``STALE_BEFORE_REUSE``), which covers the answer after its time-out and the answer for a lost number before its
-freeing. It offers such an answer only in a cycle in which ``partialR_ready`` is high (``STALE_WHEN_READY``), or while
-its number is still owed and not being freed in that cycle (``STALE_WHILE_OWED``). With ``STALE_BEFORE_REUSE=false``
-the agent keeps exactly to its bound. Answers carry only their number, so the model leaves the data out.
+never answer it. It gives at most one answer per cycle, at any time up to ``AGENT_LATENCY`` cycles after taking the
+copy, and the answer goes in in the cycle in which it is given. Past the bound the agent may still answer a copy
+whose number no newer copy has taken, in that cycle included (``STALE_BEFORE_REUSE``). This covers an answer after its
+number was lost, in the choice or freeing cycle, and after the freeing. With ``STALE_BEFORE_REUSE=false`` the agent
+keeps exactly to its bound. Answers carry only their number, so the model leaves the data out.
 
 Each copy is named by the stage of its request, which is a ghost field that the partition never reads. The name moves
 with the request, the presented copy, the agent's kept copy and the held answer, so the merge can tell whether the
-answer that it takes was made for that very request. A copy past its merge and the top's freeing carry names that
-match no request.
+answer that it takes was made for that very request. A copy past its merge carries a name that matches no request.
+For the latest copy of each number the model also keeps three ghost bits: its answer has gone in, a freeing has
+counted it lost, and a freeing has cleared its number. The transfer of the number clears them, and they are cleared
+as soon as no later check can read them, so that they add few states.
+
+Compared with release 1.3.1, the top's mirror of the owed bits, the low ``partialR_ready`` in a freeing cycle, the
+discard mask and the exclusion of the number whose answer the agent offers are gone, and with them the agent's
+answers that waited on ``partialR_ready``.
 
 What it checks
 ~~~~~~~~~~~~~~
 
 - Every merged answer was made for the request that it is merged into.
 - Every answer taken in time is merged.
+- Every answer within the agent's bound finds its own copy owed. No newer copy has taken the number, and no freeing
+  has cleared it.
+- No answer within the agent's bound belongs to a copy that a freeing has counted lost, so no such answer is counted
+  in both ANSWERS_LOST and PARTIALS_DISCARDED.
+- A freeing counts in ANSWERS_LOST exactly when it clears the owed bit of a copy whose answer has not gone in, in an
+  earlier cycle or in the freeing cycle.
+- No number is freed twice. A freeing never finds its number cleared by an earlier freeing since its last transfer.
+- No freeing meets the snoop transfer of its number, so the next copy of a freed number is never cleared by a freeing.
+- No answer that goes in in the freeing cycle of its number is taken in time.
 - Every owed number is freed within ``FREE_BOUND`` cycles of its transfer, counted by a ghost counter per number.
-- Every freeing that reaches the partition frees an owed number. ANSWERS_LOST counts exactly these freeings, so a
-  freeing of a number that is no longer owed would count an answer twice, once there and once in PARTIALS_DISCARDED.
 - From every state, a state without owed, held or presented numbers can be reached (Rumur liveness).
 - No state deadlocks (the verifier's stuttering check). The tick changes the state in every cycle, so this check
   can hardly fail, and the bound and the liveness property carry the real weight.
-- The mirror equals the partition's owed bits in every state.
 - No copy is made under a number whose window is still open. At 16 numbers the counter cannot come back to such a
   number, and the check shows that the small sizes cannot do so either.
 
 ``FREE_BOUND`` is three tick periods, the latest tick at which a number is lost, plus one cycle to choose the freeing
-and one cycle for each number up to and including it. The agent's answers no longer delay a freeing, because its
-answer waits instead. The bound is tight, because one cycle less fails at both sizes that were run (15 cycles at two
-numbers, 16 at three). It also holds with a tick period of 2 and 3 cycles, with the agent's bound scaled to two tick
-periods. At 16 numbers the same count gives 384 + 1 + 16 = 401 cycles, the latest freeing of the specification. No
-run has checked that size.
+and one cycle for each number up to and including it. The agent's answers never delay a freeing. The bound is tight,
+because one cycle less fails at both sizes that were run (``FREE_BOUND=14`` at two numbers, ``FREE_BOUND=15`` at
+three). It also holds with a tick period of 2 and 3 cycles, with the agent's bound scaled to two tick periods. At 16
+numbers the same count gives 384 + 1 + 16 = 401 cycles, the latest freeing of the specification. No run has checked
+that size.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -249,19 +261,21 @@ The bench covers the following:
 - the ring, the conflict search and the verdict, since the model only records whether a merge took an answer
 - ring reset and fabric reset in the middle of a time-out, disable and drain. A ring reset returns the model to its
   start state, so it would add no state, and it would make the liveness property trivial.
-- ANSWERS_LOST, ANSWER_CAPTURE and the masking of PARTIALS_DISCARDED, apart from the check that every counted freeing
-  frees an owed number
+- the top's ANSWERS_LOST and ANSWER_CAPTURE registers and the one-cycle delay of ``event_answer_lost``. The model
+  decides which freeings count, and the top only adds them up.
 - the partition's own ``partialR_ready``, which is low only in reset
-- answers with a number that the agent never took (extra answers), since these break the released rules anyway
-- the answer data bits, which in a freeing cycle are the agent's and are discarded by the partition
+- answers with a number that the agent never took (extra answers), since these break the agent's rules anyway
+- the answer data bits
 - the queue of 4 and the window of the design, whose sizes are scaled as above
 - the one-cycle later snoop of rings 1 and 3
 
 Results
 ~~~~~~~
 
-The runs below used 4 threads unless marked. ``make model-answers`` took 2.8 s in all, most of it to compile the
-verifier. Times are the verifier's own wall time, which it gives in whole seconds.
+The run of record is ``make model-answers BUILD=/var/cache/chambal-rsb/model20 MODEL_THREADS=4`` with Rumur 2025.02.02
+on release 2.0. It found no error in 9,639 states and 62,742 rules fired, and it took 2.6 s in all, most of it to
+compile the verifier. The runs below used 4 threads unless marked. Times are the verifier's own wall time, which it
+gives in whole seconds. A run that passes explores the same states with any number of threads.
 
 .. list-table::
    :header-rows: 1
@@ -273,103 +287,83 @@ verifier. Times are the verifier's own wall time, which it gives in whole second
      - Time
      - Result
    * - answers, as specified
-     - 9,600
-     - 60,952
+     - 9,639
+     - 62,742
      - 1 s
      - pass
    * - answers, ``NUMBERS=3``
-     - 208,300
-     - 1,767,704
+     - 207,171
+     - 1,869,710
      - 21 s
      - pass
    * - answers, ``STALE_BEFORE_REUSE=false`` (agent within its bound only)
-     - 5,648
-     - 27,176
+     - 5,618
+     - 27,116
      - 1 s
      - pass
    * - answers, ``NUMBERS=3 STALE_BEFORE_REUSE=false``
-     - 83,542
-     - 511,070
+     - 81,966
+     - 507,114
      - 8 s
      - pass
-   * - answers, ``STALE_WHILE_OWED=false``
-     - 9,580
-     - 60,800
-     - 0 s
-     - pass
-   * - answers, ``FREE_SKIPS_OFFERED=false``
-     - 9,762
-     - 61,668
-     - 0 s
-     - pass
-   * - answers, ``NUMBERS=3 FREE_SKIPS_OFFERED=false STALE_BEFORE_REUSE=false``
-     - 83,542
-     - 511,070
-     - 9 s
-     - pass
-   * - answers, ``NUMBERS=3 FREE_SKIPS_OFFERED=false STALE_WHILE_OWED=false``
-     - 213,012
-     - 1,787,608
-     - 23 s
-     - pass
-   * - answers, ``AGENT_LATENCY=11``
-     - 9,708
-     - 61,536
-     - 0 s
-     - pass
-   * - answers, ``NUMBERS=3 AGENT_LATENCY=11``
-     - 212,024
-     - 1,790,764
-     - 21 s
-     - pass
-   * - answers, ``TICK_SKIPS_TRANSFER=false``
-     - 8,764
-     - 56,416
+   * - answers, ``FREE_COUNTS_OWED=false STALE_BEFORE_REUSE=false``
+     - 5,618
+     - 27,116
      - 1 s
      - pass
-   * - answers, ``TICK_SKIPS_TRANSFER=false AGENT_LATENCY=10``
-     - 8,868
-     - 56,984
+   * - answers, ``ANSWER_WINS_FREEING=false STALE_BEFORE_REUSE=false``
+     - 5,618
+     - 27,116
      - 0 s
      - pass
+   * - answers, ``AGENT_LATENCY=11``
+     - 9,639
+     - 62,742
+     - 1 s
+     - pass
+   * - answers, ``NUMBERS=3 AGENT_LATENCY=11``
+     - 207,171
+     - 1,869,710
+     - 22 s
+     - pass
+   * - answers, ``TICK_SKIPS_TRANSFER=false``
+     - 8,803
+     - 58,170
+     - 0 s
+     - pass
+   * - answers, ``TICK_SKIPS_TRANSFER=false AGENT_LATENCY=10``
+     - 8,803
+     - 58,170
+     - 1 s
+     - pass
    * - answers, ``TICK_PERIOD=2 AGENT_LATENCY=4``
-     - 2,884
-     - 19,788
+     - 2,919
+     - 20,710
      - 0 s
      - pass
    * - answers, ``TICK_PERIOD=3 AGENT_LATENCY=6``
-     - 5,684
-     - 37,388
+     - 5,721
+     - 38,724
      - 0 s
      - pass
-   * - answers, ``FREE_CHECKS_OWED=false``
-     - 9,600
-     - 60,952
-     - 1 s (1 thread)
-     - pass
-   * - answers, ``NUMBERS=3 FREE_CHECKS_OWED=false``
-     - 208,300
-     - 1,767,704
-     - 22 s
-     - pass
 
-``AGENT_COPIES`` of 2 and 4 gave the same 9,600 states as 3, because the agent never holds two copies with one
-number that it may still answer.
+``AGENT_COPIES`` of 2 and 4 gave the same 9,639 states as 3, because the agent never holds two copies with one
+number that it may still answer. ``AGENT_LATENCY=11`` gives the same states as 8, because the agent may already
+answer past its bound while no newer copy has its number, and the bound only decides which checks apply.
 
-An agent that keeps to its bound passes with and without the exclusion, at two and three numbers, with the same state
-counts. Within the bound an answer cannot be offered while its own number is lost, because a freeing run lasts at most
-one cycle per number and ends long before the next tick. The exclusion matters for an answer that the agent offers
-past its bound but before its number is freed, which the specification treats as a late answer that frees its own
-number. With the exclusion, ``FREE_CHECKS_OWED=false`` also passes, because an answer that goes in is always an offered
-one and its number is never chosen in the same cycle. The check of ``free_owed`` stays in the design, since the
-model leaves out the partition's ``partialR_ready`` and reset.
+An agent that keeps to its bound passes without ``FREE_COUNTS_OWED`` and without ``ANSWER_WINS_FREEING``, with the same
+state count. Within the bound no answer can go in once its number is lost, because the earliest freeing comes three
+cycles after the bound. The two rules decide the counts only for an answer past the bound, which the specification
+still defines (Chambal-RSB interface, section Answer time-out).
 
 Variants
 ~~~~~~~~
 
 Each rule was switched off once. The traces come from single-thread runs, which give the shortest trace, and the
 states are those explored until the error with one thread. Cycle numbers count from the snoop transfer of the copy
-that the trace starts with (cycle *t*).
+that the trace starts with (cycle *t*). In the model the third tick after a transfer in the cycle before a tick comes
+at *t* + 9, the choice at *t* + 10 and the freeing at *t* + 11. In the design these are *t* + 257, *t* + 258 and
+*t* + 259, and the bench cases give the design's cycles.
 
 .. list-table::
    :header-rows: 1
@@ -380,106 +374,83 @@ that the trace starts with (cycle *t*).
      - States
      - Counterexample
      - Bench case
-   * - ``NUMBERS=3 FREE_SKIPS_OFFERED=false``
-     - answer merged into the request of another copy
-     - 193,759
-     - Numbers 0, 1 and 2 are taken in consecutive cycles (number 1 at *t*) and lost at one tick, *t* + 10. Number 0
-       is freed at *t* + 12. In that freeing cycle the agent offers its answer for number 1, past its bound but while
-       the number is still owed, and holds it. Without the exclusion the top chooses number 1 in that cycle and frees
-       it at *t* + 13, then number 2 at *t* + 14. A new copy takes number 1 at *t* + 15, the first cycle with
-       ``partialR_ready`` high, and the waiting answer goes in with it and is merged into the new request. Two
-       numbers pass, because a freeing run of two cycles ends before a new copy can be taken.
-     - Answer during the freeing of a lower number: withhold the answers of three copies taken in one tick interval
-       with numbers *n*, *n* + 1 and *n* + 2. In the freeing cycle of *n* offer the answer for *n* + 1 and hold it.
-       The top frees *n* and *n* + 2 only, ``partialR_ready`` is low in two cycles, the answer then goes in and is
-       discarded (PARTIALS_DISCARDED +1), ANSWERS_LOST rises by two, and the next copy with number *n* + 1 gets its
-       own answer merged.
+   * - ``LOST_NEEDS_OWED=false`` (lost at age 3 alone)
+     - freeing clears the next copy of its number
+     - 9,483
+     - The agent answers number 0 at *t* + 9, past its bound, in the cycle of the third tick, so the age reaches 3 as
+       the owed bit clears. Without the rule the free number is lost on its age alone and is chosen at *t* + 10. A
+       new copy takes number 0 in that cycle and is transferred at *t* + 11, and the freeing in that cycle clears
+       the new copy's owed bit. ``NUMBERS=3 LOST_NEEDS_OWED=false`` fails the same way (154,900 states).
+     - Freed number taken again: withhold the answer for number *n*, answer every other copy and keep a foreign
+       request in every ring-in slot. The freeing at *t* + 259 counts once, and the next copy takes *n* and is
+       taken at *t* + 261. Its answer, given in time one cycle later, is merged, and ANSWERS_LOST rises by one only. Repeat with the stale answer for *n* at
+       *t* + 257, in the cycle of the third tick. PARTIALS_DISCARDED rises by one, ANSWERS_LOST is unchanged, and
+       the new copy with *n* has its own answer merged. In the bench: ``test=timeout_partition`` takes the freed
+       number again and merges its answer, and ``test=timeout_answer_race`` gives the answer at *t* + 257 and checks
+       the counts; no run makes the new copy in the cycle after the choice, as the trace does.
+   * - ``FREE_SKIPS_CURRENT=false``
+     - number freed twice
+     - 6,450
+     - Number 0 is never answered. It is lost at *t* + 9 and freed at *t* + 11, and since its owed bit still reads
+       set in that cycle it is chosen again and freed a second time at *t* + 12. Every lost number then costs two
+       cycles.
+     - Time-outs at the wrap: withhold the answers of all sixteen numbers, taken within one tick interval, keep a
+       foreign request in every ring-in slot and take every copy at once. From the first freeing on, new copies are
+       made in consecutive cycles, lowest number first, ANSWERS_LOST rises by 16, and every number is free again
+       within 401 cycles of its own transfer. In the bench: ``test=timeout_wrap``.
+   * - ``FREE_COUNTS_OWED=false``
+     - copy counted both lost and answered
+     - 5,762
+     - Number 0 is lost at *t* + 9 and chosen at *t* + 10. In that cycle the agent answers it past its bound, which
+       frees the number. The freeing at *t* + 11 finds the number free and still counts it.
+     - Answer in the choice cycle: send the stale answer at *t* + 258. PARTIALS_DISCARDED rises by one, and
+       ANSWERS_LOST and ANSWER_CAPTURE are unchanged. In the bench: ``test=timeout_answer_race``.
+   * - ``ANSWER_WINS_FREEING=false``
+     - copy counted both lost and answered
+     - 5,762
+     - As above, but the agent answers at *t* + 11, in the freeing cycle, and the freeing counts the copy lost as
+       well.
+     - Answer in the freeing cycle: send the stale answer at *t* + 259. ``partialR_ready`` stays high, the answer is
+       discarded (PARTIALS_DISCARDED +1), and ANSWERS_LOST is unchanged. An answer at *t* + 260 is discarded too,
+       after ANSWERS_LOST has risen by one. In the bench: ``test=timeout_answer_race``.
    * - ``TIMEOUT=false`` (release 1.2)
      - owed number not freed in time
      - 8,040
      - The agent takes a copy and never answers it. The number stays owed, so every later request whose due number it
        is gets no copy.
-     - Agent stops answering: withhold one answer, and check that the number is freed between *t* + 259 and
-       *t* + 401 with ``partialR_ready`` low in that cycle, that ANSWERS_LOST rises by one and ANSWER_CAPTURE holds
-       the number, and that the next request due that number gets a copy and its own answer.
+     - Agent stops answering: withhold one answer, and check that ANSWERS_LOST rises by one between *t* + 259 and
+       *t* + 401, that ANSWER_CAPTURE holds the number, that ``partialR_ready`` never falls, and that the next
+       request due that number gets a copy and its own answer.
    * - ``AGENT_LATENCY=12``
-     - answer merged into the request of another copy
-     - 9,125
-     - Numbers 0 and 1 are lost at one tick and freed at *t* + 12 and *t* + 13. The agent offers its answer for the
-       old copy of number 0 at *t* + 12, within its bound, and it waits through both freeing cycles. A new copy takes
-       number 0 and is taken at *t* + 14, in the cycle in which the waiting answer goes in. The answer is taken in
-       time for the new copy and merged into its request. The exclusion cannot help, because the freeing was chosen before
-       the offer. ``AGENT_LATENCY=11`` passes at two and at three numbers, and ``NUMBERS=3 AGENT_LATENCY=12`` fails
-       (173,233 states).
-     - Answer during a freeing: offer an answer within its bound in a freeing cycle of another number. It waits while
-       ``partialR_ready`` is low, goes in in the first cycle after the freeings and is merged or discarded by the
-       rules of its own copy. ANSWERS_LOST counts only the freeing. The bench agent checks its own 256-cycle bound,
-       because the design cannot tell an answer for an old copy from one for the new copy.
-   * - ``STALE_WHEN_READY=false``
-     - answer merged into the request of another copy
-     - 8,989
-     - As above, but the answer is offered past the agent's bound, at *t* + 12, in the freeing cycle of its own
-       number. It waits through the freeing of number 1 and goes in when the new copy of number 0 is taken at
-       *t* + 14.
-     - Answer after its time-out: send the stale answer after the freeing, in a cycle with ``partialR_ready`` high,
-       before the number is taken again. It is discarded, PARTIALS_DISCARDED rises by one, and the next copy with
-       that number gets its own answer merged. The failing order itself has no bench case, because it breaks the
-       agent's bound.
-   * - ``LOST_AGE=2``
-     - answer merged into the request of another copy
-     - 6,077
-     - The numbers are lost after two ticks. Number 0 is freed at *t* + 8 and number 1 at *t* + 9, and the agent's
-       answer for number 0, offered at *t* + 8 within its bound, waits and meets the new copy's transfer at
-       *t* + 10.
-     - Earliest freeing: take the copy in the cycle before a tick and withhold the answer. ANSWERS_LOST must not change
-       before *t* + 259, and an answer at *t* + 256 goes in at once, is discarded as late and leaves ANSWERS_LOST
-       unchanged.
+     - answer within the bound counted lost and discarded
+     - 6,329
+     - Number 0 is lost at *t* + 9 and freed at *t* + 11, where the freeing counts. The agent answers at *t* + 12,
+       within a bound of 12 cycles, and the answer is discarded. ``AGENT_LATENCY=11`` passes at two and at three
+       numbers, because an answer at *t* + 11 wins over the freeing, and ``NUMBERS=3 AGENT_LATENCY=12`` fails
+       (21,757 states, 4 threads).
+     - Answer at the limit: take a copy in the cycle before a tick and answer it at *t* + 256. It is discarded as
+       late (PARTIALS_DISCARDED +1), and ANSWERS_LOST never rises for it.
    * - ``TICK_SKIPS_TRANSFER=false AGENT_LATENCY=11``
-     - answer merged into the request of another copy
-     - 8,365
-     - Number 1 is taken in a tick cycle, and that tick counts, so it is lost at the same tick as number 0. Number 0
-       is freed at *t* + 11 and number 1 at *t* + 12. The agent's answer for number 0, offered at *t* + 11, waits and
-       meets the new copy's transfer at *t* + 13. With the rule, 11 passes and without it 10 passes, so the rule is
-       worth one cycle.
+     - answer within the bound counted lost and discarded
+     - 6,037
+     - Number 0 is taken in a tick cycle, and that tick counts, so it is lost at *t* + 8 and freed at *t* + 10. The
+       answer at *t* + 11 meets a number that is freed and counted. With the rule, 11 passes, and without it 10
+       passes, so the rule is worth one cycle.
      - Transfer in a tick cycle: take a copy in the cycle of a tick and withhold the answer. The freeing must come
-       at *t* + 386 or later, not at *t* + 258.
-   * - ``MIRROR_CLEAR_WINS=false``
-     - mirror matches the owed bits, and with ``CHECK_MIRROR=false`` the check of the counted freeing
-     - 6, and 11,817
-     - The agent answers number 0 in the cycle in which it takes the copy. The partition clears the owed bit and the
-       mirror keeps it. The mirrored number is lost at *t* + 9 and handed to the partition at *t* + 11, where it
-       frees nothing and would be counted in ANSWERS_LOST.
-     - Answer in the transfer cycle: answer a copy in the cycle it is taken and keep the agent silent up to
-       *t* + 401. ANSWERS_LOST stays 0 and ``partialR_ready`` never goes low.
-   * - ``MIRROR_SEES_ANSWERS=false``
-     - as above
-     - 6, and 9,909
-     - As above. The mirror misses the agent's answer and the freeing is handed in for a number that is not owed.
-     - As above, and once more with a late answer, within the bound, in place of the one in the transfer cycle.
-   * - ``FREE_CHECKS_OWED=false FREE_SKIPS_OFFERED=false``
-     - freeing counted for a number that is not owed
-     - 5,778
-     - Number 0 is lost at *t* + 9 and the freeing is chosen at *t* + 10. In that cycle the agent answers its stale
-       copy of number 0, which frees the number, and at *t* + 11 the freeing is handed in with valid high for a
-       number that is no longer owed.
-     - Answer in the cycle after the loss: send the stale answer in the first cycle after the tick at which its
-       number is lost. The top never chooses that number, ``partialR_ready`` stays high, PARTIALS_DISCARDED rises by
-       one and ANSWERS_LOST is unchanged.
-   * - ``FREE_SKIPS_CURRENT=false``
-     - owed number not freed in time
-     - 8,989
-     - Numbers 1 and 0 are lost at one tick. Number 0 is freed at *t* + 11, and since the mirror still shows it in
-       that cycle it is chosen again for *t* + 12, which hands in nothing. Number 1 stays owed for 15 cycles, past
-       the bound.
-     - Time-outs at the wrap: let several numbers be lost at one tick. ``partialR_ready`` is low in exactly as many
-       consecutive cycles as there are lost numbers, the numbers are freed lowest first, and ANSWERS_LOST rises by
-       one for each.
+       at *t* + 386, not at *t* + 258.
+   * - ``LOST_AGE=2``
+     - answer within the bound counted lost and discarded
+     - 3,563
+     - The number is lost after two ticks, at *t* + 5, and freed at *t* + 7. The agent's answer at *t* + 8, within
+       its bound, finds the copy freed and counted.
+     - Earliest freeing: take the copy in the cycle before a tick and withhold the answer. ANSWERS_LOST must not
+       change before *t* + 259.
    * - ``PRESENTED_HOLDS_NUMBER=false``
-     - answer merged into the request of another copy
-     - 3,076
-     - The presented copy waits past its window while the copy behind it is dropped unseen, and a third copy takes
-       the presented copy's number. The agent then takes the old copy and answers it at once, and the answer is taken
-       for the new copy.
+     - answer within the bound finds its copy not owed
+     - 1,313
+     - The presented copy with number 0 waits while the copy behind it is dropped unseen, and a third copy takes
+       number 0 again. The agent takes the old copy, and in the next cycle takes the new one and answers the old one.
+       That answer is taken for the new copy and clears the number, so the new copy's own answer finds it free.
      - Stalled ``snoopR_ready``: hold ready low with one copy presented while 16 or more foreign requests pass. The
        request due the presented number gets no copy, and the answer given when the old copy is finally taken is
        discarded.
@@ -491,7 +462,7 @@ that the trace starts with (cycle *t*).
        the model's sizes.
    * - ``FREE_BOUND=14``, and ``NUMBERS=3 FREE_BOUND=15``
      - owed number not freed in time
-     - 8,260, and 158,089
+     - 8,296, and 187,377 (4 threads)
      - Number 1 is taken in a tick cycle and number 0 in the cycle before the next tick (cycle *t*). Both are lost
        at *t* + 9. Number 0 is freed at *t* + 11 and number 1 at *t* + 12, 15 cycles after its own transfer.
      - Time-outs at the wrap, as above, with the last number taken in a tick cycle. It must be freed by
@@ -502,28 +473,18 @@ Decisions for the specification
 
 The model needed these choices, which the specification must state:
 
-- The next freeing is never the number whose answer the agent offers in the current cycle, whether or not the answer
-  goes in. An answer offered past the agent's bound while its number is owed and not being freed then waits through
-  any freeings and frees its own number. Without the rule the top frees the number under the waiting answer, and a
-  new copy can take it before the answer goes in.
-
-- A number is freed at the earliest 259 cycles after its snoop transfer, and a newer copy with that number can be
-  taken at the earliest 261 cycles after it. An answer offered in the freeing cycle of its own number waits while
-  ``partialR_ready`` is low, and when further numbers are freed in the next cycles it can go in in the cycle in which
-  the newer copy is taken. The agent's bound must therefore end before the earliest freeing. The bound of 256 cycles
-  leaves two cycles, and the rule that a tick in the transfer cycle does not count provides one of them. At two and
-  three numbers the counter's order keeps the offer at the earliest freeing itself from meeting a newer copy, so the
-  model passes with a bound of 11 cycles and fails at 12.
-- An answer that waits on ``partialR_ready`` stays offered and may go in past the agent's bound. An answer past the
-  bound is discarded only if it goes in before a newer copy takes its number, and one offered in a freeing cycle can
-  miss this. The agent must never offer it.
-- A freeing hands in nothing when the agent's answer in the cycle before freed the number, and such a cycle is not
-  counted in ANSWERS_LOST.
-- The next freeing is never the number being freed in the current cycle, because the mirror still shows it owed.
-  Otherwise every number costs two cycles and the latest freeing moves past 401 cycles.
-- A set and a clear of one mirror bit in one cycle leave it clear, and the mirror is cleared by every answer that
-  enters the partition, the agent's and the top's alike. Otherwise a freeing is handed in for a number that is not
-  owed.
+- A number is lost only while it is owed. A freed number keeps age 3 until its next transfer, and a number answered
+  in the cycle of its third tick reaches age 3 as it becomes free. Without the owed condition such a number is freed
+  again, and the freeing can meet the transfer of the number's next copy and clear its owed bit.
+- The choice reads the owed bits at the start of the cycle, so the number being freed still reads owed. The choice
+  must skip it, or every number costs two cycles and the latest freeing moves past 401 cycles.
+- An answer in the freeing cycle of its own number wins, and an answer in the choice cycle leaves the freeing with
+  a free number. Both are past the agent's limit and are discarded as late, and in both cases the freeing counts
+  nothing, so no copy is counted as both lost and discarded.
+- The agent's limit must end before the earliest freeing, 259 cycles after the transfer. An answer in the earliest
+  freeing cycle itself still finds its copy owed and costs no count, so the model passes with a bound of 11 cycles
+  and fails at 12. The limit of 256 cycles leaves three cycles, and the rule that a tick in the transfer cycle does
+  not count provides one of them.
 - The presented copy keeps its number however long it waits, because the counter can come round while it waits.
 
 

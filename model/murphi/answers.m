@@ -11,19 +11,15 @@ const
   AGENT_COPIES : 3;
 
   -- Rule variants. make model runs these values, and Protocol models (Variants) gives what the others show.
-  TIMEOUT : true;                 -- the top hands a lost number to the partition as a late answer
-  FREE_CHECKS_OWED : true;        -- a freeing hands in nothing when the mirror no longer shows the number owed
+  TIMEOUT : true;                 -- the partition frees a lost number by clearing its owed bit
+  LOST_NEEDS_OWED : true;         -- a number is lost only while it is owed, not at age 3 alone
   FREE_SKIPS_CURRENT : true;      -- the next freeing is never the number being freed in this cycle
-  FREE_SKIPS_OFFERED : true;      -- nor the number whose answer the agent offers in this cycle
-  MIRROR_SEES_ANSWERS : true;     -- the mirror clears at every answer into the partition, not only at a freeing
-  MIRROR_CLEAR_WINS : true;       -- a transfer and an answer with one number in one cycle leave it clear
+  FREE_COUNTS_OWED : true;        -- a freeing counts only when it finds the number still owed
+  ANSWER_WINS_FREEING : true;     -- and no answer with that number goes in in the same cycle
   TICK_SKIPS_TRANSFER : true;     -- a tick in the cycle of the snoop transfer does not age the number
   PRESENTED_HOLDS_NUMBER : true;  -- the number of the presented copy is not given to a new copy
   HELD_HOLDS_NUMBER : true;       -- the number of an answer held for its merge is not given to a new copy
   STALE_BEFORE_REUSE : true;      -- the agent may answer past its bound, while no newer copy has its number
-  STALE_WHEN_READY : true;        -- and only in a cycle in which partialR_ready is high
-  STALE_WHILE_OWED : true;        -- or while its number is owed and not being freed in this cycle
-  CHECK_MIRROR : true;            -- the mirror equals the owed bits in every state
 
   -- A number is lost at the latest at the end of the tick LOST_AGE tick periods after its transfer. Its freeing
   -- is chosen in the next cycle and made in the one after, and each lower number lost at that tick is freed
@@ -33,7 +29,6 @@ const
   QUEUE_DEPTH : WINDOW_END - 2;
   LAST_WAITING : WINDOW_END - 1;
   MERGE : WINDOW_END + 1;
-  NO_SLOT : 0;
   PAST : MERGE + 1;
   EXPIRED : AGENT_LATENCY + 1;
   TRANSFERRED : AGENT_COPIES;
@@ -44,8 +39,8 @@ type
   stage_t : 2..MERGE;
 
   -- A copy is named by the stage of its request while that request is still to be merged. The name is ghost state,
-  -- and a copy past its merge, or the top's freeing, can never match a request.
-  slot_t : 0..PAST;
+  -- and a copy past its merge can never match a request.
+  slot_t : 2..PAST;
 
   copy_t : record
     copied : boolean;
@@ -66,7 +61,6 @@ type
     slot : slot_t;
     age : 1..EXPIRED;
     superseded : boolean;
-    offered : boolean;
   end;
 
 var
@@ -77,7 +71,6 @@ var
   window_open : array [number_t] of boolean;
   held : array [number_t] of boolean;
   held_slot : array [number_t] of slot_t;
-  mirror : array [number_t] of boolean;
   age : array [number_t] of 0..LOST_AGE;
   tick_count : 0..TICK_PERIOD - 1;
   free_now : boolean;
@@ -85,9 +78,14 @@ var
   taken : array [0..AGENT_COPIES - 1] of taken_t;
   owed_cycles : array [number_t] of 1..FREE_BOUND;
 
+  -- Ghost state of the latest copy of each number, cleared at its transfer
+  answered : array [number_t] of boolean;
+  counted_lost : array [number_t] of boolean;
+  freed : array [number_t] of boolean;
+
 function later(slot : slot_t) : slot_t;
 begin
-  if slot = NO_SLOT | slot = PAST then
+  if slot = PAST then
     return slot;
   else
     return slot + 1;
@@ -107,10 +105,8 @@ begin
   return count;
 end;
 
--- The agent may start to offer the answer of any copy it took up to its bound. Past the bound it may offer one only
--- while no newer copy has been taken with that number, including in this very cycle. Such an answer must go in at
--- once, because a newer copy can take the number while it waits for partialR_ready. It may also wait while its
--- number is still owed and not being freed, because the top then never chooses that number.
+-- The agent may answer any copy it took up to its bound. Past the bound it may answer one only while no newer copy
+-- has been taken with that number, including in this very cycle.
 function may_answer(i : 0..AGENT_COPIES - 1; ready : boolean) : boolean;
 begin
   if !taken[i].valid then
@@ -119,16 +115,10 @@ begin
     return true;
   elsif !STALE_BEFORE_REUSE | taken[i].superseded then
     return false;
-  elsif ready & presented.number = taken[i].number then
-    return false;
-  elsif !free_now | !STALE_WHEN_READY then
-    return true;
   end;
-  return STALE_WHILE_OWED & owed[taken[i].number] & free_sequence != taken[i].number;
+  return !(ready & presented.number = taken[i].number);
 end;
 
--- An answer offered while partialR_ready is low stays offered, unchanged, until it is taken. It may then go in
--- past the agent's bound.
 function agent_allowed(ready : boolean; answer : 0..SILENT; keep : boolean) : boolean;
 var
   room : 0..AGENT_COPIES + 1;
@@ -136,17 +126,8 @@ begin
   if ready & !presented.valid then
     return false;
   end;
-  for i : 0..AGENT_COPIES - 1 do
-    if taken[i].valid then
-      if taken[i].offered & answer != i then
-        return false;
-      end;
-    end;
-  end;
   if answer < AGENT_COPIES then
-    if !taken[answer].valid then
-      return false;
-    elsif !taken[answer].offered & !may_answer(answer, ready) then
+    if !may_answer(answer, ready) then
       return false;
     end;
   elsif answer = TRANSFERRED then
@@ -155,15 +136,13 @@ begin
     end;
   end;
 
-  -- Keep room for a copy taken to answer later, or answered while partialR_ready is low
-  room := AGENT_COPIES - taken_count();
-  if answer < AGENT_COPIES & !free_now then
-    room := room + 1;
-  end;
+  -- Keep room for a copy taken to answer later
   if keep then
+    room := AGENT_COPIES - taken_count();
+    if answer < AGENT_COPIES then
+      room := room + 1;
+    end;
     return ready & room > 0;
-  elsif answer = TRANSFERRED & free_now then
-    return room > 0;
   end;
   return true;
 end;
@@ -203,7 +182,6 @@ var
   old_stage : array [stage_t] of copy_t;
   old_presented : presented_t;
   old_owed : array [number_t] of boolean;
-  old_mirror : array [number_t] of boolean;
   queued : 0..QUEUE_DEPTH + 1;
   busy : boolean;
   copy_made : boolean;
@@ -211,24 +189,23 @@ var
   oldest : 0..LAST_WAITING;
   transfer : boolean;
   freeing : boolean;
+  answer_freed : boolean;
+  counted : boolean;
+  lost : boolean;
   free_next : boolean;
   free_next_sequence : number_t;
   partial_valid : boolean;
   partial_number : number_t;
   partial_slot : slot_t;
-  offered : boolean;
-  offered_number : number_t;
   accepted : boolean;
   tick : boolean;
   merged : number_t;
-  setting : boolean;
-  clearing : boolean;
   last : 0..AGENT_COPIES;
+  live : boolean;
 begin
   old_stage := stage;
   old_presented := presented;
   old_owed := owed;
-  old_mirror := mirror;
   tick := tick_count = TICK_PERIOD - 1;
 
   -- Count the queue, the presented copy included
@@ -266,26 +243,10 @@ begin
     oldest := 1;
   end;
 
-  -- Find the answer that the agent offers, whether or not it goes in
-  offered := false;
-  if answer < AGENT_COPIES then
-    offered := true;
-    offered_number := taken[answer].number;
-  elsif answer = TRANSFERRED then
-    offered := true;
-    offered_number := presented.number;
-  end;
-
-  -- Hand in the number chosen in the cycle before, or take the agent's answer. partialR_ready is low in a
-  -- freeing cycle, so the agent's answer then waits.
+  -- Take the agent's answer, which goes in at once
   transfer := ready;
-  freeing := free_now;
   partial_valid := false;
-  if freeing then
-    partial_valid := mirror[free_sequence] | !FREE_CHECKS_OWED;
-    partial_number := free_sequence;
-    partial_slot := NO_SLOT;
-  elsif answer < AGENT_COPIES then
+  if answer < AGENT_COPIES then
     partial_valid := true;
     partial_number := taken[answer].number;
     partial_slot := taken[answer].slot;
@@ -295,22 +256,40 @@ begin
     partial_slot := presented.slot;
   end;
 
-  -- ANSWERS_LOST counts every freeing handed in, so it must free an owed number. An answer in the cycle before
-  -- may have freed it already.
-  if freeing & partial_valid then
-    assert owed[partial_number] "freeing counted for a number that is not owed";
+  -- Check an answer within the agent's bound against its own copy
+  if answer < AGENT_COPIES then
+    if taken[answer].age <= AGENT_LATENCY then
+      assert !counted_lost[partial_number] "answer within the bound counted lost and discarded";
+      assert !taken[answer].superseded & owed[partial_number] "answer within the bound finds its copy not owed";
+    end;
   end;
 
-  -- Choose the next freeing, the lowest lost number other than the one freed now and the one offered now
+  -- Free the number chosen in the cycle before. The freeing counts in ANSWERS_LOST only when the number is still
+  -- owed and its answer does not go in in this cycle.
+  freeing := free_now;
+  counted := false;
+  if freeing then
+    answer_freed := partial_valid & partial_number = free_sequence;
+    counted := (owed[free_sequence] | !FREE_COUNTS_OWED) & !(ANSWER_WINS_FREEING & answer_freed);
+    assert !(transfer & old_presented.number = free_sequence) "freeing clears the next copy of its number";
+    assert !freed[free_sequence] "number freed twice";
+    if counted then
+      assert !answered[free_sequence] & !answer_freed "copy counted both lost and answered";
+    else
+      assert !owed[free_sequence] | answer_freed "lost copy not counted";
+    end;
+  end;
+
+  -- Choose the next freeing, the lowest lost number other than the one freed now
   free_next := false;
   for n : number_t do
-    if !free_next & mirror[n] then
-      if age[n] = LOST_AGE
-         & !(FREE_SKIPS_CURRENT & freeing & partial_number = n)
-         & !(FREE_SKIPS_OFFERED & offered & offered_number = n) then
-        free_next := true;
-        free_next_sequence := n;
-      end;
+    lost := false;
+    if owed[n] | !LOST_NEEDS_OWED then
+      lost := age[n] = LOST_AGE;
+    end;
+    if !free_next & lost & !(FREE_SKIPS_CURRENT & freeing & free_sequence = n) then
+      free_next := true;
+      free_next_sequence := n;
     end;
   end;
 
@@ -320,6 +299,9 @@ begin
     if window_open[partial_number] then
       accepted := owed[partial_number] | (transfer & presented.number = partial_number);
     end;
+  end;
+  if accepted & freeing then
+    assert free_sequence != partial_number "answer in its freeing cycle taken in time";
   end;
 
   -- Merge the request in the last stage
@@ -361,21 +343,29 @@ begin
   if partial_valid then
     owed[partial_number] := false;
   end;
+  if freeing then
+    owed[free_sequence] := false;
+  end;
 
-  -- Set and clear the mirror
-  for n : number_t do
-    setting := transfer & old_presented.number = n;
-    clearing := partial_valid & partial_number = n & (MIRROR_SEES_ANSWERS | freeing);
-    if MIRROR_CLEAR_WINS then
-      mirror[n] := (old_mirror[n] | setting) & !clearing;
-    else
-      mirror[n] := (old_mirror[n] & !clearing) | setting;
+  -- Follow the latest copy of each number
+  if transfer then
+    answered[old_presented.number] := false;
+    counted_lost[old_presented.number] := false;
+    freed[old_presented.number] := false;
+  end;
+  if partial_valid then
+    answered[partial_number] := true;
+  end;
+  if freeing then
+    freed[free_sequence] := true;
+    if counted then
+      counted_lost[free_sequence] := true;
     end;
   end;
 
-  -- Age the mirrored numbers at the tick
+  -- Age the owed numbers at the tick
   for n : number_t do
-    if !mirror[n] then
+    if LOST_NEEDS_OWED & !owed[n] then
       undefine age[n];
     elsif transfer & old_presented.number = n then
       if tick & !TICK_SKIPS_TRANSFER then
@@ -383,7 +373,7 @@ begin
       else
         age[n] := 0;
       end;
-    elsif tick & age[n] < LOST_AGE then
+    elsif tick & old_owed[n] & age[n] < LOST_AGE then
       age[n] := age[n] + 1;
     end;
   end;
@@ -438,11 +428,7 @@ begin
 
   -- Update the agent's copies
   if answer < AGENT_COPIES then
-    if freeing then
-      taken[answer].offered := true;
-    else
-      drop_taken(taken[answer]);
-    end;
+    drop_taken(taken[answer]);
   end;
   for i : 0..AGENT_COPIES - 1 do
     if taken[i].valid then
@@ -453,20 +439,19 @@ begin
       if transfer & old_presented.number = taken[i].number then
         taken[i].superseded := true;
       end;
-      if taken[i].age = EXPIRED & (taken[i].superseded | !STALE_BEFORE_REUSE) & !taken[i].offered then
+      if taken[i].age = EXPIRED & (taken[i].superseded | !STALE_BEFORE_REUSE) then
         drop_taken(taken[i]);
       end;
     end;
   end;
   compact_taken(taken);
-  if keep | (answer = TRANSFERRED & freeing) then
+  if keep then
     last := taken_count();
     taken[last].valid := true;
     taken[last].number := old_presented.number;
     taken[last].slot := later(old_presented.slot);
     taken[last].age := 1;
     taken[last].superseded := false;
-    taken[last].offered := !keep;
   end;
 
   -- Register the next freeing
@@ -475,6 +460,27 @@ begin
     free_sequence := free_next_sequence;
   else
     undefine free_sequence;
+  end;
+
+  -- Clear the ghost state that no later check can read
+  for n : number_t do
+    if !owed[n] & !(free_now & free_sequence = n) then
+      answered[n] := false;
+      if LOST_NEEDS_OWED then
+        freed[n] := false;
+      end;
+    end;
+    live := false;
+    for i : 0..AGENT_COPIES - 1 do
+      if taken[i].valid then
+        if taken[i].number = n & taken[i].age <= AGENT_LATENCY & !taken[i].superseded then
+          live := true;
+        end;
+      end;
+    end;
+    if !live then
+      counted_lost[n] := false;
+    end;
   end;
 
   tick_count := (tick_count + 1) % TICK_PERIOD;
@@ -497,9 +503,15 @@ begin
     window_open[n] := false;
     held[n] := false;
     undefine held_slot[n];
-    mirror[n] := false;
-    undefine age[n];
+    if LOST_NEEDS_OWED then
+      undefine age[n];
+    else
+      age[n] := 0;
+    end;
     undefine owed_cycles[n];
+    answered[n] := false;
+    counted_lost[n] := false;
+    freed[n] := false;
   end;
   tick_count := 0;
   free_now := false;
@@ -508,9 +520,6 @@ begin
     drop_taken(taken[i]);
   end;
 end;
-
-invariant "mirror matches the owed bits"
-  !CHECK_MIRROR | forall n : number_t do mirror[n] = owed[n] end;
 
 liveness "every number free"
   !presented.valid & forall n : number_t do !owed[n] & !held[n] end;
