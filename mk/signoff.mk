@@ -85,3 +85,19 @@ margins:
 .PHONY: band-wire
 band-wire:
 	@python3 scripts/band_wire.py $(TOP_RESULTS)/6_final.def $(RING_STOP_VIEWS)/ring_stop.lef
+
+# Mean clock arrival of the top's registers and of each partition's, on the
+# routed top with sign-off's parasitics at every corner, late edge at SS and
+# TT, early at FF
+.PHONY: clock-means
+CLOCK_MEAN_CORNERS := SS:slow:late TT:typical:late FF:fast:early
+clock-means:
+	@for entry in $(CLOCK_MEAN_CORNERS); do \
+	    IFS=: read -r code corner edge <<< "$$entry"; \
+	    libs="$(foreach vt,R L SL,$(foreach group,AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%_nldm_220123 SIMPLE_%_nldm_211120,$(KIT_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT_CODE,$(group)).lib)) $(KIT_LIB_DIR)/fakeregfile_64x64.lib"; \
+	    libs="$${libs//CODE/$$code} $(RING_STOP_SIGNOFF_VIEWS)/ring_stop_$$corner.lib"; \
+	    CLOCK_LIBS="$$libs" CLOCK_NETLIST=$(TOP_RESULTS)/6_final.v CLOCK_SPEF=$(BUILD)/signoff/chambal_rsb/parasitics/$$code.spef \
+	    CLOCK_SDC=constraints/chambal_rsb_func.sdc CLOCK_CORNER=$$corner CLOCK_EDGE=$$edge \
+	    CLOCK_INSERTION_FILE=$(TOP_DIR)/partition_insertion.tcl \
+	    sta -no_splash -exit scripts/clock_means.tcl 2>&1 | grep '^clock_means:' || exit 1; \
+	done
