@@ -117,11 +117,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_repair.tcl
 export PARTITION_CLOCK_TOLERANCE = 3
-# The partitions' registers are aimed at the top's mean as the placement
-# estimates give it. Release 1.2's tree ran 6.5 ps faster at its leaves once
-# routed (chambal_rsb-pins-1) and had a lead of 6 ps; with the top's sinks
-# behind delay chains, routing moved both levels alike (chambal_rsb-2-0).
-export PARTITION_CLOCK_LEAD = 0
+# The partitions' registers are aimed 10 ps after the top's mean as the
+# placement estimates and the partition's released views give it. Flat
+# timing of both levels found them 15.5 ps ahead of the top's registers at
+# SS and 6.8 ps at FF when aimed at the mean itself (chambal_rsb-2-0).
+export PARTITION_CLOCK_LEAD = -10
 export PARTITION_INSERTION_FILE ?= $(BUILD_DIR)/chambal_rsb/partition_insertion.tcl
 export CTS_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
