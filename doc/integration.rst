@@ -10,9 +10,9 @@ what is still open.
 
 .. figure:: ../runs/chambal_rsb.png
 
-   The routed top of chambal_rsb-signoff-2, drawn by ``make picture-chambal_rsb-route``. The four partitions are
-   blue, the context-table banks 0 to 3 yellow and the monitor keep-out red. Signal wires are grey, and the supply
-   mesh and fill are left out.
+   The routed top of release 2.0 (runs/chambal_rsb-2-0.rst), drawn by ``make picture-chambal_rsb-route``. The four
+   partitions are blue, the context-table banks 0 to 3 yellow, and the monitor keep-out and its corridor red. Signal
+   wires are grey, and the supply mesh and fill are left out.
 
 
 What is handed over
@@ -20,8 +20,9 @@ What is handed over
 
 Views are given for the partition ``ring_stop`` and for the top ``chambal_rsb``, whose GDS holds the four partitions.
 You build them with ``make handoff``, which takes both levels to GDS first where they are not built yet and then
-collects their views into ``build/handoff/``. Each level has a folder of its own, named after it, and every file
-in it begins with the level's name (``LEVEL`` below).
+collects their views into ``build/handoff/``. The top's files come from the top's own routed database (the flow's
+``base`` results), with no ECO made on it. Each level has a folder of its own, named after it, and every file in it
+begins with the level's name (``LEVEL`` below).
 
 =================== ======================================== ====================================================== =======
 Item                File in ``build/handoff/``               How it is made                                         State
@@ -32,8 +33,9 @@ Routed GDS          ``LEVEL/LEVEL.gds``                      The flow's GDS merg
 LEF abstract        ``LEVEL/LEVEL.lef``                      Written from the final database. The partition's       Built
                                                              blocks M1 to M6 and has its supplies on M6. The top's
                                                              blocks M1 to M7 with the keep-out open on M1 to M5
-                                                             and the implant layers, and has its M8 and M9 straps
-                                                             as VDD and VSS pins.
+                                                             and the implant layers and M6 open over the corridor
+                                                             and the keep-out, and has its M8 and M9 straps as VDD
+                                                             and VSS pins.
 Liberty             ``LEVEL/LEVEL_slow.lib``,                A timing model of the final database on sign-off's     Built
                     ``LEVEL_typical.lib``,                   extraction, one corner a session, from the flow's
                     ``LEVEL_fast.lib``                       constraints without driving cells. Its setup and hold
@@ -72,12 +74,20 @@ set of extraction rules, so the three SPEF files of a level carry the same paras
 written without time stamps, so the same layouts give the same bytes, and the manifest's checksums repeat from one
 build to the next.
 
-The top that is handed over is the answer time-out ECO of release 1.3.1, made on the corridor ECO of the top of
-release 1.2. The partition, the top of release 1.2, its corridor ECO and the time-out ECO passed their whole sign-off
-and the release bars on layouts built from a clean checkout (release-6), and every own check passed. The partition's
-layout is that of release 1.0, and its timing views are the sign-off views of release 1.3.1 (Timing views below). The
-top was rebuilt for release 1.2 with the pin plan and the balanced clock tree (chambal_rsb-pins-1), and the two ECOs
-keep its pins, outline and placement. Each figure below is that of the run that it names.
+The top that is handed over in release 2.0 is the top itself, built in one pass from synthesis to GDS on the partition
+of release 2.0, which now holds the answer time-out. The top keeps the monitor corridor free in its floorplan, its
+pins follow the pin plan of release 1.2, and its clock tree is balanced again (runs/chambal_rsb-2-0.rst). The
+partition was rebuilt as well, with its band-facing pins by a plan (runs/ring_stop-pins-1.rst), and its timing views
+in the folder are its sign-off views (Timing views below). Nothing changes at the die edge. The outline, the ports and
+their protocol, the register map, the keep-out and the corridor are those of release 1.3.1, and
+``make check-pin-order`` finds all 1,708 pins of the top's pin order file where release 1.3.1 put them. On a clean
+checkout of commit 017db5f both levels give SIGNOFF PASS and pass the release bars, and every own check passes
+(runs/release-7.txt).
+
+Releases 1.1 to 1.3.1 handed over the top with ECOs on it, the metal-only corridor ECO from 1.1
+(runs/chambal_rsb_corridor-eco-1.rst) and the functional answer time-out ECO in 1.3 and 1.3.1 (runs/release-5.txt,
+runs/release-6.txt). Each of those releases builds from its own release commit (1.3.1: 53fd234). Each figure below is
+that of the run that it names.
 
 
 Outline and pins
@@ -173,6 +183,39 @@ scan_chain8   south ``scan_in[8]``, ``scan_out[8]``                             
 scan_chain0   south ``scan_in[0]``, ``scan_out[0]``                                           16.400    16.656    2
 ============= ===== ===================================================================== ========== ========= ====
 
+Partition pins
+~~~~~~~~~~~~~~
+
+From release 2.0 the partition's band-facing pins follow a plan as well (Chambal-RSB specification, section Partition
+pin plan). You only need it if you place ``ring_stop`` yourself or read its abstract. Each group has one span of the
+partition's south edge (its band-facing edge in R0, and in the south row after the mirror about the x axis), with its
+bits in order from bit 0 at the west end. A pin is an M5 rectangle of 0.024 x 0.084 um on every fourth M5 track (x =
+0.012 + 0.192 *n* um of the partition's width), and positions within 0.072 um of the partition's M5 straps, in front of
+its four macros or within 4 um of a corner are left out. The west and east edges hold the ring pins as in release 1.0.
+
+============= ================================================================================ ========== ========= ====
+Group         Ports, west to east                                                              First (um) Last (um) Pins
+============= ================================================================================ ========== ========= ====
+control       ``die_number[0:1]``, ``ring_enable``, ``drain_cycles[0:11]``, ``out_of_reset``,       4.044     7.692   18
+              ``table_empty``, ``draining``
+scan_chain0   ``scan_in[0]``, ``scan_out[0]``                                                      12.684    12.876    2
+completion    ``completion_request_valid``, ``completion_request_entry[0:6]``,                     37.452    45.516   39
+              ``completion_request_data[0:21]``, ``completion_grant``,
+              ``completion_done_valid``, ``completion_done_entry[0:6]``
+events        ``event_injected``, ``event_snoop_missed``, ``event_partial_discarded``,             45.900    49.356   19
+              ``event_orphan``, ``event_parity_error``, ``event_error_die[0:1]``,
+              ``event_error_entry[0:6]``, ``event_answer_lost``, ``event_lost_sequence[0:3]``
+reset         ``rst_n``, ``scan_en``, ``test_mode``                                                49.740    50.508    3
+scan_chain1   ``scan_in[1]``, ``scan_out[1]``                                                      50.892    51.084    2
+clk           ``clk``                                                                              68.172    68.172    1
+snoop         ``snoop_data[0:87]``, ``snoop_valid``, ``snoop_ready``                               68.748    86.988   90
+partial       ``partial_valid``, ``partial_ready``, ``partial_data[0:11]``                         87.372    90.252   14
+scan_chain2   ``scan_in[2]``, ``scan_out[2]``                                                      90.636    90.828    2
+inject        ``inject_valid``, ``inject_ready``, ``inject_data[0:91]``                            91.212   111.180   94
+scan_chain3   ``scan_in[3]``, ``scan_out[3]``                                                     111.564   111.756    2
+============= ================================================================================ ========== ========= ====
+
+
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
 
@@ -182,15 +225,14 @@ routing blockages on M1 to M5 in that area. The top's M7 wires cross it.
 
 From release 1.1 the monitor's wires leave it through a corridor on M6, from the keep-out west to the block's edge at
 x = 0 to 70 um and y = 76.976 to 79.024 um, and M6 is open over the keep-out as well (Chambal-RSB specification,
-section Monitor corridor). The corridor holds 32 M6 tracks, of which 30 are usable. It is a metal-only ECO of the
-routed top, built by ``make corridor-chambal_rsb`` and signed off with its own configuration
-(``runs/chambal_rsb_corridor-eco-1.rst``). In release 1.2 the same ECO script runs on the rebuilt top
-(``runs/release-4.txt``), and in release 1.3 the time-out ECO starts from the corridor ECO's database, routes with
-M6 blocked in the corridor and over the keep-out, and leaves both open (``check-corridor-timeout``,
-``runs/release-5.txt``, and for its rebuild in release 1.3.1 ``runs/release-6.txt``). ``make handoff`` delivers the time-out ECO's top, with its
-abstract open on M6 over the corridor and the keep-out and the corridor stated in
-``chambal_rsb/chambal_rsb_corridor.txt``. Route the monitor's wires from M5 to M6 inside the keep-out and west along
-the corridor, and place the block on a multiple of 0.064 um in y so that the die's M6 tracks fall on the corridor's.
+section Monitor corridor). The corridor holds 32 M6 tracks, of which 30 are usable. In releases 1.1 to 1.3.1 it was a
+metal-only ECO of the routed top (``runs/chambal_rsb_corridor-eco-1.rst``, ``runs/release-4.txt``,
+``runs/release-5.txt``, ``runs/release-6.txt``). From release 2.0 the top's own floorplan keeps it free: the M6 straps
+over the keep-out are cut as the grid is built, and M6 is blocked over the corridor and the keep-out until routing
+ends. ``make handoff`` delivers the top with its abstract open on M6 over the corridor and the keep-out and the corridor
+stated in ``chambal_rsb/chambal_rsb_corridor.txt``, and ``make check-corridor`` holds its DEF and abstract to it.
+Route the monitor's wires from M5 to M6 inside the keep-out and west along the corridor, and place the block on a
+multiple of 0.064 um in y so that the die's M6 tracks fall on the corridor's.
 A hand-off folder of release 1.0.1 has M6 blocked there.
 
 The keep-out lies inside the band, which runs from y = 62.328 to 98.352 um, with 5.672 um of rows below it and
@@ -214,44 +256,39 @@ Clock          What you provide                                                 
 
 Each clock has one entry point, its pin on the south edge. ``ring_clk`` enters over the channel between the south
 partitions and runs up the channel to the band, and the top's tree reaches the top's registers, the context-table
-clock gates and the ``clk`` pin of each partition. Each partition pin is reached early by the partition's own mean
-insertion delay (196.1 ps late at the slow corner, 88.2 ps early at the fast corner, measured on its routed netlist),
-so that in release 1.2 the registers of both levels shared one mean arrival within 4 ps, and every port budget
-counts from that arrival. The top's sign-off, which sees the partitions as timing views, and flat timing across the
-levels then counted from the same mean: their reference registers arrived at 391.6 ps and 388.3 ps at the slow
-corner, where release 1.1 had 360.4 ps and 380.3 ps. The time-out ECO clocks its 307 registers from a branch of its
-own, which leaves the tree through one BUFx2 beside the driver of the second root net, ``clknet_2_0_0``. The new wires
-beside the released tree still slow the released registers by 1.0 to 3.0 ps at the slow corner, both levels alike
-(chambal_rsb-timeout-2). The hand-off constraints count from the top's reference register of each corner. Budget the
-block as a clock sink with the insertion delays below.
+clock gates and the ``clk`` pin of each partition. Each partition pin is reached early by the partition's mean
+insertion delay, measured on its routed netlist, so that the registers of both levels share one mean arrival, and
+every port budget counts from that arrival. To bring the top's registers to the partitions' arrival, the tree delays
+each subtree of the top's own sinks by a chain of up to three cells. The flow's own estimates of the partitions'
+arrival (their released timing views and the measured insertion) read them 12 to 15 ps later than flat timing of
+both levels does, so the flow aims each partition 10 ps after the top's mean on those estimates (Chambal-RSB
+specification, section Clock tree). The hand-off constraints count from the top's reference register of each corner.
+Budget the block as a clock sink with the arrivals below.
 
-The figures come from the clock report of the final stage of the routed top that is handed over
-(``6_final_clock.txt`` of the time-out ECO's layout, release-6); the last column gives release 1.2's top (release-4)
-for the slow corner. Late arrivals are at the slow corner and early ones at the fast corner, from the clock pin. A
-partition's registers are given by its pin and its measured mean insertion.
+The table gives the mean clock arrival of each level's registers on the routed top that is handed over, from the
+clock pin, timed flat across both levels with sign-off's parasitics (``make clock-means``). Late arrivals are given at
+the slow and typical corners and early ones at the fast corner. Each partition's figure is the mean of its own
+registers against the top's mean.
 
-==================================== ===== =========================== ========================== ===========================
-Sinks                                Count Late, slow corner (ps)      Early, fast corner (ps)    Release 1.2, late (ps)
-==================================== ===== =========================== ========================== ===========================
-``ring_clk``, top registers          1,422 389.1 to 410.9, mean 396.7  181.3 to 202.1, mean 187.4 390.8 to 397.7, mean 394.7
-``ring_clk``, top port registers     475   389.2 to 410.9, mean 396.7  181.4 to 202.1, mean 190.4 392.4 to 397.3, mean 395.5
-``ring_clk``, partition ``clk`` pins 4     196.2 to 203.4              93.0 to 100.7              195.3 to 202.4
-``ring_clk``, partition registers    all   means 392.3 to 399.5, -4.4  means 181.2 to 188.9, -6.3 -3.3 to +3.8 from the top's
-                                           to +2.8 from the top's      to +1.4 from the top's
-``ring_clk``, context-bank clocks    8     357.2 to 370.4              164.2 to 172.4             355.9 to 368.7
-``fab_clk``, registers               50    172.3 to 175.3, mean 174.0  80.3 to 82.1, mean 81.1    172.2 to 175.1, mean 173.9
-==================================== ===== =========================== ========================== ===========================
+========== ================== ================ ================ ================ ================
+Corner     Top's registers    ``u_ring_stop0`` ``u_ring_stop1`` ``u_ring_stop2`` ``u_ring_stop3``
+========== ================== ================ ================ ================ ================
+SS, late   mean 386.3 ps      +0.4 ps          +1.8 ps          +3.0 ps          -4.2 ps
+TT, late   mean 271.0 ps      +2.8 ps          +2.7 ps          +3.8 ps          -0.9 ps
+FF, early  mean 178.6 ps      +2.7 ps          +1.7 ps          +2.5 ps          -0.1 ps
+========== ================== ================ ================ ================ ================
 
-The context banks are clocked 26 to 40 ps before the top's mean through their clock gates (release 1.2: 26 to 39 ps),
-which helps the hold that their inputs need. The top's registers include the time-out ECO's 307 (1,115 in release
-1.2), and its port registers rose from 263 to 475. The new registers arrive 387.6 to 409.2 ps at the slow corner in
-flat timing, 1.2 ps after the released mean on average, and 8.3 ps after it at the fast corner. Sign-off's clock
-check measured a port-register skew of 15.8 ps at the top (release 1.3: 8.2 ps, release 1.2: 4.8 ps) and 6.0 ps in
-the partition, and a clock slew of 36.5 ps at the typical corner at both levels (release 1.2's top: 22.0 ps),
-against 30 ps and 60 ps (release-6 and ring_stop-signoff-3). The own clock-skew check, which takes the registers on
-port paths of both levels in flat timing, finds them within 25.1 ps of their mean at the slow corner and 18.3 ps at
-the fast corner on the time-out ECO's top, the furthest a new register, and within 14.0 ps on the top of release 1.2
-(21.1 ps in release 1.1).
+Every partition's registers arrive within 4.2 ps of the top's mean at each corner. The notes of release 1.3.1 gave the
+flow's clock report of the time-out ECO's top instead, which reads the partitions on their views with the measured
+insertion (runs/release-6.txt). Those figures were measured another way and cannot be compared with the table. The
+context-table banks are clocked ahead of the top's mean through their clock gates, which helps the hold that their
+inputs need. ``fab_clk`` has a small tree of its own in the band for the AHB-Lite slave.
+
+Sign-off's clock check measured a port-register skew of 11.1 ps at the top (release 1.3.1: 15.8 ps) and 5.5 ps in the
+partition, and a clock slew of 28.2 ps at the typical corner at the top (release 1.3.1: 36.5 ps) and 35.1 ps in the
+partition, against limits of 30 ps and 60 ps (runs/chambal_rsb-2-0.rst, runs/ring_stop-pins-1.rst). The own
+clock-skew check, which takes the registers on port paths of both levels in flat timing, finds them within 13.3 ps of
+their mean at SS and 7.5 ps at FF (release 1.3.1: 25.1 and 18.3 ps), against 30 ps.
 
 
 Reset and programming
@@ -306,8 +343,10 @@ Snoop copy and partial response, Completion and Agent obligations. In short:
 Keep ``snoopR_ready`` high where you can, because a copy that waits too long is dropped and its request retried. An
 answer that you lose keeps its sequence number owed until the answer time-out frees it, 257 to 401 cycles after you took
 the copy, and until then the stop merges every foreign request on that ring as missed once the counter reaches the
-number. ANSWERS_LOST and ANSWER_CAPTURE show each such freeing. ``partialR_ready`` is low in the cycles in which the
-stop frees a number, at most 16 in a row, so your partial response port must follow valid and ready.
+number. ANSWERS_LOST and ANSWER_CAPTURE show each such freeing. The partition frees a number by itself and leaves
+the answer port alone, so ``partialR_ready`` does not fall in a freeing cycle (in releases 1.3 and 1.3.1 it was low
+in that cycle). An answer that you offer in the freeing cycle of its own number is taken, discarded as late and
+counted in PARTIALS_DISCARDED, and that freeing counts nothing.
 
 
 Timing budgets
@@ -405,12 +444,12 @@ VDD and VSS.
      - 0.78% / 0.76%
      - 0.28% / 0.24%
      - chambal_rsb-signoff-1 (power), chambal_rsb-pdn-2 (top drop), ring_stop-pdn-1 (partition drop)
-   * - Full-rate workload (``test=workload``, full-rate window), release 1.0 layouts
-     - 107.5 mW, of which 21.96 mW a partition
-     - 154 mA
-     - 1.13% / 1.05%
-     - 0.30% / 0.28%
-     - release-1 (equal to chambal_rsb-signoff-2 and ring_stop-signoff-4)
+   * - Full-rate workload (``test=workload``, full-rate window), release 2.0 layouts
+     - 109.5 mW, of which 22.1 mW a partition
+     - 156 mA
+     - 1.14%, the worse rail
+     - 0.40%, the worse rail
+     - chambal_rsb-2-0, ring_stop-pins-1
    * - Every macro port clocked (bound)
      - 181.3 mW, of which 36.8 mW a partition
      - 259 mA
@@ -423,7 +462,9 @@ workload also injects at the request port's rate, the heaviest traffic that the 
 power and drop over its window. The bound charges each register-file port its Liberty power at every clock edge (5.5 mW
 a macro) plus the stated 2.0 or 1.2 mW, and adds the top's cells at their workload power (4.1 mW).
 
-The full-rate figures are sign-off's, and the partition's drop on the saturated ring too. The top's drops on the
+The full-rate figures are sign-off's on the layouts of release 2.0. The saturated ring and the bound were analysed on
+the earlier layouts of the runs named and not again for release 2.0. The partition's drop on the saturated ring is
+sign-off's as well. The top's drops on the
 saturated ring and at the bound come from the flow's static analysis on the rebuilt grid, set up as sign-off's drop
 check and equal to it on the old grid, on which sign-off read 1.05% / 1.04% at the top (chambal_rsb-signoff-1). The
 partition's bound is the flow's analysis as well. Every drop rests on the register files' typical-only models and on the
@@ -440,8 +481,7 @@ The kit gives the two register files, ``fakeregfile_64x64`` (two a partition and
 at every corner, and these results rest on it:
 
 - Every path into and out of the 20 macros at SS and FF is timed from typical tables, with a 10% derate in place of
-  5%. The worst such paths in the partition keep 66 ps (into a read address) and 256 ps (from read data) at SS
-  (ring_stop-cts-1).
+  5%.
 - The hold needed at the macro inputs, about 50 ps at every corner, is taken from the same view.
 - The slow and fast Liberty views of both levels, and the flat timing across the hierarchy, carry these estimates.
 - The macros' power, 1.345 pJ on each edge of each port clock, and with it every drop figure above.
@@ -463,11 +503,13 @@ Known weaknesses
    * - An accepted snoop copy whose answer never comes blocks the sequence counter of its ring
      - Fixed in 1.3. The answer time-out frees the number 257 to 401 cycles after the copy was taken and counts it in
        ANSWERS_LOST. Until then the ring's foreign requests are merged as missed once the counter reaches the number.
+       Since release 2.0 the partition frees the number by clearing its owed bit.
      - Chambal-RSB interface, section Answer time-out
    * - A snoop copy that the agent never takes blocks its ring
      - Open. A copy that stays presented because ``snoopR_ready`` stays low is not owed, so the time-out does not free
-       it, and the queue stays full. Withdrawing a presented copy needs a change of the partition.
-     - Chambal-RSB design review, row 35
+       it, and the queue stays full. Freeing it would mean lowering ``snoopR_valid`` without a transfer or changing
+       the data under a raised valid, which would break the handshake at the die's edge.
+     - Chambal-RSB design review, rows 35 and 45
    * - A stale answer that meets a newer copy of its number is merged into it
      - As designed, ruled out by the agent's obligations. Four-bit numbers cannot tell the two copies apart, so an
        agent must never offer an answer more than 256 cycles after it took the copy, nor after a ring reset for a copy
@@ -488,66 +530,73 @@ Known weaknesses
      - Chambal-RSB specification, section Memories, and Chambal-RSB verification, section Searches in the slot of the
        own response
    * - Peak drop with every macro port clocked
-     - Open, within the limits. The flow's analysis gives 1.83% at the top and 0.62% in the partition (2.45% a rail)
-       on the rebuilt grid, where the old grid gave 2.46% at the top. Sign-off judges the full-rate workload, 1.43% a
-       rail in all (chambal_rsb-signoff-2), not this bound.
+     - Open, within the limits. The flow's analysis gives 1.83% at the top and 0.62% in the partition (2.45% a rail).
+       Sign-off judges the full-rate workload, 1.14% at the top and 0.40% in the partition on the layouts of release
+       2.0, not this bound.
      - Power above, and Chambal-RSB specification, section Power grid and IR drop
    * - No fairness between dies at priority 3
      - As designed. The lower die number always wins.
      - Chambal-RSB specification, section Conflict rule
-   * - The monitor's wires have no channel out of the keep-out
-     - Fixed in 1.1. The corridor ECO opens M6 from the keep-out to the west edge; the own check
-       ``check-corridor`` reads its DEF and abstract, and the hand-off check its abstract and GDS. Sign-off has no
-       figure for the corridor, which stands as a tool row in the pending list.
+   * - Completion order between rings and fairness among waiting completions
+     - Free by the interface, so the completion port can serve the rings unevenly. The bench bounds a wait only while
+       the completion port is idle.
+     - Chambal-RSB verification, section What the bench does not check
+   * - The partition's timing views time the top's wire at their outputs as lumped
+     - Open. The clock-to-output arcs time the top's wire as if it were lumped at the pin, about 0.9 ps kind on hold
+       at one output on the layouts of release 1.3. On release 2.0 the views are at most 0.25 ps kinder on setup
+       and 1.11 ps on hold where flat timing leaves 50 ps or less, and up to 6.05 and 17.46 ps above it. The checks of the views carry the derates and the boundary wire (1.0.1), and the sign-off views
+       give the ``clk`` pin the load that the top's leaf sees (1.3.1).
+     - Timing views, and The hand-off check, below
+   * - The flow's clock estimates read the partitions 12 to 15 ps later than flat timing
+     - Open. The partitions are aimed 10 ps after the top's mean on those estimates, which answers the offset of the
+       layout of release 2.0, and flat timing then puts each partition within 4.2 ps of the top's mean. The cause of
+       the offset is not found.
+     - Clocks above, and Chambal-RSB specification, section Clock tree
+   * - Global routing of the top leaves 3 gcell edges one track over capacity on M6
+     - Open. They lie in the band, and detailed routing ends with no violation.
+     - runs/chambal_rsb-2-0.rst
+   * - The partition's wire grew by 8.9% against release 1.0
+     - Open. The inject and completion groups now run to the macros and logic in front of which the pin placer of
+       release 1.0 had put their pins.
+     - runs/ring_stop-pins-1.rst
+   * - The partition's scan pins stand up to 19 um from the top's scan pins
+     - Open. The top's scan pins stay where they were placed over the partition pins of release 1.0, and only shift
+       paths at 100 MHz pay for the wire.
+     - Chambal-RSB design review, row 42
+   * - Sign-off has no figure for the monitor corridor
+     - Open, a limit of the sign-off command. The corridor's width and tracks stand as a tool row in signoff/pending,
+       and the own check ``check-corridor`` judges them on the top's DEF and abstract.
      - Monitor keep-out above
+   * - The monitor corridor is opened by an ECO of the routed top (releases 1.1 to 1.3.1)
+     - Fixed in 2.0. The top's own floorplan keeps the corridor and the keep-out free on M6 through routing.
+     - Monitor keep-out above
+   * - The partition's band-facing pins are placed by the pin placer
+     - Fixed in 2.0. The pins follow the partition's pin plan, so no bit pair of a snoop or partial group crosses in
+       the band, and the snoop groups' wire falls from 45.4 mm on the top of release 1.2 to 36.9 mm.
+     - Partition pins above, and Chambal-RSB design review, row 28
+   * - The agents' answer inputs pass one join cell
+     - Fixed in 2.0. The time-out sits in the partition, so the answer inputs reach it with no join cell and the
+       ``partial`` groups keep +49.4 to +79.6 ps of setup at SS (release 1.3.1: +11.4 to +39.7 ps).
+     - Chambal-RSB releases, section Release 2.0
+   * - The time-out ECO moved the released registers' clocks, and its branch was balanced at SS only
+     - Fixed in 2.0. With no ECO the top's tree is built and balanced once, and flat timing puts each partition's
+       registers within 4.2 ps of the top's mean at SS, TT and FF.
+     - Clocks above, and Chambal-RSB releases, section Release 2.0
    * - North and south pin positions move with each rebuild
      - Fixed in 1.2. Every north and south pin moved once, to the pin plan, and the positions no longer depend on
        the netlist or the placement. The floorplan check holds every pin to its group's span, order and pitch.
      - Outline and pins above
-   * - The partition's band-facing pins are placed by the pin placer
-     - Open, as released in 1.0. The pin placer put each partition pin near its logic, so ``snoop_data`` runs out of
-       bit order along the partition edge and the top's buses jog across the band to reach their planned spans (about
-       10 mm of wire in all, with no routing overflow). The partition is not rebuilt for the pin plan of 1.2.
-     - Chambal-RSB design review, row 28
    * - The top's registers and the partitions' registers did not share one mean clock arrival
      - Fixed in 1.2. The partitions' registers arrived about 18 ps after the top's, so the top's sign-off counted the
        port budgets from an earlier mean than flat timing. The top's tree is now balanced to the partition's measured
        mean insertion (Clocks above).
      - Chambal-RSB specification, section Clock tree
-   * - The partition's timing views against flat timing
-     - Fixed in 1.3.1 for the clock pin. The views carry the derates and the boundary wire in their checks (1.0.1),
-       and the sign-off views give the ``clk`` pin the load that the top's leaf sees. The hand-off check finds them at
-       most 0.62 ps kinder on setup and 0.81 ps on hold wherever flat timing leaves 50 ps or less (release 1.3: 2.04 ps,
-       over the 2 ps bar). Open: the output arcs still time the top's wire as if lumped at the pin, about 0.9 ps kind
-       on hold at one output, and above 50 ps the views are up to 4.9 ps kinder on setup and 16.6 ps on hold (not
-       broken down).
-     - Timing views, and The hand-off check, below
-   * - The time-out ECO moved the top's mean clock arrival
-     - Mostly fixed in 1.3.1. The ECO's registers hang on a branch of their own, and no released clock net below its
-       tap gains a pin. The released registers of both levels still arrive 1.0 to 3.0 ps later at SS and 0.5 to 1.8 ps
-       at FF (release 1.3: up to 10.5 ps at SS), from the new wires beside the released tree in extraction, so the
-       partitions' means stand -4.4 to +2.8 ps from the top's in the flow's report. The aim of about 1 ps is not met.
-       The branch is balanced at SS only, and its registers arrive 8.3 ps after the released mean at FF and spread
-       over 21.6 ps at SS, so port-register skew is 15.8 ps (limit 30 ps). The farthest new leaves give up to
-       50.2 ps of clock slew at SS, over the flow's own limit of 45 ps, while sign-off's limit of 60 ps at the
-       typical corner holds (36.5 ps).
-     - Clocks above, and Chambal-RSB releases, section Release 1.3.1
-   * - The agents' answer inputs pass one join cell
-     - Open as designed for the ECO. Each join costs its pin about 30 ps of setup at SS, its own delay and the slew
-       that it gives the partition's input, so the ``partial`` groups keep 11.4 to 39.7 ps (release 1.2: 43.6 to
-       58.4 ps). ``partial1_data[8]`` is the top's worst setup path.
-     - Chambal-RSB releases, section Release 1.3.1
    * - Flat timing of release 1.0
      - Fixed in 1.0.1. The check read the partitions' parasitics twice, so its figures of release 1.0 (+4.1 ps setup,
        +13.4 ps hold) were too low.
      - Timing views below
-   * - Completion order between rings and fairness among waiting completions
-     - Free by the interface. The bench bounds a wait only while the completion port is idle.
-     - Chambal-RSB verification, section What the bench does not check
-   * - The GDS of the corridor ECO was not written twice by the repeat check of release 1.1
-     - Fixed after release 1.1. In the release run ``check-gds-repeat`` rewrote the partition's and the 1.0.1 top's
-       GDS, not the ECO's. It now rewrites the ECO's too, and gave one checksum for all three on the release build
-       (``runs/gds-repeat-1.txt``). The release's GDS files are unchanged.
+   * - The repeat check of release 1.1 did not write every GDS twice
+     - Fixed after release 1.1 (runs/gds-repeat-1.txt). ``check-gds-repeat`` writes the GDS of both levels again.
      - Chambal-RSB releases, section Release 1.1
 
 
@@ -577,13 +626,9 @@ are written once, with the pin nearest the mean at the three corners together. T
 read, and the written file reads with nothing outside the folder. The written files also propagate the clocks. Every
 other line is the committed one, and the committed files stay exactly as sign-off reads them.
 
-Up to release 1.2 each mode had one file, resolved at the three corners together. On the time-out ECO's top of
-release 1.3 (an earlier layout than the one handed over) that file timed 1.42 ps kinder than sign-off in functional
-setup at the slow corner, because its
-reference register's clock path shares less with the partitions' than sign-off's pick does, and the common path
-that timing gives back differs. Release 1.3 therefore writes a file for each corner, and the file names changed:
-``LEVEL_func.sdc`` is now ``LEVEL_func_slow.sdc``, ``LEVEL_func_typical.sdc`` and ``LEVEL_func_fast.sdc``, and the
-same for ``shift``.
+Up to release 1.2 each mode had one file, resolved at the three corners together (runs/release-4.txt). Since release
+1.3 there is a file for each corner, so ``LEVEL_func.sdc`` became ``LEVEL_func_slow.sdc``, ``LEVEL_func_typical.sdc``
+and ``LEVEL_func_fast.sdc``, and the same for ``shift``.
 
 ================================ =============================== ==============================================
 Written file                     Committed source                Use
@@ -599,23 +644,8 @@ Each written file begins with a header that says it is generated and must not be
 the layout with their SHA-256. Regenerate the files with ``make handoff`` whenever the layout or the constraints
 change, because a reference pin belongs to one layout.
 
-On the layouts of release 1.3.1 (``ring_stop.gds`` SHA-256 ``636a5fc2``, ``chambal_rsb.gds`` of the time-out ECO
-``59b5bded``, release-6) the generator chose these pins, the same that sign-off picks at each corner:
-
-=============== ======== ========= ========================================================================================= ==================
-Level           Clock    Corner    Reference pin                                                                             Mean (ps)
-=============== ======== ========= ========================================================================================= ==================
-``ring_stop``   ring_clk slow      ``u_completion_engine.engine_data[7]$_DFFE_PP_/CLK``                                      179.0
-``ring_stop``   ring_clk typical   ``u_outstanding_table.entry_tag[1423]$_DFFE_PP_/CLK``                                     125.7
-``ring_stop``   ring_clk fast      ``u_outstanding_table.entry_waiting[66]$_SDFF_PP0_/CLK``                                  96.6
-``ring_stop``   ring_clk all three ``r4_request[62]$_DFF_P_/CLK`` (flow constraints)                                         179.0, 125.7, 96.6
-``chambal_rsb`` ring_clk slow      ``u_request_steering.head_data[40]$_DFFE_PP_/CLK``                                        367.2
-``chambal_rsb`` ring_clk typical   ``u_request_steering.head_data[31]$_DFFE_PP_/CLK``                                        260.9
-``chambal_rsb`` ring_clk fast      ``u_request_steering.head_data[31]$_DFFE_PP_/CLK``                                        200.7
-``chambal_rsb`` fab_clk  slow      ``u_ahb_slave.read_data[12]$_DFFE_PP_/CLK``                                               161.0
-``chambal_rsb`` fab_clk  typical   ``u_ahb_slave.access_write$_DFFE_PP_/CLK``                                                114.1
-``chambal_rsb`` fab_clk  fast      ``u_ahb_slave.read_data[4]$_DFFE_PP_/CLK``                                                87.4
-=============== ======== ========= ========================================================================================= ==================
+The pin that the generator chose for each clock, the same that sign-off picks at that corner, follows
+``-reference_pin`` in the written file of the corner.
 
 Timing of the written constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -629,48 +659,17 @@ bar. The folder's SPEF is sign-off's extraction with the date of its header clea
 run the step on its own with ``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPORTS=...``. Run sign-off on the new
 layouts before ``make handoff``, because the step reads sign-off's report and extraction.
 
-On the release layouts of release 1.3.1 (release-6) the step gave the following worst slacks (ps); the top is the
-time-out ECO's. The written constraints time exactly as sign-off in every mode and corner, on either parasitics
-(release 1.2, with one file a mode: within 0.39 ps; on an earlier layout of the time-out ECO such a file was
-1.42 ps off).
-
-=============== ===== ======= ===== ======== ============= ========== ===============
-Level           Mode  Corner  Check Sign-off Written SDC   Difference On the hand-off
-                                             (sign-off RC)            SPEF
-=============== ===== ======= ===== ======== ============= ========== ===============
-``ring_stop``   func  slow    setup   46.149        46.149     +0.000          46.149
-``ring_stop``   func  slow    hold    37.121        37.121     +0.000          37.121
-``ring_stop``   func  typical setup  142.742       142.742     +0.000         142.742
-``ring_stop``   func  typical hold    21.614        21.614     +0.000          21.614
-``ring_stop``   func  fast    setup  188.189       188.189     +0.000         188.189
-``ring_stop``   func  fast    hold    11.987        11.987     +0.000          11.987
-``ring_stop``   shift slow    setup 6346.149      6346.149     +0.000        6346.149
-``ring_stop``   shift slow    hold    37.121        37.121     +0.000          37.121
-``ring_stop``   shift typical setup 6483.540      6483.540     +0.000        6483.540
-``ring_stop``   shift typical hold    21.614        21.614     +0.000          21.614
-``ring_stop``   shift fast    setup 6549.558      6549.558     +0.000        6549.558
-``ring_stop``   shift fast    hold    11.987        11.987     +0.000          11.987
-``chambal_rsb`` func  slow    setup   11.435        11.435     +0.000          11.435
-``chambal_rsb`` func  slow    hold    38.715        38.715     +0.000          38.715
-``chambal_rsb`` func  typical setup  178.919       178.919     +0.000         178.919
-``chambal_rsb`` func  typical hold    22.461        22.461     +0.000          22.461
-``chambal_rsb`` func  fast    setup  261.360       261.360     +0.000         261.360
-``chambal_rsb`` func  fast    hold    11.239        11.239     +0.000          11.239
-``chambal_rsb`` shift slow    setup   94.124        94.124     +0.000          94.124
-``chambal_rsb`` shift slow    hold    38.715        38.715     +0.000          38.715
-``chambal_rsb`` shift typical setup  396.627       396.627     +0.000         396.627
-``chambal_rsb`` shift typical hold    22.461        22.461     +0.000          22.461
-``chambal_rsb`` shift fast    setup  560.745       560.745     +0.000         560.745
-``chambal_rsb`` shift fast    hold    11.239        11.239     +0.000          11.239
-=============== ===== ======= ===== ======== ============= ========== ===============
+On the layouts of release 2.0 every written file times exactly as sign-off, in every mode and corner and on either
+parasitics (largest difference 0.000 ps, runs/release-7.txt), as on those of release 1.3.1.
 
 Note the following limits of the written constraints:
 
 - Each written file holds for its own corner only. Timing a corner with another corner's file counts the budgets from
   another register, which can stand some ps from that corner's mean, and timing gives back a different common clock
-  path. Release 1.2's single file per mode differed from sign-off by up to 0.39 ps for that reason.
-- Release 1.0 handed over the flow's own extraction, on which the top's setup slack in scan shift was 11.8 ps below
-  sign-off's at the slow corner. Release 1.0.1 hands over sign-off's extraction.
+  path. Release 1.2's single file per mode differed from sign-off by up to 0.39 ps for that reason
+  (runs/release-4.txt).
+- Release 1.0 handed over the flow's own extraction (runs/release-1.txt). From release 1.0.1 on the folder holds
+  sign-off's extraction.
 
 Timing views
 ~~~~~~~~~~~~
@@ -683,26 +682,20 @@ fall of the worst slack from that input when the derates are applied. The view a
 capacitance for its wire inside. Your driver is timed against that lumped load, which is slower than against the
 distributed wire, so data arrive later than in flat timing. That is pessimistic for setup and kind for hold, so each
 hold table also gets the delay of its input's wire from the pin to its farthest load. The clock-to-output arcs are
-delays, which you derate yourself, and stay as written. At the slow corner the partition's setup tables rose by up to
-24.5 ps and its hold tables by up to 28.2 ps.
+delays, which you derate yourself, and stay as written.
 
-The partition's views in the hand-off are its sign-off views (``make views-ring_stop-signoff``, release 1.3.1). The
-released views give the ``clk`` pin the whole clock net inside as one lumped load, 5.6 to 6.2 fF, and that net has a
-508 ohm segment, so your leaf on the pin was 0.8 ps slower on the views than in flat timing. The sign-off views are
-those views with one change. The ``clk`` capacitance is the lumped load that gives the partition's 3,779 flops the
-same mean clock arrival as its clock net does, when a BUFx6f at a 21 ps slew drives both. That load is 4.5 to 4.8 fF
-at the fast corner and 4.6 to 5.1 fF at the slow one, for rise and fall and for early and late delays. It is measured
-one corner a session on the routed partition and its sign-off extraction. If your leaf on the pin is much stronger
-or weaker, measure it again with your cell. Sign-off of every top configuration and the hand-off use the sign-off
-views. The top's layouts were built on the released views, which the top's flow still reads, so that the 1.2 top
-and its corridor ECO keep their checksums. The output arcs still time your wire as if it were lumped at the pin.
+The partition's views in the hand-off are its sign-off views (``make views-ring_stop-signoff``), written on the
+partition of release 2.0. The released views give the ``clk`` pin the whole clock net inside as one lumped load, so
+your leaf on the pin is slower on them than in flat timing. The sign-off views are those views with one change. The
+``clk`` capacitance is the lumped load that gives the partition's flops the same mean clock arrival as its clock net
+does, when a BUFx6f at a 21 ps slew drives both, for rise and fall and for early and late delays. It is measured one
+corner a session on the routed partition and its sign-off extraction. If your leaf on the pin is much stronger or
+weaker, measure it again with your cell. The top's sign-off and the hand-off use the sign-off views. The top's flow
+reads the released views, and its clock estimates from them put the partitions later than flat timing does (Clocks
+above). The output arcs still time your wire as if it were lumped at the pin.
 
-Release 1.0's views left both out. Its top read 40.6 ps more setup slack on the views than the own flat timing check.
-The paths showed three causes: the flat check read each partition's parasitics twice, which doubles their wire
-capacitance, so the flat figure itself was about 20 ps too low on the worst path; the flat check found its port budgets at the mean of
-all registers, the partitions' among them, and sign-off at the mean of the top's alone; and the views lacked the
-derates on their checks and the boundary wire on hold, so they were up to 25 ps kinder on setup and 15 ps on hold at
-the partition's inputs. The flat check now reads the parasitics once, and the views carry both corrections.
+Release 1.0's views had neither correction in their checks and were up to 25.1 ps kinder on setup and 15.5 ps on
+hold than flat timing (runs/views-1.rst).
 
 The hand-off check
 ~~~~~~~~~~~~~~~~~~
@@ -729,49 +722,20 @@ following:
 
 For the last item the top is timed twice in each mode at each corner, on the views and flat with the partition's
 netlist and SPEF in each instance, both with the folder's written constraints of the mode and corner, so that both see
-the same port budgets. The worst slack of the paths through each partition pin is compared pin by pin. On the layouts
-of release 1.3.1 (release-6), with the sign-off views, the views are at most 0.62 ps kinder than flat timing on setup
-(``u_ring_stop2/partial_data[10]`` at the slow corner) and 0.81 ps on hold (``u_ring_stop0/ring_in_rsp[7]`` at the
-typical corner) at any pin with 50 ps or less of flat slack, and the check passes. Above 50 ps they are up to 4.90 ps
-kinder on setup (``u_ring_stop3/completion_request_data[14]``, 447.5 ps flat, slow corner) and 16.61 ps on hold
-(``u_ring_stop3/snoop_data[77]``, 297.8 ps flat, slow corner). On the layouts of release 1.3 (release-5), with the
-released views, the views were 2.04 ps kinder than flat timing on hold at the fast corner at
-``u_ring_stop1/event_error_entry[1]`` in both modes (views 51.72 ps, flat 49.68 ps), over the bar, and the check
-failed there and nowhere else. The path runs from the partition's output register through its output buffer and the
-top's wire to ``u_register_file.gen_ring[1].u_ring_counters.error_entry[1]``. On the views the top's clock leaf that
-reaches the partition's ``clk`` pin drives the pin's lumped capacitance and is 0.8 ps slower than against the
-distributed clock wire inside, the clock-to-output arc is timed against the top's wire lumped at the pin, and the
-slower data slew shortens the hold check by 0.3 ps. The views were as kind at that pin in release 1.2 (2.04 ps), where
-flat timing left it 52.8 ps and the bar did not apply; the time-out ECO's clock leaves of release 1.3 made the capturing register's
-clock 3.2 ps later at FF. The sign-off views remove the first part. The second, about 0.9 ps there, depends on your
-wire beyond the pin, which the partition cannot measure. On the layouts of
-release 1.2 (release-4) the views were at most 2.0 ps kinder at any pin with 50 ps or less of flat slack, at
-``u_ring_stop1/partial_data[10]`` (setup at SS), exactly at the bar. The top keeps every partition
-input within 40 ps of slew for this (Chambal-RSB specification, section Partition budgets): at 61 ps a view came out
-2.3 ps kinder. On the release layouts of release 1.0.1 (release-2) the views were at most 1.6 ps kinder, and where
-flat timing leaves more than 50 ps, which the bar allows, they were up to 7.8 ps kinder on setup
-(``completion_done_entry`` at 298 ps of flat slack) and 18.0 ps kinder on hold (``snoop_data`` outputs at 150 ps or
-more). The cause of those two was not analysed further, and the figures above 50 ps were not measured again for
-release 1.2. The worst paths of each pin group in functional mode were these on release-2 (slack in ps, setup at SS
-and hold at FF, at the pin that is worst in flat timing):
+the same port budgets. The worst slack of the paths through each partition pin is compared pin by pin. The top keeps
+every partition input within 40 ps of slew for this (Chambal-RSB specification, section Partition budgets), because
+at 61 ps a view came out 2.3 ps kinder. On the layouts of release 2.0 the views are at most 0.25 ps kinder on setup
+(``u_ring_stop0/ring_in_req[6]``, flat 45.5 ps) and 1.11 ps on hold (``u_ring_stop2/ring_in_req[40]``, flat 47.9 ps)
+at any pin with 50 ps or less of flat slack, so the check passes. Above 50 ps they are up to 6.05 ps kinder on setup
+(``u_ring_stop2/completion_request_data[15]``) and 17.46 ps on hold (``u_ring_stop0/ring_out_req[40]``). Earlier
+releases gave the following:
 
-============ ====== ============ ============ ============ ============
-Group        Dir.   Setup, views Setup, flat  Hold, views  Hold, flat
-============ ====== ============ ============ ============ ============
-ring         input          48.3         46.7          9.8         10.8
-ring         output        102.8        104.9         79.5         78.7
-feedthrough  input         231.1        229.5         15.6         16.7
-feedthrough  output        116.4        118.7         79.3         79.3
-local        input          47.2         45.7         33.6         34.5
-local        output         92.3         93.8         65.9         63.8
-completion   input         122.0        126.7        102.0        121.9
-completion   output         77.7         84.0         46.4         45.7
-test         input         149.9        147.8         37.5         38.3
-test         output        195.3        196.6        100.0         99.2
-============ ====== ============ ============ ============ ============
-
-Every group's figures in both modes at the three corners are in runs/views-1.rst, with those of release 1.0's views,
-which miss the bar at 1,704 pin checks (up to 25.1 ps kinder on setup and 15.5 ps on hold).
+- Release 1.3.1, with the sign-off views: at most 0.62 ps kinder on setup and 0.81 ps on hold at any pin with 50 ps
+  or less of flat slack, so the check passed (runs/release-6.txt).
+- Release 1.3, with the released views: 2.04 ps kinder on hold at ``u_ring_stop1/event_error_entry[1]``, over the
+  bar, of which about 0.9 ps comes from the output arc that times the top's wire as lumped (runs/release-5.txt).
+- Release 1.2: at most 2.0 ps kinder, exactly at the bar (runs/release-4.txt).
+- Release 1.0.1: at most 1.6 ps kinder, with every pin group's figures in runs/views-1.rst (runs/release-2.txt).
 
 ``make selftest-handoff`` builds a small two-level folder from ``tests/cases/handoff/base`` and runs the check on it
 and on each bad case, each of which is the base with a few files replaced or removed:

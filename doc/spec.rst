@@ -563,8 +563,8 @@ Monitor corridor
 ~~~~~~~~~~~~~~~~
 
 The monitor's wires leave the keep-out through a corridor on M6 that runs west to the block's edge, from x = 0 to
-70 um and from y = 76.976 to 79.024 um (2.048 um). It is made by a metal-only ECO of the routed top
-(``make corridor-chambal_rsb``) in releases 1.1 to 1.3.1, and from release 2.0 kept free by the top's floorplan:
+70 um and from y = 76.976 to 79.024 um (2.048 um). It was made by a metal-only ECO of the routed top in
+releases 1.1 to 1.3.1, and from release 2.0 it is kept free by the top's floorplan:
 the flow cuts the M6 supply straps there as soon as the grid is built and blocks M6 over both areas, a track wider,
 for the whole of routing, then takes the blockages out; release 1.0.1 has no corridor. In the corridor and over the
 keep-out the block has no M6 wire, via, fill, pin or blockage, and its abstract leaves M6 open there.
@@ -871,9 +871,13 @@ in its timing view. Most of the partition's flops lie near its longest delay, so
 (about 164 ps at SS) fell 32 ps short of the mean (196.1 ps at SS, 88.2 ps early at FF). The tree builder balances a
 partition pin by the view's delays. The flow therefore measures the mean on the partition's routed netlist with its
 sign-off parasitics at each corner, with a 21 ps clock slew at its pin, and then corrects the built tree. Where every
-partition is late, it delays the top's own sinks by one buffer in front of their subtree, and it then moves each
-partition pin to an earlier net of the tree or delays it, until its registers' mean lies within 3 ps of the top's at
-the placement estimates.
+partition is late, it delays each subtree of the top's own sinks by a chain of up to three buffers, each chosen to
+bring that subtree's registers nearest to the shift that the partitions need, and it then moves each partition pin to
+an earlier net of the tree or delays it, twice over, until its registers' mean lies within 3 ps of its aim at the
+placement estimates. On release 2.0 these estimates, which read the partition's released views, put the partitions'
+registers 12 to 15 ps later than flat timing of both levels does, so the aim is 10 ps after the top's mean. Flat
+timing of the routed top then has each partition's mean within 4.2 ps of the top's at SS, TT and FF
+(``make clock-means``).
 
 The macros' clock pins hang on the register tree, not on a separate macro tree, to keep their arrival near the flops'.
 ``fab_clk`` also enters on the south edge and has a small tree in the band for the AHB-Lite slave and its side of the
