@@ -324,8 +324,11 @@ cut by a ring reset is neither counted nor left half done. A fabric reset touche
 on the snoop, response or completion paths, so the hop latency (6), the completion latency (at most 8) and one snoop
 copy and one merged response per cycle are unchanged.
 
-By the plan the unit costs each partition 49 flops (counter 7, ages 32, choice 5, event 5) and their logic, and the
-top keeps 21 flops a ring for the two registers. The unit takes the snoop queue's decoded transfer and answer selects,
+The other way, a port of the partition through which the top's time-out frees a number, was not taken. It keeps the
+top's units of release 1.3.1 (463 cells a ring at synthesis, with their copy of the owed bits, which must follow the
+partition's own in every cycle) and adds five pins and a decoder to the partition, whereas the partition's own owed
+bits make the copy unnecessary. By the plan the unit costs each partition 49 flops (counter 7, ages 32, choice 5,
+event 5) and their logic, and the top keeps 21 flops a ring for the two registers. The unit takes the snoop queue's decoded transfer and answer selects,
 so the agent's pins drive no new decoder. The top loses the copies of the owed bits, the ages, the choice, the
 tick counter, the discard mask and the join cells of release 1.3.1. The sizes per level and per unit are in the run
 record of release 2.0.
