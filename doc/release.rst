@@ -1,6 +1,64 @@
 Chambal-RSB releases
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 is the next revision of the block. It folds the answer time-out of release 1.3 into the RTL, gives the
+partition's band-facing pins a plan, and rebuilds both levels in one pass, with the monitor corridor kept free by the
+top's floorplan. Nothing changes at the block's edge: the outline, every pin of the pin order file of release 1.3.1
+(``make check-pin-order`` compares all 1,708, pin for pin), the ports and their protocol, the register map, the
+keep-out and the corridor. The figures come from one run on a clean checkout of commit 017db5f with an empty build
+folder (``make signoff``, then ``make release`` and ``make handoff``), whose records are in ``runs/release-7.txt``.
+Both levels give SIGNOFF PASS and pass the release bars, every own check passes, and ``make signoff`` ends signed off.
+signoff/pending holds only the tool row for the corridor. The release commit differs from 017db5f only in the records,
+the documents and the README. GDS (SHA-256): ``ring_stop`` eaf0aaf8, ``chambal_rsb`` ca2422b9, the same bytes as on
+the working build.
+
+What changes for you:
+
+- ``partialR_ready`` no longer falls in a freeing cycle. The partition frees a lost number by clearing its owed bit
+  and leaves the answer port alone (in releases 1.3 and 1.3.1 the top held ready low for that cycle and handed the
+  partition a late answer). An answer that you give in the freeing cycle of its own number is taken, discarded as
+  late and counted in PARTIALS_DISCARDED, and that freeing counts nothing. Your obligations are otherwise unchanged:
+  answer each copy that you take at most once and within 256 cycles.
+- ANSWERS_LOST and ANSWER_CAPTURE keep their addresses and meaning, and an owed number is still freed 257 to 401
+  cycles after its copy was taken, with the tick in the phase of release 1.3.
+- The hand-off folder holds the top itself. Its abstract leaves M6 open over the corridor and the keep-out as before.
+- The partition's own abstract has two more pins (``event_answer_lost``, ``event_lost_sequence``) and its band-facing
+  pins by plan (Chambal-RSB integration notes, section Partition pins). You only see this if you place ``ring_stop``
+  yourself.
+
+What changed inside:
+
+- The time-out sits in the partition, beside the snoop queue, which already holds the owed bits, so no copy of them
+  is needed and the agent's answer inputs reach the partition with no join cell. The top keeps one register unit a
+  ring. Synthesized alone, the unit is 309 cells in each partition, and the top's registers 119 cells a ring, where
+  the top's time-out of 1.3.1 took 463 cells a ring and 30 for its tick. The partition grows from 18,649 to 18,835
+  cells at synthesis, and the top shrinks from 6,131 to 4,671.
+- The partition's band-facing pins follow a plan, each group in one span in bit order, so no bit pair of a snoop or
+  partial group crosses in the band (release 1.3.1: 2,830 of 4,005 in each snoop group), and the snoop groups' wire
+  falls from 45.4 mm on the top of release 1.2 to 36.9 mm (``make band-wire``). The register files' order along the edge is set, where rounding had decided it.
+- The partial groups get back what the join took: +49.4 to +79.6 ps of setup at SS at the top (release 1.3.1: +11.4
+  to +39.7 ps). The top's setup at SS is +40.9 ps and its hold at FF +12.8 ps (1.3.1: +11.4 and +11.2 ps), the
+  partition's +45.3 and +14.5 ps (1.0: +46.1 and +12.0 ps).
+- The top's tree delays each subtree of its own sinks by a chain of buffers and aims the partitions 10 ps after the
+  top's mean on the flow's estimates, which flat timing found 12 to 15 ps late. Flat across both levels each
+  partition's flops now arrive within 4.2 ps of the top's at SS, TT and FF (``make clock-means``).
+- Setup repair may no longer pick the HB delay cells at either level.
+- The ECO configurations and their own checks are retired. Each 1.x release builds from its own release commit
+  (1.3.1: 53fd234), and its records stay in ``runs/``.
+
+What stays open:
+
+- The flow's clock estimates read the partitions 12 to 15 ps later than flat timing does. The lead of 10 ps answers
+  the offset of this layout, and its cause is not found.
+- The views' output arcs time your wire as if lumped at the pin.
+- A snoop copy that the agent never takes still blocks its ring (Chambal-RSB design review, rows 35 and 45): freeing
+  it would change the handshake at the die's edge.
+- The partition's wire grew by 8.9%, and its scan pins stand up to 19 um from the top's scan pins (shift paths only).
+- The tool row for the corridor's width and tracks.
+
 Release 1.3.1
 -------------
 

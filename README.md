@@ -7,59 +7,55 @@ flits return. It is built on ASAP7 at a 1.0 GHz ring clock as a top level, `cham
 one hardened partition, `ring_stop`, one for each ring. The two-port 128x64 register file of the first plan was
 withdrawn, and both tables are rebanked onto two-port 64x64 macros.
 
-![Routed top level: four partitions around the band with the context table, the monitor keep-out and the north and south pin groups](runs/chambal_rsb.png)
-
-![The answer time-out ECO of the routed top: the 2,105 cells that it added, highlighted in the band beside the context table, its clock branch, and the monitor corridor](runs/chambal_rsb_timeout.png)
+![Routed top level of release 2.0: four partitions around the band with the context table, the monitor keep-out and corridor, and the north and south pin groups](runs/chambal_rsb.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), every port and register is in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what a chip team gets
-and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.3.1.
+and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.3.1 and 2.0.
 [doc/design_review.rst](doc/design_review.rst) lists the faults found in the plan with their fixes and covering runs, [doc/verification.rst](doc/verification.rst) the bench's runs, and [doc/models.rst](doc/models.rst)
 the protocol models.
 
 ## Targets and results
 
-Measured on the routed levels of release 1.3.1 by `make signoff`, `make release` and `make handoff` on a clean
-checkout of commit d46b7c5 with an empty build folder (runs/release-6.txt). The `chambal_rsb` column is the top that
-is handed over: the answer time-out ECO (Chambal-RSB specification, section Answer time-out) on the monitor corridor
-ECO of the top of release 1.2. Where the time-out ECO moved a figure, the figure of the corridor ECO, as handed over
-in release 1.2, follows it. The partition's layout and figures are those of release 1.0, and the time-out ECO leaves
-it unchanged.
+Measured on the routed levels of release 2.0 by `make signoff`, `make release` and `make handoff` on a clean checkout
+of commit 017db5f with an empty build folder (runs/release-7.txt). Where release 2.0 moved a figure, the figure of
+release 1.3.1 follows it (for the top, its answer time-out ECO; for the partition, release 1.0's layout).
 
 | Target | Limit | `ring_stop` | `chambal_rsb` | Measured by |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +46.1 ps | +11.4 ps (1.3: +2.2 ps; 1.2: +25.1 ps) | sign-off slack |
-| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +12.0 ps | +11.2 ps (1.2: +10.9 ps) | sign-off slack |
-| Setup in shift at 100 MHz | WNS >= 0 | +6,346 ps | +94.1 ps (1.2: +166.4 ps; a 1 ns crossing bound) | sign-off slack |
-| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +13.4 / +11.6 ps (1.3: +9.5 / +10.2 ps; 1.2: +24.8 / +10.9 ps) | own check, flat timing |
-| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 0.62 ps setup, 0.81 ps hold (1.3: 2.04 ps); above 50 ps up to 4.9 and 16.6 ps | hand-off check |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +45.3 ps (1.0: +46.1 ps) | +40.9 ps (1.3.1: +11.4 ps) | sign-off slack |
+| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +14.5 ps (1.0: +12.0 ps) | +12.8 ps (1.3.1: +11.2 ps) | sign-off slack |
+| Setup in shift at 100 MHz | WNS >= 0 | +6,354 ps | +106.8 ps (1.3.1: +94.1 ps; a 1 ns crossing bound) | sign-off slack |
+| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +48.5 / +12.8 ps (1.3.1: +13.4 / +11.6 ps) | own check, flat timing |
+| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 0.25 ps setup, 1.11 ps hold (1.3.1: 0.62 and 0.81 ps); above 50 ps up to 6.05 and 17.46 ps | hand-off check |
 | Port budgets (ring 450, local 400, AHB 900 ps) | as the limits | the partition's own | met | sign-off sdc, slack |
-| North and south pins | each group in its span, in bit order, on the 0.256 um grid | | 682 pins in 45 groups; the ECO adds and moves none | floorplan check; sign-off frozen |
-| Partitions' registers against the top's mean clock arrival | one mean for every port budget | | -4.4 to +2.8 ps at SS, -6.3 to +1.4 ps at FF (1.3: -10.2 to -3.0 ps at SS; 1.2: -3.3 to +3.8, -3.9 to +3.6 ps) | flow clock report |
-| Released registers moved by the time-out ECO, flat | about 1 ps (release 1.3.1's aim) | | **not met**: 1.0 to 3.0 ps at SS, 0.5 to 1.8 ps at FF (1.3: up to 10.5 ps at SS) | `make clock-shift-timeout`, added after the release and run on the working build of the same layouts |
-| Port-register skew | 30 ps | 6.0 ps | 15.8 ps (1.3: 8.2 ps; 1.2: 4.8 ps) | sign-off clocks |
-| Registers on port paths of both levels against their mean, flat | 30 ps | | 25.1 ps at SS, 18.3 ps at FF (1.2: 14.0 and 9.4 ps) | own check, clock skew |
-| Clock slew at typical | 60 ps | 36.5 ps | 36.5 ps (1.2: 22.0 ps) | sign-off clocks |
+| North and south pins | each group in its span, in bit order, on the 0.256 um grid | | 682 pins in 45 groups | floorplan check |
+| Every pin of the die's edge against release 1.3.1 | no pin moves | | 1,708 pins as in 1.3.1 | own check, pin order |
+| Band-facing pins of the partition | each group in its span, in bit order, on the 0.192 um grid | 286 pins in 12 groups | | floorplan check |
+| Snoop and partial bits crossing in the band | none planned | | 0 (1.3.1: 2,830 of 4,005 pairs a snoop group); snoop wire 36.9 mm (1.2: 45.4 mm) | `make band-wire` |
+| Partial response inputs at the top | the join's cost back | | +49.4 to +79.6 ps (1.3.1: +11.4 to +39.7 ps) | `make margins` |
+| Partitions' flops against the top's mean clock arrival, flat | one mean for every port budget | | -4.2 to +3.0 ps at SS, -0.9 to +3.8 ps at TT, -0.1 to +2.7 ps at FF | `make clock-means` |
+| Port-register skew | 30 ps | 5.5 ps | 11.1 ps (1.3.1: 15.8 ps) | sign-off clocks |
+| Registers on port paths of both levels against their mean, flat | 30 ps | | 13.3 ps at SS, 7.5 ps at FF (1.3.1: 25.1 and 18.3 ps) | own check, clock skew |
+| Clock slew at typical | 60 ps | 35.1 ps | 28.2 ps (1.3.1: 36.5 ps) | sign-off clocks |
 | Hop latency, both flits | <= 6 cycles | 6 | 6 | bench, `test=latency` |
 | Completion latency, uncontended | <= 8 cycles | 7 | 7 | bench, `test=latency` |
 | Snoops and responses per ring cycle, saturated | >= 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | bench, `test=workload` |
-| Answer time-out: an owed number freed | 257 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | 259, 336 and 386 cycles at the three tick phases | bench, `test=timeout_bound` (simulator, `make sim-timeout`) |
-| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.30% at 22.0 mW | 1.14% at 108.6 mW (1.43% in all) | sign-off power and ir |
-| SLVT share of cells | <= 28% | 0.8% | 6.3% (1.2: 4.8%) | own check, SLVT |
-| Starting utilization of the partition | 52% | 52.1% | | floorplan check |
+| Answer time-out: an owed number freed | 257 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | 259, 336 and 386 cycles at the three tick phases | bench, `test=timeout_bound` and `test=timeout_partition` |
+| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.40% at 22.1 mW | 1.14% at 109.5 mW | sign-off power and ir |
+| SLVT share of cells | <= 28% | 1.2% (1.0: 0.8%) | 5.7% (1.3.1: 6.3%) | own check, SLVT |
+| Starting utilization of the partition | 52% | 52.8% (1.0: 52.1%) | | floorplan check |
 | Channel between partitions | <= 12 um | | 5.98 um | floorplan check |
 | Outline, fixed at RTL freeze | about 1.6:1, die area at most 7,050 and 41,200 um² | 120.744 x 58.32 um, 7,042 um² | 256.088 x 160.84 um (1.59:1), 41,189 um² | sign-off placement and goals |
-| Keep-out, 20 x 20 um at (70, 68) | no cells, no M1 to M5 | | clear | floorplan check; sign-off frozen |
+| Keep-out, 20 x 20 um at (70, 68) | no cells, no M1 to M5 | | clear | floorplan check |
+| Monitor corridor on M6, x 0 to 70 um, y 76.976 to 79.024 um, and M6 over the keep-out | open, 2.048 um and 32 tracks | | open in DEF, abstract and GDS, 2.048 um, 32 tracks, kept free by the floorplan | own check, corridor, and hand-off check (sign-off has no figure: a tool row in signoff/pending) |
 | Withdrawn 128x64 macro | no instance or view | none | none | own checks, hand-off check |
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (the patched design) | sign-off coverage |
-| Mutants caught, all and control | 26/30, 14/20 | 93%, 85% | 93%, 90% (the patched design) | sign-off mutants |
-| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,645 synthesized, 22,222 placed | 6,123 synthesized (1.2: 4,235), 11,768 placed, 80,654 over all levels | sign-off size |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
+| Mutants caught, all and control | 26/30, 14/20 | 93%, 80% (1.0: 93%, 85%) | 93%, 90% | sign-off mutants |
+| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,831 synthesized, 21,910 placed | 4,663 synthesized (1.3.1: 6,123), 10,276 placed, 79,938 over all levels | sign-off size |
 | Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.000 ps | 0.000 ps | make handoff |
-| GDS written twice from one database | one checksum | one | one (the top and both ECOs') | own check, GDS repeat |
-| Monitor corridor on M6, x 0 to 70 um, y 76.976 to 79.024 um, and M6 over the keep-out | open, 2.048 um and 32 tracks | | open in DEF, abstract and GDS, 2.048 um, 32 tracks | own checks, corridor (both ECOs), and hand-off check (sign-off has no figure: a tool row in signoff/pending) |
-| Time-out ECO, cells | by its plan: 2,035 to 2,200 added, 3 resized, none removed or moved | | 2,105 added, 0 removed, 3 resized, 0 moved; 2,589 nets rerouted | sign-off frozen and goals |
-| Time-out ECO, scan | every new register on a chain | | 307 on chains 16 and 17 (708 and 707 flops) | own check, scan flush of the ECO |
+| GDS written twice from one database | one checksum | one | one | own check, GDS repeat |
 
 The cell counts are under the planned sizes at both levels with `OUTSTANDING_ENTRIES` at its largest value, 128, and
 nothing was added to reach them. The register files have typical-only Liberty views, so their timing is derated by
@@ -68,31 +64,25 @@ at the request port's rate and foreign requests fill every other slot.
 
 ## Status
 
-Release 1.3.1 (Chambal-RSB releases, section Release 1.3.1). The answer time-out frees a sequence number whose answer
-never comes, counts it in ANSWERS_LOST and shows it in ANSWER_CAPTURE (Chambal-RSB interface, section Answer
-time-out). It is a functional ECO of the top: the RTL and bench changes are patches in eco/ that make applies to a
-copy, and the layout change is a script on the corridor ECO's routed database, so that make still builds the
-databases of release 1.2 from the released sources. Release 1.3.1 rebuilt that ECO with a clock branch of its own
-and more margin on the agents' answer inputs, and it gives the partition sign-off views whose clock pin carries the
-load that the top's leaf sees. The partition, the top of release 1.2, its corridor ECO and the time-out ECO each give
-SIGNOFF PASS and pass the release bars, every own check passes, and `make signoff` ends signed off. signoff/pending
-holds only the tool row for the corridor's width and tracks, for which sign-off has no figure and the own check
-`check-corridor` stands in. The RTL was frozen at commit ed56b97 and changed since only for the register-file
-collision (Chambal-RSB design review, row 21) and, as a patch, for the answer time-out. The outline is fixed
+Release 2.0 (Chambal-RSB releases, section Release 2.0). The answer time-out of release 1.3 is part of the RTL: the
+partition frees an owed number whose answer never comes by clearing its bit, and the top counts it in ANSWERS_LOST
+and shows it in ANSWER_CAPTURE (Chambal-RSB interface, section Answer time-out). The partition's band-facing pins
+follow a plan, and the top is built in one pass with the monitor corridor kept free by its floorplan. Both levels
+give SIGNOFF PASS and pass the release bars, every own check passes, and `make signoff` ends signed off.
+signoff/pending holds only the tool row for the corridor's width and tracks, for which sign-off has no figure and the
+own check `check-corridor` stands in. The ECO configurations of releases 1.1 to 1.3.1 are retired. Each 1.x release
+builds from its own release commit (1.3.1: 53fd234), and its records stay in runs/. The outline is fixed
 (Chambal-RSB specification, section Floorplan). An RTL change needs a reason from a report, a review or a failing
 test, stated in its commit.
 
 Open, each with its state in Chambal-RSB integration, section Known weaknesses:
 
-- The time-out ECO still moves the released registers by up to 3.0 ps at SS, against an aim of about 1 ps, through
-  the capacitance of its new wires beside the released tree. Its branch is balanced at SS only, so its registers
-  arrive 8.3 ps after the released mean at FF.
-- The agents' answer inputs pass one join cell, which costs each about 30 ps of setup.
-- The partition's views still time the top's wire at an output as if lumped at the pin. Above 50 ps of flat slack
-  they are up to 16.6 ps kinder than flat timing.
+- The flow's clock estimates, which read the partition's released views and its measured insertion, place the
+  partitions' registers 12 to 15 ps later than flat timing of both levels does. The tree aims them 10 ps after the
+  top's mean to answer it, and the cause is not found.
+- The partition's views still time the top's wire at an output as if lumped at the pin.
 - A snoop copy that the agent never takes still blocks its ring.
-- The partition's band-facing pins stay as the pin placer put them in release 1.0, so the top's buses jog across the
-  band to their planned spans.
+- The partition's wire grew by 8.9% with its pin plan, and its scan pins stand up to 19 um from the top's.
 - The register files' views are typical only.
 - With every macro port clocked in every cycle, the drop would add to 2.45% a rail (Chambal-RSB specification,
   section Power grid and IR drop).
@@ -104,7 +94,7 @@ verification, section What the bench does not check.
 ## Running it
 
 The test command is `bash .ci/run`, which runs `make ci`. It installs nothing beyond what the machine has, runs with an
-empty home folder and prints `N passed, N failed` at its end. It takes about 10 minutes on 15 cores:
+empty home folder and prints `N passed, N failed` at its end. It took 12 minutes on 15 cores on commit 017db5f:
 
 - `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` on both levels,
 - the partition's flow through placement, with its own checks on constraints, macros and supplies,
@@ -119,21 +109,19 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make sim` | the twelve bench runs in the simulator, from zero and from three random start states |
-| `make sim-verilator` | the same runs as sign-off builds them |
-| `make model` | the three protocol models (message, pipeline, and answers with the time-out), outside CI (needs the Debian package `rumur`) |
+| `make sim` | the bench runs in the simulator, released and time-out runs, from zero and from three random start states |
+| `make sim-verilator` | the released runs as sign-off builds them |
+| `make model` | the three protocol models (message, pipeline, and answers with the partition's time-out), outside CI (needs the Debian package `rumur`) |
 | `make place` | both levels through placement |
 | `make final-ring_stop`, `make final-chambal_rsb` | each level to GDS; `make views-ring_stop` writes the partition's views, and `make views-ring_stop-signoff` its sign-off views, which sign-off and the hand-off read |
-| `make own-checks` | the project's own sign-off scripts (flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off check, GDS repeat, the corridor and flat timing of the corridor ECO, and the corridor, flat timing, scan flush, patched RTL's reset X, clock skew and SLVT of the time-out ECO), 16 in all |
-| `make signoff` | every level from a clean checkout to GDS, the corridor ECO and the time-out ECO on it, the sign-off command on both levels and both ECOs, the hand-off and the own checks |
-| `make release` | the sign-off command's release bars on both levels and both ECOs, after `make signoff` |
+| `make own-checks` | the project's own sign-off scripts (flat timing, reset X, scan flush, SLVT, skew, withdrawn macro, hand-off check, GDS repeat, corridor and pin order), 10 in all |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on both, the hand-off and the own checks |
+| `make release` | the sign-off command's release bars on both levels, after `make signoff` |
 | `make pictures` | the layout pictures in runs/ from the routed levels |
-| `make corridor-chambal_rsb`, `make views-corridor`, `make picture-corridor` | the monitor corridor ECO of the routed top, its views, and its picture |
-| `make timeout-sources`, `make sim-timeout`, `make synth-timeout` | the released RTL and bench with the patches of eco/ applied to a copy in build/timeout, the bench's released and time-out runs on it, and its synthesis |
-| `make timeout-chambal_rsb`, `make views-timeout`, `make picture-timeout` | the answer time-out ECO of the corridor ECO's routed top, its views, and its picture (runs/chambal_rsb_timeout.png) |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, self-contained SDC per mode and corner and pin order of both levels (the top as the time-out ECO), and the kit setup script, in build/handoff, timed against the sign-off runs |
-| `make margins` | the top's sign-off slack by pin group, after `make signoff` |
-| `make clock-shift-timeout` | the clock arrivals of the time-out ECO's registers against the corridor ECO's, flat across both levels at SS, TT and FF, after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, self-contained SDC per mode and corner and pin order of both levels, and the kit setup script, in build/handoff, timed against the sign-off runs |
+| `make margins` | sign-off slack of both levels by pin group, after `make signoff` |
+| `make band-wire` | the routed top's wire and crossing bit pairs of the snoop and partial groups |
+| `make clock-means` | the mean clock arrival of the top's flops and each partition's, flat across both levels at SS, TT and FF, after `make signoff` |
 
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
 
@@ -157,4 +145,3 @@ lists their versions and which tool runs each step. `make model` needs `rumur`.
 | scripts/, tests/ | the project's own checks, their benches and bad inputs |
 | runs/ | run table, run records, sign-off excerpts and pictures |
 | designs/ | the design descriptions that sign-off reads |
-| eco/ | the time-out ECO's patches of the RTL and the bench, and the wrapper and constraints that synthesize its logic |
