@@ -141,8 +141,11 @@ What the bench does not check
 
 - ``test=timeout_partition`` passes alone and after the other new runs, but run in one simulation after
   ``test=timeout_resets`` the design frees one number a cycle after the model's due cycle (freed in cycle 12072, due in
-  cycle 12071). The cause, in the bench or in the design, was not found, so the two runs are kept in separate
-  simulations.
+  cycle 12071). It needs all five earlier time-out runs before it: after ``test=timeout_resets`` alone, or after any
+  one of the others, it passes. A number of an earlier run still owed and lost at the same tick would be freed first
+  and give exactly this delay, since freeings go one a cycle, lowest first, and the run's due cycle assumes no other
+  lost number. That was not confirmed, so the cause, in the bench or in the design, stays open, and the runs are kept
+  in separate simulations.
 
 - Injection is not required at the first empty slot. A request fails only after four eligible empty slots pass while
   both banks have room, and the bank choice is judged only through its consequences.
