@@ -9,9 +9,10 @@ bench tests the partition where it stands, through all four instances.
 
 You run it with ``make sim`` (the project's simulator, every run from zero and from three random start states) or
 ``make sim-verilator`` (as sign-off builds it). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
-watchdog. There are 24 runs: the twelve below and the twelve of the answer time-out (Answer time-out, below), of
+watchdog. There are 25 runs: the thirteen below and the twelve of the answer time-out (Answer time-out, below), of
 which ``test=timeout_partition_all`` runs the five runs new in release 2.0 one after the other. The
-twelve took about 3 s together in Verilator, after a build of about a minute.
+first twelve took about 3 s together in Verilator, after a build of about a minute, and ``test=completion_alone``
+takes 0.2 s more.
 
 Runs
 ----
@@ -36,7 +37,14 @@ Run                              What it checks
 ``+test=completions``            Completion port held for 400 cycles under foreign hits, 128 entries a ring, back-to-back
                                  completions on shared context banks, four rings at once, write-back against allocation,
                                  a full injection queue (34 requests taken), two requests on one partial tag, completions
-                                 left waiting alone after the engine's search wraps, and a table filled back to back.
+                                 left waiting alone after the engine's search wraps, a table filled back to back, and then the loads of
+                                 ``test=completion_alone``.
+``+test=completion_alone``       Completions left waiting alone in entry 28 of every ring, and in entries 80 to 83 and 88
+                                 to 91. With the port held, entries 0 to 28 of one ring are loaded, each request on its
+                                 own partial tag, and then the port opens. The lowest entries are served first, so entry 28
+                                 waits last with no other completion waiting on its ring. Then the same with entries 0 to
+                                 83 of ring 1 and 0 to 91 of ring 2. The run checks that the last entry holds a waiting
+                                 completion, and every completion must leave within the 48-cycle bound (2,779 cycles).
 ``+test=enable``                 Disable in mid-traffic, the empty-table status, untouched forwarding, refused die-number
                                  writes, re-enable with its drain and an orphan removed.
 ``+test=registers``              Every register's reset value and access, unmapped addresses, non-word sizes, IDLE and
@@ -169,9 +177,15 @@ What the bench does not check
 - A completion that waits alone in entries 56 and 57, 80 to 83 or 88 to 91 of a ring, after a higher entry was the last
   to wait and complete, is not reached. One link delay keeps at most about 46 entries in flight, so the bench cannot
   hold the lower entries busy without completions waiting in them. A fault there would keep the completion from leaving.
+  ``test=completion_alone`` leaves entries 80 to 83 and 88 to 91 waiting alone only after the lower entries have
+  completed. It catches a fault that hides them from the engine's search (mutants 96 and 98 of the control draw, seen
+  to fail it on a changed copy of the RTL), but not one that only appears after a wrap.
 - Release 2.0's draw of the partition has one survivor more than release 1.0's, of the same kind: bit 28 of the
-  completion engine's finder of waiting entries stuck at 0 (mutant 105, control draw, 80% caught against 85%). No
-  run holds entry 28 waiting alone, so no better test was written in this release. It stays a listed miss.
+  completion engine's finder of waiting entries stuck at 0 (mutant 105, control draw, 80% caught against 85%).
+  ``test=completion_alone`` now catches it, because the completion that waits alone in entry 28 never leaves, and
+  ``test=completions`` runs the same loads after its own, so sign-off's draw catches it too. A sign-off run of the
+  partition's function checks after that change (``--only lock,design,bench,coverage,mutants``, after the release run)
+  caught mutants 96, 98 and 105, 95% of the control draw (release run: 80%), with 1, 4 and 97 left.
 - The other mutants that survive change only the order of one ring's waiting completions, which the interface leaves
   free, or nothing at the ports. The context table's read clock gate only saves power, because the macro's own read
   enable holds its output. The synchronizer stage that shows the fabric reset to the ring domain, and the ring reset of

@@ -13,7 +13,7 @@ SIM_BENCH := model/ref/check_log.sv model/ref/rsb_format.sv model/ref/local_requ
 SIM_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v
 
 # Runs and their plusargs, each followed by the ring clock's period as sign-off gives it
-SIM_RUNS := workload latency conflicts partials completions enable registers \
+SIM_RUNS := workload latency conflicts partials completions completion_alone enable registers \
             ring_reset fabric_reset both_resets random_1 random_2 \
             timeout timeout_capture timeout_wrap timeout_bound timeout_resets timeout_all \
             timeout_partition timeout_answer_race timeout_reset_ring timeout_reset_fabric timeout_reused \
@@ -23,6 +23,7 @@ SIM_ARGS_latency := +test=latency
 SIM_ARGS_conflicts := +test=conflicts
 SIM_ARGS_partials := +test=partials
 SIM_ARGS_completions := +test=completions
+SIM_ARGS_completion_alone := +test=completion_alone
 SIM_ARGS_enable := +test=enable
 SIM_ARGS_registers := +test=registers
 SIM_ARGS_ring_reset := +test=ring_reset

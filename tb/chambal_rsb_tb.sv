@@ -1601,6 +1601,72 @@ module chambal_rsb_tb;
     requester.request_percent = 0;
   endtask
 
+  // Load entries 0 to count - 1 of one ring with the completion port held, then open it.
+  // The design serves them from the lowest up, and the last one is then left waiting alone.
+  task automatic hold_entries(int r, int count);
+    int tags [$];
+    int last_tag;
+    int lowest;
+    int highest;
+    local_request last_request;
+    longint opened;
+    set_fill(0);
+    requester.hold_from = cycle;
+    requester.hold_to = cycle + 100000;
+
+    // Give every request its own partial tag, so that no head of queue waits on a held entry
+    for (int i = 0; i < count; i++) begin
+      bit [45:0] addr;
+      bit [91:0] data;
+      addr = {$urandom(), $urandom()};
+      addr[13:2] = 12'(i);
+      data = requester.offer(rsb_format::steer(addr, r), 2'd0);
+      tags.push_back(int'(data[91:84]));
+    end
+    wait_own_flits_home();
+    ring_cycles(10);
+
+    // Find the tag that waits in the last entry
+    last_tag = -1;
+    lowest = 128;
+    highest = -1;
+    foreach (tags[i]) begin
+      int entry;
+      entry = entry_of(r, tags[i]);
+      if (entry >= 0 && entry < lowest)
+        lowest = entry;
+      if (entry > highest)
+        highest = entry;
+      if (entry == count - 1)
+        last_tag = tags[i];
+    end
+    check_log::note($sformatf("ring %0d: entries %0d to %0d wait, tag %0d in entry %0d", r, lowest, highest,
+                              last_tag, count - 1));
+    if (last_tag < 0)
+      check_log::error("bench", $sformatf("ring %0d: no completion waits in entry %0d", r, count - 1));
+
+    // Open the port and take every completion
+    last_request = request_of(last_tag);
+    opened = cycle;
+    requester.hold_to = cycle;
+    foreach (tags[i])
+      wait_completion(tags[i], 200);
+    if (last_request != null && last_request.complete_cycle >= opened)
+      check_log::note($sformatf("ring %0d: entry %0d completed %0d cycles after the port opened", r, count - 1,
+                                last_request.complete_cycle - opened));
+  endtask
+
+  // Completions left waiting alone in entry 28 of every ring, then in entries 80 to 83 and 88 to 91
+  task automatic run_completion_alone();
+    start_up(0, 64);
+    for (int r = 0; r < 4; r++)
+      hold_entries(r, 29);
+
+    // Fill bank 0 and part of bank 1. Write-backs during the fill only move allocations to bank 1 early.
+    hold_entries(1, 84);
+    hold_entries(2, 92);
+  endtask
+
   // Disable and re-enable a ring in mid-traffic, die number writes
   task automatic run_enable();
     bit [31:0] value;
@@ -3249,7 +3315,15 @@ module chambal_rsb_tb;
       "latency":       run_latency();
       "conflicts":     run_conflicts();
       "partials":      run_partials();
-      "completions":   run_completions();
+      "completions": begin
+        run_completions();
+        quiesce();
+        for (int r = 0; r < 4; r++)
+          hold_entries(r, 29);
+        hold_entries(1, 84);
+        hold_entries(2, 92);
+      end
+      "completion_alone": run_completion_alone();
       "enable":        run_enable();
       "registers":     run_registers();
       "ring_reset":    run_ring_reset();
