@@ -7,10 +7,13 @@ design = "designs/chambal_rsb.json"
 # An early run can point this at views of its placed database with -D
 [vars]
 ring_stop_views = "build/ring_stop/signoff_views"
+# The routed top, which the flow's clock balance step points at its
+# layout before fill with -D, for sign-off's extraction
+top_def = "$top_def"
 
 [files]
 synth = "build/chambal_rsb/synth/chambal_rsb.v"
-def = "build/chambal_rsb/flow/results/asap7/chambal_rsb/base/6_final.def"
+def = "$top_def"
 gds = "build/chambal_rsb/flow/results/asap7/chambal_rsb/base/6_final.gds"
 
 # Modes

@@ -12,15 +12,15 @@ source [file join [file dirname [info script]] clock_report.tcl]
 report_clock_arrivals $::env(REPORTS_DIR)/4_cts_clock_built.txt
 
 # Balance each partition's clock pin against the top's mean. A partition's
-# registers arrive by its measured mean insertion after its pin. The tree
-# builder balances the pin by the view's clock tree delays, which leaves the
-# partition's registers late, since most of them lie near the view's longest
-# delay. Where every partition is late, the top's own sinks are delayed; then
-# a late partition pin is moved up the tree, to the net of an earlier buffer,
-# and an early one gets a delay buffer. The offsets below count from the
-# lead that the partitions are given at these placement estimates
-# (PARTITION_CLOCK_LEAD), because routing speeds the top's leaf nets more
-# than the partitions' branches.
+# registers arrive by its measured mean insertion after its pin, at the slew
+# that the pin sees. The tree builder balances the pin by the view's clock
+# tree delays, which leaves the partition's registers late, since most of
+# them lie near the view's longest delay. Where every partition is late, the
+# top's own sinks are delayed; then a late partition pin is moved up the
+# tree, to the net of an earlier buffer, and an early one gets a delay
+# buffer. The offset balanced is the middle of the late one at the slow
+# corner and the early one at the fast corner, because the partitions' trees
+# and the top's scale differently between the corners.
 proc partition_offset {pin} {
   if {![info exists ::top_clock_pins]} {
     set ::top_clock_pins {}
@@ -31,12 +31,16 @@ proc partition_offset {pin} {
       }
     }
   }
-  set sum 0.0
+  set late_sum 0.0
+  set early_sum 0.0
   foreach clock_pin $::top_clock_pins {
-    set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+    set late_sum [expr {$late_sum + [get_property $clock_pin arrival_max_rise]}]
+    set early_sum [expr {$early_sum + [get_property $clock_pin arrival_min_rise]}]
   }
-  set top_mean [expr {$sum / [llength $::top_clock_pins]}]
-  return [expr {$top_mean - [lindex [partition_arrivals $pin] 1] - $::env(PARTITION_CLOCK_LEAD)}]
+  set count [llength $::top_clock_pins]
+  set late_offset [expr {$late_sum / $count - [lindex [partition_arrivals $pin] 1]}]
+  set early_offset [expr {$early_sum / $count - [partition_early_mean $pin]}]
+  return [expr {($late_offset + $early_offset) / 2}]
 }
 
 # Find the net that drives a buffer's input

@@ -83,35 +83,47 @@ proc register_arrivals {clock_name edge {registers {}}} {
   return $arrivals
 }
 
-# Read the partition's mean clock insertion at each corner, measured on its
-# routed netlist and parasitics
-proc partition_insertion_mean {corner} {
+# Read the partition's mean clock insertion at a corner and edge, measured
+# on its routed netlist and parasitics at a table of slews at its clock pin,
+# at the slew that the pin sees. The trials of the balancing step reach
+# slews beyond the table, which the end segments extend.
+proc partition_insertion_mean {corner edge slew} {
   if {![info exists ::partition_insertion($corner)]} {
     uplevel #0 [list source $::env(PARTITION_INSERTION_FILE)]
   }
-  return $::partition_insertion($corner)
+  set table [dict get $::partition_insertion($corner) $edge]
+  for {set i 2} {$i < [llength $table] - 2 && $slew > [lindex $table $i]} {incr i 2} {}
+  lassign [lrange $table [expr {$i - 2}] [expr {$i + 1}]] slew0 value0 slew1 value1
+  return [expr {$value0 + ($value1 - $value0) * ($slew - $slew0) / ($slew1 - $slew0)}]
 }
 
 # Give the first, mean and last late arrival of a partition's registers at
-# the slow corner. The first and last come from its view's clock tree
-# delays, and the mean from the measured insertion, because the registers
-# do not spread evenly between the two.
-proc partition_arrivals {pin} {
+# a corner. The first and last come from its view's clock tree delays, and
+# the mean from the measured insertion, because the registers do not
+# spread evenly between the two.
+proc partition_arrivals {pin {corner slow}} {
   set late [get_property $pin arrival_max_rise]
   set slew [get_property $pin slew_max_rise]
-  set view $::env(RING_STOP_VIEWS)/ring_stop_slow.lib
+  set view $::env(RING_STOP_VIEWS)/ring_stop_$corner.lib
   set first [expr {$late + [partition_insertion $view min_clock_tree_path $slew]}]
   set last [expr {$late + [partition_insertion $view max_clock_tree_path $slew]}]
-  set mean [expr {$late + [partition_insertion_mean slow]}]
+  set mean [expr {$late + [partition_insertion_mean $corner late $slew]}]
   return [list $first $mean $last]
 }
 
-# Write late arrivals at the slow corner and early ones at the fast corner
-# for the top's registers, the registers on port paths, the partitions
-# (pin and register arrival) and the context table's clock pins
-proc report_clock_arrivals {file_name} {
+# Give the mean early arrival of a partition's registers at a corner
+proc partition_early_mean {pin {corner fast}} {
+  set early [get_property $pin arrival_min_rise]
+  return [expr {$early + [partition_insertion_mean $corner early [get_property $pin slew_min_rise]]}]
+}
+
+# Write late arrivals at the slow corner and early ones at the fast corner,
+# or both at one corner, for the top's registers, the registers on port
+# paths, the partitions (pin and register arrival) and the context table's
+# clock pins
+proc report_clock_arrivals {file_name {late_corner slow} {early_corner fast}} {
   set report [open $file_name w]
-  puts $report "# ps; late arrivals at the slow corner, early ones at the fast corner"
+  puts $report "# ps; late arrivals at the $late_corner corner, early ones at the $early_corner corner"
 
   # Find the registers on port paths. The test ports reach every scan
   # flop, and in functional mode they are held still, so they are left out.
@@ -151,9 +163,9 @@ proc report_clock_arrivals {file_name} {
 
   # Show the partitions' registers against the top's mean
   foreach pin [get_pins -quiet u_ring_stop*/clk] {
-    lassign [partition_arrivals $pin] first mean last
+    lassign [partition_arrivals $pin $late_corner] first mean last
     set early [get_property $pin arrival_min_rise]
-    set early_mean [expr {$early + [partition_insertion_mean fast]}]
+    set early_mean [partition_early_mean $pin $early_corner]
     puts $report [format "%-16s pin late %6.1f early %6.1f slew %5.1f, registers late %6.1f to %6.1f, mean %6.1f (%+5.1f from the top's), early mean %6.1f (%+5.1f from the top's)" \
       [get_full_name $pin] [get_property $pin arrival_max_rise] $early [get_property $pin slew_max_rise] \
       $first $last $mean [expr {$mean - $means(ring_clk,registers_late)}] \
@@ -178,7 +190,7 @@ proc report_clock_arrivals {file_name} {
       set worst_pin [get_full_name $pin]
     }
   }
-  puts $report [format "worst clock slew %.1f at %s (slow corner)" $worst_slew $worst_pin]
+  puts $report [format "worst clock slew %.1f at %s (%s corner)" $worst_slew $worst_pin $late_corner]
   close $report
   puts "clock report: [file tail $file_name]"
   puts [exec cat $file_name]

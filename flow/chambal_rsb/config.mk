@@ -110,18 +110,15 @@ export SKIP_REPORT_METRICS = 1
 # the tree (clock_repair.tcl) moves or delays each partition's clock pin
 # until its registers' mean arrival, from the partition's measured insertion
 # (PARTITION_INSERTION_FILE), is within the tolerance (ps) of the top's
-# mean, reads the constraints again and repairs. Setup is repaired to 20 ps,
-# because sign-off's extraction read the request fold up to 13 ps slower
-# than the flow's final report.
+# mean, reads the constraints again and repairs. From the tree on, the
+# partition's timing views are its sign-off views, whose clk pin carries the
+# load that its distributed clock net puts on the top's leaf. Setup is
+# repaired to 20 ps, because sign-off's extraction read the request fold up
+# to 13 ps slower than the flow's final report.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_repair.tcl
-export PARTITION_CLOCK_TOLERANCE = 3
-# The partitions' registers are aimed 10 ps after the top's mean as the
-# placement estimates and the partition's released views give it. Flat
-# timing of both levels found them 15.5 ps ahead of the top's registers at
-# SS and 6.8 ps at FF when aimed at the mean itself (chambal_rsb-2-0).
-export PARTITION_CLOCK_LEAD = -10
+export PARTITION_CLOCK_TOLERANCE = 2
 export PARTITION_INSERTION_FILE ?= $(BUILD_DIR)/chambal_rsb/partition_insertion.tcl
 export CTS_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10

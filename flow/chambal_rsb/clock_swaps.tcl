@@ -1,0 +1,64 @@
+# Clock swaps timed at one corner
+
+# Read the routed top at one corner with sign-off's extraction
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CLOCK_NETLIST)
+link_design chambal_rsb
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(CLOCK_SPEF)
+source [file join [file dirname [info script]] clock_report.tcl]
+set corner $::env(CLOCK_CORNER)
+set edge $::env(CLOCK_EDGE)
+set property [expr {$edge eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]
+
+# List the top's register clock pins on the ring clock
+set top_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]
+      && [lsearch -exact [get_full_name [get_property $pin clocks]] ring_clk] >= 0} {
+    lappend top_clock_pins $pin
+  }
+}
+set partition_pins [get_pins u_ring_stop*/clk]
+
+# Give each partition's mean arrival less the top's, positive where it is late
+proc partition_offsets {} {
+  set sum 0.0
+  foreach pin $::top_clock_pins {
+    set sum [expr {$sum + [get_property $pin $::property]}]
+  }
+  set top_mean [expr {$sum / [llength $::top_clock_pins]}]
+  set offsets {}
+  foreach pin $::partition_pins {
+    if {$::edge eq "late"} {
+      set mean [lindex [partition_arrivals $pin $::corner] 1]
+    } else {
+      set mean [partition_early_mean $pin $::corner]
+    }
+    lappend offsets [format %.2f [expr {$mean - $top_mean}]]
+  }
+  return $offsets
+}
+
+# Time every swap of the candidates alone
+set table [open $::env(CLOCK_TABLE) w]
+puts $table "# $corner $edge: instance, cell, offsets of [join [lmap pin $partition_pins {get_full_name $pin}] {, }]"
+set base [partition_offsets]
+puts $table "base - $base"
+set file [open $::env(CLOCK_CANDIDATES)]
+foreach line [split [read -nonewline $file] \n] {
+  set name [lindex $line 0]
+  set master [lindex $line 1]
+  foreach other [lrange $line 2 end] {
+    replace_cell $name $other
+    puts $table "$name $other [partition_offsets]"
+    replace_cell $name $master
+  }
+}
+close $file
+close $table
+puts "clock swaps: $corner $edge, base offsets $base"
