@@ -4,7 +4,7 @@ include tools/own_checks.mk
 
 .PHONY: own-checks own-checks-selftest check-flat-timing check-reset-x check-scan check-slvt check-pin-order selftest-pin-order \
         check-clock-skew check-withdrawn selftest-flat-timing selftest-reset-x selftest-scan \
-        selftest-slvt selftest-clock-skew selftest-withdrawn
+        selftest-slvt selftest-clock-skew selftest-withdrawn selftest-clock-means
 
 OWN_DIR := $(BUILD)/own_checks
 OWN_CASES := tests/cases
@@ -16,7 +16,7 @@ OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:sca
               check-pin-order:pin_order
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
                  selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
-                 selftest-corridor selftest-pin-order
+                 selftest-corridor selftest-pin-order selftest-clock-means
 
 # Run every check, count the misses and say which stand in signoff/pending
 own-checks:
@@ -309,6 +309,18 @@ check-pin-order:
 	@mkdir -p $(OWN_DIR)
 	@set -o pipefail; python3 scripts/pin_order_compare.py $(HANDOFF_DIR)/chambal_rsb/chambal_rsb_pin_order.txt \
 	    $(PIN_ORDER_REFERENCE) 2>&1 | tee $(OWN_DIR)/pin_order.log
+
+# The flow's clock report of one partition at 14.1 ps from the top's mean,
+# where flat timing gives 1.2 ps, as the released views and the driven
+# insertion gave it, must fail
+selftest-clock-means:
+	@mkdir -p $(OWN_DIR)/selftest; \
+	echo "selftest-clock-means: a flow clock report 12.9 ps off flat timing must fail"; \
+	python3 scripts/clock_means_compare.py $(OWN_CASES)/clock_means/flat.log $(OWN_CASES)/clock_means/flow_slow.txt \
+	    $(OWN_CASES)/clock_means/flow_typical_off.txt $(OWN_CASES)/clock_means/flow_fast.txt \
+	    > $(OWN_DIR)/selftest/clock_means.log 2>&1; \
+	status=$$?; \
+	$(call expect_miss,selftest-clock-means,$(OWN_DIR)/selftest/clock_means.log,$$status,clock_means_compare: FAIL 1 partition corners)
 
 selftest-pin-order:
 	@mkdir -p $(OWN_DIR)/selftest; \

@@ -87,15 +87,21 @@ band-wire:
 	@python3 scripts/band_wire.py $(TOP_RESULTS)/6_final.def $(RING_STOP_VIEWS)/ring_stop.lef
 
 # Mean clock arrival of the top's flops and of each partition's, flat across
-# both levels with sign-off's parasitics, late edge at SS and TT, early at FF
+# both levels with sign-off's parasitics, late edge at SS and TT, early at FF,
+# against the flow's clock reports of the routed top at each corner
 .PHONY: clock-means
 CLOCK_MEAN_CORNERS := SS:slow:late TT:typical:late FF:fast:early
+CLOCK_MEANS_RC ?= $(BUILD)/signoff
 clock-means:
-	@for entry in $(CLOCK_MEAN_CORNERS); do \
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/clock_means.log; set -o pipefail; \
+	for entry in $(CLOCK_MEAN_CORNERS); do \
 	    IFS=: read -r code corner edge <<< "$$entry"; \
 	    libs="$(foreach vt,R L SL,$(foreach group,AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%_nldm_220123 SIMPLE_%_nldm_211120,$(KIT_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT_CODE,$(group)).lib)) $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(KIT_LIB_DIR)/fakeregfile_32x46.lib"; \
 	    FLAT_MODE=func FLAT_CORNER=$$corner FLAT_LIBS="$${libs//CODE/$$code}" FLAT_SDC=constraints/chambal_rsb_func.sdc \
-	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(BUILD)/signoff/chambal_rsb/parasitics/$$code.spef \
-	    FLAT_PARTITION_NETLIST=$(RS_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(BUILD)/signoff/ring_stop/parasitics/$$code.spef \
-	    CLOCK_EDGE=$$edge sta -no_splash -exit scripts/clock_means.tcl 2>&1 | grep '^clock_means:' || exit 1; \
+	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(CLOCK_MEANS_RC)/chambal_rsb/parasitics/$$code.spef \
+	    FLAT_PARTITION_NETLIST=$(RS_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(CLOCK_MEANS_RC)/ring_stop/parasitics/$$code.spef \
+	    CLOCK_EDGE=$$edge sta -no_splash -exit scripts/clock_means.tcl 2>&1 | grep '^clock_means:' \
+	        | tee -a $(OWN_DIR)/clock_means.log || exit 1; \
 	done
+	@python3 scripts/clock_means_compare.py $(OWN_DIR)/clock_means.log \
+	    $(foreach corner,slow typical fast,$(TOP_REPORTS)/6_final_clock_$(corner).txt)
