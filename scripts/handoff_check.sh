@@ -6,6 +6,10 @@ if [ $# -ne 4 ]; then
     echo "handoff_check: ERROR usage: handoff_check.sh HANDOFF_DIR KIT_SOURCE WORK_DIR JOBS"
     exit 2
 fi
+# Name the folders in messages as the caller gave them, relative to the
+# checkout, and work on their absolute paths
+folder_name=$1
+work_name=$3
 folder=$(realpath -m "$1")
 kit_source=$2
 work=$(realpath -m "$3")
@@ -29,15 +33,15 @@ error() {
 }
 finish() {
     if [ $failures -gt 0 ] || [ $errors -gt 0 ]; then
-        echo "handoff_check: FAIL $failures failures and $errors errors in $folder"
+        echo "handoff_check: FAIL $failures failures and $errors errors in $folder_name"
         exit 1
     fi
-    echo "handoff_check: PASS $folder"
+    echo "handoff_check: PASS $folder_name"
     exit 0
 }
 
 # Start from an empty scratch folder
-echo "handoff_check: $folder, scratch folder $work"
+echo "handoff_check: $folder_name, scratch folder $work_name"
 if [ ! -d "$folder" ]; then
     error "$folder is not a folder"
     finish
