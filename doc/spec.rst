@@ -558,7 +558,18 @@ Band, channels and strips
 The band is 36 um high. It must hold the 28 um context macros upright with their halos, and it holds the 20 um keep-out
 with 8 um of rows above and below it. Its area outside the keep-out is 242 x 36 - 400 = 8,312 um². The top's 12,000
 cells (about 1,510 um²) and four macros (936 um²) fill 29% of it, which leaves room to route around the keep-out. The
-context macros stand in two back-to-back pairs in the middle of the band, so that each pin edge faces logic.
+context macros stand in two back-to-back pairs, so that each pin edge faces logic.
+
+Over a macro M1 to M4 are blocked, so every wire that crosses a pair east to west takes M6, and the band's M6 straps
+leave 291 tracks over the 28 um of a macro at the router's adjustment of 0.15. The pairs therefore stand at the ends
+of the stretch of band in which the top's units talk to each other. The west pair stands 5.58 um east of the keep-out
+(x = 95.58 um), which leaves the rows' margin and a strip for the hold buffers in front of its pin edge and no room for
+logic behind it. The east pair stands in the pin-free stretch of the east partitions' band edge just west of their
+clock pin (x = 182.03 um), because the register file, the AHB-Lite slave and the completion merge reach the east
+partitions only through pins west of that stretch. East of it lie only the snoop, partial and inject groups, which
+the port buffers and the request steering reach. In release 2.0 the pairs stood 20 um apart on the die's centre line,
+the east pair between the request and completion logic and the register file, and 280 of the 291 M6 tracks over it
+were taken.
 
 The keep-out carries a placement blockage and routing blockages on M1 to M5, with no rows inside it.
 
