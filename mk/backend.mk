@@ -17,7 +17,7 @@ RS_STAMPS := $(BUILD)/ring_stop/stamps
 RS_BACK_FLOW = $(RS_FLOW) DELAY_CELLS_BARRED= REPAIR_MARGIN=10
 
 RS_CTS_HOOKS := flow/ring_stop/cts_pre.tcl flow/ring_stop/cts_post.tcl
-RS_GRT_HOOKS := flow/ring_stop/grt_pre.tcl flow/ring_stop/grt_post.tcl
+RS_GRT_HOOKS := flow/ring_stop/grt_pre.tcl flow/ring_stop/grt_post.tcl flow/scripts/route_overflow.tcl
 RS_ROUTE_HOOKS := flow/ring_stop/route_post.tcl flow/ring_stop/eco.tcl
 RS_FINAL_HOOKS := flow/ring_stop/fill_post.tcl flow/ring_stop/final_post.tcl scripts/gds_no_timestamps.py
 

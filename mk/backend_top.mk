@@ -23,6 +23,9 @@ TOP_ROUTE_HOOKS := flow/chambal_rsb/route_setup.tcl flow/chambal_rsb/route_repai
 TOP_FINAL_HOOKS := flow/chambal_rsb/final_rc.tcl flow/chambal_rsb/final_checks.tcl flow/chambal_rsb/ir_drop.tcl \
                    scripts/gds_no_timestamps.py
 
+# The stop on global route overflow is shared with the partition
+TOP_ROUTE_HOOKS += flow/scripts/route_overflow.tcl
+
 # The partition's GDS goes into the merge, so its content is part of the key
 RING_STOP_GDS := $(BUILD)/ring_stop/flow/results/asap7/ring_stop/base/6_final.gds
 

@@ -38,16 +38,6 @@ file delete $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
 
-# Count the gcell edges left over capacity, which the router lists only
-# where there are some
-set overflow_edges 0
-if {[file exists $congestion_file]} {
-  set congestion [open $congestion_file]
-  set overflow_edges [llength [regexp -all -inline {violation type} [read $congestion]]]
-  close $congestion
-}
-puts "route repair: $overflow_edges gcell edges over capacity after repair"
-
 # Report the tree and the worst paths on global routes
 source [file join [file dirname [info script]] clock_report.tcl]
 report_clock_arrivals $::env(REPORTS_DIR)/5_1_grt_clock.txt
@@ -64,3 +54,11 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
   -digits 1 > $::env(REPORTS_DIR)/5_1_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_1_grt_limits.rpt
 report_worst_slack -min -digits 1
+
+# Stop before detailed routing if any gcell edge is over capacity, and keep
+# the database for a look
+source [file join [file dirname [info script]] .. scripts route_overflow.tcl]
+if {[catch {check_route_overflow $congestion_file} message]} {
+  write_db $::env(RESULTS_DIR)/5_1_grt-overflow.odb
+  error $message
+}

@@ -9,3 +9,9 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.0
+
+# Delete the congestion reports of an earlier run, because the router
+# writes one only where some gcell edge is over capacity
+foreach report [glob -nocomplain [file join $::env(REPORTS_DIR) congestion*.rpt]] {
+  file delete $report
+}
