@@ -16,7 +16,7 @@ OWN_CHECKS := check-flat-timing:flat_timing check-reset-x:reset_x check-scan:sca
               check-pin-order:pin_order
 OWN_SELFTESTS := selftest-flat-timing selftest-reset-x selftest-scan selftest-slvt \
                  selftest-clock-skew selftest-withdrawn selftest-handoff selftest-gds-repeat \
-                 selftest-corridor selftest-pin-order
+                 selftest-corridor selftest-pin-order selftest-route-overflow
 
 # Run every check, count the misses and say which stand in signoff/pending
 own-checks:
@@ -317,3 +317,21 @@ selftest-pin-order:
 	    > $(OWN_DIR)/selftest/pin_order.log 2>&1; \
 	status=$$?; \
 	$(call expect_miss,selftest-pin-order,$(OWN_DIR)/selftest/pin_order.log,$$status,pin_order_compare: FAIL 1 differences)
+
+# The flow's stop on global route overflow, on a report with one gcell edge
+# over and on one that ends inside an entry
+
+ROUTE_OVERFLOW_CHECK := openroad -no_init -no_splash -exit scripts/check_route_overflow.tcl
+
+selftest-route-overflow:
+	@mkdir -p $(OWN_DIR)/selftest; \
+	echo "selftest-route-overflow: one gcell edge over capacity must stop the flow"; \
+	ROUTE_OVERFLOW_REPORT=$(OWN_CASES)/route_overflow/one_edge_over.rpt $(ROUTE_OVERFLOW_CHECK) \
+	    > $(OWN_DIR)/selftest/route_overflow_one_edge.log 2>&1; \
+	status=$$?; \
+	$(call expect_miss,selftest-route-overflow,$(OWN_DIR)/selftest/route_overflow_one_edge.log,$$status,route overflow: FAIL 1 gcell edges); \
+	echo "selftest-route-overflow: a report cut inside an entry must stop the flow"; \
+	ROUTE_OVERFLOW_REPORT=$(OWN_CASES)/route_overflow/cut_entry.rpt $(ROUTE_OVERFLOW_CHECK) \
+	    > $(OWN_DIR)/selftest/route_overflow_cut_entry.log 2>&1; \
+	status=$$?; \
+	$(call expect_miss,selftest-route-overflow,$(OWN_DIR)/selftest/route_overflow_cut_entry.log,$$status,route overflow: cannot read)
