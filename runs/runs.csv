@@ -52,3 +52,10 @@ chambal_rsb-timeout-2-6,chambal_rsb,signoff,-7.8,,,,0,,"time-out ECO rebuild, tr
 chambal_rsb-timeout-2-10,chambal_rsb,signoff,6.4,0.0,11.2,,0,,"time-out ECO rebuild, trial 10 (tap buffers put back beside their pins): SIGNOFF PASS; worst path inside the new logic (free_sequence to lost_count)"
 chambal_rsb-timeout-2-11,chambal_rsb,signoff,11.4,0.0,11.2,,0,1581,"time-out ECO rebuild, trial 11 (setup repair margin 20 ps on the new logic): SIGNOFF PASS; 2,105 added, 3 resized; released registers 1.0 to 3.0 ps later at SS; hand-off views within 0.81 ps of flat"
 release-6,both,signoff,46.1 / 11.4 (corridor ECO 25.1),0.0,12.0 / 11.2,3 tracks on 3 edges (none short),0,3082 / 1581,"release 1.3.1 on a clean checkout of d46b7c5: SIGNOFF PASS and release bars on the partition, the 1.2 top, its corridor ECO and the rebuilt time-out ECO; signed off, own checks 16 of 16; hand-off exact, views within 0.81 ps of flat; flat +13.4 / +11.6 ps (corridor ECO +24.8 / +10.9)"
+chambal_rsb-grt-1a,chambal_rsb,global_route,29.6,0.0,13.3,3 tracks on 3 edges (M6),,,"release 2.0 floorplan rebuilt at 4 threads, context pairs at 101.32 and 138.04 um; the overflow stop fails it"
+chambal_rsb-grt-1b,chambal_rsb,global_route,31.6,0.0,11.1,0,,,"east pair alone at 182.016 um; west pair M6 220-232 of 291"
+chambal_rsb-grt-1c,chambal_rsb,global_route,19.6,0.0,10.4,0,,,"east pair alone at 182.020 um; west pair M6 248-264 of 291"
+chambal_rsb-grt-1d,chambal_rsb,global_route,20.3,0.0,13.9,2 tracks on 2 edges (M6),,,"east pair alone at 182.034 um; overflow at bank 1's pin edge"
+chambal_rsb-grt-1e,chambal_rsb,final,18.4,0.0,12.0,0,0,,"pairs at 95.634 and 182.034 um (global route +10.5 / +11.4 ps, req_data fold behind an HB2xp67)"
+chambal_rsb-grt-1f,chambal_rsb,global_route,41.8,0.0,13.7,0,,,"pairs at 95.58 and 182.03 um, kept"
+chambal_rsb-grt-1g,chambal_rsb,final,44.5,0.0,9.0,0,0,1439.9,"pairs at 95.58 and 182.03 um; sign-off slack +47.1 / +13.3 ps"
