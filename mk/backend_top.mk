@@ -28,6 +28,9 @@ TOP_FINAL_HOOKS := flow/chambal_rsb/final_rc.tcl flow/chambal_rsb/final_checks.t
                    flow/chambal_rsb/clock_corner.tcl \
                    signoff/chambal_rsb.toml scripts/gds_no_timestamps.py
 
+# The stop on global route overflow is shared with the partition
+TOP_ROUTE_HOOKS += flow/scripts/route_overflow.tcl
+
 # The partition's GDS goes into the merge, so its content is part of the key
 RING_STOP_GDS := $(BUILD)/ring_stop/flow/results/asap7/ring_stop/base/6_final.gds
 
