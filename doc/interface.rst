@@ -172,11 +172,16 @@ Answer time-out
 An answer that is still owed long after its copy was accepted counts as **lost**, and the stop frees its sequence
 number, so that an agent that stops answering blocks its ring for a bounded time only.
 
-- A tick comes once every 128 ring cycles, counted from the end of the ring reset. An owed number is lost at the third
-  tick after the transfer of its copy, so between 257 and 384 cycles after that transfer.
-- Lost numbers are freed one per cycle, the lowest number first, starting two cycles after the tick. The partition
-  frees a number by itself; since release 2.0 a freeing does not use the answer port, and ``partialR_ready`` does not
-  fall in a **freeing cycle** (in releases 1.3 and 1.3.1 it was low in that cycle).
+- A tick comes once every 128 ring cycles. The first one after a ring reset comes 132 ``ring_clk`` edges after
+  ``ring_rst_n`` rises. An owed number is lost at the third tick after the transfer of its copy, so between 257 and 384
+  cycles after that transfer. A copy transferred in the cycle of a tick is not aged by that tick.
+- Lost numbers are freed one per cycle, the lowest number first, starting two cycles after the tick. In every cycle the
+  partition picks the lowest number that is lost in that cycle, other than the one that it frees in that cycle, and
+  frees it in the next cycle. The pick does not see an answer taken in its own cycle. So a number whose answer is taken
+  before the cycle of its pick leaves the order, and the numbers above it are freed one cycle earlier, while a number
+  whose answer is taken in the cycle of its pick or in its freeing cycle keeps its cycle in the order.
+- The partition frees a number by itself. Since release 2.0 a freeing does not use the answer port, and
+  ``partialR_ready`` does not fall in a **freeing cycle** (in releases 1.3 and 1.3.1 it was low in that cycle).
 - A freeing is counted in ANSWERS_LOST and captured in ANSWER_CAPTURE, and is not counted in PARTIALS_DISCARDED.
 - An answer that arrives after its number was lost but before or in its freeing cycle frees the number itself. It is
   discarded and counted in PARTIALS_DISCARDED, and nothing is counted as lost. A freeing cycle that finds the number

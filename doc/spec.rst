@@ -290,22 +290,34 @@ so it frees a number by clearing its owed bit, with no copy of the bits and with
 handing the partition a late answer, which put a join cell on every answer bit between the agent's pins and the
 partition.)
 
-The unit has a 7-bit counter that is cleared while the partition's internal reset stage is low and counts every cycle
-after it. That stage rises in the same cycle as the top's ``ring_reset_n``, so the tick keeps the phase of release 1.3.
-The tick comes when the counter reads 127, once every 128 cycles. Each number has a 2-bit age, cleared at the snoop
-transfer of the number, and each tick raises the age of every owed number by one up to 3. A number is lost while it is
-owed and its age is 3, so a freed number is not lost again, even though its age stays at 3 until its next transfer.
-A tick in the cycle of the transfer finds the number not yet owed, so the first tick that counts falls 1 to 128 cycles
-after the transfer and the third 257 to 384 cycles after it.
+The unit has a 7-bit counter that is cleared while the partition's internal reset stage is low and counts every
+cycle after it. That stage rises in the same cycle as the top's ``ring_reset_n``, so the tick keeps the phase of
+release 1.3. The tick comes when the counter reads 127, once every 128 cycles, so the first tick after a ring reset
+comes 132 ``ring_clk`` edges after ``ring_rst_n`` rises (five stages of the reset pipeline and 127 counts). Each
+number has a 2-bit age, cleared at the snoop transfer of the number, and each tick raises the age of every owed
+number by one up to 3. A number is lost while it is owed and its age is 3, so a freed number is not lost again, even
+though its age stays at 3 until its next transfer. A tick in the cycle of the transfer finds the number not yet
+owed, so the first tick that counts falls 1 to 128 cycles after the transfer and the third 257 to 384 cycles after
+it.
 
-The unit chooses each freeing one cycle ahead from the owed bits and ages of that cycle, the lowest lost number first
-and never the number that it frees in the current cycle, and registers the choice, so that the freeing's select comes from registers. In the freeing cycle the
-unit clears the number's owed bit in the snoop queue. The freeing counts when the number is still owed and no answer
-with that number is transferred in the same cycle: the unit then raises ``event_answer_lost`` for one cycle, one cycle
-later, with the number on ``event_lost_sequence``. An answer that is transferred in the freeing cycle wins. Its window
-closed over 250 cycles before, so it is discarded as late and counted in PARTIALS_DISCARDED, as any late answer is, and
-the freeing counts nothing. A number whose answer came between the choice and the freeing is no longer owed, and its
-freeing counts nothing. The answer port is not touched, so ``partial_ready`` no longer falls in a freeing cycle.
+In every cycle the unit chooses the next freeing from the owed bits and ages that its registers hold in that cycle. It
+takes the lowest lost number other than the one that it frees in that cycle, registers the choice, so that the
+freeing's select comes from registers, and frees the chosen number in the next cycle. The choice sees neither the
+answer nor the snoop transfer of its own cycle, because both reach the owed bits only at the end of the cycle. A number
+is lost from the cycle after the tick, and that is the cycle of the first choice, so the numbers lost at one tick are
+freed one per cycle from the second cycle after the tick, lowest first. A number whose answer is transferred before
+the cycle in which it would be chosen is no longer owed and leaves that order, and each number above it is freed one
+cycle earlier. A number whose answer is transferred in the cycle of its choice or in its freeing cycle keeps its cycle
+in the order, and that freeing counts nothing (below). Ticks are 128 cycles apart and an order holds at most 16
+numbers, so numbers lost at two ticks never share an order.
+
+In the freeing cycle the unit clears the number's owed bit in the snoop queue. The freeing counts when the number is
+still owed and no answer with that number is transferred in the same cycle: the unit then raises ``event_answer_lost``
+for one cycle, one cycle later, with the number on ``event_lost_sequence``. An answer that is transferred in the freeing
+cycle wins. Its window closed over 250 cycles before, so it is discarded as late and counted in PARTIALS_DISCARDED, as
+any late answer is, and the freeing counts nothing. A number whose answer came between the choice and the freeing is no
+longer owed, and its freeing counts nothing. The answer port is not touched, so ``partial_ready`` no longer falls in a
+freeing cycle.
 
 The earliest freeing is 259 cycles after the copy's transfer (the third tick at 257 cycles, the age in the next cycle
 and the choice a cycle ahead), 3 cycles after the latest answer that the agent may give, so an answer within the
