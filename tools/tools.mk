@@ -53,7 +53,10 @@ define equivalence
 	set -o pipefail; cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
 endef
 
-# One bench run in the simulator
+# One bench run in the simulator, on a pinned number of threads so that runs side by side
+# stay within the cores they are given
 #   $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG,RANDOM_START,DUT)
+POPPY_THREADS ?= 1
 simulate = set -o pipefail; $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps \
+    --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
     $(if $(5),--two-state=random:$(5) --two-state-module $(6)) $(3) 2>&1 | tee $(4)
