@@ -17,7 +17,7 @@ SIM_RUNS := workload latency conflicts partials completions completion_alone ena
             ring_reset fabric_reset both_resets random_1 random_2 \
             timeout timeout_capture timeout_wrap timeout_bound timeout_resets timeout_all \
             timeout_partition timeout_answer_race timeout_reset_ring timeout_reset_fabric timeout_reused \
-            timeout_partition_all
+            timeout_partition_all timeout_sequence
 SIM_ARGS_workload := +test=workload
 SIM_ARGS_latency := +test=latency
 SIM_ARGS_conflicts := +test=conflicts
@@ -43,6 +43,7 @@ SIM_ARGS_timeout_reset_ring := +test=timeout_reset_ring
 SIM_ARGS_timeout_reset_fabric := +test=timeout_reset_fabric
 SIM_ARGS_timeout_reused := +test=timeout_reused
 SIM_ARGS_timeout_partition_all := +test=timeout_partition_all
+SIM_ARGS_timeout_sequence := +test=timeout_sequence
 SIM_PERIOD := +period_ns=1
 
 # Every run again from random start states of the design. Starts 6 and 8 leave valid

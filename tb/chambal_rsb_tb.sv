@@ -634,6 +634,16 @@ module chambal_rsb_tb;
     return links[ring].out_rsp_history[links[ring].slot_index(t + 9)];
   endfunction
 
+  // The stop merged the agent's answer into the response of the slot of ring-in cycle t and
+  // added no miss of its own. The other dies may have set missed upstream.
+  function automatic bit merged_answered(int ring, longint t);
+    bit [31:0] merged;
+    bit [31:0] upstream;
+    merged = response_out(ring, t);
+    upstream = links[ring].made_rsp[links[ring].slot_index(t)];
+    return merged[8 + die] && merged[12] == upstream[12];
+  endfunction
+
   function automatic int find_request_out(int ring, longint from, bit [95:0] flit);
     for (longint c = from; c < cycle && c < from + 64; c++)
       if (links[ring].out_req_history[links[ring].slot_index(c)] == flit)
@@ -2093,13 +2103,26 @@ module chambal_rsb_tb;
       agents[r].offering = 0;
       agents[r].answer_after = -1;
       agents[r].stall_after_withheld = -1;
+      agents[r].stall_from = -1;
+      agents[r].stall_to = -1;
       model.rings[r].freed_cycle.delete();
+      model.rings[r].freed_number.delete();
+      model.rings[r].freed_since.delete();
       late_answer_allowed[r] = 0;
       agents[r].ready_percent = 100;
       agents[r].delay_max = 2;
       agents[r].early_percent = 0;
+      agents[r].late_percent = 0;
+      agents[r].missing_percent = 0;
+      agents[r].stale_percent = 0;
+      agents[r].extra_percent = 0;
       links[r].hit_percent = 5;
     end
+
+    // Put no own flits on the rings, because a slot that holds one makes no copy and so hides
+    // the cycle of a freeing from the ports
+    requester.request_percent = 0;
+    requester.completion_ready_percent = 100;
   endtask
 
   task automatic wait_withheld(int r, int count, int limit = 600);
@@ -2141,6 +2164,22 @@ module chambal_rsb_tb;
       if (copy_cycle[r][i] >= from)
         return copy_cycle[r][i];
     return -1;
+  endfunction
+
+  // Freeing cycle shown by the first copy after it, on a ring whose counter waits at the freed
+  // number: two cycles before the copy. The slot before the copied one must hold a foreign
+  // request that found the number still owed, or the freeing could have come earlier.
+  function automatic longint freeing_from_copy(int r, longint first);
+    longint slot;
+    bit [95:0] previous;
+    slot = first - model.rings[r].copy_delay;
+    previous = links[r].in_req_history[links[r].slot_index(slot - 1)];
+    if (!previous[95] || previous[53:52] == die || first_copy_after(r, slot - 1 + model.rings[r].copy_delay) != first) begin
+      check_log::error("bench", $sformatf("ring %0d: the slot before the copy of cycle %0d held no foreign request, so the copy does not show the freeing cycle",
+                                          r, first));
+      return -1;
+    end
+    return first - 2;
   endfunction
 
   task automatic wait_copy_after(int r, longint from, int limit, output longint found);
@@ -2222,7 +2261,7 @@ module chambal_rsb_tb;
     ring_cycles(20);
     merged = response_out(r, slot.cycle);
     $display("[%0d] ring %0d: number %0d used again in cycle %0d, response %h", cycle, r, number, reused, merged);
-    if (!slot.answered || !merged[8 + die] || merged[12])
+    if (!slot.answered || !merged_answered(r, slot.cycle))
       check_log::error("bench", $sformatf("ring %0d: copy that reused number %0d was not merged with its own answer (%h)",
                                           r, number, merged));
   endtask
@@ -2434,7 +2473,7 @@ module chambal_rsb_tb;
 
   // Withhold all 16 numbers between two ticks. They are lost at one tick and freed one per
   // cycle from the lowest, so the copy of the oldest number shows the order.
-  task automatic wrap_ring(int r, output longint expected, output longint lost_tick);
+  task automatic wrap_ring(int r, output longint lost_tick);
     longint tick;
     int oldest;
     tick = model.rings[r].next_tick(cycle);
@@ -2449,17 +2488,14 @@ module chambal_rsb_tb;
     if (agents[r].withheld_cycle[15] >= tick + 128)
       check_log::error("bench", $sformatf("ring %0d: copies not taken between two ticks", r));
     lost_tick = tick + 3 * 128;
-    expected = lost_tick + 2 + oldest + 2;
     $display("[%0d] ring %0d: 16 copies taken in cycles %0d to %0d, numbers lost at the tick of cycle %0d, oldest %0d",
              cycle, r, agents[r].withheld_cycle[0], agents[r].withheld_cycle[15], lost_tick, oldest);
   endtask
 
   task automatic run_timeout_wrap();
-    longint expected [4];
     longint lost_tick [4];
     longint first;
     int cancelled;
-    int rank;
     int lowest;
     start_up(3, 64);
     timeout_agents();
@@ -2469,9 +2505,9 @@ module chambal_rsb_tb;
     ring_cycles(20);
 
     check_log::note("16 numbers owed on rings 0 and 1");
-    wrap_ring(0, expected[0], lost_tick[0]);
+    wrap_ring(0, lost_tick[0]);
     ring_cycles(7);
-    wrap_ring(1, expected[1], lost_tick[1]);
+    wrap_ring(1, lost_tick[1]);
 
     // On ring 1 the agent offers, in the first freeing cycle, the answer of a lost number that the
     // train has not reached. The offer breaks the 256-cycle limit on purpose. The answer is taken
@@ -2484,21 +2520,23 @@ module chambal_rsb_tb;
     agents[1].offer_seq = 4'(cancelled);
     agents[1].offer_answer = 8'h3c;
     agents[1].offer_from = lost_tick[1] + 2;
-    rank = 0;
-    for (int number = 0; number < agents[1].withheld_seq[0]; number++)
-      if (number != cancelled)
-        rank++;
-    if (cancelled == 1 && agents[1].withheld_seq[0] > 1)
-      rank++;
-    expected[1] = lost_tick[1] + 2 + rank + 2;
 
-    // Traffic returns before the loss
+    // Traffic returns before the loss. The oldest number's freeing, as the model makes it from
+    // the owed numbers and the offered answer, must show in the first copy.
     set_fill(100);
     for (int r = 0; r < 2; r++) begin
+      int oldest;
+      longint expected;
+      oldest = agents[r].withheld_seq[0];
       wait_copy_after(r, agents[r].withheld_cycle[15] + 1, 600, first);
-      $display("[%0d] ring %0d: first copy after the wrap in cycle %0d, expected %0d", cycle, r, first, expected[r]);
-      if (first != expected[r])
-        check_log::error("bench", $sformatf("ring %0d: first copy in cycle %0d, expected %0d", r, first, expected[r]));
+      expected = model.rings[r].freed_at(oldest, agents[r].withheld_cycle[0]);
+      $display("[%0d] ring %0d: first copy after the wrap in cycle %0d, number %0d freed by the model in cycle %0d", cycle,
+               r, first, oldest, expected);
+      if (expected < lost_tick[r] + 2 || expected > lost_tick[r] + 17)
+        check_log::error("bench", $sformatf("ring %0d: model freed number %0d in cycle %0d, outside the train", r, oldest,
+                                            expected));
+      if (first >= 0 && freeing_from_copy(r, first) != expected)
+        check_log::error("bench", $sformatf("ring %0d: first copy in cycle %0d, expected %0d", r, first, expected + 2));
     end
     ring_cycles(60);
     late_answer_allowed[1] = 0;
@@ -2528,6 +2566,8 @@ module chambal_rsb_tb;
   // that the copy after the freeing shows its cycle
   task automatic bound_case(int r, longint taken, int expected);
     longint first;
+    longint loss;
+    longint due;
     int freed;
     agents[r].stall_from = cycle + 2;
     agents[r].stall_to = taken - 1;
@@ -2538,11 +2578,17 @@ module chambal_rsb_tb;
     if (agents[r].withheld_cycle[$] != taken)
       check_log::error("bench", $sformatf("ring %0d: copy taken in cycle %0d, not %0d", r, agents[r].withheld_cycle[$],
                                           taken));
+    // Predict once the copies answered since the withheld one have left the owed numbers
+    loss = model.rings[r].loss_tick(agents[r].withheld_seq[$]);
+    while (cycle < loss - 20)
+      ring_cycles(1);
+    due = freeing_due(r, agents[r].withheld_seq[$]);
     wait_copy_after(r, taken + 30, 600, first);
-    freed = int'(first - 2 - agents[r].withheld_cycle[$]);
-    $display("[%0d] ring %0d: copy taken in cycle %0d (next tick %0d), freed %0d cycles later, expected %0d", cycle,
-             r, taken, model.rings[r].next_tick(taken), freed, expected);
-    if (freed < 259 || freed > 386 || (expected > 0 && freed != expected))
+    freed = int'(freeing_from_copy(r, first) - agents[r].withheld_cycle[$]);
+    $display("[%0d] ring %0d: copy taken in cycle %0d (next tick %0d), freed %0d cycles later, due after %0d, %0d for a lone number",
+             cycle, r, taken, model.rings[r].next_tick(taken), freed, due - taken, expected);
+    check_freeing(r, agents[r].withheld_seq[$], agents[r].withheld_cycle[$], due, freed + agents[r].withheld_cycle[$]);
+    if (freed < 259 || freed > 386 || (expected > 0 && due - taken != expected))
       check_log::error("bench", $sformatf("ring %0d: number freed %0d cycles after its copy was taken", r, freed));
   endtask
 
@@ -2637,7 +2683,7 @@ module chambal_rsb_tb;
     check_log::note("fabric reset in the middle of a time-out");
     agents[1].withhold_next = 1;
     wait_withheld(1, 1);
-    lost_tick = model.rings[1].loss_tick(agents[1].withheld_seq[0], cycle);
+    lost_tick = model.rings[1].loss_tick(agents[1].withheld_seq[0]);
     while (cycle < lost_tick - 40)
       ring_cycles(1);
     links[1].fill_percent = 0;
@@ -2664,14 +2710,22 @@ module chambal_rsb_tb;
 
   // Time-out in the partition
 
-  // Freeing cycle of a lone lost number whose copy was taken in cycle taken: two cycles after
-  // the third tick that follows the transfer
-  function automatic longint freeing_due(int r, longint taken);
-    longint tick;
-    tick = taken;
-    for (int count = 0; count < 3; count++)
-      tick = model.rings[r].next_tick(tick + 1);
-    return tick + 2;
+  // Freeing cycle of the owed number on ring r, as the model predicts it from the owed numbers,
+  // their ages and the tick of this cycle
+  function automatic longint freeing_due(int r, int number);
+    return model.rings[r].predict_freeing(number);
+  endfunction
+
+  // Check a freeing measured at the ports against the model's own, counted freeing of that copy
+  function automatic void check_freeing(int r, int number, longint taken, longint due, longint freed);
+    longint expected;
+    expected = model.rings[r].freed_at(number, taken);
+    if (expected != due)
+      check_log::error("bench", $sformatf("ring %0d: model freed number %0d in cycle %0d, predicted for cycle %0d", r,
+                                          number, expected, due));
+    if (freed != expected)
+      check_log::error("bench", $sformatf("ring %0d: number %0d freed in cycle %0d, due in cycle %0d", r, number,
+                                          freed, expected));
   endfunction
 
   function automatic ring_slot copy_slot(int r, longint taken);
@@ -2706,7 +2760,7 @@ module chambal_rsb_tb;
     end
     merged = response_out(r, slot.cycle);
     $display("[%0d] ring %0d: %s, copy taken in cycle %0d, response %h", cycle, r, what, taken, merged);
-    if (!slot.answered || !merged[8 + die] || merged[12])
+    if (!slot.answered || !merged_answered(r, slot.cycle))
       check_log::error("bench", $sformatf("ring %0d: %s not merged as answered (%h)", r, what, merged));
     if (answer >= 0 && merged[7:0] != 8'(answer))
       check_log::error("bench", $sformatf("ring %0d: %s merged answer %h, expected %h", r, what, merged[7:0],
@@ -2742,7 +2796,7 @@ module chambal_rsb_tb;
       end
       number[r] = copy_seq[r][$];
       $display("[%0d] ring %0d: copy %0d taken in cycle %0d and never answered, freeing due in cycle %0d", cycle,
-               r, number[r], at[r], freeing_due(r, at[r]));
+               r, number[r], at[r], freeing_due(r, number[r]));
     end
   endtask
 
@@ -2770,24 +2824,24 @@ module chambal_rsb_tb;
     longint first;
     int reused;
     freed = -1;
-    due = freeing_due(r, taken);
+    due = freeing_due(r, number);
     while (cycle < due - 20)
       ring_cycles(1);
+    due = freeing_due(r, number);
     from = cycle;
     links[r].fill_percent = 100;
     wait_copy_after(r, from, 450, first);
     links[r].fill_percent = 0;
     if (first < 0)
       return;
-    freed = first - 2;
+    freed = freeing_from_copy(r, first);
     reused = copy_number(r, first);
     $display("[%0d] ring %0d: number %0d freed in cycle %0d, %0d cycles after its copy (due in cycle %0d)", cycle, r,
              number, freed, freed - taken, due);
     if (freed - taken < 259 || freed - taken > 401)
       check_log::error("bench", $sformatf("ring %0d: number freed %0d cycles after its copy, outside 259 to 401", r,
                                           freed - taken));
-    if (freed != due)
-      check_log::error("bench", $sformatf("ring %0d: number freed in cycle %0d, due in cycle %0d", r, freed, due));
+    check_freeing(r, number, taken, due, freed);
     if (reused != number)
       check_log::error("bench", $sformatf("ring %0d: first copy after the freeing has number %0d, not %0d", r,
                                           reused, number));
@@ -2845,10 +2899,13 @@ module chambal_rsb_tb;
     for (int r = 0; r < 4; r++) begin
       taken[r] = tick + offset[r];
       ready_watch_from[r] = taken[r];
-      ready_watch_to[r] = freeing_due(r, taken[r]) + 10;
+      ready_watch_to[r] = taken[r] + 401 + 10;
       ready_low_cycles[r] = 0;
     end
     lone_copies(4'hf, taken, number);
+    for (int r = 0; r < 4; r++)
+      if (number[r] >= 0)
+        ready_watch_to[r] = freeing_due(r, number[r]) + 10;
     reuse_on_all_rings(taken, number, freed);
     ring_cycles(20);
 
@@ -2911,7 +2968,7 @@ module chambal_rsb_tb;
       // Offer each answer once, at its offset from the freeing cycle
       last = 0;
       for (int r = 0; r < 4; r++) begin
-        due[r] = freeing_due(r, taken[r]);
+        due[r] = freeing_due(r, number[r]);
         late_answer_allowed[r] = 1;
         agents[r].offer_seq = 4'(number[r]);
         agents[r].offer_answer = 8'h30 + 8'(r);
@@ -2962,7 +3019,7 @@ module chambal_rsb_tb;
   task automatic stale_without_copy(int r, longint taken, int number);
     longint due;
     longint at;
-    due = freeing_due(r, taken);
+    due = freeing_due(r, number);
     agents[r].offer_seq = 4'(number);
     agents[r].offer_answer = 8'ha5;
     agents[r].offer_from = due + 5;
@@ -2988,7 +3045,7 @@ module chambal_rsb_tb;
   task automatic stale_with_newer_copy(int r, longint taken, int number);
     longint due;
     longint at;
-    due = freeing_due(r, taken);
+    due = freeing_due(r, number);
     at = due + 12;
     while (cycle < at - 6)
       ring_cycles(1);
@@ -3346,6 +3403,18 @@ module chambal_rsb_tb;
         run_timeout_wrap();
         run_timeout_bound();
         run_timeout_resets();
+      end
+      "timeout_sequence": begin
+        run_timeout();
+        run_timeout_capture();
+        run_timeout_wrap();
+        run_timeout_bound();
+        run_timeout_resets();
+        run_timeout_partition();
+        run_timeout_answer_race();
+        run_timeout_reset_ring();
+        run_timeout_reset_fabric();
+        run_timeout_reused();
       end
       "timeout_partition_all": begin
         run_timeout_partition();

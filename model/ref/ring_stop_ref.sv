@@ -81,6 +81,7 @@ class ring_stop_ref;
   int       answers_lost;
   bit       free_now;
   int       free_sequence;
+  longint   timeout_judged;
   bit       lost_capture_valid;
   bit [3:0] lost_capture_number;
   bit       lost_capture_uncertain;
@@ -157,6 +158,7 @@ class ring_stop_ref;
     last_attempt_number = -1;
     free_now = 0;
     free_sequence = 0;
+    timeout_judged = c;
     lost_capture_valid = 0;
     lost_capture_number = 0;
     lost_capture_uncertain = 0;
@@ -687,15 +689,63 @@ class ring_stop_ref;
     return count;
   endfunction
 
-  // Tick at which an owed number becomes lost, judged after cycle c
-  function longint loss_tick(int number, longint c);
+  // Tick at which an owed number becomes lost, judged after the last cycle that the model took
+  function longint loss_tick(int number);
     longint t;
     if (!mirror_owed[number])
       return NEVER;
-    t = c;
+    t = timeout_judged;
     for (int age = mirror_age[number]; age < 3; age++)
       t = next_tick(t + 1);
     return t;
+  endfunction
+
+  // Next freeing as the unit chooses it from one cycle's registers: the lowest lost number that
+  // is not being freed in that cycle, or -1
+  function int choose_freeing(bit owed_now[16], int age_now[16], bit freeing, int freeing_number);
+    for (int number = 0; number < 16; number++)
+      if (owed_now[number] && age_now[number] == 3 && !(freeing && freeing_number == number))
+        return number;
+    return -1;
+  endfunction
+
+  // Cycle in which the unit frees number, judged after the last cycle that the model took, from
+  // the owed numbers, their ages, the choice already made and the tick. It holds while no answer
+  // and no copy of an owed number comes before then, and is NEVER for a number that is not owed.
+  function longint predict_freeing(int number);
+    bit     owed_now[16];
+    int     age_now[16];
+    bit     freeing;
+    int     freeing_number;
+    int     next_free;
+    if (in_reset || !mirror_owed[number])
+      return NEVER;
+    owed_now = mirror_owed;
+    age_now = mirror_age;
+    freeing = free_now;
+    freeing_number = free_sequence;
+    for (longint t = timeout_judged + 1; t <= timeout_judged + 4 * TICK_PERIOD + 32; t++) begin
+      if (freeing && freeing_number == number)
+        return t;
+      next_free = choose_freeing(owed_now, age_now, freeing, freeing_number);
+      if (tick_at(t))
+        for (int other = 0; other < 16; other++)
+          if (owed_now[other] && age_now[other] < 3)
+            age_now[other]++;
+      if (freeing)
+        owed_now[freeing_number] = 0;
+      freeing = next_free >= 0;
+      freeing_number = next_free;
+    end
+    return NEVER;
+  endfunction
+
+  // Cycle in which the unit freed the copy with number taken in cycle since, counted, or -1
+  function longint freed_at(int number, longint since);
+    foreach (freed_number[i])
+      if (freed_number[i] == number && freed_since[i] == since)
+        return freed_cycle[i];
+    return -1;
   endfunction
 
   // Answer time-out in cycle c, after the snoop and partial ports of that cycle are judged
@@ -705,6 +755,7 @@ class ring_stop_ref;
     int answered;
     int next_free;
     bit tick;
+    timeout_judged = c;
 
     // Clear the owed numbers while the partition is in reset, as the partition clears its own bits
     if (in_reset || c < reset_end + OPEN_DELAY - 1) begin
@@ -726,12 +777,8 @@ class ring_stop_ref;
     if (free_now && mirror_owed[free_sequence] && answered != free_sequence)
       freeing = free_sequence;
 
-    // Choose the next freeing: the lowest lost number that is not freed now. The choice does not
-    // look at the answer port, so a number answered in this cycle can still be chosen.
-    next_free = -1;
-    for (int number = 0; number < 16; number++)
-      if (next_free < 0 && mirror_owed[number] && mirror_age[number] == 3 && !(free_now && free_sequence == number))
-        next_free = number;
+    // The choice does not look at the answer port, so a number answered in this cycle can still be chosen
+    next_free = choose_freeing(mirror_owed, mirror_age, free_now, free_sequence);
     tick = tick_at(c);
 
     // Update the owed numbers and the ages
