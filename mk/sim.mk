@@ -1,6 +1,11 @@
 # Testbench runs
 
-SIM_BUILD := $(BUILD)/sim
+# Clock periods in ns. The fabric clock keeps its own period whatever the ring's, and runs at
+# another ring period go to a folder of their own.
+SIM_RING_PERIOD ?= 1.0
+SIM_FAB_PERIOD ?= 2.0
+SIM_PERIOD := +period_ns=$(SIM_RING_PERIOD) +fab_period_ns=$(SIM_FAB_PERIOD)
+SIM_BUILD := $(BUILD)/sim$(if $(filter-out 1.0 1,$(SIM_RING_PERIOD))$(filter-out 2.0 2,$(SIM_FAB_PERIOD)),/ring_$(SIM_RING_PERIOD)_fab_$(SIM_FAB_PERIOD))
 SIM_TOP := chambal_rsb_tb
 SIM_DUT := chambal_rsb
 SIM_RTL := macros/fakeregfile_64x64.v macros/fakeregfile_32x46.v $(sort $(wildcard rtl/*.v))
@@ -12,7 +17,7 @@ SIM_BENCH := model/ref/check_log.sv model/ref/rsb_format.sv model/ref/local_requ
 # Sign-off brings its own model of the kit's clock-gate cell; these runs use the bench's
 SIM_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v
 
-# Runs and their plusargs, each followed by the ring clock's period as sign-off gives it
+# Runs and their plusargs, each followed by the clock periods
 SIM_RUNS := workload latency conflicts partials completions completion_alone enable registers \
             ring_reset fabric_reset both_resets random_1 random_2 \
             timeout timeout_capture timeout_wrap timeout_bound timeout_resets timeout_all \
@@ -44,7 +49,6 @@ SIM_ARGS_timeout_reset_fabric := +test=timeout_reset_fabric
 SIM_ARGS_timeout_reused := +test=timeout_reused
 SIM_ARGS_timeout_partition_all := +test=timeout_partition_all
 SIM_ARGS_timeout_sequence := +test=timeout_sequence
-SIM_PERIOD := +period_ns=1
 
 # Every run again from random start states of the design. Starts 6 and 8 leave valid
 # own-die flits on the ring outputs before the reset reaches them.

@@ -18,8 +18,9 @@ module ahb_master (
   localparam int ERROR = 1;
   localparam int ABANDONED = 2;
 
-  // Inputs change this long after the edge, clear of the design's clock paths
-  localparam real DRIVE_DELAY = 0.3;
+  // Inputs change this long after the edge, clear of the design's clock paths. The bench sets
+  // it from the fabric period.
+  real    drive_delay = 0.3;
 
   bit     data_phase;
   bit     error_first;
@@ -56,7 +57,7 @@ module ahb_master (
     rdata = 0;
     result = ABANDONED;
     @(posedge fab_clk);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     hsel = 1;
     htrans = trans;
     haddr = addr;
@@ -68,7 +69,7 @@ module ahb_master (
     forever begin
       @(posedge fab_clk);
       if (!fab_rst_n) begin
-        #(DRIVE_DELAY);
+        #(drive_delay);
         release_bus();
         end_cycle = check_log::cycle;
         return;
@@ -76,7 +77,7 @@ module ahb_master (
       if (hreadyout)
         break;
     end
-    #(DRIVE_DELAY);
+    #(drive_delay);
     release_bus();
     hwdata = write ? wdata : 32'($urandom());
 

@@ -10,7 +10,8 @@ module chambal_rsb_tb;
   // Clocks and resets
   real  ring_period = 1.0;
   real  fab_period = 2.0;
-  real  fab_phase = 0.3;
+  real  fab_phase;
+  bit   clocks_set = 0;
   logic ring_clk = 0;
   logic fab_clk = 0;
   logic ring_rst_n = 0;
@@ -188,22 +189,31 @@ module chambal_rsb_tb;
   longint         ready_watch_to [4];
   int             ready_low_cycles [4];
 
-  // Clocks, from +period_ns for the ring clock
+  // Clocks, from +period_ns for the ring clock and +fab_period_ns for the fabric clock, which
+  // stays at its functional 2.0 ns whatever the ring period. Each half is whole picoseconds, and
+  // the two add up to the period exactly, so an odd period such as 0.889 ns does not drift.
+  function automatic real high_phase(real period);
+    return $floor(period * 500.0) / 1000.0;
+  endfunction
+
   initial begin
-    void'($value$plusargs("period_ns=%f", ring_period));
+    wait (clocks_set);
     forever begin
-      #(ring_period / 2.0);
-      ring_clk = ~ring_clk;
+      #(ring_period - high_phase(ring_period));
+      ring_clk = 1;
+      #(high_phase(ring_period));
+      ring_clk = 0;
     end
   end
 
   initial begin
-    if (!$value$plusargs("fab_period_ns=%f", fab_period))
-      fab_period = 2.0 * ring_period;
+    wait (clocks_set);
     #(fab_phase);
     forever begin
-      #(fab_period / 2.0);
-      fab_clk = ~fab_clk;
+      #(fab_period - high_phase(fab_period));
+      fab_clk = 1;
+      #(high_phase(fab_period));
+      fab_clk = 0;
     end
   end
 
@@ -249,16 +259,28 @@ module chambal_rsb_tb;
     void'($urandom(seed));
     model = new();
     requester = new();
+
+    // Take the periods before the clocks start
+    void'($value$plusargs("period_ns=%f", ring_period));
+    void'($value$plusargs("fab_period_ns=%f", fab_period));
+    fab_phase = 0.15 * fab_period;
+    u_ahb.drive_delay = 0.15 * fab_period;
+    model.set_clocks(ring_period, fab_period);
+    clocks_set = 1;
     for (int r = 0; r < 4; r++) begin
       links[r] = new(r, model.rings[r], RING_DELAY);
       agents[r] = new(r);
     end
   end
 
-  // Watchdog
+  // Watchdog, in ring cycles unless +watchdog_ns gives a time
   initial begin
+    int  limit_cycles;
     real limit_ns;
-    limit_ns = 200000.0;
+    limit_cycles = 200000;
+    void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
+    wait (clocks_set);
+    limit_ns = limit_cycles * ring_period;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     $display("watchdog: test %s still running after %0.0f ns", test_name, limit_ns);
@@ -694,10 +716,10 @@ module chambal_rsb_tb;
 
   // Runs
 
-  // Nothing of this die is still on the ring
-  function automatic bit own_flits_home();
+  // Nothing of this die is still on the ring or waiting to be injected on an enabled ring
+  function automatic bit own_flits_home(bit [3:0] enabled);
     for (int r = 0; r < 4; r++) begin
-      if (model.rings[r].queue.size() > 0)
+      if (enabled[r] && model.rings[r].queue.size() > 0)
         return 0;
       foreach (model.rings[r].entries[i])
         if (model.rings[r].entries[i].return_slot < 0 && model.rings[r].entries[i].free_cycle < 0)
@@ -706,9 +728,9 @@ module chambal_rsb_tb;
     return !requester.valid_now && requester.offers.size() == 0;
   endfunction
 
-  task automatic wait_own_flits_home(int limit = 1000);
+  task automatic wait_own_flits_home(int limit = 1000, bit [3:0] enabled = 4'hf);
     for (int waited = 0; waited < limit; waited++) begin
-      if (own_flits_home())
+      if (own_flits_home(enabled))
         return;
       ring_cycles(1);
     end
@@ -1718,7 +1740,9 @@ module chambal_rsb_tb;
     requester.ring_mask = 4'b0001;
     requester.hold_from = cycle;
     requester.hold_to = cycle + 3000;
-    wait_own_flits_home();
+
+    // Requests that ring 1 took before its disable wait in its queue until it is enabled again
+    wait_own_flits_home(1000, 4'b1101);
     send_request(line_on(0), 2'd0, tag);
     ring_cycles(60);
     reg_write(CONTROL, {20'b0, 4'b0000, 6'b0, die});
@@ -1862,6 +1886,12 @@ module chambal_rsb_tb;
 
   // Ring reset asserted in each cycle of a register transfer
   task automatic sweep_ring_reset(int offsets, bit with_fabric);
+    int early;
+
+    // The fabric side raises its request three fabric edges after the access starts, and the
+    // ring side takes it at the third ring edge after that. A reset within the ring edges that
+    // surely come before, one kept for edges that meet, cuts the access before it arrives.
+    early = int'($floor(3.0 * fab_period / ring_period)) + 1;
     for (int k = 0; k < offsets; k++) begin
       bit [31:0] rdata;
       int result;
@@ -1884,7 +1914,7 @@ module chambal_rsb_tb;
         check_log::error("ahb", $sformatf("access cut by a ring reset at offset %0d was not answered", k));
 
       // A reset this early reaches the ring side before the access does, so it must end in ERROR
-      if (k <= 3 && result == 0)
+      if (k <= early && result == 0)
         check_log::error("ahb", $sformatf("access cut by a ring reset at offset %0d answered OKAY", k));
       ring_cycles(30);
       check_register(DRAIN_CYCLES);
@@ -1978,7 +2008,7 @@ module chambal_rsb_tb;
         u_ahb.access(DRAIN_CYCLES, 1, 3'b010, 32'(300 + k), 2'b10, rdata, result);
         begin
           @(posedge fab_clk);
-          #(ring_period * k + 0.2);
+          #(ring_period * (k + 0.2));
           fab_rst_n = 0;
           #(8 * fab_period);
           release_fab_reset();
@@ -2394,6 +2424,28 @@ module chambal_rsb_tb;
                                             number));
   endtask
 
+  // Ring cycle in which the ring side takes a register access that starts now, from the two clock
+  // periods and phases. The fabric side raises its request at the third fabric edge of the access
+  // and the ring side takes it at the third ring edge after that, so the cycle depends on the phase
+  // between the clocks whenever the fabric period is not a whole number of ring periods.
+  function automatic longint access_take_cycle();
+    longint now_ps;
+    longint ring_ps;
+    longint ring_first_ps;
+    longint fab_ps;
+    longint fab_first_ps;
+    longint start_ps;
+    longint request_ps;
+    now_ps = longint'($realtime * 1000.0);
+    ring_ps = longint'(ring_period * 1000.0);
+    ring_first_ps = ring_ps - longint'(high_phase(ring_period) * 1000.0);
+    fab_ps = longint'(fab_period * 1000.0);
+    fab_first_ps = longint'(fab_phase * 1000.0) + fab_ps - longint'(high_phase(fab_period) * 1000.0);
+    start_ps = (now_ps < fab_first_ps) ? fab_first_ps : fab_first_ps + ((now_ps - fab_first_ps) / fab_ps + 1) * fab_ps;
+    request_ps = start_ps + 3 * fab_ps;
+    return (request_ps - ring_first_ps) / ring_ps + 1 + 2;
+  endfunction
+
   // Freeings in consecutive cycles across a read of ANSWERS_LOST(2) and across a clearing write of
   // ANSWER_CAPTURE(3). The read shows the cycle in which the ring side takes an access started at a
   // given offset from the tick, and the clear started at the same offset must keep the number freed
@@ -2403,6 +2455,8 @@ module chambal_rsb_tb;
     longint taken [4];
     longint start;
     int sample [2];
+    longint read_take [2];
+    longint take;
     int first_freed;
     int count;
     int held;
@@ -2430,7 +2484,9 @@ module chambal_rsb_tb;
       while (cycle < lost_tick + offset)
         ring_cycles(1);
       start = cycle;
+      take = access_take_cycle() - lost_tick;
       if (trial % 2 == 0) begin
+        read_take[trial / 2] = take;
         reg_read(lost_address(2), value, 3'b010, 0);
         sample[trial / 2] = int'(value) - count;
         $display("[%0d] ANSWERS_LOST(2) read %0d in an access started in cycle %0d, so taken in cycle %0d", cycle,
@@ -2443,7 +2499,7 @@ module chambal_rsb_tb;
         reg_write(capture_address(3), 32'h1);
         ring_cycles(20);
         reg_read(capture_address(3), value, 3'b010, 0);
-        expected = sample[trial / 2];
+        expected = sample[trial / 2] + int'(take - read_take[trial / 2]);
         kept = -1;
         for (int i = first_freed; i < model.rings[3].freed_cycle.size(); i++)
           if (value[0] && model.rings[3].freed_number[i] == int'(value[4:1]))
@@ -2465,8 +2521,9 @@ module chambal_rsb_tb;
       for (int r = 2; r < 4; r++)
         expect_register(discarded_address(r), discarded[r] + 1, $sformatf("PARTIALS_DISCARDED(%0d)", r));
     end
-    if (sample[1] - sample[0] != 4)
-      check_log::error("bench", $sformatf("reads at offsets 0 and 4 taken %0d cycles apart", sample[1] - sample[0]));
+    if (sample[1] - sample[0] != read_take[1] - read_take[0])
+      check_log::error("bench", $sformatf("reads at offsets 0 and 4 taken %0d cycles apart, not %0d", sample[1] - sample[0],
+                                          read_take[1] - read_take[0]));
     set_fill(40);
     ring_cycles(200);
   endtask

@@ -39,6 +39,12 @@ class chambal_rsb_ref;
   longint    reset_end;
   bit        in_reset;
 
+  // Clock periods in ns, and the ring cycles after ring_rst_n rises in which an access may be
+  // answered either way
+  real       ring_period;
+  real       fab_period;
+  int        reset_response_either;
+
   function new();
     for (int r = 0; r < 4; r++)
       rings[r] = new(r);
@@ -49,7 +55,17 @@ class chambal_rsb_ref;
     reset_start = 0;
     reset_end = NEVER;
     in_reset = 1;
+    set_clocks(1.0, 2.0);
     clear_state();
+  endfunction
+
+  // The fabric side sees the ring side leave reset two or three fabric edges after it does,
+  // five ring edges after ring_rst_n rises. An access started in a ring cycle samples that up
+  // to two fabric cycles later, and a ring cycle covers the phase between the clocks.
+  function void set_clocks(real ring_ns, real fab_ns);
+    ring_period = ring_ns;
+    fab_period = fab_ns;
+    reset_response_either = 6 + int'($ceil(5.0 * fab_ns / ring_ns));
   endfunction
 
   function void clear_state();
@@ -94,15 +110,13 @@ class chambal_rsb_ref;
     return c >= reset_start && c < reset_start + 2;
   endfunction
 
-  // Response to an access that starts in ring cycle c, as 0 OKAY, 1 ERROR or 2 either.
-  // The ring side leaves reset five edges after ring_rst_n rises, and the fabric side
-  // sees that two or three fabric edges later.
+  // Response to an access that starts in ring cycle c, as 0 OKAY, 1 ERROR or 2 either
   function int ring_reset_response(longint c);
     if (in_reset && c >= reset_start + 2)
       return 1;
     if (!in_reset && c < reset_end + 5)
       return 1;
-    if (in_reset || c < reset_end + 16)
+    if (in_reset || c < reset_end + reset_response_either)
       return 2;
     return 0;
   endfunction
