@@ -68,9 +68,9 @@
       "+test=registers",
       "+test=ring_reset",
       "+test=fabric_reset",
+      "+test=both_resets",
       "+test=random +seed=1",
-      "+test=timeout_all",
-      "+test=timeout_partition_all"
+      "+test=timeout_sequence"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_ring_stop0"
