@@ -90,3 +90,16 @@ reason = "the partition has no reset synchronizer or test mux; its test_mode pin
 [[fault]]
 patch = "tests/cases/faults/search_reads_written_row.patch"
 fails = "bench:run/test=conflicts"
+
+# Let the answer time-out register its choice twice, so that every freeing
+# comes a cycle late; the composed time-out run must fail on the freeing
+# cycles that the reference model predicts
+[[fault]]
+patch = "tests/cases/faults/freeing_one_cycle_late.patch"
+fails = "bench:run/test=timeout_sequence"
+
+# Let the answer time-out free the second-lowest lost number first; the
+# composed time-out run must fail on the order and on the captured number
+[[fault]]
+patch = "tests/cases/faults/second_lowest_freed_first.patch"
+fails = "bench:run/test=timeout_sequence"
