@@ -9,10 +9,19 @@ bench tests the partition where it stands, through all four instances.
 
 You run it with ``make sim`` (the project's simulator, every run from zero and from three random start states) or
 ``make sim-verilator`` (as sign-off builds it). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
-watchdog. There are 25 runs: the thirteen below and the twelve of the answer time-out (Answer time-out, below), of
-which ``test=timeout_partition_all`` runs the five runs new in release 2.0 one after the other. The
-first twelve took about 3 s together in Verilator, after a build of about a minute, and ``test=completion_alone``
-takes 0.2 s more.
+watchdog of 200,000 ring cycles. There are 26 runs: the thirteen below and the thirteen of the answer time-out
+(Answer time-out, below), of which ``test=timeout_sequence`` runs all ten time-out runs one after the other in one
+simulation. All 26 took about 6 s together in Verilator, after a build of about a quarter of an hour on four cores.
+
+The ring clock's period comes from ``+period_ns`` and the fabric clock's from ``+fab_period_ns``, which defaults to
+2.0 ns whatever the ring period is. ``make sim`` takes them from ``SIM_RING_PERIOD`` (1.0) and ``SIM_FAB_PERIOD``
+(2.0), and writes the logs of other periods to a folder of their own under build/sim, for example
+``make sim SIM_RING_PERIOD=0.889``. Nothing in the bench or the model counts on a period of 1 ns. Each half of a clock
+is whole picoseconds, and the halves add up to the period. The phase of the fabric clock and the AHB master's drive
+delay are fractions of the fabric period. The counts that depend on the ratio of the clocks are worked out from the
+two periods: the cycles after a ring reset in which an access may be answered either way, the reset offsets across a
+register transfer that must end in ERROR, and the ring cycle in which the ring side takes a register access. At
+1.0 ns the fabric clock keeps one phase to the ring clock, and at 0.889 ns the phase moves on in every fabric cycle.
 
 Runs
 ----
@@ -138,22 +147,16 @@ the bench counts them from the reference model. The entries waiting for the comp
 across the four rings in the window. In ``make sim-verilator`` the window is 2468 to 4468 ns, with the same
 injection rates.
 
-Sign-off takes twelve runs at most. From release 2.0 it runs ten of the table above and two of the time-out
-(``test=timeout_all`` and ``test=timeout_partition_all``, the bench's list in designs/chambal_rsb.json), in place of
-``test=both_resets`` and ``test=random +seed=2``, which ``make sim`` still runs. It runs them on the RTL, on the
-synthesized and on the final netlists from three random starts and from all ones, counts coverage, and draws mutants.
-The latest sign-off of each level is recorded in runs/.
+Sign-off takes twelve runs at most, the bench's list in designs/chambal_rsb.json and designs/ring_stop.json (the same
+twelve). It runs eleven of the table above, all but ``test=random +seed=2`` and ``test=completion_alone``, whose loads
+``test=completions`` repeats, and of the time-out ``test=timeout_sequence`` alone, which holds all ten time-out runs.
+``make sim`` still runs every run by itself. Sign-off runs them at the ring period of 1.0 ns that it adds as
+``+period_ns``, with the fabric clock at its default of 2.0 ns, on the RTL, on the synthesized and on the final
+netlists from three random starts and from all ones, counts coverage, and draws mutants. The latest sign-off of each
+level is recorded in runs/. The bench list and the composed run were not run by sign-off for this change.
 
 What the bench does not check
 -----------------------------
-
-- ``test=timeout_partition`` passes alone and after the other new runs, but run in one simulation after
-  ``test=timeout_resets`` the design frees one number a cycle after the model's due cycle (freed in cycle 12072, due in
-  cycle 12071). It needs all five earlier time-out runs before it: after ``test=timeout_resets`` alone, or after any
-  one of the others, it passes. A number of an earlier run still owed and lost at the same tick would be freed first
-  and give exactly this delay, since freeings go one a cycle, lowest first, and the run's due cycle assumes no other
-  lost number. That was not confirmed, so the cause, in the bench or in the design, stays open, and the runs are kept
-  in separate simulations.
 
 - Injection is not required at the first empty slot. A request fails only after four eligible empty slots pass while
   both banks have room, and the bank choice is judged only through its consequences.
@@ -167,7 +170,8 @@ What the bench does not check
 - Counter bits above 10 and counter wrap, data outputs while their valid is low, pipelined AHB transfers, a CONTROL
   write that changes the die number and the enables at once, and the value left by a write that a fabric reset cuts.
 - Scan and test mode, which the bench holds low. The scan flush of the own checks covers shift.
-- Only one link delay (40 cycles) and one phase between the clocks.
+- Only one link delay (40 cycles). The phase between the clocks is swept only by a ring period that is not a whole
+  fraction of the fabric period, as 0.889 ns is, and no run at such a period is part of sign-off.
 - The other dies follow the ring link's rules, so a livelock across dies is shown only by the message model.
 - The searches in the slot of the own response meet entries 0 and 64 only, because the table is otherwise empty then.
 - The full-rate phase checks no rate. The completion port runs at the request rate there, so returned entries queue
@@ -214,6 +218,18 @@ model predicts the cycle and number of every counted freeing, ANSWERS_LOST and A
 ``partialR_ready`` is high in every cycle out of reset. A clear of the capture whose AHB window holds a freeing may
 read either way.
 
+The runs take each due cycle from the model and type in none. The model projects the unit forward from the owed
+numbers, their ages, the choice already made and the tick phase, by the same choice rule that it follows cycle by
+cycle, assuming no further answer or copy of an owed number. A run asks for the projection once every copy but the
+withheld ones has been answered, and then checks that the model's own freeing of that copy falls in the projected
+cycle and that the ports show the same cycle. So a number that an earlier run or part left owed is freed in its
+place in the order, and the due cycles of the runs after it move with it.
+
+A freeing is read from the ports as two cycles before the first copy after it, on a ring whose counter waits at the
+freed number. That holds only when the slot before the copied one held a foreign request that found the number still
+owed, and the run fails when it did not, because the freeing could then have come earlier. Each time-out run starts
+with the local agent idle and every agent fault off, so that no own flit takes such a slot.
+
 The testbench also checks the bench agent's own obligations on every ring. An answer that is offered and not taken
 is offered again unchanged in the next cycle, and a new answer to an owed copy comes no later than 256 cycles after the
 copy's transfer. A test that breaks the limit on purpose says so, and only for that ring. The bench agents drop every
@@ -252,8 +268,8 @@ Run                              What it checks
                                  ANSWER_CAPTURE(3) started at the same offsets, and the capture must then hold the number
                                  freed in the clearing cycle, because the capture wins over the clear.
 ``+test=timeout_wrap``           All 16 numbers owed on rings 0 and 1, taken between two ticks, so they are lost at one
-                                 tick. The first copy afterwards must come exactly when the oldest number is freed, with
-                                 the numbers freed one per cycle from the lowest, from the second cycle after the tick.
+                                 tick. The first copy afterwards must show the oldest number's freeing in the cycle that
+                                 the model gives, inside the train from the second cycle after the tick.
                                  On ring 1 the agent offers, in the first freeing cycle, the answer of a lost number
                                  that the train has not reached (a deliberate break of the 256-cycle limit). The answer
                                  is taken in that cycle and frees the number (discarded and counted), which the train
@@ -270,9 +286,10 @@ Run                              What it checks
                                  first access that the slave takes after it.
 ``+test=timeout_all``            The five runs above, one after the other, with a fresh start-up each.
 ``+test=timeout_partition``      One copy on each ring taken and never answered, in the cycle of a tick, in the cycle
-                                 before one, and 50 and 100 cycles after one. Each number must be freed exactly two
-                                 cycles after the third tick that follows its copy (386, 259, 336 and 286 cycles after
-                                 it, inside 259 to 401), ANSWERS_LOST rises by one, ANSWER_CAPTURE (cleared before)
+                                 before one, and 50 and 100 cycles after one. Each number must be freed in the cycle
+                                 that the model predicts, which for these lone numbers is two cycles after the third
+                                 tick that follows the copy (386, 259, 336 and 286 cycles after it, inside 259 to
+                                 401), ANSWERS_LOST rises by one, ANSWER_CAPTURE (cleared before)
                                  holds the number, PARTIALS_DISCARDED does not move, and ``partialR_ready`` is high in
                                  every cycle from the copy to 10 cycles after the freeing. The first copy after the
                                  freeing takes the freed number, and its request is merged with its own answer.
@@ -305,6 +322,9 @@ Run                              What it checks
                                  it cannot be told from the newer copy's answer: it is taken for that copy, and the
                                  request is merged as answered with 0xA5 and not counted as discarded. The agent breaks
                                  the 256-cycle limit here on purpose.
+``+test=timeout_partition_all``  The five runs from ``+test=timeout_partition`` on, one after the other.
+``+test=timeout_sequence``       All ten runs above in one simulation, in the order of the table, each with a fresh
+                                 start-up. Sign-off runs it in place of the two composed runs before it.
 ================================ =========================================================================================
 
 Changes for release 2.0
@@ -325,7 +345,68 @@ changed were changed in them:
 
 The read of ANSWERS_LOST(2) in ``+test=timeout_capture`` is now taken at freeing 7 of the train, one earlier than in
 release 1.3, because the partition raises its event a cycle after the freeing. The run compares the read with the
-clear, so its checks are unchanged.
+clear, so its checks are unchanged. Where the fabric period is not a whole number of ring periods, a read and a clear
+started at the same offset from their ticks meet the fabric clock at other phases. The run therefore works out, from
+the two periods and the clock phases, the ring cycle in which the ring side takes each access, and shifts the
+expected freeing by the difference.
+
+All time-out runs in one simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before this change ``+test=timeout_partition`` failed when it ran in one simulation after ``+test=timeout_resets``
+and the other earlier time-out runs. Ring 0 showed number 11 freed in cycle 12072, while its due cycle, taken as two
+cycles after the third tick, was 12071. The design freed the number in cycle 12071. ``+test=timeout`` had left the
+local agent injecting at 10%, and an own flit of ring 0 stood on ring-in in cycle 12071. That slot made no copy, so
+the first copy after the freeing came one slot later and the port reading gave cycle 12072. No number of an earlier
+run was still owed, because every run starts with a ring reset.
+
+Three changes in the bench resolve it, and none in the RTL. Every due cycle now comes from the model's projection,
+a freeing read from the ports fails the run unless the slot before the copy held a foreign request that found the
+number owed, and each time-out run starts with the local agent idle. ``+test=timeout_sequence`` then runs all ten
+time-out runs in one simulation, and the miss is gone from the list below. Each time-out run also used to clear only
+the model's list of freeing cycles and not the numbers and copies beside it, which a later run could have read
+misaligned. The check that a reused number's copy merged its own answer failed when another die had set ``missed``
+upstream. That made ``+test=timeout`` fail with seed 3, ``+test=timeout_partition`` with seed 8 and
+``+test=timeout_reset_ring`` with seed 9 on the previous bench, and it now compares ``missed`` with the response
+that came in.
+
+Results of this change on the RTL of release 2.0 (the RTL is unchanged):
+
+================================================= ==========================================================
+Command                                           Result
+================================================= ==========================================================
+``make sim``                                      104 of 104 runs pass (26 runs from zero and from starts 1,
+                                                  6 and 8), ring clock 1.0 ns, fabric clock 2.0 ns
+``make sim SIM_RING_PERIOD=0.889``                104 of 104 runs pass, fabric clock 2.0 ns
+``make sim-verilator``                            26 of 26 runs pass at 1.0 ns
+``+test=timeout_sequence +seed=1`` to ``12``      24 of 24 pass in the simulator, at 1.0 and at 0.889 ns
+================================================= ==========================================================
+
+``+test=timeout_sequence`` takes 24,265 ring cycles at 1.0 ns and 24,307 at 0.889 ns. Its part
+``+test=timeout_partition`` frees ring 0's number in cycle 12069, in the cycle that the model predicts. At 0.889 ns
+the first round of the bench failed on the capture run, whose reads at offsets 0 and 4 lay 3 cycles apart, and on the
+enable run, which waited for requests that ring 1 had taken before its disable. Both were bench faults, fixed as
+above.
+
+Each of two faults of the answer time-out, kept as patches in tests/cases/faults/ and planted by sign-off's faults
+check of the partition, makes ``+test=timeout_sequence`` fail at both ring periods, where it passes without them.
+The table lists which of the other time-out runs fail on each at 1.0 ns.
+
+========================================================== =======================================================
+Fault                                                      Runs that fail
+========================================================== =======================================================
+Every freeing one cycle late (the choice registered twice) ``timeout_wrap``, ``timeout_bound``, ``timeout_all``,
+                                                           ``timeout_partition``, ``timeout_answer_race``,
+                                                           ``timeout_reset_ring``, ``timeout_partition_all``,
+                                                           ``timeout_sequence``
+The second-lowest lost number freed first                  ``timeout``, ``timeout_capture``, ``timeout_wrap``,
+                                                           ``timeout_all``, ``timeout_reset_fabric``,
+                                                           ``timeout_partition_all``, ``timeout_sequence``
+========================================================== =======================================================
+
+In ``+test=timeout_sequence`` the late freeing fails first in its wrap part (first copy in cycle 6071, 6070 expected)
+and the wrong order in its first part (ANSWER_CAPTURE(0) reads 3, number 1, where number 0 was freed first). Sign-off's
+faults check itself was not run for this change.
 
 Results on the RTL of release 2.0
 ---------------------------------
