@@ -153,7 +153,9 @@ twelve). It runs eleven of the table above, all but ``test=random +seed=2`` and 
 ``make sim`` still runs every run by itself. Sign-off runs them at the ring period of 1.0 ns that it adds as
 ``+period_ns``, with the fabric clock at its default of 2.0 ns, on the RTL, on the synthesized and on the final
 netlists from three random starts and from all ones, counts coverage, and draws mutants. The latest sign-off of each
-level is recorded in runs/. The bench list and the composed run were not run by sign-off for this change.
+level is recorded in runs/. For this change sign-off was run on both levels with ``--only lock,design,bench`` (and
+``faults`` at the partition), and every one of the twelve runs passed in 67 s at the top and 69 s at the partition,
+with the ring clock at 1.0 ns and the fabric clock at 2.0 ns. Coverage, mutants and the netlist runs were not run.
 
 What the bench does not check
 -----------------------------
@@ -405,8 +407,9 @@ The second-lowest lost number freed first                  ``timeout``, ``timeou
 ========================================================== =======================================================
 
 In ``+test=timeout_sequence`` the late freeing fails first in its wrap part (first copy in cycle 6071, 6070 expected)
-and the wrong order in its first part (ANSWER_CAPTURE(0) reads 3, number 1, where number 0 was freed first). Sign-off's
-faults check itself was not run for this change.
+and the wrong order in its first part (ANSWER_CAPTURE(0) reads 3, number 1, where number 0 was freed first).
+``signoff run signoff/ring_stop.toml --only lock,design,bench,faults`` caught all three faults of the partition, the
+two above through ``test=timeout_sequence``.
 
 Results on the RTL of release 2.0
 ---------------------------------
