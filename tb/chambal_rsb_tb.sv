@@ -10,7 +10,8 @@ module chambal_rsb_tb;
   // Clocks and resets
   real  ring_period = 1.0;
   real  fab_period = 2.0;
-  real  fab_phase = 0.3;
+  real  fab_phase;
+  bit   clocks_set = 0;
   logic ring_clk = 0;
   logic fab_clk = 0;
   logic ring_rst_n = 0;
@@ -188,22 +189,31 @@ module chambal_rsb_tb;
   longint         ready_watch_to [4];
   int             ready_low_cycles [4];
 
-  // Clocks, from +period_ns for the ring clock
+  // Clocks, from +period_ns for the ring clock and +fab_period_ns for the fabric clock, which
+  // stays at its functional 2.0 ns whatever the ring period. Each half is whole picoseconds, and
+  // the two add up to the period exactly, so an odd period such as 0.889 ns does not drift.
+  function automatic real high_phase(real period);
+    return $floor(period * 500.0) / 1000.0;
+  endfunction
+
   initial begin
-    void'($value$plusargs("period_ns=%f", ring_period));
+    wait (clocks_set);
     forever begin
-      #(ring_period / 2.0);
-      ring_clk = ~ring_clk;
+      #(ring_period - high_phase(ring_period));
+      ring_clk = 1;
+      #(high_phase(ring_period));
+      ring_clk = 0;
     end
   end
 
   initial begin
-    if (!$value$plusargs("fab_period_ns=%f", fab_period))
-      fab_period = 2.0 * ring_period;
+    wait (clocks_set);
     #(fab_phase);
     forever begin
-      #(fab_period / 2.0);
-      fab_clk = ~fab_clk;
+      #(fab_period - high_phase(fab_period));
+      fab_clk = 1;
+      #(high_phase(fab_period));
+      fab_clk = 0;
     end
   end
 
@@ -249,16 +259,28 @@ module chambal_rsb_tb;
     void'($urandom(seed));
     model = new();
     requester = new();
+
+    // Take the periods before the clocks start
+    void'($value$plusargs("period_ns=%f", ring_period));
+    void'($value$plusargs("fab_period_ns=%f", fab_period));
+    fab_phase = 0.15 * fab_period;
+    u_ahb.drive_delay = 0.15 * fab_period;
+    model.set_clocks(ring_period, fab_period);
+    clocks_set = 1;
     for (int r = 0; r < 4; r++) begin
       links[r] = new(r, model.rings[r], RING_DELAY);
       agents[r] = new(r);
     end
   end
 
-  // Watchdog
+  // Watchdog, in ring cycles unless +watchdog_ns gives a time
   initial begin
+    int  limit_cycles;
     real limit_ns;
-    limit_ns = 200000.0;
+    limit_cycles = 200000;
+    void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
+    wait (clocks_set);
+    limit_ns = limit_cycles * ring_period;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     $display("watchdog: test %s still running after %0.0f ns", test_name, limit_ns);
@@ -634,6 +656,16 @@ module chambal_rsb_tb;
     return links[ring].out_rsp_history[links[ring].slot_index(t + 9)];
   endfunction
 
+  // The stop merged the agent's answer into the response of the slot of ring-in cycle t and
+  // added no miss of its own. The other dies may have set missed upstream.
+  function automatic bit merged_answered(int ring, longint t);
+    bit [31:0] merged;
+    bit [31:0] upstream;
+    merged = response_out(ring, t);
+    upstream = links[ring].made_rsp[links[ring].slot_index(t)];
+    return merged[8 + die] && merged[12] == upstream[12];
+  endfunction
+
   function automatic int find_request_out(int ring, longint from, bit [95:0] flit);
     for (longint c = from; c < cycle && c < from + 64; c++)
       if (links[ring].out_req_history[links[ring].slot_index(c)] == flit)
@@ -684,10 +716,10 @@ module chambal_rsb_tb;
 
   // Runs
 
-  // Nothing of this die is still on the ring
-  function automatic bit own_flits_home();
+  // Nothing of this die is still on the ring or waiting to be injected on an enabled ring
+  function automatic bit own_flits_home(bit [3:0] enabled);
     for (int r = 0; r < 4; r++) begin
-      if (model.rings[r].queue.size() > 0)
+      if (enabled[r] && model.rings[r].queue.size() > 0)
         return 0;
       foreach (model.rings[r].entries[i])
         if (model.rings[r].entries[i].return_slot < 0 && model.rings[r].entries[i].free_cycle < 0)
@@ -696,9 +728,9 @@ module chambal_rsb_tb;
     return !requester.valid_now && requester.offers.size() == 0;
   endfunction
 
-  task automatic wait_own_flits_home(int limit = 1000);
+  task automatic wait_own_flits_home(int limit = 1000, bit [3:0] enabled = 4'hf);
     for (int waited = 0; waited < limit; waited++) begin
-      if (own_flits_home())
+      if (own_flits_home(enabled))
         return;
       ring_cycles(1);
     end
@@ -1708,7 +1740,9 @@ module chambal_rsb_tb;
     requester.ring_mask = 4'b0001;
     requester.hold_from = cycle;
     requester.hold_to = cycle + 3000;
-    wait_own_flits_home();
+
+    // Requests that ring 1 took before its disable wait in its queue until it is enabled again
+    wait_own_flits_home(1000, 4'b1101);
     send_request(line_on(0), 2'd0, tag);
     ring_cycles(60);
     reg_write(CONTROL, {20'b0, 4'b0000, 6'b0, die});
@@ -1852,6 +1886,12 @@ module chambal_rsb_tb;
 
   // Ring reset asserted in each cycle of a register transfer
   task automatic sweep_ring_reset(int offsets, bit with_fabric);
+    int early;
+
+    // The fabric side raises its request three fabric edges after the access starts, and the
+    // ring side takes it at the third ring edge after that. A reset within the ring edges that
+    // surely come before, one kept for edges that meet, cuts the access before it arrives.
+    early = int'($floor(3.0 * fab_period / ring_period)) + 1;
     for (int k = 0; k < offsets; k++) begin
       bit [31:0] rdata;
       int result;
@@ -1874,7 +1914,7 @@ module chambal_rsb_tb;
         check_log::error("ahb", $sformatf("access cut by a ring reset at offset %0d was not answered", k));
 
       // A reset this early reaches the ring side before the access does, so it must end in ERROR
-      if (k <= 3 && result == 0)
+      if (k <= early && result == 0)
         check_log::error("ahb", $sformatf("access cut by a ring reset at offset %0d answered OKAY", k));
       ring_cycles(30);
       check_register(DRAIN_CYCLES);
@@ -1968,7 +2008,7 @@ module chambal_rsb_tb;
         u_ahb.access(DRAIN_CYCLES, 1, 3'b010, 32'(300 + k), 2'b10, rdata, result);
         begin
           @(posedge fab_clk);
-          #(ring_period * k + 0.2);
+          #(ring_period * (k + 0.2));
           fab_rst_n = 0;
           #(8 * fab_period);
           release_fab_reset();
@@ -2093,13 +2133,26 @@ module chambal_rsb_tb;
       agents[r].offering = 0;
       agents[r].answer_after = -1;
       agents[r].stall_after_withheld = -1;
+      agents[r].stall_from = -1;
+      agents[r].stall_to = -1;
       model.rings[r].freed_cycle.delete();
+      model.rings[r].freed_number.delete();
+      model.rings[r].freed_since.delete();
       late_answer_allowed[r] = 0;
       agents[r].ready_percent = 100;
       agents[r].delay_max = 2;
       agents[r].early_percent = 0;
+      agents[r].late_percent = 0;
+      agents[r].missing_percent = 0;
+      agents[r].stale_percent = 0;
+      agents[r].extra_percent = 0;
       links[r].hit_percent = 5;
     end
+
+    // Put no own flits on the rings, because a slot that holds one makes no copy and so hides
+    // the cycle of a freeing from the ports
+    requester.request_percent = 0;
+    requester.completion_ready_percent = 100;
   endtask
 
   task automatic wait_withheld(int r, int count, int limit = 600);
@@ -2141,6 +2194,22 @@ module chambal_rsb_tb;
       if (copy_cycle[r][i] >= from)
         return copy_cycle[r][i];
     return -1;
+  endfunction
+
+  // Freeing cycle shown by the first copy after it, on a ring whose counter waits at the freed
+  // number: two cycles before the copy. The slot before the copied one must hold a foreign
+  // request that found the number still owed, or the freeing could have come earlier.
+  function automatic longint freeing_from_copy(int r, longint first);
+    longint slot;
+    bit [95:0] previous;
+    slot = first - model.rings[r].copy_delay;
+    previous = links[r].in_req_history[links[r].slot_index(slot - 1)];
+    if (!previous[95] || previous[53:52] == die || first_copy_after(r, slot - 1 + model.rings[r].copy_delay) != first) begin
+      check_log::error("bench", $sformatf("ring %0d: the slot before the copy of cycle %0d held no foreign request, so the copy does not show the freeing cycle",
+                                          r, first));
+      return -1;
+    end
+    return first - 2;
   endfunction
 
   task automatic wait_copy_after(int r, longint from, int limit, output longint found);
@@ -2222,7 +2291,7 @@ module chambal_rsb_tb;
     ring_cycles(20);
     merged = response_out(r, slot.cycle);
     $display("[%0d] ring %0d: number %0d used again in cycle %0d, response %h", cycle, r, number, reused, merged);
-    if (!slot.answered || !merged[8 + die] || merged[12])
+    if (!slot.answered || !merged_answered(r, slot.cycle))
       check_log::error("bench", $sformatf("ring %0d: copy that reused number %0d was not merged with its own answer (%h)",
                                           r, number, merged));
   endtask
@@ -2355,6 +2424,28 @@ module chambal_rsb_tb;
                                             number));
   endtask
 
+  // Ring cycle in which the ring side takes a register access that starts now, from the two clock
+  // periods and phases. The fabric side raises its request at the third fabric edge of the access
+  // and the ring side takes it at the third ring edge after that, so the cycle depends on the phase
+  // between the clocks whenever the fabric period is not a whole number of ring periods.
+  function automatic longint access_take_cycle();
+    longint now_ps;
+    longint ring_ps;
+    longint ring_first_ps;
+    longint fab_ps;
+    longint fab_first_ps;
+    longint start_ps;
+    longint request_ps;
+    now_ps = longint'($realtime * 1000.0);
+    ring_ps = longint'(ring_period * 1000.0);
+    ring_first_ps = ring_ps - longint'(high_phase(ring_period) * 1000.0);
+    fab_ps = longint'(fab_period * 1000.0);
+    fab_first_ps = longint'(fab_phase * 1000.0) + fab_ps - longint'(high_phase(fab_period) * 1000.0);
+    start_ps = (now_ps < fab_first_ps) ? fab_first_ps : fab_first_ps + ((now_ps - fab_first_ps) / fab_ps + 1) * fab_ps;
+    request_ps = start_ps + 3 * fab_ps;
+    return (request_ps - ring_first_ps) / ring_ps + 1 + 2;
+  endfunction
+
   // Freeings in consecutive cycles across a read of ANSWERS_LOST(2) and across a clearing write of
   // ANSWER_CAPTURE(3). The read shows the cycle in which the ring side takes an access started at a
   // given offset from the tick, and the clear started at the same offset must keep the number freed
@@ -2364,6 +2455,8 @@ module chambal_rsb_tb;
     longint taken [4];
     longint start;
     int sample [2];
+    longint read_take [2];
+    longint take;
     int first_freed;
     int count;
     int held;
@@ -2391,7 +2484,9 @@ module chambal_rsb_tb;
       while (cycle < lost_tick + offset)
         ring_cycles(1);
       start = cycle;
+      take = access_take_cycle() - lost_tick;
       if (trial % 2 == 0) begin
+        read_take[trial / 2] = take;
         reg_read(lost_address(2), value, 3'b010, 0);
         sample[trial / 2] = int'(value) - count;
         $display("[%0d] ANSWERS_LOST(2) read %0d in an access started in cycle %0d, so taken in cycle %0d", cycle,
@@ -2404,7 +2499,7 @@ module chambal_rsb_tb;
         reg_write(capture_address(3), 32'h1);
         ring_cycles(20);
         reg_read(capture_address(3), value, 3'b010, 0);
-        expected = sample[trial / 2];
+        expected = sample[trial / 2] + int'(take - read_take[trial / 2]);
         kept = -1;
         for (int i = first_freed; i < model.rings[3].freed_cycle.size(); i++)
           if (value[0] && model.rings[3].freed_number[i] == int'(value[4:1]))
@@ -2426,15 +2521,16 @@ module chambal_rsb_tb;
       for (int r = 2; r < 4; r++)
         expect_register(discarded_address(r), discarded[r] + 1, $sformatf("PARTIALS_DISCARDED(%0d)", r));
     end
-    if (sample[1] - sample[0] != 4)
-      check_log::error("bench", $sformatf("reads at offsets 0 and 4 taken %0d cycles apart", sample[1] - sample[0]));
+    if (sample[1] - sample[0] != read_take[1] - read_take[0])
+      check_log::error("bench", $sformatf("reads at offsets 0 and 4 taken %0d cycles apart, not %0d", sample[1] - sample[0],
+                                          read_take[1] - read_take[0]));
     set_fill(40);
     ring_cycles(200);
   endtask
 
   // Withhold all 16 numbers between two ticks. They are lost at one tick and freed one per
   // cycle from the lowest, so the copy of the oldest number shows the order.
-  task automatic wrap_ring(int r, output longint expected, output longint lost_tick);
+  task automatic wrap_ring(int r, output longint lost_tick);
     longint tick;
     int oldest;
     tick = model.rings[r].next_tick(cycle);
@@ -2449,17 +2545,14 @@ module chambal_rsb_tb;
     if (agents[r].withheld_cycle[15] >= tick + 128)
       check_log::error("bench", $sformatf("ring %0d: copies not taken between two ticks", r));
     lost_tick = tick + 3 * 128;
-    expected = lost_tick + 2 + oldest + 2;
     $display("[%0d] ring %0d: 16 copies taken in cycles %0d to %0d, numbers lost at the tick of cycle %0d, oldest %0d",
              cycle, r, agents[r].withheld_cycle[0], agents[r].withheld_cycle[15], lost_tick, oldest);
   endtask
 
   task automatic run_timeout_wrap();
-    longint expected [4];
     longint lost_tick [4];
     longint first;
     int cancelled;
-    int rank;
     int lowest;
     start_up(3, 64);
     timeout_agents();
@@ -2469,9 +2562,9 @@ module chambal_rsb_tb;
     ring_cycles(20);
 
     check_log::note("16 numbers owed on rings 0 and 1");
-    wrap_ring(0, expected[0], lost_tick[0]);
+    wrap_ring(0, lost_tick[0]);
     ring_cycles(7);
-    wrap_ring(1, expected[1], lost_tick[1]);
+    wrap_ring(1, lost_tick[1]);
 
     // On ring 1 the agent offers, in the first freeing cycle, the answer of a lost number that the
     // train has not reached. The offer breaks the 256-cycle limit on purpose. The answer is taken
@@ -2484,21 +2577,23 @@ module chambal_rsb_tb;
     agents[1].offer_seq = 4'(cancelled);
     agents[1].offer_answer = 8'h3c;
     agents[1].offer_from = lost_tick[1] + 2;
-    rank = 0;
-    for (int number = 0; number < agents[1].withheld_seq[0]; number++)
-      if (number != cancelled)
-        rank++;
-    if (cancelled == 1 && agents[1].withheld_seq[0] > 1)
-      rank++;
-    expected[1] = lost_tick[1] + 2 + rank + 2;
 
-    // Traffic returns before the loss
+    // Traffic returns before the loss. The oldest number's freeing, as the model makes it from
+    // the owed numbers and the offered answer, must show in the first copy.
     set_fill(100);
     for (int r = 0; r < 2; r++) begin
+      int oldest;
+      longint expected;
+      oldest = agents[r].withheld_seq[0];
       wait_copy_after(r, agents[r].withheld_cycle[15] + 1, 600, first);
-      $display("[%0d] ring %0d: first copy after the wrap in cycle %0d, expected %0d", cycle, r, first, expected[r]);
-      if (first != expected[r])
-        check_log::error("bench", $sformatf("ring %0d: first copy in cycle %0d, expected %0d", r, first, expected[r]));
+      expected = model.rings[r].freed_at(oldest, agents[r].withheld_cycle[0]);
+      $display("[%0d] ring %0d: first copy after the wrap in cycle %0d, number %0d freed by the model in cycle %0d", cycle,
+               r, first, oldest, expected);
+      if (expected < lost_tick[r] + 2 || expected > lost_tick[r] + 17)
+        check_log::error("bench", $sformatf("ring %0d: model freed number %0d in cycle %0d, outside the train", r, oldest,
+                                            expected));
+      if (first >= 0 && freeing_from_copy(r, first) != expected)
+        check_log::error("bench", $sformatf("ring %0d: first copy in cycle %0d, expected %0d", r, first, expected + 2));
     end
     ring_cycles(60);
     late_answer_allowed[1] = 0;
@@ -2528,6 +2623,8 @@ module chambal_rsb_tb;
   // that the copy after the freeing shows its cycle
   task automatic bound_case(int r, longint taken, int expected);
     longint first;
+    longint loss;
+    longint due;
     int freed;
     agents[r].stall_from = cycle + 2;
     agents[r].stall_to = taken - 1;
@@ -2538,11 +2635,17 @@ module chambal_rsb_tb;
     if (agents[r].withheld_cycle[$] != taken)
       check_log::error("bench", $sformatf("ring %0d: copy taken in cycle %0d, not %0d", r, agents[r].withheld_cycle[$],
                                           taken));
+    // Predict once the copies answered since the withheld one have left the owed numbers
+    loss = model.rings[r].loss_tick(agents[r].withheld_seq[$]);
+    while (cycle < loss - 20)
+      ring_cycles(1);
+    due = freeing_due(r, agents[r].withheld_seq[$]);
     wait_copy_after(r, taken + 30, 600, first);
-    freed = int'(first - 2 - agents[r].withheld_cycle[$]);
-    $display("[%0d] ring %0d: copy taken in cycle %0d (next tick %0d), freed %0d cycles later, expected %0d", cycle,
-             r, taken, model.rings[r].next_tick(taken), freed, expected);
-    if (freed < 259 || freed > 386 || (expected > 0 && freed != expected))
+    freed = int'(freeing_from_copy(r, first) - agents[r].withheld_cycle[$]);
+    $display("[%0d] ring %0d: copy taken in cycle %0d (next tick %0d), freed %0d cycles later, due after %0d, %0d for a lone number",
+             cycle, r, taken, model.rings[r].next_tick(taken), freed, due - taken, expected);
+    check_freeing(r, agents[r].withheld_seq[$], agents[r].withheld_cycle[$], due, freed + agents[r].withheld_cycle[$]);
+    if (freed < 259 || freed > 386 || (expected > 0 && due - taken != expected))
       check_log::error("bench", $sformatf("ring %0d: number freed %0d cycles after its copy was taken", r, freed));
   endtask
 
@@ -2637,7 +2740,7 @@ module chambal_rsb_tb;
     check_log::note("fabric reset in the middle of a time-out");
     agents[1].withhold_next = 1;
     wait_withheld(1, 1);
-    lost_tick = model.rings[1].loss_tick(agents[1].withheld_seq[0], cycle);
+    lost_tick = model.rings[1].loss_tick(agents[1].withheld_seq[0]);
     while (cycle < lost_tick - 40)
       ring_cycles(1);
     links[1].fill_percent = 0;
@@ -2664,14 +2767,22 @@ module chambal_rsb_tb;
 
   // Time-out in the partition
 
-  // Freeing cycle of a lone lost number whose copy was taken in cycle taken: two cycles after
-  // the third tick that follows the transfer
-  function automatic longint freeing_due(int r, longint taken);
-    longint tick;
-    tick = taken;
-    for (int count = 0; count < 3; count++)
-      tick = model.rings[r].next_tick(tick + 1);
-    return tick + 2;
+  // Freeing cycle of the owed number on ring r, as the model predicts it from the owed numbers,
+  // their ages and the tick of this cycle
+  function automatic longint freeing_due(int r, int number);
+    return model.rings[r].predict_freeing(number);
+  endfunction
+
+  // Check a freeing measured at the ports against the model's own, counted freeing of that copy
+  function automatic void check_freeing(int r, int number, longint taken, longint due, longint freed);
+    longint expected;
+    expected = model.rings[r].freed_at(number, taken);
+    if (expected != due)
+      check_log::error("bench", $sformatf("ring %0d: model freed number %0d in cycle %0d, predicted for cycle %0d", r,
+                                          number, expected, due));
+    if (freed != expected)
+      check_log::error("bench", $sformatf("ring %0d: number %0d freed in cycle %0d, due in cycle %0d", r, number,
+                                          freed, expected));
   endfunction
 
   function automatic ring_slot copy_slot(int r, longint taken);
@@ -2706,7 +2817,7 @@ module chambal_rsb_tb;
     end
     merged = response_out(r, slot.cycle);
     $display("[%0d] ring %0d: %s, copy taken in cycle %0d, response %h", cycle, r, what, taken, merged);
-    if (!slot.answered || !merged[8 + die] || merged[12])
+    if (!slot.answered || !merged_answered(r, slot.cycle))
       check_log::error("bench", $sformatf("ring %0d: %s not merged as answered (%h)", r, what, merged));
     if (answer >= 0 && merged[7:0] != 8'(answer))
       check_log::error("bench", $sformatf("ring %0d: %s merged answer %h, expected %h", r, what, merged[7:0],
@@ -2742,7 +2853,7 @@ module chambal_rsb_tb;
       end
       number[r] = copy_seq[r][$];
       $display("[%0d] ring %0d: copy %0d taken in cycle %0d and never answered, freeing due in cycle %0d", cycle,
-               r, number[r], at[r], freeing_due(r, at[r]));
+               r, number[r], at[r], freeing_due(r, number[r]));
     end
   endtask
 
@@ -2770,24 +2881,24 @@ module chambal_rsb_tb;
     longint first;
     int reused;
     freed = -1;
-    due = freeing_due(r, taken);
+    due = freeing_due(r, number);
     while (cycle < due - 20)
       ring_cycles(1);
+    due = freeing_due(r, number);
     from = cycle;
     links[r].fill_percent = 100;
     wait_copy_after(r, from, 450, first);
     links[r].fill_percent = 0;
     if (first < 0)
       return;
-    freed = first - 2;
+    freed = freeing_from_copy(r, first);
     reused = copy_number(r, first);
     $display("[%0d] ring %0d: number %0d freed in cycle %0d, %0d cycles after its copy (due in cycle %0d)", cycle, r,
              number, freed, freed - taken, due);
     if (freed - taken < 259 || freed - taken > 401)
       check_log::error("bench", $sformatf("ring %0d: number freed %0d cycles after its copy, outside 259 to 401", r,
                                           freed - taken));
-    if (freed != due)
-      check_log::error("bench", $sformatf("ring %0d: number freed in cycle %0d, due in cycle %0d", r, freed, due));
+    check_freeing(r, number, taken, due, freed);
     if (reused != number)
       check_log::error("bench", $sformatf("ring %0d: first copy after the freeing has number %0d, not %0d", r,
                                           reused, number));
@@ -2845,10 +2956,13 @@ module chambal_rsb_tb;
     for (int r = 0; r < 4; r++) begin
       taken[r] = tick + offset[r];
       ready_watch_from[r] = taken[r];
-      ready_watch_to[r] = freeing_due(r, taken[r]) + 10;
+      ready_watch_to[r] = taken[r] + 401 + 10;
       ready_low_cycles[r] = 0;
     end
     lone_copies(4'hf, taken, number);
+    for (int r = 0; r < 4; r++)
+      if (number[r] >= 0)
+        ready_watch_to[r] = freeing_due(r, number[r]) + 10;
     reuse_on_all_rings(taken, number, freed);
     ring_cycles(20);
 
@@ -2911,7 +3025,7 @@ module chambal_rsb_tb;
       // Offer each answer once, at its offset from the freeing cycle
       last = 0;
       for (int r = 0; r < 4; r++) begin
-        due[r] = freeing_due(r, taken[r]);
+        due[r] = freeing_due(r, number[r]);
         late_answer_allowed[r] = 1;
         agents[r].offer_seq = 4'(number[r]);
         agents[r].offer_answer = 8'h30 + 8'(r);
@@ -2962,7 +3076,7 @@ module chambal_rsb_tb;
   task automatic stale_without_copy(int r, longint taken, int number);
     longint due;
     longint at;
-    due = freeing_due(r, taken);
+    due = freeing_due(r, number);
     agents[r].offer_seq = 4'(number);
     agents[r].offer_answer = 8'ha5;
     agents[r].offer_from = due + 5;
@@ -2988,7 +3102,7 @@ module chambal_rsb_tb;
   task automatic stale_with_newer_copy(int r, longint taken, int number);
     longint due;
     longint at;
-    due = freeing_due(r, taken);
+    due = freeing_due(r, number);
     at = due + 12;
     while (cycle < at - 6)
       ring_cycles(1);
@@ -3346,6 +3460,18 @@ module chambal_rsb_tb;
         run_timeout_wrap();
         run_timeout_bound();
         run_timeout_resets();
+      end
+      "timeout_sequence": begin
+        run_timeout();
+        run_timeout_capture();
+        run_timeout_wrap();
+        run_timeout_bound();
+        run_timeout_resets();
+        run_timeout_partition();
+        run_timeout_answer_race();
+        run_timeout_reset_ring();
+        run_timeout_reset_fabric();
+        run_timeout_reused();
       end
       "timeout_partition_all": begin
         run_timeout_partition();
