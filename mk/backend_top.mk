@@ -50,6 +50,9 @@ PARTITION_CLOCK_SLEW := 21
 
 TOP_REPORTS = $(TOP_DIR)/flow/reports/asap7/chambal_rsb/base
 CLOCK_BALANCE_DIR = $(TOP_DIR)/clock_balance
+# The top's register leaves are offered to the clock balance in this many
+# groups of each threshold voltage
+CLOCK_BALANCE_LEAF_GROUPS := 3
 TOP_ROUTE_STAMP = $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 TOP_FINAL_STAMP = $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 
@@ -102,7 +105,8 @@ $(TOP_STAMPS)/final-%: | $$(TOP_ROUTE_STAMP) $$(RING_STOP_GDS)
 	rm -rf $(CLOCK_BALANCE_DIR)
 	mkdir -p $(CLOCK_BALANCE_DIR)
 	$(TOP_BACK_FLOW) run RUN_SCRIPT=$(abspath flow/chambal_rsb/clock_balance.tcl) RUN_LOG_NAME_STEM=5_4_clock_write \
-	    CLOCK_BALANCE_STEP=write CLOCK_BALANCE_DIR=$(abspath $(CLOCK_BALANCE_DIR)) | grep '^clock balance:'
+	    CLOCK_BALANCE_STEP=write CLOCK_BALANCE_DIR=$(abspath $(CLOCK_BALANCE_DIR)) \
+	    CLOCK_BALANCE_LEAF_GROUPS=$(CLOCK_BALANCE_LEAF_GROUPS) | grep '^clock balance:'
 	test -s $(CLOCK_BALANCE_DIR)/5_route.def && test -s $(CLOCK_BALANCE_DIR)/5_route.v \
 	    && test -s $(CLOCK_BALANCE_DIR)/candidates.txt
 	$(call top_signoff_rc,$(CLOCK_BALANCE_DIR)/5_route.def,$(CLOCK_BALANCE_DIR)/rc)
@@ -113,7 +117,7 @@ $(TOP_STAMPS)/final-%: | $$(TOP_ROUTE_STAMP) $$(RING_STOP_GDS)
 	$(TOP_BACK_FLOW) run RUN_SCRIPT=$(abspath flow/chambal_rsb/clock_balance.tcl) RUN_LOG_NAME_STEM=5_4_clock_balance \
 	    CLOCK_BALANCE_STEP=apply CLOCK_BALANCE_DIR=$(abspath $(CLOCK_BALANCE_DIR)) | grep '^clock balance:' \
 	    | tee $(CLOCK_BALANCE_DIR)/applied.log
-	test "$$(grep -c '^clock balance: .* from ' $(CLOCK_BALANCE_DIR)/applied.log)" \
+	test "$$(grep -c '^clock balance: .* from .* cells$$' $(CLOCK_BALANCE_DIR)/applied.log)" \
 	    -eq "$$(grep -c -v '^#' $(CLOCK_BALANCE_DIR)/swaps.txt)"
 	$(TOP_BACK_FLOW) do-finish do-gds
 	test -s $(TOP_RESULTS)/6_final.gds

@@ -29,43 +29,76 @@ proc branch_buffers {partition} {
   return $buffers
 }
 
-# Give a cell's other threshold voltages
-proc flavors {inst} {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
-    return {}
-  }
-  set others {}
-  foreach other {R L SL} {
-    if {$other ne $vt && [[ord::get_db] findMaster $stem$other] ne "NULL"} {
-      lappend others $stem$other
+# Find the buffers whose loads are all the top's own register clock pins
+proc top_leaf_buffers {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+    }
+    if {$loads > 0 && $loads == $registers} {
+      lappend leaves $inst
     }
   }
-  return $others
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves]
+}
+
+# Give a cell's threshold voltage
+proc cell_vt {inst} {
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt
+  return $vt
 }
 
 # Write the routed layout and netlist for sign-off's extraction and the
 # timing of each swap, and list the candidates: each partition's branch
-# buffers and the delay cells ahead of the top's own subtrees. A swap of
-# threshold voltage keeps the footprint and the pins, so the routing stands.
+# buffers and the delay cells ahead of the top's own subtrees one by one,
+# and the top's register leaves in groups of one threshold voltage. A
+# candidate changes the threshold voltage of all its cells at once, which
+# keeps the footprints and the pins, so the routing stands.
 if {$::env(CLOCK_BALANCE_STEP) eq "write"} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ring_stop"} {
-      lappend candidates {*}[branch_buffers [$inst getName]]
+      foreach buffer [branch_buffers [$inst getName]] {
+        lappend candidates [list [$buffer getName] [cell_vt $buffer] [list $buffer]]
+      }
     }
   }
   foreach inst [$block getInsts] {
     if {[string match top_clock_delay* [$inst getName]]} {
-      lappend candidates $inst
+      lappend candidates [list [$inst getName] [cell_vt $inst] [list $inst]]
+    }
+  }
+  set groups $::env(CLOCK_BALANCE_LEAF_GROUPS)
+  foreach vt {R L SL} {
+    set leaves [lmap inst [top_leaf_buffers] {expr {[cell_vt $inst] eq $vt ? $inst : [continue]}}]
+    set size [expr {int(ceil([llength $leaves] / double($groups)))}]
+    for {set group 0} {$group * $size < [llength $leaves]} {incr group} {
+      lappend candidates [list top_leaves_${vt}_$group $vt [lrange $leaves [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]]
     }
   }
   set file [open $folder/candidates.txt w]
-  foreach inst $candidates {
-    puts $file "[$inst getName] [[$inst getMaster] getName] [flavors $inst]"
+  foreach candidate $candidates {
+    lassign $candidate name vt insts
+    set others [lmap other {R L SL} {expr {$other eq $vt ? [continue] : $other}}]
+    puts $file [concat $name $vt $others : [lmap inst $insts {$inst getName}]]
   }
   close $file
-  puts "clock balance: [llength $candidates] clock buffers may change threshold voltage"
+  puts "clock balance: [llength $candidates] candidates, [llength [top_leaf_buffers]] of them the top's register leaves in groups"
   write_def $folder/5_route.def
   write_verilog $folder/5_route.v -remove_cells [find_physical_only_masters]
   exit
@@ -78,14 +111,17 @@ foreach line [split [read $file] \n] {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
   }
-  lassign $line name from to
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-    utl::error FLW 71 "Clock balance: $name is not a $from."
+  set cells [lassign $line name from to :]
+  foreach cell $cells {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL" || [cell_vt $inst] ne $from} {
+      utl::error FLW 71 "Clock balance: $cell of $name is not at threshold voltage $from."
+    }
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] _$to master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr swaps
   }
-  $inst swapMaster [[ord::get_db] findMaster $to]
-  incr swaps
-  puts "clock balance: $name from $from to $to"
+  puts "clock balance: $name from $from to $to, [llength $cells] cells"
 }
 close $file
 puts "clock balance: $swaps threshold voltage swaps"

@@ -18,10 +18,12 @@ report_clock_arrivals $::env(REPORTS_DIR)/4_cts_clock_built.txt
 # them lie near the view's longest delay. Where every partition is late, the
 # top's own sinks are delayed; then a late partition pin is moved up the
 # tree, to the net of an earlier buffer, and an early one gets a delay
-# buffer. The offset balanced is the middle of the late one at the slow
-# corner and the early one at the fast corner, because the partitions' trees
-# and the top's scale differently between the corners.
-proc partition_offset {pin} {
+# buffer. A move goes the way of the middle of the late offset at the slow
+# corner and the early one at the fast corner, and the trial that leaves
+# the smaller of the two worst is taken. The partitions' trees and the top's
+# scale differently between the corners, and a delay cell's threshold
+# voltage sets how its delay scales, so the cell can close both.
+proc partition_offsets {pin} {
   if {![info exists ::top_clock_pins]} {
     set ::top_clock_pins {}
     foreach clock_pin [get_pins -hierarchical */CLK] {
@@ -40,7 +42,17 @@ proc partition_offset {pin} {
   set count [llength $::top_clock_pins]
   set late_offset [expr {$late_sum / $count - [lindex [partition_arrivals $pin] 1]}]
   set early_offset [expr {$early_sum / $count - [partition_early_mean $pin]}]
-  return [expr {($late_offset + $early_offset) / 2}]
+  return [list $late_offset $early_offset]
+}
+
+proc partition_offset {pin} {
+  lassign [partition_offsets $pin] late early
+  return [expr {($late + $early) / 2}]
+}
+
+proc partition_cost {pin} {
+  lassign [partition_offsets $pin] late early
+  return [expr {max(abs($late), abs($early))}]
 }
 
 # Find the net that drives a buffer's input
@@ -156,9 +168,11 @@ proc net_slew {net} {
   return $worst
 }
 
-# List the cells to try, every drive at each threshold voltage
+# List the cells to try, every drive at RVT and LVT. SLVT delay cells ahead
+# of the top's sinks and the partitions' pins parted the slow and the fast
+# corner by up to 16 ps after routing, where the flow's estimates had 6.
 set delay_cells {}
-foreach vt {R L SL} {
+foreach vt {R L} {
   foreach cell {HB1xp67 BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8} {
     lappend delay_cells ${cell}_ASAP7_75t_$vt
   }
@@ -350,11 +364,12 @@ foreach pass {1 2} {
     set pin_term [[[ord::get_db_block] findInst $partition] findITerm clk]
     regsub -all {\W} $partition _ base
     set offset [partition_offset $pin]
-    puts [format "clock repair: %s at first %.1f ps from its aim" $name $offset]
+    set cost [partition_cost $pin]
+    puts [format "clock repair: %s at first %.1f ps from its aim, %.1f ps at the worse corner" $name $offset $cost]
 
     # Move a late pin up the tree, trying each earlier net with each cell
     set stage 0
-    while {$offset < -$tolerance && $stage < 2} {
+    while {$offset < 0 && $cost > $tolerance && $stage < 2} {
       set old_net [$pin_term getNet]
       set candidates {}
       set net $old_net
@@ -370,7 +385,7 @@ foreach pass {1 2} {
         lappend candidates $net
       }
       set best ""
-      set best_offset $offset
+      set best_cost $cost
       foreach net $candidates {
         foreach branch_cell $branch_cells {
           foreach pin_cell $lift_cells {
@@ -378,12 +393,12 @@ foreach pass {1 2} {
               continue
             }
             hang_pin $pin $pin_term $net $branch_cell $pin_cell $base
-            set trial_offset [partition_offset $pin]
+            set trial_cost [partition_cost $pin]
             set slew [expr {max([net_slew $net], [branch_slew $pin_term $net])}]
             unhang_pin $pin_term $old_net $base
-            if {$slew <= $slew_limit && abs($trial_offset) < abs($best_offset)} {
+            if {$slew <= $slew_limit && $trial_cost < $best_cost} {
               set best [list $net $branch_cell $pin_cell]
-              set best_offset $trial_offset
+              set best_cost $trial_cost
             }
           }
         }
@@ -397,26 +412,28 @@ foreach pass {1 2} {
       remove_dead_buffers $old_net
       estimate_parasitics -placement
       set offset [partition_offset $pin]
+      set cost [partition_cost $pin]
       incr stage
-      puts [format "clock repair: %s moved to %s through %s, %.1f ps from its aim" $name [$net getName] \
-        [join [lsearch -all -inline -not -exact [list $branch_cell $pin_cell] ""] " and "] $offset]
+      puts [format "clock repair: %s moved to %s through %s, %.1f ps from its aim, %.1f ps at the worse corner" \
+        $name [$net getName] [join [lsearch -all -inline -not -exact [list $branch_cell $pin_cell] ""] " and "] \
+        $offset $cost]
     }
 
     # Delay an early pin, trying each cell
     set stage 0
-    while {$offset > $tolerance && $stage < 4} {
+    while {$offset > 0 && $cost > $tolerance && $stage < 4} {
       set best_cell ""
-      set best_offset $offset
+      set best_cost $cost
       foreach cell $delay_cells {
         set net [$pin_term getNet]
         set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
           -buffer_name ${base}_clock_delay -net_name ${base}_clock_delay]
         estimate_parasitics -placement
-        set trial_offset [partition_offset $pin]
+        set trial_cost [partition_cost $pin]
         remove_delay_buffer [get_full_name $buffer] $pin_term $net
-        if {abs($trial_offset) < abs($best_offset)} {
+        if {$trial_cost < $best_cost} {
           set best_cell $cell
-          set best_offset $trial_offset
+          set best_cost $trial_cost
         }
       }
       estimate_parasitics -placement
@@ -427,8 +444,10 @@ foreach pass {1 2} {
         -buffer_name ${base}_clock_delay -net_name ${base}_clock_delay
       estimate_parasitics -placement
       set offset [partition_offset $pin]
+      set cost [partition_cost $pin]
       incr stage
-      puts [format "clock repair: %s delayed by %s, %.1f ps from its aim" $name $best_cell $offset]
+      puts [format "clock repair: %s delayed by %s, %.1f ps from its aim, %.1f ps at the worse corner" \
+        $name $best_cell $offset $cost]
     }
   }
 }

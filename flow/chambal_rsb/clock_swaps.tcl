@@ -46,17 +46,24 @@ proc partition_offsets {} {
 
 # Time every swap of the candidates alone
 set table [open $::env(CLOCK_TABLE) w]
-puts $table "# $corner $edge: instance, cell, offsets of [join [lmap pin $partition_pins {get_full_name $pin}] {, }]"
+puts $table "# $corner $edge: candidate, threshold voltage, offsets of [join [lmap pin $partition_pins {get_full_name $pin}] {, }]"
 set base [partition_offsets]
 puts $table "base - $base"
 set file [open $::env(CLOCK_CANDIDATES)]
 foreach line [split [read -nonewline $file] \n] {
-  set name [lindex $line 0]
-  set master [lindex $line 1]
-  foreach other [lrange $line 2 end] {
-    replace_cell $name $other
+  set split [lsearch -exact $line :]
+  set others [lassign [lrange $line 0 [expr {$split - 1}]] name vt]
+  set cells [lrange $line [expr {$split + 1}] end]
+  set masters [lmap cell $cells {get_property [get_cells $cell] ref_name}]
+  foreach other $others {
+    foreach cell $cells master $masters {
+      regsub {_(R|L|SL)$} $master _$other swapped
+      replace_cell $cell $swapped
+    }
     puts $table "$name $other [partition_offsets]"
-    replace_cell $name $master
+    foreach cell $cells master $masters {
+      replace_cell $cell $master
+    }
   }
 }
 close $file
