@@ -35,14 +35,11 @@ set y [expr {($band_bottom + $band_top - $macro_height) / 2.0}]
 set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
-# Stand the west pair east of the keep-out, past the rows' margin around it
-# and a strip for the hold buffers in front of its pin edge. Logic that the
-# placer put between the keep-out and a pair further east reached the
-# request steering across the pair, and the M6 tracks over it were nearly
-# full.
-set keepout_east [lindex $::env(KEEPOUT_AREA) 2]
-set pin_strip 5.0
-set west_x [expr {$core_x + ceil(($keepout_east + 0.54 + $pin_strip - $core_x) / $site) * $site}]
+# Keep the west pair where release 2.0 had it, 10 um west of the die's
+# centre line. Moved up to the keep-out as well, it left a clock tree whose
+# partitions came 13 ps after the top's registers at SS and 4 ps before
+# them at FF, which no choice of cells could close.
+set west_x [expr {$die_width / 2.0 - 10.0 - 2 * $macro_width}]
 
 # Stand the east pair in the pin-free stretch of the east partitions' band
 # edge just west of their clock pin. The register file, the AHB-Lite slave
