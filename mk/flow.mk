@@ -49,7 +49,8 @@ RS_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *x
 
 RS_FLOOR_HOOKS := $(RS_CONFIG) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
                   flow/ring_stop/ring_pins.tcl flow/ring_stop/macros.tcl flow/ring_stop/pdn.tcl
-RS_PLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/ring_stop/band_pins.tcl flow/ring_stop/pin_plan.tcl
+RS_PLACE_HOOKS := flow/scripts/scan_stitch.tcl flow/ring_stop/band_pins.tcl flow/ring_stop/pin_plan.tcl \
+                  flow/ring_stop/port_registers.tcl flow/ring_stop/port_registers_release.tcl
 
 RS_SYNTH_KEY := $(call chain_key,$(KIT_KEY),$(RS_RTL) $(RS_SDC) tools/synth.tcl tools/tools.mk mk/flow.mk)
 RS_FLOOR_KEY := $(call chain_key,$(RS_SYNTH_KEY),$(RS_FLOOR_HOOKS))

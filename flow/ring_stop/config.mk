@@ -56,7 +56,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# The output registers of the snoop and event groups are held in front of
+# their band pins through global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/port_registers_release.tcl
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/band_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
