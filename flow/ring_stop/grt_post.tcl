@@ -10,13 +10,6 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
     -fields {slew cap input_pin fanout} -digits 1 > $::env(REPORTS_DIR)/5_grt_hold_paths.txt
 
 # Stop before detailed routing if any gcell edge is over capacity after the
-# last repair. The two M2 edges at the band-facing edge below are in the
-# released layout, one track each over the adjusted capacity with free
-# tracks left, and detailed routing has no violation there. They are
-# accepted until the partition's next release, so that it builds as
-# released, and any other edge stops the flow.
+# last repair
 source [file join [file dirname [info script]] .. scripts route_overflow.tcl]
-check_route_overflow [file join $::env(REPORTS_DIR) congestion_post_recover_power.rpt] {
-  {(35.3400, 0.0000) - (35.9100, 0.5700)}
-  {(66.1200, 0.5700) - (66.6900, 1.1400)}
-}
+check_route_overflow [file join $::env(REPORTS_DIR) congestion_post_recover_power.rpt]
