@@ -698,6 +698,12 @@ scan_chain3   ``scan_in[3]``, ``scan_out[3]``                                   
 
 The 286 pins take 108 um of the 120.744 um edge. The ring pins on the west and east edges are as released.
 
+The output registers of the snoop and event groups stand in the lowest rows in front of their group, in bit order
+(``flow/ring_stop/port_registers.tcl``). The flow holds them there through global placement and then lets repair and
+legalization move them. Left to the placer, they followed the ring pipeline across the partition, and their wires ran
+along the band edge under the macro pairs, where only the two gcell rows between the macros and the edge carry M2 and
+M4. Global routing of release 2.0 put two gcell edges there one track over capacity (runs/ring_stop-grt-2.rst).
+
 Top pin plan
 ~~~~~~~~~~~~
 
