@@ -59,3 +59,7 @@ chambal_rsb-grt-1d,chambal_rsb,global_route,20.3,0.0,13.9,2 tracks on 2 edges (M
 chambal_rsb-grt-1e,chambal_rsb,final,18.4,0.0,12.0,0,0,,"pairs at 95.634 and 182.034 um (global route +10.5 / +11.4 ps, req_data fold behind an HB2xp67)"
 chambal_rsb-grt-1f,chambal_rsb,global_route,41.8,0.0,13.7,0,,,"pairs at 95.58 and 182.03 um, kept"
 chambal_rsb-grt-1g,chambal_rsb,final,44.5,0.0,9.0,0,0,1439.9,"pairs at 95.58 and 182.03 um; sign-off slack +47.1 / +13.3 ps"
+ring_stop-grt-2a,ring_stop,global_route,29.2,0.0,11.5,2 tracks on 2 edges (M2),,,"release 2.0 floorplan rebuilt at 4 threads; the overflow stop without the accepted edges fails it"
+ring_stop-grt-2b,ring_stop,final,32.6,0.0,8.2,0,0,,"macros raised by 1.08 um (global route +23.2 / +12.3 ps); not kept"
+ring_stop-grt-2c,ring_stop,final,38.8,0.0,7.4,0,0,,"snoop output registers held in front of their pins (global route +25.7 / +11.4 ps); not kept"
+ring_stop-grt-2d,ring_stop,final,31.3,0.0,10.4,0,0,3117.1,"snoop and event output registers held (global route +25.6 / +11.0 ps); sign-off slack +31.6 / +10.8 ps, DRC, LVS, routing and electrical pass; kept"
