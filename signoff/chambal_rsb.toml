@@ -3,13 +3,13 @@ include = "signoff/chambal_rsb.limits.toml"
 design = "designs/chambal_rsb.json"
 
 # The partition's sign-off views, whose clock pin the top's leaf loads as it
-# loads the clock wire inside; the layout was built on the released views.
+# loads the clock wire inside; the layout reads them from the tree on.
 # An early run can point this at views of its placed database with -D
 [vars]
 ring_stop_views = "build/ring_stop/signoff_views"
 # The routed top, which the flow's clock balance step points at its
 # layout before fill with -D, for sign-off's extraction
-top_def = "$top_def"
+top_def = "build/chambal_rsb/flow/results/asap7/chambal_rsb/base/6_final.def"
 
 [files]
 synth = "build/chambal_rsb/synth/chambal_rsb.v"
