@@ -455,6 +455,45 @@ check_partition_clocks balancing
 detailed_placement
 estimate_parasitics -placement
 
+# Trim each partition by the size and threshold voltage of the buffer that
+# drives its pin alone, which moves it by 1 to 3 ps where a move or a delay
+# cell moves it by 9 ps or more. Trim again after legalizing, which moves
+# the resized buffers.
+set trim_cells {}
+foreach vt {R L} {
+  foreach size {BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+    lappend trim_cells ${size}_ASAP7_75t_$vt
+  }
+}
+foreach pass {1 2} {
+  foreach pin [get_pins u_ring_stop*/clk] {
+    set pin_term [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm clk]
+    set driver [net_driver [$pin_term getNet]]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]
+        || [llength [[$pin_term getNet] getITerms]] != 2} {
+      puts "clock repair: [get_full_name $pin] has no buffer of its own to trim"
+      continue
+    }
+    set best [$driver getMaster]
+    set best_cost [partition_cost $pin]
+    foreach cell $trim_cells {
+      $driver swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial_cost [partition_cost $pin]
+      if {$trial_cost < $best_cost - 0.05 && [net_slew [$pin_term getNet]] <= $slew_limit} {
+        set best [$driver getMaster]
+        set best_cost $trial_cost
+      }
+    }
+    $driver swapMaster $best
+    estimate_parasitics -placement
+    puts [format "clock repair: %s trimmed with %s, %.1f ps from its aim, %.1f ps at the worse corner" \
+      [get_full_name $pin] [$best getName] [partition_offset $pin] [partition_cost $pin]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Report the tree before repair
 report_clock_arrivals $::env(REPORTS_DIR)/4_cts_clock.txt
 
