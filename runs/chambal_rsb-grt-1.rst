@@ -119,3 +119,8 @@ placement,macros,grid,routing,antenna,power,ir,drc,lvs,parasitics,clocks,sdc,con
 such a partial run finds, not on the bench's full-rate window, so it is not comparable with release 2.0's 1.14%. The
 function checks, the record, the levels check, the hand-off and the own checks were not run on this layout. The pin
 order check was not run, because the DEF's pins are the same as in release 2.0.
+
+The west pair was later put back at its place of release 2.0 (x = 101.32 um), with the east pair kept at 182.03 um.
+With both pairs moved, the top's clock tree reached the partitions 13 ps after the top's registers at SS and 4 ps
+before them at FF, which the clock balance could not close (runs/chambal_rsb-clock-1.rst). With the west pair back,
+global route still ends with no gcell edge over capacity after its repair.
