@@ -256,16 +256,35 @@ Clock          What you provide                                                 
 
 Each clock has one entry point, its pin on the south edge. ``ring_clk`` enters over the channel between the south
 partitions and runs up the channel to the band, and the top's tree reaches the top's registers, the context-table
-clock gates and the ``clk`` pin of each partition. Each partition pin is reached early by the partition's mean
-insertion delay, measured on its routed netlist, so that the registers of both levels share one mean arrival, and
-every port budget counts from that arrival. To bring the top's registers to the partitions' arrival, the tree delays
-each subtree of the top's own sinks by a chain of up to three cells. The flow's own estimates of the partitions'
-arrival (their released timing views and the measured insertion) read them 12 to 15 ps later than flat timing of
-both levels does, so the flow aims each partition 10 ps after the top's mean on those estimates (Chambal-RSB
-specification, section Clock tree). The hand-off constraints count from the top's reference register of each corner.
-Budget the block as a clock sink with the arrivals below.
+clock gates and the ``clk`` pin of each partition. Each partition pin is reached earlier than the top's registers by
+the partition's mean insertion delay, so that the registers of both levels share one mean arrival, and every port
+budget counts from that arrival. The flow balances the tree on the model that sign-off and the hand-off read: the
+partition's sign-off views for the pin, and behind the pin the mean insertion of the partition's flops, measured on
+its routed netlist at the slew that the pin sees. After detailed routing it extracts the top as sign-off does and
+trims the balance by the threshold voltage of some clock buffers (Chambal-RSB specification, section Clock tree). The
+hand-off constraints count from the top's reference register of each corner. Budget the block as a clock sink with
+the arrivals below.
 
-The table gives the mean clock arrival of each level's registers on the routed top that is handed over, from the
+If you place ``ring_stop`` in a clock tree of your own, balance its ``clk`` pin to arrive earlier than the registers
+around it by the partition's mean insertion. Flat timing of the routed top gives it, from the pin to the mean of the
+partition's 3,828 flops, with the derates of the mode constraints:
+
+========== ========================= =====================================================
+Corner     Mean insertion from clk   At the four partitions of the handed-over top, flat
+========== ========================= =====================================================
+SS, late   182.3 ps at 20 ps of slew 180.5 to 184.4 ps at 15.3 to 24.5 ps of slew
+TT, late   130.4 ps at 20 ps of slew 127.4 to 129.7 ps at 10.3 to 15.7 ps of slew
+FF, early  85.3 ps at 20 ps of slew  82.5 to 83.5 ps at 7.5 to 10.8 ps of slew
+========== ========================= =====================================================
+
+It grows by about 0.35 ps at SS, 0.2 ps at TT and 0.15 ps at FF for each ps of slew at the pin. The timing views do not
+hold the mean. Read the pin's arrival on the sign-off views, whose ``clk`` load is that of the partition's clock net
+behind your leaf, and add the insertion above. The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` tables
+give the first and the last register, not the mean. The released views give ``clk`` the whole net as one lumped load,
+which makes your leaf 0.5 to 0.9 ps slower than flat timing does, and the partition's SDC drives ``clk`` from a BUFx4,
+so an insertion measured through that SDC is 12.9 ps too long at SS (runs/chambal_rsb-clock-1.rst).
+
+The table below gives the mean clock arrival of each level's registers on the routed top that is handed over, from the
 clock pin, timed flat across both levels with sign-off's parasitics (``make clock-means``). Late arrivals are given at
 the slow and typical corners and early ones at the fast corner. Each partition's figure is the mean of its own
 registers against the top's mean.
@@ -273,16 +292,15 @@ registers against the top's mean.
 ========== ================== ================ ================ ================ ================
 Corner     Top's registers    ``u_ring_stop0`` ``u_ring_stop1`` ``u_ring_stop2`` ``u_ring_stop3``
 ========== ================== ================ ================ ================ ================
-SS, late   mean 386.3 ps      +0.4 ps          +1.8 ps          +3.0 ps          -4.2 ps
-TT, late   mean 271.0 ps      +2.8 ps          +2.7 ps          +3.8 ps          -0.9 ps
-FF, early  mean 178.6 ps      +2.7 ps          +1.7 ps          +2.5 ps          -0.1 ps
+SS, late   mean 377.3 ps      +0.6 ps          -2.4 ps          -1.4 ps          -2.6 ps
+TT, late   mean 269.2 ps      +2.1 ps          +1.3 ps          -0.5 ps          +1.4 ps
+FF, early  mean 173.0 ps      +2.0 ps          +2.3 ps          -0.5 ps          +2.5 ps
 ========== ================== ================ ================ ================ ================
 
-Every partition's registers arrive within 4.2 ps of the top's mean at each corner. The notes of release 1.3.1 gave the
-flow's clock report of the time-out ECO's top instead, which reads the partitions on their views with the measured
-insertion (runs/release-6.txt). Those figures were measured another way and cannot be compared with the table. The
-context-table banks are clocked ahead of the top's mean through their clock gates, which helps the hold that their
-inputs need. ``fab_clk`` has a small tree of its own in the band for the AHB-Lite slave.
+Every partition's registers arrive within 2.6 ps of the top's mean at each corner (release 2.0: 4.2 ps). The flow's
+own clock reports at the three corners agree with these figures within 0.5 ps. The context-table banks are clocked
+ahead of the top's mean through their clock gates, which helps the hold that their inputs need. ``fab_clk`` has a
+small tree of its own in the band for the AHB-Lite slave.
 
 Sign-off's clock check measured a port-register skew of 11.1 ps at the top (release 1.3.1: 15.8 ps) and 5.5 ps in the
 partition, and a clock slew of 28.2 ps at the typical corner at the top (release 1.3.1: 36.5 ps) and 35.1 ps in the
@@ -548,13 +566,19 @@ Known weaknesses
        give the ``clk`` pin the load that the top's leaf sees (1.3.1).
      - Timing views, and The hand-off check, below
    * - The flow's clock estimates read the partitions 12 to 15 ps later than flat timing
-     - Open. The partitions are aimed 10 ps after the top's mean on those estimates, which answers the offset of the
-       layout of release 2.0, and flat timing then puts each partition within 4.2 ps of the top's mean. The cause of
-       the offset is not found.
-     - Clocks above, and Chambal-RSB specification, section Clock tree
-   * - Global routing of the top leaves 3 gcell edges one track over capacity on M6
-     - Open. They lie in the band, and detailed routing ends with no violation.
-     - runs/chambal_rsb-2-0.rst
+     - Fixed in 2.0.1. The partition's insertion was measured through its SDC's BUFx4 driving cell on ``clk`` (12.9 ps
+       at SS) and at a fixed slew, and the released views' ``clk`` load added 0.5 to 0.9 ps. The flow now measures the
+       insertion with no driving cell at the pin's slew, reads the sign-off views from the tree on and trims the
+       routed balance on sign-off's extraction. Its clock reports agree with flat timing within 0.5 ps, and the
+       partitions lie within 2.6 ps of the top's mean at SS, TT and FF.
+     - Clocks above, and runs/chambal_rsb-clock-1.rst
+   * - Global routing leaves gcell edges over capacity (the top's 3 on M6 in the band, the partition's 2 under its
+       macros)
+     - Fixed in 2.0.1. The context table's east pair stands where the top's logic no longer crosses it, the partition
+       holds its snoop and event output registers in front of their pins, and the flow of either level stops before
+       detailed routing if global routing leaves any edge over capacity. The partition's setup margin fell from
+       +45.3 to +31.6 ps at SS with it.
+     - runs/chambal_rsb-grt-1.rst, runs/ring_stop-grt-2.rst
    * - The partition's wire grew by 8.9% against release 1.0
      - Open. The inject and completion groups now run to the macros and logic in front of which the pin placer of
        release 1.0 had put their pins.
@@ -690,9 +714,9 @@ your leaf on the pin is slower on them than in flat timing. The sign-off views a
 ``clk`` capacitance is the lumped load that gives the partition's flops the same mean clock arrival as its clock net
 does, when a BUFx6f at a 21 ps slew drives both, for rise and fall and for early and late delays. It is measured one
 corner a session on the routed partition and its sign-off extraction. If your leaf on the pin is much stronger or
-weaker, measure it again with your cell. The top's sign-off and the hand-off use the sign-off views. The top's flow
-reads the released views, and its clock estimates from them put the partitions later than flat timing does (Clocks
-above). The output arcs still time your wire as if it were lumped at the pin.
+weaker, measure it again with your cell. The top's sign-off and the hand-off use the sign-off views, and so does the
+top's flow from the clock tree on. Its placement, with ideal clocks, reads the released views, which differ only in
+the ``clk`` load. The output arcs still time your wire as if it were lumped at the pin.
 
 Release 1.0's views had neither correction in their checks and were up to 25.1 ps kinder on setup and 15.5 ps on
 hold than flat timing (runs/views-1.rst).

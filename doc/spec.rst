@@ -573,15 +573,15 @@ cells (about 1,510 um²) and four macros (936 um²) fill 29% of it, which leaves
 context macros stand in two back-to-back pairs, so that each pin edge faces logic.
 
 Over a macro M1 to M4 are blocked, so every wire that crosses a pair east to west takes M6, and the band's M6 straps
-leave 291 tracks over the 28 um of a macro at the router's adjustment of 0.15. The pairs therefore stand at the ends
-of the stretch of band in which the top's units talk to each other. The west pair stands 5.58 um east of the keep-out
-(x = 95.58 um), which leaves the rows' margin and a strip for the hold buffers in front of its pin edge and no room for
-logic behind it. The east pair stands in the pin-free stretch of the east partitions' band edge just west of their
-clock pin (x = 182.03 um), because the register file, the AHB-Lite slave and the completion merge reach the east
-partitions only through pins west of that stretch. East of it lie only the snoop, partial and inject groups, which
-the port buffers and the request steering reach. In release 2.0 the pairs stood 20 um apart on the die's centre line,
-the east pair between the request and completion logic and the register file, and 280 of the 291 M6 tracks over it
-were taken.
+leave 291 tracks over the 28 um of a macro at the router's adjustment of 0.15. The west pair stands where it stood in
+release 2.0, 10 um west of the die's centre line (x = 101.32 um). The east pair stands in the pin-free stretch of the
+east partitions' band edge just west of their clock pin (x = 182.03 um), because the register file, the AHB-Lite slave
+and the completion merge reach the east partitions only through pins west of that stretch. East of it lie only the
+snoop, partial and inject groups, which the port buffers and the request steering reach. In release 2.0 the east pair
+stood 10 um east of the centre line, between the request and completion logic and the register file, and 280 of the
+291 M6 tracks over it were taken. Moving the west pair up to the keep-out as well freed its M6 tracks too, but the
+top's clock tree then reached the partitions 13 ps after the top's registers at SS and 4 ps before them at FF, a
+split between the corners that no choice of cells in the tree closes (Clock tree below).
 
 The keep-out carries a placement blockage and routing blockages on M1 to M5, with no rows inside it.
 
@@ -900,16 +900,28 @@ what the port budgets count from, at the top's sign-off and in flat timing alike
 
 The insertion delay that counts is the mean over the partition's flops, not the middle of the two clock tree delays
 in its timing view. Most of the partition's flops lie near its longest delay, so the middle of the view's delays
-(about 164 ps at SS) fell 32 ps short of the mean (196.1 ps at SS, 88.2 ps early at FF). The tree builder balances a
-partition pin by the view's delays. The flow therefore measures the mean on the partition's routed netlist with its
-sign-off parasitics at each corner, with a 21 ps clock slew at its pin, and then corrects the built tree. Where every
-partition is late, it delays each subtree of the top's own sinks by a chain of up to three buffers, each chosen to
-bring that subtree's registers nearest to the shift that the partitions need, and it then moves each partition pin to
-an earlier net of the tree or delays it, twice over, until its registers' mean lies within 3 ps of its aim at the
-placement estimates. On release 2.0 these estimates, which read the partition's released views, put the partitions'
-registers 12 to 15 ps later than flat timing of both levels does, so the aim is 10 ps after the top's mean. Flat
-timing of the routed top then has each partition's mean within 4.2 ps of the top's at SS, TT and FF
-(``make clock-means``).
+(about 164 ps at SS) falls short of the mean by some 20 ps. The tree builder balances a partition pin by the view's
+delays, so the flow corrects the built tree on the clock model that sign-off and the hand-off read. The pin arrival
+comes from the partition's sign-off views, whose ``clk`` load gives the top's leaf the load of the partition's
+distributed clock net. The insertion behind the pin is the mean over the partition's flops, measured on its routed
+netlist with its sign-off parasitics and derates, driven as an ideal ramp with no driving cell, as a table over the
+slew at the pin for each corner and edge. It is read at the slew that the pin sees. At 20 ps of slew it is 184.6 ps
+late at SS and 85.9 ps early at FF on the partition of release 2.0. Release 2.0 measured it through the SDC's BUFx4
+driving cell on ``clk`` instead, which added 12.9 ps at SS to every flop, and aimed the partitions 10 ps late to answer
+the offset (runs/chambal_rsb-clock-1.rst).
+
+On that model the flow first balances the tree on the placement estimates. Where every partition is late, it delays
+each subtree of the top's own sinks by a chain of up to three RVT or LVT buffers, and it then moves each partition pin
+to an earlier net of the tree or delays it, twice over, taking the trial that leaves the smaller of the partition's
+late offset at SS and early offset at FF, until both lie within 2 ps. The placement estimates read the routed clock
+nets 5 to 9 ps slow, by different amounts for the top's leaves and the partitions' branches. After detailed routing
+the flow therefore extracts the top as sign-off does and changes the threshold voltage of some clock buffers, which
+keeps their footprints and pins and so the routing: each partition's own branch buffers, the delay cells ahead of the
+top's subtrees, and the top's register leaves in groups. It times every such swap at SS, TT and FF and applies the
+combination with the smallest worst offset. A threshold-voltage swap moves a delay 2.5 to 3 times as much at SS as at
+FF, while most of what it corrects is wire, so a partition whose offset is the same at every corner keeps part of it.
+The flow's clock reports at SS, TT and FF are written on the same extraction, and ``make clock-means`` compares them
+with flat timing of both levels.
 
 The macros' clock pins hang on the register tree, not on a separate macro tree, to keep their arrival near the flops'.
 ``fab_clk`` also enters on the south edge and has a small tree in the band for the AHB-Lite slave and its side of the
