@@ -29,7 +29,8 @@ proc branch_buffers {partition} {
   return $buffers
 }
 
-# Find the buffers whose loads are all the top's own register clock pins
+# Find the buffers whose loads are all the top's own register clock pins on
+# the ring clock
 proc top_leaf_buffers {} {
   set leaves {}
   foreach inst [$::block getInsts] {
@@ -50,7 +51,15 @@ proc top_leaf_buffers {} {
         }
       }
     }
-    if {$loads > 0 && $loads == $registers} {
+    if {$loads == 0 || $loads != $registers} {
+      continue
+    }
+    set output [sta::find_pin [$inst getName]/Y]
+    if {$output eq "NULL" || $output eq ""} {
+      continue
+    }
+    set clocks [get_property $output clocks]
+    if {$clocks ne "" && [lsearch -exact [get_full_name $clocks] ring_clk] >= 0} {
       lappend leaves $inst
     }
   }
