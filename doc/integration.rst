@@ -292,13 +292,13 @@ registers against the top's mean.
 ========== ================== ================ ================ ================ ================
 Corner     Top's registers    ``u_ring_stop0`` ``u_ring_stop1`` ``u_ring_stop2`` ``u_ring_stop3``
 ========== ================== ================ ================ ================ ================
-SS, late   mean 377.3 ps      +0.6 ps          -2.4 ps          -1.4 ps          -2.6 ps
-TT, late   mean 269.2 ps      +2.1 ps          +1.3 ps          -0.5 ps          +1.4 ps
-FF, early  mean 173.0 ps      +2.0 ps          +2.3 ps          -0.5 ps          +2.5 ps
+SS, late   mean 376.8 ps      +1.1 ps          -1.9 ps          -1.0 ps          -2.1 ps
+TT, late   mean 268.9 ps      +2.4 ps          +1.6 ps          -0.2 ps          +1.7 ps
+FF, early  mean 172.9 ps      +2.2 ps          +2.5 ps          -0.3 ps          +2.6 ps
 ========== ================== ================ ================ ================ ================
 
 Every partition's registers arrive within 2.6 ps of the top's mean at each corner (release 2.0: 4.2 ps). The flow's
-own clock reports at the three corners agree with these figures within 0.5 ps. The context-table banks are clocked
+own clock reports at the three corners agree with these figures within 0.4 ps. The context-table banks are clocked
 ahead of the top's mean through their clock gates, which helps the hold that their inputs need. ``fab_clk`` has a
 small tree of its own in the band for the AHB-Lite slave.
 

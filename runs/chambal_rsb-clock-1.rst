@@ -90,7 +90,8 @@ Both context pairs moved (global route fix), SLVT in the tree   15.1 ps        8
 West pair kept, tree on the worse corner                         8.5 ps        3.3 ps         3.1 ps (FF, partition 2)
 Same, top's register leaves offered in groups                    8.5 ps        3.2 ps         not run
 Rebuilt partition, no trim of the pin's buffer at the tree      14.1 ps        5.1 ps         not run
-Rebuilt partition, pin's buffer trimmed at the tree (kept)       6.4 ps        2.5 ps         2.6 ps
+Rebuilt partition, pin's buffer trimmed at the tree             6.4 ps        2.5 ps         2.6 ps
+Same, a fab_clk leaf taken out of the leaf groups (kept)         6.4 ps        2.6 ps         2.6 ps
 ============================================================== ============== ============== ===========================
 
 The trim of the buffer that drives each partition pin alone, by size and threshold voltage, moves a partition by 1 to
@@ -101,20 +102,19 @@ Results
 -------
 
 Flat timing (``make clock-means``, with the partition's and the top's sign-off extraction) against the flow's clock
-reports, on the kept layout (six swaps: two partition leaves and two delay cells ahead of the top's subtrees, and two
-groups of the top's register leaves):
+reports, on the kept layout (six swaps of delay cells, partition leaves and groups of the top's register leaves):
 
 ========= ================== ================== ==================
 Partition SS flat / flow     TT flat / flow     FF flat / flow
 ========= ================== ================== ==================
-0         +0.6 / +0.6        +2.1 / +1.9        +2.0 / +1.9
-1         -2.4 / -2.3        +1.3 / +1.4        +2.3 / +2.3
-2         -1.4 / -1.9        -0.5 / -0.9        -0.5 / -0.7
-3         -2.6 / -2.5        +1.4 / +1.4        +2.5 / +2.4
+0         +1.1 / +1.1        +2.4 / +2.2        +2.2 / +2.0
+1         -1.9 / -1.8        +1.6 / +1.7        +2.5 / +2.4
+2         -1.0 / -1.4        -0.2 / -0.6        -0.3 / -0.6
+3         -2.1 / -2.0        +1.7 / +1.7        +2.6 / +2.6
 ========= ================== ================== ==================
 
 Every partition lies within 2.6 ps of the top's mean at every corner, and the flow's reports agree with flat timing
-within 0.5 ps. The flow's own final report (``6_final_clock.txt``), on its own extraction with one SPEF for both
+within 0.4 ps. The flow's own final report (``6_final_clock.txt``), on its own extraction with one SPEF for both
 corners, read the top's registers 2.3 ps later than sign-off's extraction on an earlier trial, and is not the one
 compared.
 
@@ -123,8 +123,8 @@ On this layout the partition's mean insertion from ``clk``, flat, less the pin's
 FF. The partition's own table gives 182.3, 130.4 and 85.3 ps at 20 ps of slew.
 
 The partitions now arrive as flat timing has them, where release 2.0 clocked them late on its estimates. Inputs into
-the partitions lose that: the top's sign-off setup margin at SS is +4.8 ps, on ``ring2_in_req[6]`` into
-``u_ring_stop2`` (release 2.0: +41.5 ps on the same group). About 14 ps of the loss is the clock and about 23 ps the
+the partitions lose that: the top's sign-off setup margin at SS was +4.8 ps on the layout before the last trial, on
+``ring2_in_req[6]`` into ``u_ring_stop2`` (release 2.0: +41.5 ps on the same group), and +6.0 ps on the kept one. About 14 ps of the loss is the clock and about 23 ps the
 rebuilt partition's longer path from its ring inputs to the completion engine (runs/ring_stop-grt-2.rst). Flat timing
 gives +7.1 ps of setup and +7.0 ps of hold (release 2.0: +48.5 and +12.8 ps).
 
