@@ -1697,6 +1697,10 @@ module chambal_rsb_tb;
     // Fill bank 0 and part of bank 1. Write-backs during the fill only move allocations to bank 1 early.
     hold_entries(1, 84);
     hold_entries(2, 92);
+
+    // Repeat the long loads on ring 0, so that a fault in one ring's engine alone is caught
+    hold_entries(0, 84);
+    hold_entries(0, 92);
   endtask
 
   // Disable and re-enable a ring in mid-traffic, die number writes
@@ -3436,6 +3440,8 @@ module chambal_rsb_tb;
           hold_entries(r, 29);
         hold_entries(1, 84);
         hold_entries(2, 92);
+        hold_entries(0, 84);
+        hold_entries(0, 92);
       end
       "completion_alone": run_completion_alone();
       "enable":        run_enable();
