@@ -1635,7 +1635,7 @@ module chambal_rsb_tb;
 
   // Load entries 0 to count - 1 of one ring with the completion port held, then open it.
   // The design serves them from the lowest up, and the last one is then left waiting alone.
-  task automatic hold_entries(int r, int count);
+  task automatic hold_entries(int r, int count, int split = 0);
     int tags [$];
     int last_tag;
     int lowest;
@@ -1650,6 +1650,13 @@ module chambal_rsb_tb;
     for (int i = 0; i < count; i++) begin
       bit [45:0] addr;
       bit [91:0] data;
+
+      // Let the first part's responses home before the rest, because a response written to bank 0
+      // while an entry is allocated moves that allocation to bank 1
+      if (split > 0 && i == split) begin
+        wait_own_flits_home();
+        ring_cycles(10);
+      end
       addr = {$urandom(), $urandom()};
       addr[13:2] = 12'(i);
       data = requester.offer(rsb_format::steer(addr, r), 2'd0);
@@ -1693,6 +1700,10 @@ module chambal_rsb_tb;
     start_up(0, 64);
     for (int r = 0; r < 4; r++)
       hold_entries(r, 29);
+
+    // Leave entry 56 alone, loaded in two parts
+    for (int r = 0; r < 4; r++)
+      hold_entries(r, 57, 29);
 
     // Fill bank 0 and part of bank 1. Write-backs during the fill only move allocations to bank 1 early.
     hold_entries(1, 84);
@@ -3438,6 +3449,8 @@ module chambal_rsb_tb;
         quiesce();
         for (int r = 0; r < 4; r++)
           hold_entries(r, 29);
+        for (int r = 0; r < 4; r++)
+          hold_entries(r, 57, 29);
         hold_entries(1, 84);
         hold_entries(2, 92);
         hold_entries(0, 84);
