@@ -48,13 +48,14 @@ Run                              What it checks
                                  a full injection queue (34 requests taken), two requests on one partial tag, completions
                                  left waiting alone after the engine's search wraps, a table filled back to back, and then the loads of
                                  ``test=completion_alone``.
-``+test=completion_alone``       Completions left waiting alone in entry 28 of every ring, and in entries 80 to 83 and 88
-                                 to 91. With the port held, entries 0 to 28 of one ring are loaded, each request on its
-                                 own partial tag, and then the port opens. The lowest entries are served first, so entry 28
-                                 waits last with no other completion waiting on its ring. Then the same with entries 0 to
-                                 83 of ring 1, 0 to 91 of ring 2, and both again on ring 0. The run checks that the last
-                                 entry holds a waiting completion, and every completion must leave within the 48-cycle
-                                 bound (3,861 cycles).
+``+test=completion_alone``       Completions left waiting alone in entries 28 and 56 of every ring, and in entries 80 to
+                                 83 and 88 to 91. With the port held, entries 0 to 28 of one ring are loaded, each request
+                                 on its own partial tag, and then the port opens. The lowest entries are served first, so
+                                 entry 28 waits last with no other completion waiting on its ring. Then the same with
+                                 entries 0 to 56 of every ring, loaded in two parts with the first part's responses home
+                                 in between, and with entries 0 to 83 of rings 1 and 0 and 0 to 91 of rings 2 and 0. The
+                                 run checks that the last entry holds a waiting completion, and every completion must
+                                 leave within the 48-cycle bound (5,481 cycles).
 ``+test=enable``                 Disable in mid-traffic, the empty-table status, untouched forwarding, refused die-number
                                  writes, re-enable with its drain and an orphan removed.
 ``+test=registers``              Every register's reset value and access, unmapped addresses, non-word sizes, IDLE and
@@ -193,14 +194,15 @@ What the bench does not check
   ``test=completions`` runs the same loads after its own, so sign-off's draw catches it too. A sign-off run of the
   partition's function checks after that change (``--only lock,design,bench,coverage,mutants``, after the release run)
   caught mutants 96, 98 and 105, 95% of the control draw (release run: 80%), with 1, 4 and 97 left.
-- The top's draw places the same fault in ring 0's copy alone (survivor 92 of the control draw), and the bench does
-  not catch it. Bit 28 of the finder's first level covers entries 56 and 57, not entry 28. It stops the engine only
-  when one of them waits with no other completion on its ring, which no run reaches. On a copy of the RTL with the
-  fault in ring 0 alone, ``test=completion_alone`` passed, also with the loads of entries 0 to 83 and 0 to 91 repeated
-  on ring 0. A load of 57 requests on a ring that has served 29 is spread over entries 0 to 66, so its last
-  request does not wait in entry 56 and the load was not kept. The repeated loads leave entries 83 and 91 of ring 0
-  waiting alone, for a fault that hides them in ring 0's copy alone, but no changed copy has been seen to fail them.
-  Every one of the 104 runs of ``make sim`` passed after this change. Sign-off was not run.
+- The top's draw places the same fault in ring 0's copy alone (survivor 92 of the control draw). Bit 28 of the
+  finder's first level covers entries 56 and 57, and it stops the engine only when one of them waits with no other
+  completion on its ring. A load of 57 requests in one go is spread over entries 0 to 66, because a response written to
+  bank 0 in the cycle of an allocation moves that allocation to bank 1. ``test=completion_alone`` therefore loads
+  entries 0 to 56 of every ring in two parts, 29 requests and then 28 once the first responses are home, so that entry
+  56 waits last and alone. On a copy of the RTL with the fault in ring 0 alone, ``test=completion_alone`` and
+  ``test=completions`` failed with the completion in entry 56 never leaving, where ``test=completion_alone`` had
+  passed before this change. The loads of entries 0 to 83 and 0 to 91 are repeated on ring 0 too. Every one of the 104
+  runs of ``make sim`` passed after this change. Sign-off's draw was not run after it.
 - The other mutants that survive change only the order of one ring's waiting completions, which the interface leaves
   free, or nothing at the ports. The context table's read clock gate only saves power, because the macro's own read
   enable holds its output. The synchronizer stage that shows the fabric reset to the ring domain, and the ring reset of
