@@ -202,7 +202,9 @@ What the bench does not check
   56 waits last and alone. On a copy of the RTL with the fault in ring 0 alone, ``test=completion_alone`` and
   ``test=completions`` failed with the completion in entry 56 never leaving, where ``test=completion_alone`` had
   passed before this change. The loads of entries 0 to 83 and 0 to 91 are repeated on ring 0 too. Every one of the 104
-  runs of ``make sim`` passed after this change. Sign-off's draw was not run after it.
+  runs of ``make sim`` passed after this change. A sign-off run of the top's function
+  checks after it (``--only lock,design,bench,mutants``) caught mutant 92 with ``test=completions``, 28 of 30 of the
+  draw over all modules (13 and 17 left) and 19 of 20 of the control draw (102 left).
 - The other mutants that survive change only the order of one ring's waiting completions, which the interface leaves
   free, or nothing at the ports. The context table's read clock gate only saves power, because the macro's own read
   enable holds its output. The synchronizer stage that shows the fabric reset to the ring domain, and the ring reset of
