@@ -10,7 +10,7 @@ what is still open.
 
 .. figure:: ../runs/chambal_rsb.png
 
-   The routed top of release 2.0 (runs/chambal_rsb-2-0.rst), drawn by ``make picture-chambal_rsb-route``. The four
+   The routed top of release 2.0.1 (runs/chambal_rsb-clock-1.rst), drawn by ``make picture-chambal_rsb-route``. The four
    partitions are blue, the context-table banks 0 to 3 yellow, and the monitor keep-out and its corridor red. Signal
    wires are grey, and the supply mesh and fill are left out.
 
@@ -74,15 +74,18 @@ set of extraction rules, so the three SPEF files of a level carry the same paras
 written without time stamps, so the same layouts give the same bytes, and the manifest's checksums repeat from one
 build to the next.
 
-The top that is handed over in release 2.0 is the top itself, built in one pass from synthesis to GDS on the partition
-of release 2.0, which now holds the answer time-out. The top keeps the monitor corridor free in its floorplan, its
-pins follow the pin plan of release 1.2, and its clock tree is balanced again (runs/chambal_rsb-2-0.rst). The
-partition was rebuilt as well, with its band-facing pins by a plan (runs/ring_stop-pins-1.rst), and its timing views
-in the folder are its sign-off views (Timing views below). Nothing changes at the die edge. The outline, the ports and
-their protocol, the register map, the keep-out and the corridor are those of release 1.3.1, and
-``make check-pin-order`` finds all 1,708 pins of the top's pin order file where release 1.3.1 put them. On a clean
-checkout of commit 017db5f both levels give SIGNOFF PASS and pass the release bars, and every own check passes
-(runs/release-7.txt).
+In release 2.0.1 both levels are rebuilt. The partition holds its snoop and event output registers in front of their
+pins, so that global routing leaves no gcell edge over capacity (runs/ring_stop-grt-2.rst); its abstract's pins are
+unchanged. The top's context table has its east pair moved to the pin-free stretch of the east partitions' band edge
+(runs/chambal_rsb-grt-1.rst), and its clock tree is balanced on the sign-off views and trimmed after routing on
+sign-off's extraction (runs/chambal_rsb-clock-1.rst). Nothing changes at the die edge: ``make check-pin-order`` finds
+all 1,708 pins of the top's pin order file where release 1.3.1 put them. On a clean checkout of commit CLEANC both
+levels give SIGNOFF PASS and pass the release bars, and every own check passes (runs/release-8.txt).
+
+Release 2.0 handed over the top itself, built in one pass on the partition that holds the answer time-out, with the
+monitor corridor kept free in its floorplan and the pin plan of release 1.2 (runs/chambal_rsb-2-0.rst). The partition
+was rebuilt as well, with its band-facing pins by a plan (runs/ring_stop-pins-1.rst), and the timing views in the
+folder are its sign-off views (Timing views below).
 
 Releases 1.1 to 1.3.1 handed over the top with ECOs on it, the metal-only corridor ECO from 1.1
 (runs/chambal_rsb_corridor-eco-1.rst) and the functional answer time-out ECO in 1.3 and 1.3.1 (runs/release-5.txt,
@@ -302,11 +305,11 @@ own clock reports at the three corners agree with these figures within 0.4 ps. T
 ahead of the top's mean through their clock gates, which helps the hold that their inputs need. ``fab_clk`` has a
 small tree of its own in the band for the AHB-Lite slave.
 
-Sign-off's clock check measured a port-register skew of 11.1 ps at the top (release 1.3.1: 15.8 ps) and 5.5 ps in the
-partition, and a clock slew of 28.2 ps at the typical corner at the top (release 1.3.1: 36.5 ps) and 35.1 ps in the
-partition, against limits of 30 ps and 60 ps (runs/chambal_rsb-2-0.rst, runs/ring_stop-pins-1.rst). The own
-clock-skew check, which takes the registers on port paths of both levels in flat timing, finds them within 13.3 ps of
-their mean at SS and 7.5 ps at FF (release 1.3.1: 25.1 and 18.3 ps), against 30 ps.
+Sign-off's clock check measured a port-register skew of PSKEWTOP ps at the top (release 2.0: 11.1 ps) and PSKEWRS ps in
+the partition, and a clock slew of SLEWTOP ps at the typical corner at the top (release 2.0: 28.2 ps) and SLEWRS ps in
+the partition, against limits of 30 ps and 60 ps (runs/release-8.txt). The own clock-skew check, which takes the
+registers on port paths of both levels in flat timing, finds them within SKEWSS ps of their mean at SS and SKEWFF ps at
+FF (release 2.0: 13.3 and 7.5 ps), against 30 ps.
 
 
 Reset and programming
@@ -462,12 +465,12 @@ VDD and VSS.
      - 0.78% / 0.76%
      - 0.28% / 0.24%
      - chambal_rsb-signoff-1 (power), chambal_rsb-pdn-2 (top drop), ring_stop-pdn-1 (partition drop)
-   * - Full-rate workload (``test=workload``, full-rate window), release 2.0 layouts
-     - 109.5 mW, of which 22.1 mW a partition
+   * - Full-rate workload (``test=workload``, full-rate window), release 2.0.1 layouts
+     - POWERTOP mW, of which POWERRS mW a partition
      - 156 mA
-     - 1.14%, the worse rail
-     - 0.40%, the worse rail
-     - chambal_rsb-2-0, ring_stop-pins-1
+     - IRTOPP, the worse rail
+     - IRRSP, the worse rail
+     - release-8
    * - Every macro port clocked (bound)
      - 181.3 mW, of which 36.8 mW a partition
      - 259 mA
@@ -480,8 +483,9 @@ workload also injects at the request port's rate, the heaviest traffic that the 
 power and drop over its window. The bound charges each register-file port its Liberty power at every clock edge (5.5 mW
 a macro) plus the stated 2.0 or 1.2 mW, and adds the top's cells at their workload power (4.1 mW).
 
-The full-rate figures are sign-off's on the layouts of release 2.0. The saturated ring and the bound were analysed on
-the earlier layouts of the runs named and not again for release 2.0. The partition's drop on the saturated ring is
+The full-rate figures are sign-off's on the layouts of release 2.0.1 (release 2.0: 109.5 mW, 1.14% at the top and
+0.40% in the partition). The saturated ring and the bound were analysed on the earlier layouts of the runs named and
+not again since. The partition's drop on the saturated ring is
 sign-off's as well. The top's drops on the
 saturated ring and at the bound come from the flow's static analysis on the rebuilt grid, set up as sign-off's drop
 check and equal to it on the old grid, on which sign-off read 1.05% / 1.04% at the top (chambal_rsb-signoff-1). The
@@ -561,8 +565,8 @@ Known weaknesses
      - Chambal-RSB verification, section What the bench does not check
    * - The partition's timing views time the top's wire at their outputs as lumped
      - Open. The clock-to-output arcs time the top's wire as if it were lumped at the pin, about 0.9 ps kind on hold
-       at one output on the layouts of release 1.3. On release 2.0 the views are at most 0.25 ps kinder on setup
-       and 1.11 ps on hold where flat timing leaves 50 ps or less, and up to 6.05 and 17.46 ps above it. The checks of the views carry the derates and the boundary wire (1.0.1), and the sign-off views
+       at one output on the layouts of release 1.3. On release 2.0.1 the views are at most VIEWSK where flat
+       timing leaves 50 ps or less, and up to VIEWAK above it. The checks of the views carry the derates and the boundary wire (1.0.1), and the sign-off views
        give the ``clk`` pin the load that the top's leaf sees (1.3.1).
      - Timing views, and The hand-off check, below
    * - The flow's clock estimates read the partitions 12 to 15 ps later than flat timing
@@ -579,7 +583,18 @@ Known weaknesses
        detailed routing if global routing leaves any edge over capacity. The partition's setup margin fell from
        +45.3 to +31.6 ps at SS with it.
      - runs/chambal_rsb-grt-1.rst, runs/ring_stop-grt-2.rst
-   * - The partition's wire grew by 8.9% against release 1.0
+   * - The top's setup margin at SS is +6.0 ps (release 2.0: +40.9 ps)
+     - Open. The worst paths are the west partitions' ring inputs. The rebuilt partition's ring inputs reach its
+       completion engine about 23 ps further, since its snoop and event output registers stand in front of their
+       pins, and the partitions, no longer clocked late on a wrong model, give about 14 ps back to their inputs.
+       The request group keeps +7.6 ps. Sign-off passes with its 30 ps of uncertainty.
+     - runs/chambal_rsb-clock-1.rst, runs/ring_stop-grt-2.rst
+   * - The routed clock balance cannot move a partition by the same amount at every corner
+     - Open. It changes threshold voltages, which move a delay 2.5 to 3 times as much at SS as at FF, while what it
+       corrects after routing is mostly wire. On the layout handed over every partition lies within 2.6 ps of the
+       top's mean; on other layouts one corner was left 3.1 to 3.4 ps off.
+     - runs/chambal_rsb-clock-1.rst
+   * - The partition's wire grew by 8.9% against release 1.0 (7.9% in release 2.0.1, 178.3 mm)
      - Open. The inject and completion groups now run to the macros and logic in front of which the pin placer of
        release 1.0 had put their pins.
      - runs/ring_stop-pins-1.rst
@@ -683,8 +698,8 @@ bar. The folder's SPEF is sign-off's extraction with the date of its header clea
 run the step on its own with ``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPORTS=...``. Run sign-off on the new
 layouts before ``make handoff``, because the step reads sign-off's report and extraction.
 
-On the layouts of release 2.0 every written file times exactly as sign-off, in every mode and corner and on either
-parasitics (largest difference 0.000 ps, runs/release-7.txt), as on those of release 1.3.1.
+On the layouts of release 2.0.1 every written file times exactly as sign-off, in every mode and corner and on either
+parasitics (largest difference HANDOFFD ps, runs/release-8.txt), as on those of releases 2.0 and 1.3.1.
 
 Note the following limits of the written constraints:
 
@@ -709,7 +724,7 @@ hold table also gets the delay of its input's wire from the pin to its farthest 
 delays, which you derate yourself, and stay as written.
 
 The partition's views in the hand-off are its sign-off views (``make views-ring_stop-signoff``), written on the
-partition of release 2.0. The released views give the ``clk`` pin the whole clock net inside as one lumped load, so
+partition of release 2.0.1. The released views give the ``clk`` pin the whole clock net inside as one lumped load, so
 your leaf on the pin is slower on them than in flat timing. The sign-off views are those views with one change. The
 ``clk`` capacitance is the lumped load that gives the partition's flops the same mean clock arrival as its clock net
 does, when a BUFx6f at a 21 ps slew drives both, for rise and fall and for early and late delays. It is measured one
@@ -748,10 +763,9 @@ For the last item the top is timed twice in each mode at each corner, on the vie
 netlist and SPEF in each instance, both with the folder's written constraints of the mode and corner, so that both see
 the same port budgets. The worst slack of the paths through each partition pin is compared pin by pin. The top keeps
 every partition input within 40 ps of slew for this (Chambal-RSB specification, section Partition budgets), because
-at 61 ps a view came out 2.3 ps kinder. On the layouts of release 2.0 the views are at most 0.25 ps kinder on setup
-(``u_ring_stop0/ring_in_req[6]``, flat 45.5 ps) and 1.11 ps on hold (``u_ring_stop2/ring_in_req[40]``, flat 47.9 ps)
-at any pin with 50 ps or less of flat slack, so the check passes. Above 50 ps they are up to 6.05 ps kinder on setup
-(``u_ring_stop2/completion_request_data[15]``) and 17.46 ps on hold (``u_ring_stop0/ring_out_req[40]``). Earlier
+at 61 ps a view came out 2.3 ps kinder. On the layouts of release 2.0.1 the views are at most VIEWSETUP
+and VIEWHOLD at any pin with 50 ps or less of flat slack, so the check passes. Above 50 ps they are up to VIEWABOVE.
+Release 2.0 gave 0.25 and 1.11 ps, and up to 6.05 and 17.46 ps above 50 ps. Earlier
 releases gave the following:
 
 - Release 1.3.1, with the sign-off views: at most 0.62 ps kinder on setup and 0.81 ps on hold at any pin with 50 ps

@@ -63,3 +63,7 @@ ring_stop-grt-2a,ring_stop,global_route,29.2,0.0,11.5,2 tracks on 2 edges (M2),,
 ring_stop-grt-2b,ring_stop,final,32.6,0.0,8.2,0,0,,"macros raised by 1.08 um (global route +23.2 / +12.3 ps); not kept"
 ring_stop-grt-2c,ring_stop,final,38.8,0.0,7.4,0,0,,"snoop output registers held in front of their pins (global route +25.7 / +11.4 ps); not kept"
 ring_stop-grt-2d,ring_stop,final,31.3,0.0,10.4,0,0,3117.1,"snoop and event output registers held (global route +25.6 / +11.0 ps); sign-off slack +31.6 / +10.8 ps, DRC, LVS, routing and electrical pass; kept"
+chambal_rsb-clock-1a,chambal_rsb,final,37.4,0.0,12.4,,0,,"insertion without the driving cell at the pin's slew, sign-off views from the tree, no lead; routed balance by sum of swaps: flat clock means within 3.4 ps"
+chambal_rsb-clock-1b,chambal_rsb,final,22.5,0.0,11.6,,0,,"west context pair back at 101.32 um, tree on the worse corner; routed balance worst 3.3 ps predicted, flat 3.1 ps"
+chambal_rsb-clock-1c,chambal_rsb,final,5.1,0.0,11.8,0,0,,"rebuilt partition, pin buffers trimmed at the tree; flat clock means within 2.6 ps, flow within 0.5 ps"
+chambal_rsb-clock-1d,chambal_rsb,signoff,6.0,0.0,12.4,0,0,1474.1,"kept: leaf groups on ring_clk only; sign-off slack setup SS +6.0 ps, flat clock means within 2.6 ps"

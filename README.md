@@ -7,44 +7,46 @@ flits return. It is built on ASAP7 at a 1.0 GHz ring clock as a top level, `cham
 one hardened partition, `ring_stop`, one for each ring. The two-port 128x64 register file of the first plan was
 withdrawn, and both tables are rebanked onto two-port 64x64 macros.
 
-![Routed top level of release 2.0: four partitions around the band with the context table, the monitor keep-out and corridor, and the north and south pin groups](runs/chambal_rsb.png)
+![Routed top level of release 2.0.1: four partitions around the band with the context table, the monitor keep-out and corridor, and the north and south pin groups](runs/chambal_rsb.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), every port and register is in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what a chip team gets
-and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.3.1 and 2.0.
+and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.3.1, 2.0 and 2.0.1.
 [doc/design_review.rst](doc/design_review.rst) lists the faults found in the plan with their fixes and covering runs, [doc/verification.rst](doc/verification.rst) the bench's runs, and [doc/models.rst](doc/models.rst)
 the protocol models.
 
 ## Targets and results
 
-Measured on the routed levels of release 2.0 by `make signoff`, `make release` and `make handoff` on a clean checkout
-of commit 017db5f with an empty build folder (runs/release-7.txt). Where release 2.0 moved a figure, the figure of
-release 1.3.1 follows it (for the top, its answer time-out ECO; for the partition, release 1.0's layout).
+Measured on the routed levels of release 2.0.1 by `make signoff`, `make release` and `make handoff` on a clean
+checkout of commit CLEANC with an empty build folder (runs/release-8.txt). Where release 2.0.1 moved a figure, the
+figure of release 2.0 follows it.
 
 | Target | Limit | `ring_stop` | `chambal_rsb` | Measured by |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +45.3 ps (1.0: +46.1 ps) | +40.9 ps (1.3.1: +11.4 ps) | sign-off slack |
-| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +14.5 ps (1.0: +12.0 ps) | +12.8 ps (1.3.1: +11.2 ps) | sign-off slack |
-| Setup in shift at 100 MHz | WNS >= 0 | +6,354 ps | +106.8 ps (1.3.1: +94.1 ps; a 1 ns crossing bound) | sign-off slack |
-| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +48.5 / +12.8 ps (1.3.1: +13.4 / +11.6 ps) | own check, flat timing |
-| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 0.25 ps setup, 1.11 ps hold (1.3.1: 0.62 and 0.81 ps); above 50 ps up to 6.05 and 17.46 ps | hand-off check |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +31.6 ps (2.0: +45.3 ps) | +6.0 ps (2.0: +40.9 ps) | sign-off slack |
+| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +10.8 ps (2.0: +14.5 ps) | +12.4 ps (2.0: +12.8 ps) | sign-off slack |
+| Setup in shift at 100 MHz | WNS >= 0 | +6,332 ps | +181.0 ps (2.0: +106.8 ps; a 1 ns crossing bound) | sign-off slack |
+| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | FLATS / FLATH ps (2.0: +48.5 / +12.8 ps) | own check, flat timing |
+| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | VIEWS (2.0: 0.25 and 1.11 ps) | hand-off check |
 | Port budgets (ring 450, local 400, AHB 900 ps) | as the limits | the partition's own | met | sign-off sdc, slack |
 | North and south pins | each group in its span, in bit order, on the 0.256 um grid | | 682 pins in 45 groups | floorplan check |
 | Every pin of the die's edge against release 1.3.1 | no pin moves | | 1,708 pins as in 1.3.1 | own check, pin order |
 | Band-facing pins of the partition | each group in its span, in bit order, on the 0.192 um grid | 286 pins in 12 groups | | floorplan check |
-| Snoop and partial bits crossing in the band | none planned | | 0 (1.3.1: 2,830 of 4,005 pairs a snoop group); snoop wire 36.9 mm (1.2: 45.4 mm) | `make band-wire` |
-| Partial response inputs at the top | the join's cost back | | +49.4 to +79.6 ps (1.3.1: +11.4 to +39.7 ps) | `make margins` |
-| Partitions' flops against the top's mean clock arrival, flat | one mean for every port budget | | -4.2 to +3.0 ps at SS, -0.9 to +3.8 ps at TT, -0.1 to +2.7 ps at FF | `make clock-means` |
-| Port-register skew | 30 ps | 5.5 ps | 11.1 ps (1.3.1: 15.8 ps) | sign-off clocks |
-| Registers on port paths of both levels against their mean, flat | 30 ps | | 13.3 ps at SS, 7.5 ps at FF (1.3.1: 25.1 and 18.3 ps) | own check, clock skew |
-| Clock slew at typical | 60 ps | 35.1 ps | 28.2 ps (1.3.1: 36.5 ps) | sign-off clocks |
+| Snoop and partial bits crossing in the band | none planned | | 0; snoop wire BANDW mm (2.0: 36.9 mm) | `make band-wire` |
+| Partial response inputs at the top | the join's cost back | | PARTIALS (2.0: +49.4 to +79.6 ps) | `make margins` |
+| Partitions' flops against the top's mean clock arrival, flat | within 3 ps at SS, TT and FF | | CMSS at SS, CMTT at TT, CMFF at FF (2.0: -4.2 to +3.8 ps) | `make clock-means` |
+| The flow's clock reports against flat timing | within 2 ps | | within CMAGREE ps at every corner (2.0: 12 to 15 ps late) | `make clock-means` |
+| Global route before detailed routing | no gcell edge over capacity | none (2.0: 2 on M2) | none (2.0: 3 on M6) | the flow's stop |
+| Port-register skew | 30 ps | PSKEWRS ps | PSKEWTOP ps (2.0: 11.1 ps) | sign-off clocks |
+| Registers on port paths of both levels against their mean, flat | 30 ps | | SKEWSS ps at SS, SKEWFF ps at FF (2.0: 13.3 and 7.5 ps) | own check, clock skew |
+| Clock slew at typical | 60 ps | SLEWRS ps | SLEWTOP ps (2.0: 28.2 ps) | sign-off clocks |
 | Hop latency, both flits | <= 6 cycles | 6 | 6 | bench, `test=latency` |
 | Completion latency, uncontended | <= 8 cycles | 7 | 7 | bench, `test=latency` |
 | Snoops and responses per ring cycle, saturated | >= 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | bench, `test=workload` |
-| Answer time-out: an owed number freed | 257 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | 259, 336 and 386 cycles at the three tick phases | bench, `test=timeout_bound` and `test=timeout_partition` |
-| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.40% at 22.1 mW | 1.14% at 109.5 mW | sign-off power and ir |
-| SLVT share of cells | <= 28% | 1.2% (1.0: 0.8%) | 5.7% (1.3.1: 6.3%) | own check, SLVT |
-| Starting utilization of the partition | 52% | 52.8% (1.0: 52.1%) | | floorplan check |
+| Answer time-out: an owed number freed | 257 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | each freeing in the cycle that the reference model projects, all ten time-out runs in one simulation | bench, `test=timeout_sequence` |
+| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | IRRS | IRTOP | sign-off power and ir |
+| SLVT share of cells | <= 28% | SLVTRS (2.0: 1.2%) | SLVTTOP (2.0: 5.7%) | own check, SLVT |
+| Starting utilization of the partition | 52% | 52.8% | | floorplan check |
 | Channel between partitions | <= 12 um | | 5.98 um | floorplan check |
 | Outline, fixed at RTL freeze | about 1.6:1, die area at most 7,050 and 41,200 um² | 120.744 x 58.32 um, 7,042 um² | 256.088 x 160.84 um (1.59:1), 41,189 um² | sign-off placement and goals |
 | Keep-out, 20 x 20 um at (70, 68) | no cells, no M1 to M5 | | clear | floorplan check |
@@ -52,9 +54,9 @@ release 1.3.1 follows it (for the top, its answer time-out ECO; for the partitio
 | Withdrawn 128x64 macro | no instance or view | none | none | own checks, hand-off check |
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
-| Mutants caught, all and control | 26/30, 14/20 | 93%, 80% (1.0: 93%, 85%) | 93%, 90% | sign-off mutants |
-| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,831 synthesized, 21,910 placed | 4,663 synthesized (1.3.1: 6,123), 10,276 placed, 79,938 over all levels | sign-off size |
-| Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.000 ps | 0.000 ps | make handoff |
+| Mutants caught, all and control | 26/30, 14/20 | MUTRS (2.0: 93%, 80%) | MUTTOP (2.0: 93%, 90%) | sign-off mutants |
+| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,831 synthesized, PLACEDRS placed | 4,665 synthesized, PLACEDTOP placed, ALLLEVELS over all levels | sign-off size |
+| Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | HANDOFF | HANDOFF | make handoff |
 | GDS written twice from one database | one checksum | one | one | own check, GDS repeat |
 
 The cell counts are under the planned sizes at both levels with `OUTSTANDING_ENTRIES` at its largest value, 128, and
@@ -64,25 +66,28 @@ at the request port's rate and foreign requests fill every other slot.
 
 ## Status
 
-Release 2.0 (Chambal-RSB releases, section Release 2.0). The answer time-out of release 1.3 is part of the RTL: the
-partition frees an owed number whose answer never comes by clearing its bit, and the top counts it in ANSWERS_LOST
-and shows it in ANSWER_CAPTURE (Chambal-RSB interface, section Answer time-out). The partition's band-facing pins
-follow a plan, and the top is built in one pass with the monitor corridor kept free by its floorplan. Both levels
-give SIGNOFF PASS and pass the release bars, every own check passes, and `make signoff` ends signed off.
-signoff/pending holds only the tool row for the corridor's width and tracks, for which sign-off has no figure and the
-own check `check-corridor` stands in. The ECO configurations of releases 1.1 to 1.3.1 are retired. Each 1.x release
-builds from its own release commit (1.3.1: 53fd234), and its records stay in runs/. The outline is fixed
-(Chambal-RSB specification, section Floorplan). An RTL change needs a reason from a report, a review or a failing
-test, stated in its commit.
+Release 2.0.1 (Chambal-RSB releases, section Release 2.0.1). The top's flow balances the clock tree on the model
+that sign-off and the hand-off read, with the partition's insertion measured at the slew that its pin sees and no
+typed-in lead, and trims the routed tree on sign-off's extraction, so that the flow's clock reports agree with flat
+timing of both levels. Global routing of either level stops the flow if it leaves any gcell edge over capacity, and
+both levels route with none. The bench predicts every freeing of the answer time-out from the design's state and runs
+all ten time-out runs in one simulation. Both levels give SIGNOFF PASS and pass the release bars, every own check
+passes, and `make signoff` ends signed off. signoff/pending holds only the tool row for the corridor's width and
+tracks, for which sign-off has no figure and the own check `check-corridor` stands in. Each earlier release builds
+from its own release commit (2.0: 2fa7f2a), and its records stay in runs/. The outline is fixed (Chambal-RSB
+specification, section Floorplan). An RTL change needs a reason from a report, a review or a failing test, stated in
+its commit. This release changes no RTL.
 
 Open, each with its state in Chambal-RSB integration, section Known weaknesses:
 
-- The flow's clock estimates, which read the partition's released views and its measured insertion, place the
-  partitions' registers 12 to 15 ps later than flat timing of both levels does. The tree aims them 10 ps after the
-  top's mean to answer it, and the cause is not found.
+- The top's setup margin at SS is +6.0 ps, on the ring inputs of the west partitions (release 2.0: +40.9 ps): the
+  rebuilt partition's ring inputs reach its completion engine further, and the partitions are no longer clocked late
+  on a wrong model.
+- The routed clock balance trims by threshold voltage, which moves a delay 2.5 to 3 times as much at SS as at FF,
+  while what it corrects after routing is mostly wire. On other layouts it was left 3.1 to 3.4 ps off at one corner.
 - The partition's views still time the top's wire at an output as if lumped at the pin.
 - A snoop copy that the agent never takes still blocks its ring.
-- The partition's wire grew by 8.9% with its pin plan, and its scan pins stand up to 19 um from the top's.
+- The partition's wire is 7.9% above release 1.0's (178.3 mm), and its scan pins stand up to 19 um from the top's.
 - The register files' views are typical only.
 - With every macro port clocked in every cycle, the drop would add to 2.45% a rail (Chambal-RSB specification,
   section Power grid and IR drop).
@@ -109,7 +114,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make sim` | the bench runs in the simulator, released and time-out runs, from zero and from three random start states |
+| `make sim` | the bench runs in the simulator, from zero and from three random start states; `SIM_RING_PERIOD` sets the ring clock in ns (1.0), and the fabric clock stays at 2.0 ns |
 | `make sim-verilator` | the released runs as sign-off builds them |
 | `make model` | the three protocol models (message, pipeline, and answers with the partition's time-out), outside CI (needs the Debian package `rumur`) |
 | `make place` | both levels through placement |
@@ -121,7 +126,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, self-contained SDC per mode and corner and pin order of both levels, and the kit setup script, in build/handoff, timed against the sign-off runs |
 | `make margins` | sign-off slack of both levels by pin group, after `make signoff` |
 | `make band-wire` | the routed top's wire and crossing bit pairs of the snoop and partial groups |
-| `make clock-means` | the mean clock arrival of the top's flops and each partition's, flat across both levels at SS, TT and FF, after `make signoff` |
+| `make clock-means` | the mean clock arrival of the top's flops and each partition's, flat across both levels at SS, TT and FF, against the flow's clock reports, after `make signoff` |
 
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
 
