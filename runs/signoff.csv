@@ -10,11 +10,11 @@ chambal_rsb,core_area_um2,40688.4
 chambal_rsb,die_area_um2,41189.2
 chambal_rsb,excepted_endpoints,532
 chambal_rsb,exceptions,16
-chambal_rsb,hold_slack_ns,0.012098
+chambal_rsb,hold_slack_ns,0.012439
 chambal_rsb,max_delays_ns,1
 chambal_rsb,period_ns,1
-chambal_rsb,power_mw,109.481
-chambal_rsb,setup_slack_ns,0.004807
+chambal_rsb,power_mw,109.478
+chambal_rsb,setup_slack_ns,0.006027
 chambal_rsb,synth_cells,4665
 chambal_rsb,timed_endpoints,10302
 chambal_rsb,wire_length_um,159056
