@@ -79,7 +79,7 @@ pins, so that global routing leaves no gcell edge over capacity (runs/ring_stop-
 unchanged. The top's context table has its east pair moved to the pin-free stretch of the east partitions' band edge
 (runs/chambal_rsb-grt-1.rst), and its clock tree is balanced on the sign-off views and trimmed after routing on
 sign-off's extraction (runs/chambal_rsb-clock-1.rst). Nothing changes at the die edge: ``make check-pin-order`` finds
-all 1,708 pins of the top's pin order file where release 1.3.1 put them. On a clean checkout of commit CLEANC both
+all 1,708 pins of the top's pin order file where release 1.3.1 put them. On a clean checkout of commit 6563163 both
 levels give SIGNOFF PASS and pass the release bars, and every own check passes (runs/release-8.txt).
 
 Release 2.0 handed over the top itself, built in one pass on the partition that holds the answer time-out, with the
@@ -305,10 +305,10 @@ own clock reports at the three corners agree with these figures within 0.4 ps. T
 ahead of the top's mean through their clock gates, which helps the hold that their inputs need. ``fab_clk`` has a
 small tree of its own in the band for the AHB-Lite slave.
 
-Sign-off's clock check measured a port-register skew of PSKEWTOP ps at the top (release 2.0: 11.1 ps) and PSKEWRS ps in
-the partition, and a clock slew of SLEWTOP ps at the typical corner at the top (release 2.0: 28.2 ps) and SLEWRS ps in
+Sign-off's clock check measured a port-register skew of 8.5 ps at the top (release 2.0: 11.1 ps) and 4.9 ps in
+the partition, and a clock slew of 24.5 ps at the typical corner at the top (release 2.0: 28.2 ps) and 37.0 ps in
 the partition, against limits of 30 ps and 60 ps (runs/release-8.txt). The own clock-skew check, which takes the
-registers on port paths of both levels in flat timing, finds them within SKEWSS ps of their mean at SS and SKEWFF ps at
+registers on port paths of both levels in flat timing, finds them within 8.6 ps of their mean at SS and 7.3 ps at
 FF (release 2.0: 13.3 and 7.5 ps), against 30 ps.
 
 
@@ -466,10 +466,10 @@ VDD and VSS.
      - 0.28% / 0.24%
      - chambal_rsb-signoff-1 (power), chambal_rsb-pdn-2 (top drop), ring_stop-pdn-1 (partition drop)
    * - Full-rate workload (``test=workload``, full-rate window), release 2.0.1 layouts
-     - POWERTOP mW, of which POWERRS mW a partition
+     - 109.5 mW, of which 22.0 mW a partition
      - 156 mA
-     - IRTOPP, the worse rail
-     - IRRSP, the worse rail
+     - 1.15%, the worse rail
+     - 0.31%, the worse rail
      - release-8
    * - Every macro port clocked (bound)
      - 181.3 mW, of which 36.8 mW a partition
@@ -565,15 +565,15 @@ Known weaknesses
      - Chambal-RSB verification, section What the bench does not check
    * - The partition's timing views time the top's wire at their outputs as lumped
      - Open. The clock-to-output arcs time the top's wire as if it were lumped at the pin, about 0.9 ps kind on hold
-       at one output on the layouts of release 1.3. On release 2.0.1 the views are at most VIEWSK where flat
-       timing leaves 50 ps or less, and up to VIEWAK above it. The checks of the views carry the derates and the boundary wire (1.0.1), and the sign-off views
+       at one output on the layouts of release 1.3. On release 2.0.1 the views are at most 0.45 ps kinder on setup and 1.31 ps on hold where flat
+       timing leaves 50 ps or less, and up to 6.33 and 4.55 ps above it. The checks of the views carry the derates and the boundary wire (1.0.1), and the sign-off views
        give the ``clk`` pin the load that the top's leaf sees (1.3.1).
      - Timing views, and The hand-off check, below
    * - The flow's clock estimates read the partitions 12 to 15 ps later than flat timing
      - Fixed in 2.0.1. The partition's insertion was measured through its SDC's BUFx4 driving cell on ``clk`` (12.9 ps
        at SS) and at a fixed slew, and the released views' ``clk`` load added 0.5 to 0.9 ps. The flow now measures the
        insertion with no driving cell at the pin's slew, reads the sign-off views from the tree on and trims the
-       routed balance on sign-off's extraction. Its clock reports agree with flat timing within 0.5 ps, and the
+       routed balance on sign-off's extraction. Its clock reports agree with flat timing within 0.4 ps, and the
        partitions lie within 2.6 ps of the top's mean at SS, TT and FF.
      - Clocks above, and runs/chambal_rsb-clock-1.rst
    * - Global routing leaves gcell edges over capacity (the top's 3 on M6 in the band, the partition's 2 under its
@@ -587,7 +587,7 @@ Known weaknesses
      - Open. The worst paths are the west partitions' ring inputs. The rebuilt partition's ring inputs reach its
        completion engine about 23 ps further, since its snoop and event output registers stand in front of their
        pins, and the partitions, no longer clocked late on a wrong model, give about 14 ps back to their inputs.
-       The request group keeps +7.6 ps. Sign-off passes with its 30 ps of uncertainty.
+       The request group keeps +14.3 ps. Sign-off passes with its 30 ps of uncertainty.
      - runs/chambal_rsb-clock-1.rst, runs/ring_stop-grt-2.rst
    * - The routed clock balance cannot move a partition by the same amount at every corner
      - Open. It changes threshold voltages, which move a delay 2.5 to 3 times as much at SS as at FF, while what it
@@ -699,7 +699,7 @@ run the step on its own with ``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPOR
 layouts before ``make handoff``, because the step reads sign-off's report and extraction.
 
 On the layouts of release 2.0.1 every written file times exactly as sign-off, in every mode and corner and on either
-parasitics (largest difference HANDOFFD ps, runs/release-8.txt), as on those of releases 2.0 and 1.3.1.
+parasitics (largest difference 0.000 ps, runs/release-8.txt), as on those of releases 2.0 and 1.3.1.
 
 Note the following limits of the written constraints:
 
@@ -763,8 +763,9 @@ For the last item the top is timed twice in each mode at each corner, on the vie
 netlist and SPEF in each instance, both with the folder's written constraints of the mode and corner, so that both see
 the same port budgets. The worst slack of the paths through each partition pin is compared pin by pin. The top keeps
 every partition input within 40 ps of slew for this (Chambal-RSB specification, section Partition budgets), because
-at 61 ps a view came out 2.3 ps kinder. On the layouts of release 2.0.1 the views are at most VIEWSETUP
-and VIEWHOLD at any pin with 50 ps or less of flat slack, so the check passes. Above 50 ps they are up to VIEWABOVE.
+at 61 ps a view came out 2.3 ps kinder. On the layouts of release 2.0.1 the views are at most 0.45 ps kinder on setup (``u_ring_stop0/ring_in_req[15]``, flat 40.3 ps)
+and 1.31 ps on hold (``u_ring_stop2/ring_in_rsp[26]``, flat 41.6 ps) at any pin with 50 ps or less of flat slack, so the check passes. Above 50 ps they are up to 6.33 ps kinder on setup (``u_ring_stop3/completion_done_valid``) and 4.55 ps on hold
+(``u_ring_stop1/feedthrough_out_req[47]``).
 Release 2.0 gave 0.25 and 1.11 ps, and up to 6.05 and 17.46 ps above 50 ps. Earlier
 releases gave the following:
 

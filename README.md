@@ -18,34 +18,34 @@ the protocol models.
 ## Targets and results
 
 Measured on the routed levels of release 2.0.1 by `make signoff`, `make release` and `make handoff` on a clean
-checkout of commit CLEANC with an empty build folder (runs/release-8.txt). Where release 2.0.1 moved a figure, the
+checkout of commit 6563163 with an empty build folder (runs/release-8.txt). Where release 2.0.1 moved a figure, the
 figure of release 2.0 follows it.
 
 | Target | Limit | `ring_stop` | `chambal_rsb` | Measured by |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +31.6 ps (2.0: +45.3 ps) | +6.0 ps (2.0: +40.9 ps) | sign-off slack |
 | Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +10.8 ps (2.0: +14.5 ps) | +12.4 ps (2.0: +12.8 ps) | sign-off slack |
-| Setup in shift at 100 MHz | WNS >= 0 | +6,332 ps | +181.0 ps (2.0: +106.8 ps; a 1 ns crossing bound) | sign-off slack |
-| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | FLATS / FLATH ps (2.0: +48.5 / +12.8 ps) | own check, flat timing |
-| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | VIEWS (2.0: 0.25 and 1.11 ps) | hand-off check |
+| Setup in shift at 100 MHz | WNS >= 0 | +6,332 ps | +178.9 ps (2.0: +106.8 ps; a 1 ns crossing bound) | sign-off slack |
+| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +4.0 / +7.0 ps (2.0: +48.5 / +12.8 ps) | own check, flat timing |
+| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 0.45 ps setup, 1.31 ps hold; above 50 ps up to 6.33 and 4.55 ps (2.0: 0.25 and 1.11 ps) | hand-off check |
 | Port budgets (ring 450, local 400, AHB 900 ps) | as the limits | the partition's own | met | sign-off sdc, slack |
 | North and south pins | each group in its span, in bit order, on the 0.256 um grid | | 682 pins in 45 groups | floorplan check |
 | Every pin of the die's edge against release 1.3.1 | no pin moves | | 1,708 pins as in 1.3.1 | own check, pin order |
 | Band-facing pins of the partition | each group in its span, in bit order, on the 0.192 um grid | 286 pins in 12 groups | | floorplan check |
-| Snoop and partial bits crossing in the band | none planned | | 0; snoop wire BANDW mm (2.0: 36.9 mm) | `make band-wire` |
-| Partial response inputs at the top | the join's cost back | | PARTIALS (2.0: +49.4 to +79.6 ps) | `make margins` |
-| Partitions' flops against the top's mean clock arrival, flat | within 3 ps at SS, TT and FF | | CMSS at SS, CMTT at TT, CMFF at FF (2.0: -4.2 to +3.8 ps) | `make clock-means` |
-| The flow's clock reports against flat timing | within 2 ps | | within CMAGREE ps at every corner (2.0: 12 to 15 ps late) | `make clock-means` |
+| Snoop and partial bits crossing in the band | none planned | | 0; snoop wire 37.2 mm (2.0: 36.9 mm) | `make band-wire` |
+| Partial response inputs at the top | the join's cost back | | +61.4 to +94.4 ps (2.0: +49.4 to +79.6 ps) | `make margins` |
+| Partitions' flops against the top's mean clock arrival, flat | within 3 ps at SS, TT and FF | | -2.1 to +1.1 ps at SS, -0.2 to +2.4 ps at TT, -0.3 to +2.6 ps at FF (2.0: -4.2 to +3.8 ps) | `make clock-means` |
+| The flow's clock reports against flat timing | within 2 ps | | within 0.4 ps at every corner (2.0: 12 to 15 ps late) | `make clock-means` |
 | Global route before detailed routing | no gcell edge over capacity | none (2.0: 2 on M2) | none (2.0: 3 on M6) | the flow's stop |
-| Port-register skew | 30 ps | PSKEWRS ps | PSKEWTOP ps (2.0: 11.1 ps) | sign-off clocks |
-| Registers on port paths of both levels against their mean, flat | 30 ps | | SKEWSS ps at SS, SKEWFF ps at FF (2.0: 13.3 and 7.5 ps) | own check, clock skew |
-| Clock slew at typical | 60 ps | SLEWRS ps | SLEWTOP ps (2.0: 28.2 ps) | sign-off clocks |
+| Port-register skew | 30 ps | 4.9 ps | 8.5 ps (2.0: 11.1 ps) | sign-off clocks |
+| Registers on port paths of both levels against their mean, flat | 30 ps | | 8.6 ps at SS, 7.3 ps at FF (2.0: 13.3 and 7.5 ps) | own check, clock skew |
+| Clock slew at typical | 60 ps | 37.0 ps | 24.5 ps (2.0: 28.2 ps) | sign-off clocks |
 | Hop latency, both flits | <= 6 cycles | 6 | 6 | bench, `test=latency` |
 | Completion latency, uncontended | <= 8 cycles | 7 | 7 | bench, `test=latency` |
 | Snoops and responses per ring cycle, saturated | >= 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | bench, `test=workload` |
 | Answer time-out: an owed number freed | 257 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | each freeing in the cycle that the reference model projects, all ten time-out runs in one simulation | bench, `test=timeout_sequence` |
-| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | IRRS | IRTOP | sign-off power and ir |
-| SLVT share of cells | <= 28% | SLVTRS (2.0: 1.2%) | SLVTTOP (2.0: 5.7%) | own check, SLVT |
+| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.31% at 22.0 mW (2.0: 0.40% at 22.1 mW) | 1.15% at 109.5 mW (2.0: 1.14% at 109.5 mW) | sign-off power and ir |
+| SLVT share of cells | <= 28% | 0.6% (2.0: 1.2%) | 5.9% (2.0: 5.7%) | own check, SLVT |
 | Starting utilization of the partition | 52% | 52.8% | | floorplan check |
 | Channel between partitions | <= 12 um | | 5.98 um | floorplan check |
 | Outline, fixed at RTL freeze | about 1.6:1, die area at most 7,050 and 41,200 um² | 120.744 x 58.32 um, 7,042 um² | 256.088 x 160.84 um (1.59:1), 41,189 um² | sign-off placement and goals |
@@ -54,9 +54,9 @@ figure of release 2.0 follows it.
 | Withdrawn 128x64 macro | no instance or view | none | none | own checks, hand-off check |
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
-| Mutants caught, all and control | 26/30, 14/20 | MUTRS (2.0: 93%, 80%) | MUTTOP (2.0: 93%, 90%) | sign-off mutants |
-| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,831 synthesized, PLACEDRS placed | 4,665 synthesized, PLACEDTOP placed, ALLLEVELS over all levels | sign-off size |
-| Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | HANDOFF | HANDOFF | make handoff |
+| Mutants caught, all and control | 26/30, 14/20 | 93%, 95% (2.0: 93%, 80%) | 93%, 95% (2.0: 93%, 90%) | sign-off mutants |
+| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,831 synthesized, 21,660 placed | 4,665 synthesized, 10,090 placed, 79,940 over all levels | sign-off size |
+| Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.000 ps | 0.000 ps | make handoff |
 | GDS written twice from one database | one checksum | one | one | own check, GDS repeat |
 
 The cell counts are under the planned sizes at both levels with `OUTSTANDING_ENTRIES` at its largest value, 128, and
@@ -99,7 +99,8 @@ verification, section What the bench does not check.
 ## Running it
 
 The test command is `bash .ci/run`, which runs `make ci`. It installs nothing beyond what the machine has, runs with an
-empty home folder and prints `N passed, N failed` at its end. It took 12 minutes on 15 cores on commit 017db5f:
+empty home folder and prints `N passed, N failed` at its end. It took 14 minutes on 15 cores on commit 6563163, beside
+a clean `make signoff`:
 
 - `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` on both levels,
 - the partition's flow through placement, with its own checks on constraints, macros and supplies,
