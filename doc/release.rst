@@ -1,6 +1,67 @@
 Chambal-RSB releases
 ====================
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 finds the partitions' clock offset of release 2.0 at its cause, predicts every freeing of the answer
+time-out in the bench from the design's state, and ends global routing of both levels with no gcell edge over
+capacity. Nothing changes at the block's edge: the outline, the ports and their protocol, the register map, the
+keep-out and the corridor, and every pin of the pin order file of release 1.3.1 (``make check-pin-order`` compares all
+1,708, pin for pin). The figures come from one run on a clean checkout of commit 6563163 with an empty build folder
+(``make signoff``, then ``make release`` and ``make handoff``), whose records are in ``runs/release-8.txt``. Both
+levels give SIGNOFF PASS and pass the release bars, every own check passes, and ``make signoff`` ends signed off.
+signoff/pending holds only the tool row for the corridor. The release commit differs from 6563163 only in the records,
+the documents and the README. GDS (SHA-256): ``ring_stop`` 20bb3000, ``chambal_rsb`` 6b0bf10a, the same bytes as on
+the working build.
+
+What changes for you:
+
+- If you balance the die's clock to the partition, balance its ``clk`` pin earlier than the registers around it by the
+  partition's mean insertion: 182.3 ps late at SS, 130.4 ps late at TT and 85.3 ps early at FF at 20 ps of slew at the
+  pin (Chambal-RSB integration notes, section Clocks). Read the pin's arrival on the sign-off views, which the hand-off
+  folder holds. Release 2.0's figure for the same mean, measured through the partition SDC's driving cell, was
+  12.9 ps too long at SS.
+- Flat across both levels each partition's flops arrive within 2.6 ps of the top's mean at SS, TT and FF
+  (release 2.0: 4.2 ps), and the flow's own clock reports agree with flat timing within 0.4 ps.
+- The partition is rebuilt (below), so its views and GDS are new. Its abstract's pins are unchanged.
+
+What changed inside:
+
+- The flow measures the partition's insertion without the SDC's driving cell on ``clk``, as a table over the slew at
+  the pin, reads the partition's sign-off views from the clock tree on, and drops the typed-in lead of 10 ps. After
+  detailed routing it extracts the top as sign-off does and trims the balance by the threshold voltage of a few clock
+  buffers, which keeps the routing (runs/chambal_rsb-clock-1.rst).
+- The context table's east pair moved to the pin-free stretch of the east partitions' band edge, so the top's logic no
+  longer crosses it on M6 (runs/chambal_rsb-grt-1.rst). The partition holds its snoop and event output registers in
+  front of their pins, so their wires no longer run under its register files (runs/ring_stop-grt-2.rst). Global
+  routing of either level now stops the flow if any gcell edge is over capacity. This rebuilds both levels.
+- The partition's setup margin falls from +45.3 to +31.6 ps at SS and its hold from +14.5 to +10.8 ps at FF, because
+  its ring inputs now reach the completion engine further. The top's setup margin at SS falls from +40.9 to +6.0 ps,
+  on the ring inputs of the west partitions: about 23 ps of that is the partition's, and about 14 ps that the
+  partitions are no longer clocked late on a wrong model. Flat timing across both levels gives +4.0 ps of setup and
+  +7.0 ps of hold (release 2.0: +48.5 and +12.8 ps).
+- ``test=completion_alone``, and the same loads in ``test=completions``, leave entry 56 waiting alone on every ring,
+  which catches a fault in one ring's copy of the completion engine's finder (the top's survivor 92). The release run
+  catches 93% and 95% of both levels' draws (release 2.0: 93% and 80% in the partition, 93% and 90% at the top).
+- The bench's reference model projects each freeing of the answer time-out from the owed numbers, their ages and the
+  order that the specification now states in full, and ``test=timeout_sequence`` runs all ten time-out runs in one
+  simulation, in ``make sim`` and in sign-off's bench. The one-cycle miss of release 2.0 was the bench's: an own flit
+  took the slot after a freeing. Two planted faults (a freeing a cycle late, and the second-lowest lost number freed
+  first) stand as ``[[fault]]`` entries of the partition's configuration and fail the composed run. The bench takes
+  the ring period from ``+period_ns`` and keeps the fabric clock at 2.0 ns, and ``make sim`` passes at a ring period
+  of 1.0 and of 0.889 ns.
+
+What stays open:
+
+- The routed balance trims by threshold voltage, which moves a delay 2.5 to 3 times as much at SS as at FF, while
+  what it corrects after routing is mostly wire. On other layouts it was left 3.1 to 3.4 ps off at one corner.
+- The views' output arcs time your wire as if lumped at the pin.
+- A snoop copy that the agent never takes still blocks its ring (Chambal-RSB design review, rows 35 and 45).
+- The partition's wire grew by 8.9% against release 1.0, and its scan pins stand up to 19 um from the top's scan
+  pins (shift paths only).
+- The tool row for the corridor's width and tracks.
+
 Release 2.0
 -----------
 
