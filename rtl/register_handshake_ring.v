@@ -22,7 +22,9 @@ module register_handshake_ring (
     );
 
     // Take one access for each rising request
-    assign access_valid = request_sync & ~acknowledge & fabric_ready;
+    // No access is taken in a ring reset, so the response below keeps the value that the
+    // slave may still take on an acknowledge that the reset has already cleared.
+    assign access_valid = request_sync & ~acknowledge & fabric_ready & reset_n;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -34,17 +36,12 @@ module register_handshake_ring (
         end
     end
 
-    // Hold the response while the acknowledge is up
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            response_error <= 1'b0;
-        end else if (access_valid) begin
-            response_error <= access_error;
-        end
-    end
-
+    // Hold the response until the next access
+    // The ring reset leaves it alone, because the slave reads it up to two fabric cycles
+    // after the acknowledge has fallen.
     always_ff @(posedge clk) begin
         if (access_valid) begin
+            response_error <= access_error;
             response_data <= access_read_data;
         end
     end

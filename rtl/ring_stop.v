@@ -121,6 +121,7 @@ module ring_stop #(
     logic       own_request;
     logic       foreign_request;
     logic       snoop_due;
+    logic       passed_unsnooped;
     logic       own_in_flight;
     logic       own_returned;
     logic       orphan;
@@ -135,6 +136,10 @@ module ring_stop #(
     assign snoop_due = foreign_request && r1_enable;
     assign own_returned = own_request && own_in_flight;
     assign orphan = own_request && !own_in_flight;
+
+    // Retry every request that passes a disabled stop
+    // Its agent is not snooped, so the request must not succeed, whatever die the flit names.
+    assign passed_unsnooped = r1_request_valid && !r1_enable && !own_request;
 
     request_parity u_check_parity (
         .flit   (r1_request[92:0]),
@@ -188,6 +193,7 @@ module ring_stop #(
     logic [7:0]  s2_tag;
     logic [1:0]  s2_die;
     logic        s2_snooped;
+    logic        s2_unsnooped;
     logic [47:0] s2_own_line;
 
     always_ff @(posedge clk) begin
@@ -212,6 +218,7 @@ module ring_stop #(
         s2_tag <= head_data[91:84];
         s2_die <= r1_die;
         s2_snooped <= snoop_due;
+        s2_unsnooped <= passed_unsnooped;
         s2_own_line <= {r1_request[85:84], r1_request[45:0]};
     end
 
@@ -223,11 +230,13 @@ module ring_stop #(
     logic [7:0]  s3_tag;
     logic [1:0]  s3_die;
     logic        s3_snooped;
+    logic        s3_unsnooped;
     logic        s3_conflict;
     logic [47:0] s3_own_line;
     logic [95:0] r4_request;
     logic [31:0] r4_response;
     logic        s4_snooped;
+    logic        s4_unsnooped;
     logic        s4_conflict;
     logic        s4_window_lost;
 
@@ -241,6 +250,7 @@ module ring_stop #(
         s3_tag <= s2_tag;
         s3_die <= s2_die;
         s3_snooped <= s2_snooped;
+        s3_unsnooped <= s2_unsnooped;
         s3_conflict <= verdict_conflict;
         s3_own_line <= s2_own_line;
         r4_request <= r3_request;
@@ -251,6 +261,7 @@ module ring_stop #(
         s4_tag <= s3_tag;
         s4_die <= s3_die;
         s4_snooped <= s3_snooped;
+        s4_unsnooped <= s3_unsnooped;
         s4_conflict <= s3_conflict;
         s4_window_lost <= window_lost;
     end
@@ -293,11 +304,13 @@ module ring_stop #(
 
     // Delay the merge data by three slots
     logic [7:5]      delayed_snooped;
+    logic [7:5]      delayed_unsnooped;
     logic [7:5]      delayed_conflict;
     logic [7:5][1:0] delayed_die;
 
     always_ff @(posedge clk) begin
         delayed_snooped <= {delayed_snooped[6:5], s4_snooped};
+        delayed_unsnooped <= {delayed_unsnooped[6:5], s4_unsnooped};
         delayed_conflict <= {delayed_conflict[6:5], s4_conflict};
         delayed_die <= {delayed_die[6:5], s4_die};
     end
@@ -313,7 +326,7 @@ module ring_stop #(
 
     assign merge_valid = r4_response[31];
     assign merged_answered = delayed_snooped[7] && merge_answered;
-    assign merged_missed = delayed_snooped[7] && !merge_answered;
+    assign merged_missed = (delayed_snooped[7] && !merge_answered) || delayed_unsnooped[7];
     assign die_select = 4'(1) << delayed_die[7];
     assign merged_bits = {18'd0, delayed_conflict[7], merged_missed, die_select & {4{merged_answered}},
                           merge_answer & {8{merged_answered}}};
