@@ -328,7 +328,8 @@ After release the block behaves as follows (Chambal-RSB interface, section Clock
   must start none in the first two.
 - Transfers end with ERROR until the fabric side sees the ring domain out of reset, up to three ``fab_clk`` cycles
   after the ring domain leaves reset.
-- Every ring is disabled, and each stop forwards all flits unchanged.
+- Every ring is disabled. Each stop passes every flit and merges missed into every request, so every request is
+  retried until all four dies have enabled the ring.
 
 Then software brings the rings up on every die in this order:
 
@@ -341,7 +342,8 @@ Then software brings the rings up on every die in this order:
    flit that it finds. Local requests for the ring are injected once its drain has ended.
 
 To change a die number later, clear all four enables, wait until STATUS bits [3:0] show every table empty, write the
-new number and enable the rings again. A die-number write while any ring is enabled or any table holds an entry ends
+new number and enable the rings again. While a die's ring is disabled, every die's requests on that ring are retried,
+because that die's agent cannot be snooped. A die-number write while any ring is enabled or any table holds an entry ends
 with ERROR and changes nothing. Keep the die-number write and the enable write apart, because a CONTROL write that
 changes both at once is not checked by the testbench.
 

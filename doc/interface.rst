@@ -85,7 +85,7 @@ Bits        Field           Use
 =========== =============== ==================================================================================
 [7:0]       answer          OR of the partial responses of the agents that answered in time
 [11:8]      answered        Bit *d* is set when die *d*'s agent answered in time
-[12]        missed          Set when some enabled stop could not get its agent's answer in time
+[12]        missed          Set when some stop could not get its agent's answer in time, or was not enabled
 [13]        conflict        Set when some stop's conflict verdict retried the request
 [21:14]     tag             Requester's tag, set by the source stop and read at its completion
 [28:22]     entry           Outstanding-line entry of the source stop
@@ -94,7 +94,9 @@ Bits        Field           Use
 =========== =============== ==================================================================================
 
 The source stop starts the response flit three cycles after it injects the request, with answer, answered, missed
-and conflict clear. Each enabled stop on the way merges its own die's result, and the source stop removes it.
+and conflict clear. Each enabled stop on the way merges its own die's result, and the source stop removes it. A stop
+that is not enabled snoops no agent, so it merges missed into the response of every valid request that it passes,
+whatever die the flit names.
 
 Local request
 -------------
@@ -156,6 +158,7 @@ copies, the presented one included.
 
 A request is merged as **missed** (retry) when any of these holds:
 
+- the stop's ring is not enabled (see Ring enable and drain), so no copy was made;
 - the queue was full when its copy arrived, so the copy was dropped;
 - the window ended before the copy was presented, so it was dropped unseen;
 - the sequence number due for it still had an answer owed or waiting, or a copy with that number was still presented
@@ -237,7 +240,8 @@ The block carries no data and never tells an agent the outcome of a request that
 answer must therefore be safe whatever the outcome. On a snoop for exclusive ownership an agent that holds the line
 modified writes it back before it answers, and gives up the line. On a snoop for a shared copy it writes back and keeps
 at most a shared copy. An agent may then be told nothing more, because memory is current in both outcomes and no two
-agents own the line.
+agents own the line. This holds because a request succeeds only when every other die's agent was snooped and answered
+in time: a stop that is not enabled merges missed into every request that it passes.
 
 AHB-Lite
 --------
@@ -308,9 +312,12 @@ in flight is counted in ORPHAN_FLITS and captured. The default of 4095 cycles co
 links. Software must write the die number before it enables a ring, so the drain removes the flits that the die's
 previous life left on the ring.
 
-Clearing the enable stops injection and new snoop copies at once. The stop goes on removing own flits, completing its
-entries and merging its conflict verdicts until its table is empty (STATUS bit *r*). From then on it forwards every flit
-unchanged. The stop samples its enable and die number with each request flit and uses the same values for that flit's
+Clearing the enable stops injection and new snoop copies at once, and from then on the stop merges missed into the
+response of every request that it passes, whatever die the flit names. It goes on removing own flits, completing its
+entries and merging its conflict verdicts until its table is empty (STATUS bit *r*). From then on it passes every
+request flit, with missed merged into its response. While any die's stop of a ring is disabled, every request on that
+ring is therefore retried, so keep a ring disabled only as long as bring-up or a die-number change needs. The stop
+samples its enable and die number with each request flit and uses the same values for that flit's
 response.
 
 Ordering and shared resources
@@ -349,7 +356,9 @@ Completion port not ready                                   Completions wait in 
 Disable and re-enable in mid-traffic                        See Ring enable and drain.
 Die number write                                            Taken only while every ring is disabled and every table is empty, else ERROR.
 AHB access while the ring domain is in reset                ERROR response, no effect.
-Register access cut by ring reset                           ERROR response. A write may or may not have taken effect; reset then clears it anyway.
+Register access cut by ring reset                           ERROR response, or OKAY where the ring side finished the access before the reset. A read
+                                                            then returns the value that the register held before the reset. A write may or may not
+                                                            have taken effect; reset then clears it anyway.
 Register access cut by fabric reset                         The access is abandoned. A write may or may not have taken effect.
 =========================================================== ==========================================================================================
 

@@ -72,7 +72,7 @@ It leaves out the following, which the bench covers:
 
 - the hop of 6 cycles and the links (every hop is one slot, so the round trip equals the trailing distance)
 - a fourth die, a second line, partial-tag aliasing and the full compare
-- the answer bits, sequence numbers, parity, enable, drain and reset
+- the answer bits, sequence numbers, parity, enable, drain and reset (every stop is enabled)
 - priorities above 1 (the agent's raised priority saturates at 1)
 - the completion merge and its latency (a completion can be taken at any step after the response)
 - the pipeline's verdict cycle, beyond the two switches: ``YIELD_LAG`` applies a yield after the next step's search as
@@ -105,7 +105,8 @@ completion is transferred.
 The foreign stop holds one entry of die 2 (die 2 loses a tie to this stop's die 1, and a foreign request that wins by
 priority stands for one that wins a tie). It retries this stop's flits by the same rules, its own window included, and
 completes at any time after its response. Before the ring is enabled, an own flit from before the reset may circulate
-for either entry. Setting the enable starts a drain of ``DRAIN_CYCLES`` (7) cycles.
+for either entry. Setting the enable starts a drain of ``DRAIN_CYCLES`` (7) cycles. A foreign request that passes the
+stop before the enable is retried, as a stop that is not enabled merges missed.
 
 The model checks the following:
 

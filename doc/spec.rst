@@ -111,6 +111,10 @@ An own flit moves its entry to the returned state and is removed from the ring. 
 response and raises the completion. An own flit that finds no entry in flight is removed, counted in ORPHAN_FLITS and
 captured, and its response is removed as well.
 
+A stop that is not enabled makes no snoop copy, and merges ``missed`` into the response of every valid request flit
+that it passes, whatever die the flit names, because its agent has not been snooped. While its table holds entries it
+still removes own flits and merges its verdicts (see Enable and drain).
+
 The stop samples its enable and die number with each request flit and uses the same values for that flit's response,
 so a register write never splits a request from its response.
 
@@ -194,8 +198,8 @@ entry. A round trip is four hops of 6 cycles (24 cycles) plus four die-to-die li
 the largest that the 12-bit register holds, therefore covers links of up to about 1,000 ring cycles each.
 
 Clearing the enable stops injection and new snoop copies at once. The stop goes on removing own flits, completing its
-entries and merging conflict verdicts against them until its table is empty (STATUS), and from then on forwards all
-flits unchanged. A stop that forwarded everything at once would leave its own flits circling, have the agents snooped
+entries and merging conflict verdicts against them until its table is empty (STATUS), and from then on passes every
+flit. Every request that it passes from the clear on gets ``missed``, since its agent is no longer snooped. A stop that forwarded everything at once would leave its own flits circling, have the agents snooped
 again on each lap, and drop a retry verdict that a response was still owed.
 
 Slot occupancy of a closed ring
@@ -416,7 +420,10 @@ direction and write data in registers and raises the request. The ring side sees
 access, holds the read data and an error flag, and raises the acknowledge. The fabric side sees the acknowledge through
 ``sync_2ff``, ends the AHB data phase and lowers its request, and the ring side lowers the acknowledge when it sees the
 request low. A new access starts only after the acknowledge is seen low. Address and data stay steady while they are
-sampled, so only the request and the acknowledge are synchronized. The ring side refuses a die-number write while any
+sampled, so only the request and the acknowledge are synchronized. The ring side takes no access while the ring domain
+is in reset, and its read data and error flag have no reset, so they change only at an access that follows a new
+request. They therefore stay steady from the acknowledge's rise until the fabric side has seen it fall, also when a
+ring reset clears the acknowledge first. The ring side refuses a die-number write while any
 ring is enabled or any table is not empty. The counters count one-cycle event pulses from the partitions. The
 lost-answer registers hold ANSWERS_LOST and ANSWER_CAPTURE, decode their own words and give zero outside an access, so
 their read data is ORed into the register file's.
@@ -465,14 +472,15 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 A ring reset clears the pipelines, tables, queues, counters and registers of the ring domain. All rings are then
-disabled, so the stops forward all flits unchanged until software writes the die number and sets the enables, which
-start the drain. Because one ``ring_rst_n`` resets the stops of all four rings, a ring reset is a system event, and you
+disabled, so the stops pass every flit and retry every request (``missed``) until software writes the die number and
+sets the enables, which start the drain. Because one ``ring_rst_n`` resets the stops of all four rings, a ring reset is a system event, and you
 must apply it to all four dies together.
 
 A transfer offered in the first cycle after release waits until its ready rises. An AHB access that starts while the
 fabric side still sees the ring domain in reset, which lasts up to three ``fab_clk`` edges after the ring domain leaves
-reset, ends with ERROR. So does an access that the reset cuts, and a write cut that way may or may not have taken
-effect before the reset cleared it.
+reset, ends with ERROR. So does an access that the reset cuts, unless the ring side finished it before the reset. It
+then ends with OKAY, and a read returns the value that the register held before the reset. A write cut either way may
+or may not have taken effect before the reset cleared it.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

@@ -86,7 +86,7 @@ reason = "address, direction and write data stay still from the request's rise u
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_handshake_ring.response_data*", "u_register_handshake_ring.response_error*"]
-reason = "read data and error stay still while the acknowledge is high, and the slave takes them after its synchronized acknowledge"
+reason = "read data and error change only at an access, which the ring side takes out of reset on a new request raised after the slave saw the previous acknowledge fall, so they stay still from the acknowledge's rise until the slave has seen it fall, also when a ring reset clears it first"
 
 # Scan
 [[inserted]]

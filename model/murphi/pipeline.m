@@ -324,6 +324,9 @@ begin
         allocated := e;
       end;
     end;
+  elsif flit.valid & flit.die != LOCAL_DIE then
+    -- A disabled stop snoops no agent, so it retries every foreign request
+    probe.verdict := Retry;
   end;
 
   -- Apply the verdict (R2 to R3)
