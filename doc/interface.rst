@@ -307,18 +307,17 @@ Ring enable and drain
 ~~~~~~~~~~~~~~~~~~~~~
 
 Setting a ring's enable bit (0 to 1) starts a drain of DRAIN_CYCLES cycles on that ring. While it drains the stop
-injects nothing, and it removes every own request flit that it sees, as it always does. An own flit that finds no entry
-in flight is counted in ORPHAN_FLITS and captured. The default of 4095 cycles covers any ring round trip with its die
-links. Software must write the die number before it enables a ring, so the drain removes the flits that the die's
-previous life left on the ring.
+injects nothing, and it removes every own request flit that it sees, as an enabled stop always does. An own flit that
+finds no entry in flight is counted in ORPHAN_FLITS and captured. The default of 4095 cycles covers any ring round trip
+with its die links. Software must write the die number before it enables a ring, so the drain removes the flits that the
+die's previous life left on the ring.
 
 Clearing the enable stops injection and new snoop copies at once, and from then on the stop merges missed into the
 response of every request that it passes, whatever die the flit names. It goes on removing own flits, completing its
 entries and merging its conflict verdicts until its table is empty (STATUS bit *r*). From then on it passes every
 request flit, with missed merged into its response. While any die's stop of a ring is disabled, every request on that
 ring is therefore retried, so keep a ring disabled only as long as bring-up or a die-number change needs. The stop
-samples its enable and die number with each request flit and uses the same values for that flit's
-response.
+samples its enable and die number with each request flit and uses the same values for that flit's response.
 
 Ordering and shared resources
 -----------------------------
@@ -356,9 +355,9 @@ Completion port not ready                                   Completions wait in 
 Disable and re-enable in mid-traffic                        See Ring enable and drain.
 Die number write                                            Taken only while every ring is disabled and every table is empty, else ERROR.
 AHB access while the ring domain is in reset                ERROR response, no effect.
-Register access cut by ring reset                           ERROR response, or OKAY where the ring side finished the access before the reset. A read
-                                                            then returns the value that the register held before the reset. A write may or may not
-                                                            have taken effect; reset then clears it anyway.
+Register access cut by ring reset                           ERROR response. OKAY only where the ring side finished the access and the fabric side saw its
+                                                            acknowledge before the reset; a read then returns the value that the register held before
+                                                            the reset. A write may or may not have taken effect; reset then clears it anyway.
 Register access cut by fabric reset                         The access is abandoned. A write may or may not have taken effect.
 =========================================================== ==========================================================================================
 

@@ -530,13 +530,13 @@ own, include the liveness pass, and vary with the load on the machine.
      - 46 to 94 s
      - pass, and with ``PROGRESS_CHECK=true`` in 375 s
    * - pipeline, as specified (window rule)
-     - 4,362,421
-     - 12,218,052
+     - 4,361,679
+     - 12,215,792
      - 45 to 58 s
      - pass
    * - pipeline, ``WINDOW_YIELDS=false``
-     - 4,549,125
-     - 12,814,562
+     - 4,549,965
+     - 12,817,130
      - 50 to 60 s
      - pass
 
@@ -647,9 +647,9 @@ state counts of failing runs change from run to run with the threads.
      - A drain shorter than the round trip misses an old flit that passed R1 just before the enable.
      - As above, with DRAIN_CYCLES set below the round trip, to show that the bench case can fail.
 
-Three settings gave no counterexample. ``DRAIN_CYCLES=6`` passes (4,361,945 states), because a flit that passes R1 in
+Three settings gave no counterexample. ``DRAIN_CYCLES=6`` passes (4,361,210 states), because a flit that passes R1 in
 the first cycle after a 6-cycle drain still finds no entry in flight. ``RETRIED_LEAVES_SEARCH=false`` passes the
-pipeline model (4,412,233 states), because the exit on retry only matters for progress, which the message model
+pipeline model (4,411,491 states), because the exit on retry only matters for progress, which the message model
 checks. ``WINDOW_YIELDS=false`` passes the pipeline model too, for the same reason.
 
 Livelock

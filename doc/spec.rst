@@ -113,7 +113,8 @@ captured, and its response is removed as well.
 
 A stop that is not enabled makes no snoop copy, and merges ``missed`` into the response of every valid request flit
 that it passes, whatever die the flit names, because its agent has not been snooped. While its table holds entries it
-still removes own flits and merges its verdicts (see Enable and drain).
+still removes own flits and merges its verdicts (see Enable and drain). With its table empty it passes own flits as
+well, with ``missed``, and counts no orphan.
 
 The stop samples its enable and die number with each request flit and uses the same values for that flit's response,
 so a register write never splits a request from its response.
@@ -478,9 +479,10 @@ must apply it to all four dies together.
 
 A transfer offered in the first cycle after release waits until its ready rises. An AHB access that starts while the
 fabric side still sees the ring domain in reset, which lasts up to three ``fab_clk`` edges after the ring domain leaves
-reset, ends with ERROR. So does an access that the reset cuts, unless the ring side finished it before the reset. It
-then ends with OKAY, and a read returns the value that the register held before the reset. A write cut either way may
-or may not have taken effect before the reset cleared it.
+reset, ends with ERROR. So does an access that the reset cuts. It can end with OKAY only where the ring side finished
+it before the reset and the fabric side saw the acknowledge before the reset, and a read then returns the value that
+the register held before the reset. A refused write ends with ERROR either way. A cut write may or may not have taken
+effect before the reset cleared it.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -1034,8 +1036,8 @@ Message model, as specified                               20,395,142  58 to 80 s
 Message model, with the progress check                    20,395,142  260 to 304 s  pass
 Message model, without the window rule                    23,644,200  41 to 62 s    livelock
 Message model, with the pipeline's one-cycle verdict lag  18,805,819  55 to 84 s    livelock
-Pipeline model, as specified, with the progress check     4,362,421   45 to 58 s    pass
-Pipeline model, without the window rule                   4,549,125   50 to 60 s    pass
+Pipeline model, as specified, with the progress check     4,361,679   45 to 58 s    pass
+Pipeline model, without the window rule                   4,549,965   50 to 60 s    pass
 ========================================================= =========== ============= =========
 
 The window rule of Returned entries comes from the third run, in which three dies retry each other without end. The
