@@ -534,7 +534,8 @@ module chambal_rsb_tb;
     match = ((value ^ value_start) & ~either_start) == 0 || ((value ^ value_end) & ~either_end) == 0;
     if (!match && ((addr >= 12'h100 && addr < 12'h180 && addr[4:0] != 5'h1c) ||
                    (addr >= 12'h180 && addr < 12'h200 && addr[4:0] == 5'h00)))
-      match = 16'(value - value_start) <= 16'(value_end - value_start) && value[31:16] == 0;
+      match = 16'(value - value_start) <= 16'(value_end + model.counter_slack(addr) - value_start) &&
+              value[31:16] == 0;
     if (!match)
       check_log::error("ahb", $sformatf("register %h read %h, expected %h (or %h)", addr, value,
                                         value_start, value_end));

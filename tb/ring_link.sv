@@ -21,6 +21,9 @@ class ring_link;
   bit  full_rate;
   bit  aim_live;
 
+  // Foreign stops not yet enabled, by die
+  bit [3:0] stop_disabled;
+
   // History by cycle, modulo 256
   bit [95:0] out_req_history[256];
   bit [31:0] out_rsp_history[256];
@@ -64,6 +67,7 @@ class ring_link;
     generate_enable = 1;
     full_rate = 0;
     aim_live = 0;
+    stop_disabled = 0;
     next_id = 0;
     own_returns = 0;
     foreign_sent = 0;
@@ -140,6 +144,14 @@ class ring_link;
     return die;
   endfunction
 
+  // A stop that is not enabled injects nothing
+  function bit foreign_source();
+    for (int d = 0; d < 4; d++)
+      if (d != dut_die && !stop_disabled[d])
+        return 1;
+    return 0;
+  endfunction
+
   // Line address for a foreign request
   function bit [45:0] pick_address();
     bit [45:0] addr;
@@ -173,6 +185,8 @@ class ring_link;
     bit [6:0] entry;
     bit [1:0] prio;
     die = pick_foreign_die();
+    while (stop_disabled[die])
+      die = pick_foreign_die();
     addr = pick_address();
     entry = 7'($urandom());
     prio = 2'($urandom());
@@ -190,6 +204,12 @@ class ring_link;
                                     $urandom_range(0, 99) < foreign_conflict_percent,
                                     $urandom_range(0, 99) < upstream_percent / 8,
                                     answered, (answered != 0) ? 8'($urandom()) : 8'h00);
+
+    // Stops upstream that are not enabled answer nothing and merge missed
+    if ((answered & stop_disabled) != 0) begin
+      rsp[11:8] = answered & ~stop_disabled;
+      rsp[12] = 1;
+    end
     note_foreign(req);
   endfunction
 
@@ -225,6 +245,12 @@ class ring_link;
     for (int d = 0; d < 4; d++) begin
       if (d == dut_die)
         continue;
+
+      // A stop that is not enabled snoops no agent and merges missed
+      if (stop_disabled[d]) begin
+        rsp[12] = 1;
+        continue;
+      end
       if (miss_parity >= 0 ? (^own[92:86]) != miss_parity[0] : $urandom_range(0, 99) < foreign_answer_percent) begin
         rsp[8 + d] = 1;
         rsp[7:0] = rsp[7:0] | (8'($urandom()) & 8'($urandom()));
@@ -260,6 +286,8 @@ class ring_link;
         if (req[95] && req[53:52] != dut_die)
           note_foreign(req);
         kind = 2;
+      end else if (!foreign_source()) begin
+        req = 0;
       end else if (full_rate) begin
         // Refill a slot that left empty, and take back a foreign request that has gone round
         if (left_empty(c)) begin

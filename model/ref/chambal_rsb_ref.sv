@@ -440,6 +440,13 @@ class chambal_rsb_ref;
     endcase
   endfunction
 
+  // Counts that a counter may hold above its register value
+  function int counter_slack(bit [11:0] addr);
+    if (addr >= 12'h100 && addr < 12'h180 && addr[4:0] == 5'h0c)
+      return rings[(addr - 12'h100) / 32].snoops_missed_either;
+    return 0;
+  endfunction
+
   function bit quiet();
     for (int r = 0; r < 4; r++)
       if (!rings[r].quiet())

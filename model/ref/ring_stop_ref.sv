@@ -57,6 +57,7 @@ class ring_stop_ref;
   int       completed;
   int       retried;
   int       snoops_missed;
+  int       snoops_missed_either;
   int       partials_discarded;
   int       orphans;
   int       parity_errors;
@@ -135,6 +136,7 @@ class ring_stop_ref;
     completed = 0;
     retried = 0;
     snoops_missed = 0;
+    snoops_missed_either = 0;
     partials_discarded = 0;
     orphans = 0;
     parity_errors = 0;
@@ -1049,8 +1051,10 @@ class ring_stop_ref;
     if (!slots.exists(c - 9))
       return;
     slot = slots[c - 9];
-    if (slot.in_reset_zone)
+    if (slot.in_reset_zone) begin
+      missed_unjudged(c, slot);
       return;
+    end
     mask = '1;
 
     if (slot.injected) begin
@@ -1059,7 +1063,12 @@ class ring_stop_ref;
     end else if (!slot.req[95] || slot.own_removed) begin
       expected = 0;
     end else if (slot.req[53:52] == slot.die_number) begin
+      // An own-die flit passes only a disabled stop with an empty table, which merges missed
       expected = slot.rsp;
+      if (slot.rsp[31]) begin
+        expected[12] = 1;
+        snoops_missed++;
+      end
     end else begin
       expected = slot.rsp;
       vote = verdict(slot);
@@ -1076,14 +1085,25 @@ class ring_stop_ref;
           snoops_missed++;
         end
       end else if (slot.enable_state == 2) begin
+        // Enabled without a copy taken or disabled, the stop merges missed either way
         mask[12] = 0;
-        if (flit[12] && !slot.rsp[12])
-          snoops_missed++;
+        snoops_missed += slot.rsp[31];
+      end else if (slot.rsp[31]) begin
+        // A disabled stop snoops no agent, so it retries the request
+        expected[12] = 1;
+        snoops_missed++;
       end
     end
     if ((flit & mask) != (expected & mask))
       check_log::error(name, $sformatf("response of the slot of cycle %0d left as %h, expected %h (mask %h)",
                                        slot.cycle, flit, expected, mask));
+  endfunction
+
+  // Every stop is disabled after a ring reset, so it may merge missed into a response that leaves
+  // once the stop opens, although the flit came too near the reset to be judged
+  function void missed_unjudged(longint c, ring_slot slot);
+    if (!in_reset && c >= reset_end && slot.req[95] && slot.rsp[31])
+      snoops_missed_either++;
   endfunction
 
   // Ring outputs in cycle c
@@ -1096,6 +1116,8 @@ class ring_stop_ref;
     if (settling(c))
       return;
     if (opening(c)) begin
+      if (slots.exists(c - 9))
+        missed_unjudged(c, slots[c - 9]);
       if (slots.exists(c - 6) && slots.exists(c - 9) &&
           !((out_req == 0 || out_req == slots[c - 6].req) && (out_rsp == 0 || out_rsp == slots[c - 9].rsp)))
         check_log::error(name, $sformatf("flit changed as the stop opened after reset: %h %h", out_req, out_rsp));
