@@ -19,7 +19,8 @@ SIM_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v
 
 # Runs and their plusargs, each followed by the clock periods
 SIM_RUNS := workload latency conflicts partials completions completion_alone enable registers \
-            ring_reset fabric_reset both_resets random_1 random_2 \
+            ring_reset fabric_reset both_resets register_cut_read register_cut_write \
+            disabled_stop random_1 random_2 \
             timeout timeout_capture timeout_wrap timeout_bound timeout_resets timeout_all \
             timeout_partition timeout_answer_race timeout_reset_ring timeout_reset_fabric timeout_reused \
             timeout_partition_all timeout_sequence
@@ -34,6 +35,9 @@ SIM_ARGS_registers := +test=registers
 SIM_ARGS_ring_reset := +test=ring_reset
 SIM_ARGS_fabric_reset := +test=fabric_reset
 SIM_ARGS_both_resets := +test=both_resets
+SIM_ARGS_register_cut_read := +test=register_cut_read
+SIM_ARGS_register_cut_write := +test=register_cut_write
+SIM_ARGS_disabled_stop := +test=disabled_stop
 SIM_ARGS_random_1 := +test=random +seed=1
 SIM_ARGS_random_2 := +test=random +seed=2
 SIM_ARGS_timeout := +test=timeout

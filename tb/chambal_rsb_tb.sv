@@ -11,6 +11,7 @@ module chambal_rsb_tb;
   real  ring_period = 1.0;
   real  fab_period = 2.0;
   real  fab_phase;
+  real  fab_stretch = 0;
   bit   clocks_set = 0;
   logic ring_clk = 0;
   logic fab_clk = 0;
@@ -214,11 +215,18 @@ module chambal_rsb_tb;
       fab_clk = 1;
       #(high_phase(fab_period));
       fab_clk = 0;
+
+      // Hold the clock low once for longer, which moves its phase against the ring clock
+      if (fab_stretch > 0) begin
+        #(fab_stretch);
+        fab_stretch = 0;
+      end
     end
   end
 
   // Build the model and the agents before the first edge
   initial begin
+    int limit;
     cycle = 0;
     ring_reset_seen = 1;
     ready_check = 0;
@@ -254,6 +262,8 @@ module chambal_rsb_tb;
     void'($value$plusargs("trace_ring=%d", trace_ring));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    if ($value$plusargs("error_limit=%d", limit))
+      check_log::error_limit = limit;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1786,6 +1796,202 @@ module chambal_rsb_tb;
     ring_cycles(300);
   endtask
 
+  // Pass a foreign request for line on ring r, giving back its ring-in cycle and the response
+  // that left the stop
+  task automatic pass_request(int r, bit [45:0] line, bit [1:0] source, bit [1:0] prio, output longint at,
+                              output bit [31:0] merged);
+    bit [95:0] flit;
+    int id;
+    flit = foreign_flit(line, source, prio);
+    id = links[r].put(cycle + 2, flit, fresh_response(flit));
+    ring_cycles(20);
+    at = links[r].placed(id);
+    merged = response_out(r, at);
+  endtask
+
+  // Read SNOOPS_MISSED of ring r
+  task automatic read_missed(int r, output bit [15:0] count);
+    bit [31:0] value;
+    reg_read(12'h10c + 12'(32 * r), value);
+    count = value[15:0];
+  endtask
+
+  // Disable ring r after an own request for a line completes, and pass die 1's request for the line
+  task automatic disabled_line_case(int r);
+    bit [45:0] line;
+    bit [31:0] merged;
+    bit [15:0] missed_before;
+    bit [15:0] missed_after;
+    bit [31:0] value;
+    local_request own;
+    longint at;
+    int tag;
+
+    // Complete the own request for the line
+    line = line_on(r);
+    send_request(line, 2'd0, tag);
+    own = request_of(tag);
+    wait_completion(tag);
+    $display("[%0d] ring %0d: die 0 request for line %h completed, conflict %b, missed %b", cycle, r, line,
+             own.completion[8], own.completion[9]);
+    if (own.completion[9:8] != 0)
+      check_log::error("bench", $sformatf("ring %0d: die 0 request for line %h retried", r, line));
+
+    // Disable ring r and pass die 1's request for the line
+    reg_write(CONTROL, {20'b0, 4'hf & ~(4'b1 << r), 6'b0, die});
+    reg_read(STATUS, value);
+    if (!value[r])
+      check_log::error("bench", $sformatf("ring %0d: table not empty after the completion", r));
+    read_missed(r, missed_before);
+    pass_request(r, line, 2'd1, 2'd0, at, merged);
+    read_missed(r, missed_after);
+    $display("[%0d] ring %0d: die 1 request past the disabled stop in cycle %0d, response %h, SNOOPS_MISSED +%0d",
+             cycle, r, at, merged, 16'(missed_after - missed_before));
+    if (!merged[12])
+      check_log::error("bench", $sformatf("ring %0d: die 1 request for line %h left the disabled stop without missed",
+                                          r, line));
+    if (merged[8 + die])
+      check_log::error("bench", $sformatf("ring %0d: disabled stop merged an answer of its agent", r));
+    if (16'(missed_after - missed_before) != 1)
+      check_log::error("bench", $sformatf("ring %0d: SNOOPS_MISSED rose by %0d past a disabled stop", r,
+                                          16'(missed_after - missed_before)));
+
+    // Enable the ring again, wait for the drain, and reissue die 1's request with a raised priority
+    reg_write(CONTROL, {20'b0, 4'hf, 6'b0, die});
+    ring_cycles(int'(model.drain_cycles) + 8);
+    reg_read(STATUS, value);
+    if (value[4 + r])
+      check_log::error("bench", $sformatf("ring %0d: still draining", r));
+    pass_request(r, line, 2'd1, 2'd1, at, merged);
+    $display("[%0d] ring %0d: die 1 request reissued in cycle %0d, response %h", cycle, r, at, merged);
+    if (!(model.rings[r].slots.exists(at) && model.rings[r].slots[at].accepted))
+      check_log::error("bench", $sformatf("ring %0d: reissued request of cycle %0d not snooped", r, at));
+    if (!merged_answered(r, at) || merged[12])
+      check_log::error("bench", $sformatf("ring %0d: reissued request not merged as answered (%h)", r, merged));
+  endtask
+
+  // Disable ring r while the own entry for a line waits for the completion port
+  task automatic disabled_entry_case(int r);
+    bit [45:0] line;
+    bit [31:0] merged;
+    bit [31:0] value;
+    local_request own;
+    longint at;
+    int tag;
+
+    // Hold the completion port so that the entry stays in the table
+    line = line_on(r);
+    requester.hold_from = cycle;
+    requester.hold_to = cycle + 1000;
+    send_request(line, 2'd0, tag);
+    own = request_of(tag);
+    ring_cycles(2 * RING_DELAY);
+    reg_write(CONTROL, {20'b0, 4'hf & ~(4'b1 << r), 6'b0, die});
+    reg_read(STATUS, value);
+    if (value[r])
+      check_log::error("bench", $sformatf("ring %0d: table empty with a completion held", r));
+
+    // Pass die 1's request, which gets the entry's verdict and missed
+    pass_request(r, line, 2'd1, 2'd3, at, merged);
+    $display("[%0d] ring %0d: die 1 request past the disabled stop with an entry held, response %h", cycle, r,
+             merged);
+    if (!merged[13] || !merged[12])
+      check_log::error("bench", $sformatf("ring %0d: response %h past a disabled stop that holds the line lacks %s",
+                                          r, merged, merged[13] ? "missed" : "conflict"));
+
+    // Open the completion port, which empties the table
+    requester.hold_to = cycle;
+    wait_completion(tag);
+    if (own.completion[9:8] != 0)
+      check_log::error("bench", $sformatf("ring %0d: die 0 request for line %h retried", r, line));
+    ring_cycles(10);
+    reg_write(CONTROL, {20'b0, 4'hf, 6'b0, die});
+    ring_cycles(int'(model.drain_cycles) + 8);
+  endtask
+
+  // Own requests while the other dies' stops are not yet enabled
+  task automatic foreign_stops_disabled_case();
+    int tags [4];
+    local_request own [4];
+
+    // Disable the three other stops, which merge missed into every own request
+    for (int r = 0; r < 4; r++)
+      links[r].stop_disabled = 4'hf & ~(4'b1 << die);
+    for (int r = 0; r < 4; r++) begin
+      send_request(line_on(r), 2'd0, tags[r]);
+      own[r] = request_of(tags[r]);
+    end
+    for (int r = 0; r < 4; r++) begin
+      wait_completion(tags[r]);
+      $display("[%0d] ring %0d: request with the other stops not enabled completed, conflict %b, missed %b", cycle, r,
+               own[r].completion[8], own[r].completion[9]);
+      if (!own[r].completion[9])
+        check_log::error("bench", $sformatf("ring %0d: request completed without missed past stops not enabled", r));
+    end
+
+    // Reissue the requests once the other stops are enabled
+    for (int r = 0; r < 4; r++)
+      links[r].stop_disabled = 0;
+    for (int r = 0; r < 4; r++) begin
+      send_request(own[r].addr, 2'd1, tags[r]);
+      own[r] = request_of(tags[r]);
+    end
+    for (int r = 0; r < 4; r++) begin
+      wait_completion(tags[r]);
+      $display("[%0d] ring %0d: reissued request completed, conflict %b, missed %b", cycle, r,
+               own[r].completion[8], own[r].completion[9]);
+      if (own[r].completion[9:8] != 0)
+        check_log::error("bench", $sformatf("ring %0d: reissued request retried with every stop enabled", r));
+    end
+  endtask
+
+  // Stops that are not enabled retry every request that they pass
+  task automatic run_disabled_stop();
+    bit [31:0] upstream [4];
+    bit [31:0] merged [4];
+    bit [95:0] flit;
+    int id [4];
+    start_up(0, 64);
+
+    // Own a line, disable its ring, and ask for the line from die 1
+    check_log::note("one ring disabled after a completion");
+    for (int r = 0; r < 4; r++)
+      disabled_line_case(r);
+    check_log::note("ring disabled with an entry waiting for the completion port");
+    for (int r = 0; r < 4; r++)
+      disabled_entry_case(r);
+
+    // Pass requests that name die 0 after a ring reset, before the die is programmed
+    check_log::note("requests naming die 0 past a die not yet programmed");
+    pulse_ring_reset(16);
+    ring_cycles(40);
+    for (int r = 0; r < 4; r++) begin
+      flit = rsb_format::request_flit(line_on(r), 6'h9, 2'd0, 30'h3, 2'd0, 7'(20 + r));
+      upstream[r] = rsb_format::response_flit(2'd0, 7'(20 + r), 8'h5a, 0, 0, 0, 0);
+      id[r] = links[r].put(cycle + 2, flit, upstream[r]);
+    end
+    ring_cycles(20);
+    for (int r = 0; r < 4; r++) begin
+      merged[r] = response_out(r, links[r].placed(id[r]));
+      $display("[%0d] ring %0d: die 0 request past the unprogrammed stop in cycle %0d, response %h", cycle, r,
+               links[r].placed(id[r]), merged[r]);
+      if (!merged[r][12])
+        check_log::error("bench", $sformatf("ring %0d: request naming die 0 left the unprogrammed stop without missed",
+                                            r));
+    end
+
+    // Program the die, whose drain removes the requests as orphans
+    configure(0, 4'hf, 64);
+    for (int r = 0; r < 4; r++)
+      if (model.rings[r].orphans != 1)
+        check_log::error("bench", $sformatf("ring %0d: %0d orphans removed by the drain, 1 expected", r,
+                                            model.rings[r].orphans));
+
+    // Send own requests past the other dies' stops before they are enabled
+    check_log::note("own requests while the other stops are not enabled");
+    foreign_stops_disabled_case();
+  endtask
+
   // Every register through AHB-Lite
   task automatic run_registers();
     bit [31:0] rdata;
@@ -2076,6 +2282,123 @@ module chambal_rsb_tb;
     configure(0, 4'hf, 64);
     traffic_on();
     ring_cycles(300);
+  endtask
+
+  // Move the fabric clock later by delay ns against the ring clock
+  task automatic shift_fab_clock(real delay);
+    @(posedge fab_clk);
+    fab_stretch = delay;
+    repeat (2) @(posedge fab_clk);
+    fab_phase = fab_phase + delay;
+  endtask
+
+  // Start a register access on the next fabric edge, and assert the ring reset offset ns into its
+  // data phase unless offset is negative. The reset is held for the minimum length in both clocks.
+  task automatic cut_access(bit write, real offset, output int result, output bit [31:0] rdata,
+                            output real data_phase);
+    realtime start;
+    realtime finish;
+    fork
+      begin
+        if (write)
+          u_ahb.access(CONTROL, 1, 3'b010, {20'b0, 4'hf, 6'b0, 2'(die + 1)}, 2'b10, rdata, result);
+        else
+          u_ahb.access(DRAIN_CYCLES, 0, 3'b010, 32'h0, 2'b10, rdata, result);
+        finish = $realtime;
+      end
+      begin
+        repeat (2) @(posedge fab_clk);
+        start = $realtime;
+        if (offset >= 0) begin
+          #(offset);
+          ring_rst_n = 0;
+          #(16.0 * ring_period > 8.0 * fab_period ? 16.0 * ring_period : 8.0 * fab_period);
+          release_ring_reset();
+        end
+      end
+    join
+    data_phase = finish - start;
+  endtask
+
+  // Sweep the ring reset across the data phase of a read of DRAIN_CYCLES or of a refused
+  // die-number write, one fresh access a step
+  task automatic sweep_cut(bit write, int phase, inout int counts [4]);
+    int result;
+    bit [31:0] rdata;
+    real data_phase;
+    int steps;
+    int ended_error;
+    int ended_okay;
+    int wrong;
+
+    // Time the access uncut
+    if (!write)
+      reg_write(DRAIN_CYCLES, 32'h123);
+    cut_access(write, -1.0, result, rdata, data_phase);
+    if (result != (write ? 1 : 0) || (!write && rdata != 32'h123))
+      check_log::error("ahb", $sformatf("uncut %s answered %s with %h", write ? "die-number write" : "read",
+                                        result == 1 ? "ERROR" : "OKAY", rdata));
+    steps = int'($ceil((data_phase - 0.01) / 0.1));
+
+    ended_error = 0;
+    ended_okay = 0;
+    wrong = 0;
+    for (int k = 0; k < steps; k++) begin
+      real unused;
+
+      // Cut a fresh access, then bring the ring up again
+      if (!write)
+        reg_write(DRAIN_CYCLES, 32'h123);
+      cut_access(write, 0.01 + 0.1 * k, result, rdata, unused);
+      ring_cycles(30);
+      check_register(DRAIN_CYCLES);
+      check_register(CONTROL);
+      configure(die, 4'hf, 64);
+
+      // Judge the response
+      if (result == 1) begin
+        ended_error++;
+      end else if (result == 0 && !write && rdata == 32'h123) begin
+        ended_okay++;
+      end else begin
+        wrong++;
+        check_log::error("ahb", $sformatf("%s cut by a ring reset %0.2f ns into its data phase %s%s",
+                                          write ? "refused die-number write" : "read of DRAIN_CYCLES", 0.01 + 0.1 * k,
+                                          result == 2 ? "was abandoned" : "answered OKAY",
+                                          (result == 0 && !write) ? $sformatf(" with %h", rdata) : ""));
+      end
+    end
+    $display("[%0d] phase %0d %s: data phase %0.3f ns, %0d steps, %0d ERROR, %0d OKAY%s, %0d wrong", cycle, phase,
+             write ? "die-number write" : "read", data_phase, steps, ended_error, ended_okay,
+             write ? "" : " with 123", wrong);
+    counts[0] += steps;
+    counts[1] += ended_error;
+    counts[2] += ended_okay;
+    counts[3] += wrong;
+  endtask
+
+  // Ring reset at every 100 ps of a register access, at four phases of the fabric clock. The
+  // phases lie a quarter of 100 ps apart, so no step meets a clock edge.
+  task automatic run_register_cut(bit write);
+    real shifts [4];
+    int counts [4];
+    start_up(1, 64);
+    shifts = '{0.0, 0.325, 0.225, 0.225};
+    counts = '{0, 0, 0, 0};
+    for (int phase = 0; phase < 4; phase++) begin
+      real lead;
+      shift_fab_clock(shifts[phase] * ring_period);
+      @(posedge fab_clk);
+      lead = $realtime - (ring_period - high_phase(ring_period));
+      lead = lead - ring_period * $floor(lead / ring_period);
+      check_log::note($sformatf("phase %0d: fabric edges %0.3f ns after ring edges", phase, lead));
+      sweep_cut(write, phase, counts);
+    end
+    if (write)
+      $display("refused writes cut: %0d steps, %0d ERROR, %0d wrong", counts[0], counts[1], counts[3]);
+    else
+      $display("reads cut: %0d steps, %0d ERROR, %0d OKAY with 123, %0d wrong", counts[0], counts[1], counts[2],
+               counts[3]);
   endtask
 
   // Random traffic with every fault the agents can make
@@ -3459,10 +3782,13 @@ module chambal_rsb_tb;
       end
       "completion_alone": run_completion_alone();
       "enable":        run_enable();
+      "disabled_stop": run_disabled_stop();
       "registers":     run_registers();
       "ring_reset":    run_ring_reset();
       "fabric_reset":  run_fabric_reset();
       "both_resets":   run_both_resets();
+      "register_cut_read": run_register_cut(0);
+      "register_cut_write": run_register_cut(1);
       "random":        run_random();
       "timeout":       run_timeout();
       "timeout_capture": run_timeout_capture();
