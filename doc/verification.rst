@@ -9,9 +9,9 @@ bench tests the partition where it stands, through all four instances.
 
 You run it with ``make sim`` (the project's simulator, every run from zero and from three random start states) or
 ``make sim-verilator`` (as sign-off builds it). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
-watchdog of 200,000 ring cycles. There are 26 runs: the thirteen below and the thirteen of the answer time-out
+watchdog of 200,000 ring cycles. There are 29 runs: the sixteen below and the thirteen of the answer time-out
 (Answer time-out, below), of which ``test=timeout_sequence`` runs all ten time-out runs one after the other in one
-simulation. All 26 took about 6 s together in Verilator, after a build of about a quarter of an hour on four cores.
+simulation. All 29 took about 17 s together in Verilator, after a build of about 24 minutes with eight compile jobs.
 
 The ring clock's period comes from ``+period_ns`` and the fabric clock's from ``+fab_period_ns``, which defaults to
 2.0 ns whatever the ring period is. ``make sim`` takes them from ``SIM_RING_PERIOD`` (1.0) and ``SIM_FAB_PERIOD``
@@ -22,6 +22,8 @@ delay are fractions of the fabric period. The counts that depend on the ratio of
 two periods: the cycles after a ring reset in which an access may be answered either way, the reset offsets across a
 register transfer that must end in ERROR, and the ring cycle in which the ring side takes a register access. At
 1.0 ns the fabric clock keeps one phase to the ring clock, and at 0.889 ns the phase moves on in every fabric cycle.
+The two register cut runs move the phase three times themselves, each time by holding one low phase of the fabric
+clock longer.
 
 Runs
 ----
@@ -56,8 +58,9 @@ Run                              What it checks
                                  in between, and with entries 0 to 83 of rings 1 and 0 and 0 to 91 of rings 2 and 0. The
                                  run checks that the last entry holds a waiting completion, and every completion must
                                  leave within the 48-cycle bound (5,481 cycles).
-``+test=enable``                 Disable in mid-traffic, the empty-table status, untouched forwarding, refused die-number
-                                 writes, re-enable with its drain and an orphan removed.
+``+test=enable``                 Disable in mid-traffic, the empty-table status, an own-die flit forwarded with
+                                 ``missed`` merged, refused die-number writes, re-enable with its drain and an orphan
+                                 removed.
 ``+test=registers``              Every register's reset value and access, unmapped addresses, non-word sizes, IDLE and
                                  BUSY, every counter, ERROR_CAPTURE, ERROR during a ring reset.
 ``+test=ring_reset``             A 16-cycle ring reset in mid-traffic, accesses in the first cycle after it, the drain
@@ -65,6 +68,22 @@ Run                              What it checks
 ``+test=fabric_reset``           An 8-cycle fabric reset in mid-traffic with ring traffic checked, a write during the reset,
                                  a write in the first cycle the slave takes, the reset swept across a transfer.
 ``+test=both_resets``            Both resets together in mid-traffic, first accesses after release, swept across a transfer.
+``+test=register_cut_read``      A read of DRAIN_CYCLES after 0x123 was written, cut by a ring reset asserted at every
+                                 100 ps step of its data phase (140 steps), a fresh access for each step. The reset is
+                                 held for 16 ``ring_clk`` and 8 ``fab_clk`` cycles, and the die is configured again
+                                 after it. Each read must end with ERROR, or with OKAY and 0x123. The sweep is repeated
+                                 with the fabric edges 0.800, 0.125, 0.350 and 0.575 ns after the ring edges (at
+                                 1.0 ns).
+``+test=register_cut_write``     The same sweep over a refused write of CONTROL, which changes the die number while the
+                                 rings are enabled (160 steps a phase). Every write must end with ERROR.
+``+test=disabled_stop``          On each ring, die 0 completes a request for a line and disables the ring, and die 1's
+                                 request for the line must leave the stop with ``missed`` and no copy, and raise
+                                 SNOOPS_MISSED by one. After the drain of the enable, die 1's reissued request is
+                                 snooped and merged as answered. A stop disabled while its entry waits for the
+                                 completion port merges both ``conflict`` and ``missed``. After a ring reset, a request
+                                 that names die 0 leaves the unprogrammed stop with ``missed``, and the drain removes it
+                                 as an orphan. Last, the link's three stops are not enabled, so every own request
+                                 completes with ``missed``, and succeeds once they are.
 ``+test=random +seed=1`` and 2   Ten random phases of traffic and agent faults, a ring disabled and enabled again.
 ================================ =========================================================================================
 
@@ -159,6 +178,37 @@ level is recorded in runs/. For this change sign-off was run on both levels with
 ``faults`` at the partition), and every one of the twelve runs passed in 67 s at the top and 69 s at the partition,
 with the ring clock at 1.0 ns and the fabric clock at 2.0 ns. Coverage, mutants and the netlist runs were not run.
 
+Stops that are not enabled, and cut register accesses
+-----------------------------------------------------
+
+A stop whose ring is not enabled merges ``missed`` into the response of every valid request that it passes without
+removing it, whatever die the flit names, and counts it in SNOOPS_MISSED. The model expects this for foreign flits at a
+disabled stop and for own-die flits that a disabled stop with an empty table passes, and masks ``missed`` where the
+enable is uncertain, as before. A register access cut by a ring reset must end with ERROR, or with OKAY where the ring
+side finished it before the reset, and a read then returns the value from before the reset.
+
+Results at 1.0 ns, with the numbers of steps over the four fabric phases:
+
+=============================== ====================================== ======================================
+Run                             RTL of release 2.0.1                   RTL with both repairs
+=============================== ====================================== ======================================
+``+test=register_cut_read``     560 steps: 320 ERROR, 137 OKAY with    560 steps: 320 ERROR, 240 OKAY with
+                                0x123, 103 OKAY with 0xFFF (22, 29, 27 0x123
+                                and 25 by phase)
+``+test=register_cut_write``    640 steps: 497 ERROR, 143 OKAY         640 steps: 640 ERROR
+``+test=disabled_stop``         fails: no ``missed`` from the disabled passes
+                                stop or the unprogrammed one, and
+                                SNOOPS_MISSED unchanged
+``make sim``                    56 of 116 runs fail                    116 of 116 runs pass
+``make sim-verilator``          not run                                29 of 29 runs pass
+=============================== ====================================== ======================================
+
+On release 2.0.1 the cut reads that ended with OKAY and 0xFFF had the reset asserted 8.0 to 10.8 ns into the 14 ns data
+phase. With both repairs every read cut in the first 8.0 ns ends with ERROR and every later one with OKAY and 0x123, at
+each phase. The other runs that fail on release 2.0.1 (``enable``, ``ring_reset``, ``both_resets``, both random runs,
+``timeout_bound``, ``timeout_resets``, ``timeout_reset_ring`` and the three composed time-out runs) fail on a response
+that a disabled stop passed without ``missed``. ``make sim SIM_RING_PERIOD=0.889`` with both repairs passes 116 of 116.
+
 What the bench does not check
 -----------------------------
 
@@ -174,8 +224,17 @@ What the bench does not check
 - Counter bits above 10 and counter wrap, data outputs while their valid is low, pipelined AHB transfers, a CONTROL
   write that changes the die number and the enables at once, and the value left by a write that a fabric reset cuts.
 - Scan and test mode, which the bench holds low. The scan flush of the own checks covers shift.
-- Only one link delay (40 cycles). The phase between the clocks is swept only by a ring period that is not a whole
-  fraction of the fabric period, as 0.889 ns is, and no run at such a period is part of sign-off.
+- A register access cut by a ring reset is swept for one register read and one refused write only, in 100 ps steps and
+  at four phases of the fabric clock. A refusal for a table that is not empty, and a write that takes effect, are not
+  swept.
+- After a ring reset every stop is disabled, so it merges ``missed`` into the flits that arrive just before it opens.
+  The model does not judge those flits, and allows SNOOPS_MISSED to read up to that many counts high (1 to 5 a ring
+  in the reset runs).
+- The link models a foreign stop that is not enabled as one whose table is empty. It injects nothing, answers nothing
+  and merges ``missed``. A foreign stop that is disabled with entries in flight is not modelled.
+- Only one link delay (40 cycles). Apart from the four phases of the register cut runs, the phase between the clocks
+  is swept only by a ring period that is not a whole fraction of the fabric period, as 0.889 ns is, and no run at such
+  a period is part of sign-off.
 - The other dies follow the ring link's rules, so a livelock across dies is shown only by the message model.
 - The searches in the slot of the own response meet entries 0 and 64 only, because the table is otherwise empty then.
 - The full-rate phase checks no rate. The completion port runs at the request rate there, so returned entries queue
