@@ -64,9 +64,9 @@
       "+test=conflicts",
       "+test=partials",
       "+test=completions",
-      "+test=enable",
+      "+test=enable_sequence",
       "+test=registers",
-      "+test=ring_reset",
+      "+test=ring_reset_sequence +watchdog_cycles=400000",
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=random +seed=1",

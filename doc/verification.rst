@@ -84,6 +84,10 @@ Run                              What it checks
                                  that names die 0 leaves the unprogrammed stop with ``missed``, and the drain removes it
                                  as an orphan. Last, the link's three stops are not enabled, so every own request
                                  completes with ``missed``, and succeeds once they are.
+``+test=enable_sequence``        ``test=enable`` and then ``test=disabled_stop`` in one simulation, with the traffic of the
+                                 first drained in between.
+``+test=ring_reset_sequence``    ``test=ring_reset`` and then both register cut runs in one simulation, with a watchdog of
+                                 400,000 cycles (``+watchdog_cycles``), because the three take about 276,000.
 ``+test=random +seed=1`` and 2   Ten random phases of traffic and agent faults, a ring disabled and enabled again.
 ================================ =========================================================================================
 
@@ -169,9 +173,10 @@ across the four rings in the window. In ``make sim-verilator`` the window is 246
 injection rates.
 
 Sign-off takes twelve runs at most, the bench's list in designs/chambal_rsb.json and designs/ring_stop.json (the same
-twelve). It runs eleven of the table above, all but ``test=random +seed=2`` and ``test=completion_alone``, whose loads
-``test=completions`` repeats, and of the time-out ``test=timeout_sequence`` alone, which holds all ten time-out runs.
-``make sim`` still runs every run by itself. Sign-off runs them at the ring period of 1.0 ns that it adds as
+twelve). It runs nine of the table above, all but ``test=random +seed=2`` and ``test=completion_alone``, whose loads
+``test=completions`` repeats, and three composed runs: ``test=enable_sequence`` in place of ``test=enable``,
+``test=ring_reset_sequence`` in place of ``test=ring_reset``, and of the time-out ``test=timeout_sequence`` alone, which
+holds all ten time-out runs. ``make sim`` still runs every run by itself, and the composed ones too. Sign-off runs them at the ring period of 1.0 ns that it adds as
 ``+period_ns``, with the fabric clock at its default of 2.0 ns, on the RTL, on the synthesized and on the final
 netlists from three random starts and from all ones, counts coverage, and draws mutants. The latest sign-off of each
 level is recorded in runs/. For this change sign-off was run on both levels with ``--only lock,design,bench`` (and

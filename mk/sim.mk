@@ -23,7 +23,7 @@ SIM_RUNS := workload latency conflicts partials completions completion_alone ena
             disabled_stop random_1 random_2 \
             timeout timeout_capture timeout_wrap timeout_bound timeout_resets timeout_all \
             timeout_partition timeout_answer_race timeout_reset_ring timeout_reset_fabric timeout_reused \
-            timeout_partition_all timeout_sequence
+            timeout_partition_all timeout_sequence enable_sequence ring_reset_sequence
 SIM_ARGS_workload := +test=workload
 SIM_ARGS_latency := +test=latency
 SIM_ARGS_conflicts := +test=conflicts
@@ -53,6 +53,8 @@ SIM_ARGS_timeout_reset_fabric := +test=timeout_reset_fabric
 SIM_ARGS_timeout_reused := +test=timeout_reused
 SIM_ARGS_timeout_partition_all := +test=timeout_partition_all
 SIM_ARGS_timeout_sequence := +test=timeout_sequence
+SIM_ARGS_enable_sequence := +test=enable_sequence
+SIM_ARGS_ring_reset_sequence := +test=ring_reset_sequence +watchdog_cycles=400000
 
 # Every run again from random start states of the design. Starts 6 and 8 leave valid
 # own-die flits on the ring outputs before the reset reaches them.

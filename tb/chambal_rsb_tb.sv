@@ -3819,6 +3819,16 @@ module chambal_rsb_tb;
         run_timeout_reset_fabric();
         run_timeout_reused();
       end
+      "enable_sequence": begin
+        run_enable();
+        quiesce();
+        run_disabled_stop();
+      end
+      "ring_reset_sequence": begin
+        run_ring_reset();
+        run_register_cut(0);
+        run_register_cut(1);
+      end
       "timeout_partition_all": begin
         run_timeout_partition();
         run_timeout_answer_race();
