@@ -512,6 +512,60 @@ against the top's north groups in both rows, with no bit pair of a group crossin
 of ``u_ring_stop2`` under the keep-out, the timing of the inject pins to the queue's macros, and the corridor's floorplan
 steps beyond row 41. The layouts of release 2.0 answer these.
 
+Faults found in release 2.0.1
+-----------------------------
+
+Two faults of release 2.0.1 broke rules of its interface (rows 46 and 47). Their repairs were then reviewed by working
+cases from the requirements, the plan and the changed RTL, independently of their writing, which found rows 48 to 50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 46
+     - A read of DRAIN_CYCLES cut by a ring reset 1.1 to 4.0 ns after the ring side's acknowledge rose ended with OKAY
+       and the reset value. The reset cleared the acknowledge while the slave's request was still high, so the ring
+       side took the access again in every cycle of the reset: the read data reloaded from the register file in reset
+       and the error flag was cleared, while the slave still ended the access on the old acknowledge. A refused
+       die-number write cut the same way could end with OKAY.
+     - Serious
+     - The ring side takes no access while the ring domain is in reset, and its read data and error flag have no
+       reset, so they change only at an access that follows a new request.
+     - ``test=register_cut_read`` and ``test=register_cut_write``, in sign-off within ``test=ring_reset_sequence``
+   * - 47
+     - A stop that was not enabled made no snoop copy and merged nothing, so a request of another die could succeed
+       while this die's agent still owned the line: during a die-number change on one ring, and after a ring reset
+       before every die was programmed, when die number 0 on every die also kept die 0's request from being foreign.
+     - Serious
+     - A stop that is not enabled merges ``missed`` into the response of every valid request that it passes, whatever
+       die the flit names.
+     - ``test=disabled_stop``, in sign-off within ``test=enable_sequence``; the pipeline model
+   * - 48
+     - The specification gave OKAY for a read that the ring side finished before the reset, but the slave ends it with
+       ERROR when its synchronizer shows the reset before the acknowledge, and a refused write ends with ERROR either
+       way.
+     - Minor
+     - The specification and the interface give OKAY as the exception that it is.
+     - ``test=register_cut_read`` (both outcomes at every phase), ``test=register_cut_write``
+   * - 49
+     - The documents still said that a stop removes every own flit and counts an orphan, while a disabled stop with an
+       empty table passes own-die flits with ``missed`` and counts none.
+     - Minor
+     - Stated in Handling at a stop and in Ring enable and drain.
+     - ``test=disabled_stop`` (a request naming die 0 past a die not yet programmed)
+   * - 50
+     - Four dies use the four numbers, so a renumbering is a swap. Each die's procedure in the integration notes checks
+       only its own tables, so die X can take die Y's number and enable while Y is still enabled with it. X's drain then
+       removes Y's flits as orphans, and after it each die can complete the other's entry with the wrong response.
+     - Serious
+     - None in release 2.0.2, which adds no rule: the integration notes still give each die's procedure alone.
+     - Not covered
+
 Checked and found sound
 -----------------------
 
