@@ -204,15 +204,18 @@ Run                             RTL of release 2.0.1                   RTL with 
 ``+test=disabled_stop``         fails: no ``missed`` from the disabled passes
                                 stop or the unprogrammed one, and
                                 SNOOPS_MISSED unchanged
-``make sim``                    56 of 116 runs fail                    116 of 116 runs pass
-``make sim-verilator``          not run                                29 of 29 runs pass
+``make sim``                    56 of the 116 runs that are not        124 of 124 runs pass
+                                composed fail; composed runs not run
+``make sim-verilator``          not run                                29 runs that are not composed pass;
+                                                                       the composed ones pass in sign-off's
+                                                                       bench
 =============================== ====================================== ======================================
 
 On release 2.0.1 the cut reads that ended with OKAY and 0xFFF had the reset asserted 8.0 to 10.8 ns into the 14 ns data
 phase. With both repairs every read cut in the first 8.0 ns ends with ERROR and every later one with OKAY and 0x123, at
 each phase. The other runs that fail on release 2.0.1 (``enable``, ``ring_reset``, ``both_resets``, both random runs,
 ``timeout_bound``, ``timeout_resets``, ``timeout_reset_ring`` and the three composed time-out runs) fail on a response
-that a disabled stop passed without ``missed``. ``make sim SIM_RING_PERIOD=0.889`` with both repairs passes 116 of 116.
+that a disabled stop passed without ``missed``. ``make sim SIM_RING_PERIOD=0.889`` with both repairs passes 124 of 124.
 
 What the bench does not check
 -----------------------------

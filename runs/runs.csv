@@ -67,3 +67,6 @@ chambal_rsb-clock-1a,chambal_rsb,final,37.4,0.0,12.4,,0,,"insertion without the 
 chambal_rsb-clock-1b,chambal_rsb,final,22.5,0.0,11.6,,0,,"west context pair back at 101.32 um, tree on the worse corner; routed balance worst 3.3 ps predicted, flat 3.1 ps"
 chambal_rsb-clock-1c,chambal_rsb,final,5.1,0.0,11.8,0,0,,"rebuilt partition, pin buffers trimmed at the tree; flat clock means within 2.6 ps, flow within 0.5 ps"
 chambal_rsb-clock-1d,chambal_rsb,signoff,6.0,0.0,12.4,0,0,1474.1,"kept: leaf groups on ring_clk only; sign-off slack setup SS +6.0 ps, flat clock means within 2.6 ps"
+ring_stop-2-0-2a,ring_stop,signoff,34.8,0.0,15.1,0,0,3077.8,"a19eb96: repaired RTL of release 2.0.2, unchanged flow; sign-off setup +34.8 / hold +15.1 ps; kept"
+chambal_rsb-2-0-2a,chambal_rsb,signoff,17.6,0.0,13.4,0,0,1515.1,"a19eb96: repaired RTL, unchanged flow; routed balance predicts 3.6 ps, flat clock means 3.8 ps against 3 ps; kept"
+chambal_rsb-2-0-2b,chambal_rsb,global_route,6.6,0.0,12.7,2 tracks on 2 edges,,,"tree aimed 4.3 ps early at SS and 1.8 ps at FF; overflow at the west context pair's bank 1 pin edge; not kept"
