@@ -5,19 +5,19 @@ chambal_rsb,bench_full_rate_to_ns,4468
 chambal_rsb,bench_hop_latency_cycles,6
 chambal_rsb,bench_responses_per_ring_cycle,1
 chambal_rsb,bench_snoops_per_ring_cycle,1
-chambal_rsb,cell_area_um2,1474.11
+chambal_rsb,cell_area_um2,1515.08
 chambal_rsb,core_area_um2,40688.4
 chambal_rsb,die_area_um2,41189.2
 chambal_rsb,excepted_endpoints,532
 chambal_rsb,exceptions,16
-chambal_rsb,hold_slack_ns,0.012439
+chambal_rsb,hold_slack_ns,0.01343
 chambal_rsb,max_delays_ns,1
 chambal_rsb,period_ns,1
-chambal_rsb,power_mw,109.478
-chambal_rsb,setup_slack_ns,0.006027
-chambal_rsb,synth_cells,4665
+chambal_rsb,power_mw,109.737
+chambal_rsb,setup_slack_ns,0.017578
+chambal_rsb,synth_cells,4550
 chambal_rsb,timed_endpoints,10302
-chambal_rsb,wire_length_um,159056
+chambal_rsb,wire_length_um,171103
 chambal_rsb_corridor,bench_completion_latency_cycles,7
 chambal_rsb_corridor,bench_full_rate_from_ns,2468
 chambal_rsb_corridor,bench_full_rate_to_ns,4468
@@ -62,15 +62,15 @@ ring_stop,bench_full_rate_to_ns,4468
 ring_stop,bench_hop_latency_cycles,6
 ring_stop,bench_responses_per_ring_cycle,1
 ring_stop,bench_snoops_per_ring_cycle,1
-ring_stop,cell_area_um2,3084.71
+ring_stop,cell_area_um2,3077.79
 ring_stop,core_area_um2,6659.68
 ring_stop,die_area_um2,7041.79
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,4
-ring_stop,hold_slack_ns,0.010773
+ring_stop,hold_slack_ns,0.015083
 ring_stop,period_ns,1
-ring_stop,power_mw,22.0478
-ring_stop,setup_slack_ns,0.031612
-ring_stop,synth_cells,18831
-ring_stop,timed_endpoints,16614
-ring_stop,wire_length_um,178286
+ring_stop,power_mw,21.8898
+ring_stop,setup_slack_ns,0.034756
+ring_stop,synth_cells,18944
+ring_stop,timed_endpoints,16638
+ring_stop,wire_length_um,173905
