@@ -5,7 +5,19 @@ Release 2.0.2 changes the RTL of both levels. In the partition, a stop that is n
 R4 and the three merge delay stages, so that it merges ``missed`` into every request that it passes (six flops and an
 OR into the merge). In the top, the ring side of the register handshake gates its access with the ring reset, and its
 response flops lose their reset. Both levels were rebuilt by the unchanged flow from synthesis, once. This record is of
-the working build of commit a19eb96, whose GDS the clean run of the release reproduced (runs/release-9.txt).
+the working build of commit a19eb96, whose GDS both clean runs below reproduced.
+
+A first clean run of a19eb96 (``make signoff``, empty build folder) gave the same GDS, every own check passed, and
+sign-off failed at both levels on the record check alone, because runs/signoff.csv still held release 2.0.1's
+figures::
+
+    fail wire_length_um: 1.7391e+05, recorded as 1.7829e+05 (within 3.57e+03)      (ring_stop)
+    fail cell_area_um2: 1515.1, recorded as 1474.1 (within 29.5)                    (chambal_rsb)
+    fail synth_cells: 4550, recorded as 4665 (within 93.3)
+    fail wire_length_um: 1.711e+05, recorded as 1.5906e+05 (within 3.18e+03)
+
+The figures were recorded with ``signoff run --record`` on the working build, and the clean run was repeated on commit
+7ba7bff, which signed off (runs/release-9.txt).
 
 Results
 -------
