@@ -563,7 +563,8 @@ cases from the requirements, the plan and the changed RTL, independently of thei
        only its own tables, so die X can take die Y's number and enable while Y is still enabled with it. X's drain then
        removes Y's flits as orphans, and after it each die can complete the other's entry with the wrong response.
      - Serious
-     - None in release 2.0.2, which adds no rule: the integration notes still give each die's procedure alone.
+     - None in release 2.0.2, which adds no rule: the integration notes still give each die's procedure alone, and
+       list the fault among their known weaknesses.
      - Not covered
 
 Checked and found sound

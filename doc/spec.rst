@@ -915,9 +915,8 @@ delays, so the flow corrects the built tree on the clock model that sign-off and
 comes from the partition's sign-off views, whose ``clk`` load gives the top's leaf the load of the partition's
 distributed clock net. The insertion behind the pin is the mean over the partition's flops, measured on its routed
 netlist with its sign-off parasitics and derates, driven as an ideal ramp with no driving cell, as a table over the
-slew at the pin for each corner and edge. It is read at the slew that the pin sees. At 20 ps of slew it is 182.3 ps
-late at SS and 85.3 ps early at FF on the partition of release 2.0.1 (184.6 and 85.9 ps on that of release 2.0).
-Release 2.0 measured it through the SDC's BUFx4 driving cell on ``clk`` instead, which added 12.9 ps at SS to every
+slew at the pin for each corner and edge. It is read at the slew that the pin sees. At 20 ps of slew it is 181.6 ps
+late at SS and 85.5 ps early at FF. Release 2.0 measured it through the SDC's BUFx4 driving cell on ``clk`` instead, which added 12.9 ps at SS to every
 flop, and aimed the partitions 10 ps late to answer the offset (runs/chambal_rsb-clock-1.rst).
 
 On that model the flow first balances the tree on the placement estimates. Where every partition is late, it delays
