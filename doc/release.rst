@@ -1,6 +1,56 @@
 Chambal-RSB releases
 ====================
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 mends two faults of release 2.0.1 at their cause and rebuilds both levels on the repaired RTL with the
+flow of release 2.0.1. The outline, the die-edge pins (all 1,708 as in release 1.3.1), the partition's abstract pins,
+the register map and every limit stay as they were. The figures come from one run on a clean checkout of commit
+7ba7bff with an empty build folder (``make signoff``, then ``make release`` and ``make handoff``), whose records are in
+``runs/release-9.txt``. Both levels give SIGNOFF PASS and pass the release bars, every own check passes, and ``make
+signoff`` ends signed off. signoff/pending holds only the tool row for the corridor. The release commit differs from
+7ba7bff only in the records, the documents and the README. GDS (SHA-256): ``ring_stop`` df7fabd3, ``chambal_rsb``
+ea763213, the same bytes as on the working build.
+
+What changes for you:
+
+- A register access that a ring reset cuts ends with ERROR, or with OKAY where the ring side finished it and the
+  fabric side saw the acknowledge before the reset; a read then returns the value held before the reset, and a refused
+  write always ends with ERROR. In release 2.0.1 such a read could end with OKAY and the reset value, and a refused
+  die-number write with OKAY (Chambal-RSB interface, section Ordering and shared resources).
+- A stop whose ring is not enabled now merges ``missed`` into the response of every valid request that it passes,
+  whatever die the flit names. While any die's stop of a ring is disabled, after a ring reset until every die has
+  enabled the ring, and while a die changes its number, every request on that ring is retried. SNOOPS_MISSED counts
+  these merges (Chambal-RSB interface, sections Response flit and Ring enable and drain).
+- Both levels are rebuilt, so every view, netlist, SPEF and GDS of the hand-off is new. The partition's mean clock
+  insertion at 20 ps of slew is 181.6 ps late at SS, 130.3 ps late at TT and 85.5 ps early at FF (Chambal-RSB
+  integration notes, section Clocks).
+
+What changed inside:
+
+- The ring side of the register handshake gates its access with the ring reset, and its read data and error flag have
+  no reset. The partition carries a flag for a request passed by a disabled stop to its merge (six flops). The
+  partition has 18,944 cells at synthesis and the top 4,550 (release 2.0.1: 18,831 and 4,665).
+- The bench's reference model and its other stops follow the new rule. ``test=register_cut_read`` and
+  ``test=register_cut_write`` sweep a ring reset over a read and a refused write at four fabric phases, and
+  ``test=disabled_stop`` runs both cases of a disabled stop on every ring. Sign-off runs them within
+  ``test=ring_reset_sequence`` and ``test=enable_sequence``. The pipeline model retries a foreign request that passes
+  the stop before its enable.
+- Setup at SS is +34.8 ps in the partition and +17.6 ps at the top (release 2.0.1: +31.6 and +6.0 ps), hold at FF
+  +15.1 and +13.4 ps (+10.8 and +12.4 ps), and flat timing across both levels +16.8 ps of setup and +13.4 ps of hold
+  (+4.0 and +7.0 ps). Mutants: 93% and 95% at both levels, with the same survivors.
+
+What stays open:
+
+- Four partition corners lie 0.5 to 0.8 ps beyond the 3 ps target for the partitions' mean clock arrival, flat: partition
+  2 at -3.8 ps at SS, and partitions 1 and 2 at +3.5 and +3.6 ps at TT and FF. The routed balance's threshold-voltage
+  swaps cannot reach 3 ps on this layout, and a tree aimed by the routing shift overflowed global routing
+  (runs/chambal_rsb-2-0-2.rst).
+- Renumbering the dies can let two enabled stops share a die number (Chambal-RSB design review, row 50).
+- The views' output arcs time your wire as if lumped at the pin.
+- A snoop copy that the agent never takes still blocks its ring (Chambal-RSB design review, rows 35 and 45).
+
 Release 2.0.1
 -------------
 
