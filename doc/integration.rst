@@ -364,7 +364,7 @@ Snoop copy and partial response, Completion and Agent obligations. In short:
 - Reuse a tag only after its completion has been accepted.
 
 Keep ``snoopR_ready`` high where you can, because a copy that waits too long is dropped and its request retried. An
-answer that you lose keeps its sequence number owed until the answer time-out frees it, 257 to 401 cycles after you took
+answer that you lose keeps its sequence number owed until the answer time-out frees it, 259 to 401 cycles after you took
 the copy, and until then the stop merges every foreign request on that ring as missed once the counter reaches the
 number. ANSWERS_LOST and ANSWER_CAPTURE show each such freeing. The partition frees a number by itself and leaves
 the answer port alone, so ``partialR_ready`` does not fall in a freeing cycle (in releases 1.3 and 1.3.1 it was low
@@ -525,7 +525,7 @@ Known weaknesses
      - State
      - Described in
    * - An accepted snoop copy whose answer never comes blocks the sequence counter of its ring
-     - Fixed in 1.3. The answer time-out frees the number 257 to 401 cycles after the copy was taken and counts it in
+     - Fixed in 1.3. The answer time-out frees the number 259 to 401 cycles after the copy was taken and counts it in
        ANSWERS_LOST. Until then the ring's foreign requests are merged as missed once the counter reaches the number.
        Since release 2.0 the partition frees the number by clearing its owed bit.
      - Chambal-RSB interface, section Answer time-out

@@ -96,7 +96,7 @@ Bits        Field           Use
 The source stop starts the response flit three cycles after it injects the request, with answer, answered, missed
 and conflict clear. Each enabled stop on the way merges its own die's result, and the source stop removes it. A stop
 that is not enabled snoops no agent, so it merges missed into the response of every valid request that it passes,
-whatever die the flit names.
+whatever die the flit names. A stop merges nothing into a response slot whose valid bit is clear.
 
 Local request
 -------------
@@ -124,6 +124,10 @@ Bits        Field   Use
 The request goes to ring *r* = XOR of the 23 two-bit groups ``addr[2k+1:2k]``, k = 0 to 22. The agent must not reuse
 a tag until that tag's completion has been accepted. Requests leave the buffer in order. A request waits there while
 its ring's injection queue (32 entries) is full, and every later request waits behind it.
+
+A request transferred in cycle *t* can take, at the earliest, the slot that is on ring-in in cycle *t* + 3 on rings 0
+and 2 and *t* + 2 on rings 1 and 3. From then on, once the requests ahead of it in its ring's queue have gone, it takes
+the first slot that the injection rules allow.
 
 Snoop copy and partial response
 -------------------------------
@@ -154,12 +158,13 @@ The agent must answer every snoop copy that it accepts at most once, and never m
 of the copy. An answer that the agent cannot give within that limit (because it hung, or because its own reset dropped
 the copy) must never be given. After a ring reset the agent must give no answer to a copy that it accepted before the
 reset, because the numbers start again from 0. A copy stays presented until it is accepted. The snoop queue holds four
-copies, the presented one included.
+copies, the presented one included. A copy due in a cycle in which the queue holds four is dropped, even when the agent
+takes the presented one in that cycle.
 
 A request is merged as **missed** (retry) when any of these holds:
 
 - the stop's ring is not enabled (see Ring enable and drain), so no copy was made;
-- the queue was full when its copy arrived, so the copy was dropped;
+- the queue was full when its copy was due, so no copy was made and the number stays;
 - the window ended before the copy was presented, so it was dropped unseen;
 - the sequence number due for it still had an answer owed or waiting, or a copy with that number was still presented
   and not accepted, so no copy was made. The number does not advance then, so every foreign request is merged as missed
@@ -231,7 +236,7 @@ be used) with a raised priority. The block never repeats a request by itself.
 With the completion port free, the completion of ring 0 or 2 is on the pins in cycle 6 after the own request flit
 reached ring-in, and that of ring 1 or 3 in cycle 7. The completion merge grants the four rings round robin. A
 completion that meets a busy port waits in its entry. An entry stays allocated, and stays in the conflict search, until
-its completion has been transferred on these pins.
+the end of the cycle after its completion has been transferred on these pins.
 
 Agent obligations
 ~~~~~~~~~~~~~~~~~
@@ -310,7 +315,8 @@ Setting a ring's enable bit (0 to 1) starts a drain of DRAIN_CYCLES cycles on th
 injects nothing, and it removes every own request flit that it sees, as it always does. An own flit that finds no entry
 in flight is counted in ORPHAN_FLITS and captured. The default of 4095 cycles covers any ring round trip with its die
 links. Software must write the die number before it enables a ring, so the drain removes the flits that the die's
-previous life left on the ring.
+previous life left on the ring. Clearing the enable does not end a running drain, and setting it again starts a full
+one. A drain keeps the length that DRAIN_CYCLES held when it started.
 
 Clearing the enable stops injection and new snoop copies at once, and from then on the stop merges missed into the
 response of every request that it passes, whatever die the flit names. It goes on removing own flits, completing its
@@ -326,10 +332,15 @@ Ordering and shared resources
 =========================================================== ==========================================================================================
 Case                                                        Outcome
 =========================================================== ==========================================================================================
-Two dies request one line, both in flight at once           Each source stop sees the other's flit. The higher priority wins; on equal priority the lower
-                                                            die number wins. The winner's stop merges conflict into the loser's response. At most one of
+Two dies request one line, each stop seeing the other       The second is injected before the first's flit passes the second's stop. Each source
+                                                            stop sees the other's flit. The higher priority wins; on equal priority the lower die
+                                                            number wins. The winner's stop merges conflict into the loser's response. At most one of
                                                             them completes without conflict (both are retried when a third die holds a returned entry
                                                             for the line).
+Two dies request one line, only the first's stop seeing     The second is injected after the first's flit has passed the second's stop, so only the
+                                                            first's stop sees it, after its own flit has returned. The first's stop retries the second
+                                                            while the first's entry is live (see the two rows below). Both may succeed, the first before
+                                                            the second.
 A request behind a returned entry                           An entry whose own flit has returned stays in the search until its completion is transferred.
                                                             Once its own response has arrived without conflict or missed, every foreign request with the
                                                             same 12-bit partial tag (``addr[13:2]``) gets conflict, whatever its priority. An entry whose
@@ -343,8 +354,9 @@ A request meets an entry waiting for its own response       Between the return o
 Two requests of one die on one partial tag                  The second waits at the head of its injection queue until the first entry is freed.
 Injection against through traffic                           Through traffic always wins. A local request is injected only into a slot that arrives empty,
                                                             never into the slot freed by removing an own flit.
-Response write-back against allocation                      In a cycle in which a returned entry's response is written into bank *b*, a new entry is
-                                                            allocated only in the other bank, or the slot is passed on.
+Response write-back against allocation                      An entry's bank is bit 6 of its number. The empty slot that reaches ring-in together with
+                                                            the own response of a returned entry takes a new entry only in the other bank, or is passed
+                                                            on.
 Four rings completing at once                               Granted round robin, one a cycle. Each waits in its entry; the order between rings is free.
 Several completions of one ring waiting                     The order in which one ring's waiting completions leave is free.
 Two completions needing one context bank                    The context table is read once, at the grant, so two rings never read it in the same cycle.
@@ -392,7 +404,8 @@ The partition is hardened once and placed four times. Its ports, all on ``clk`` 
 Port                           Dir    Width  Description
 ============================== ====== ====== ======================================================================
 ``clk``                        in     1      Ring clock
-``rst_n``                      in     1      Synchronous reset from the top's reset pipeline
+``rst_n``                      in     1      Synchronous reset from the top's reset pipeline. Low for at least 16 cycles.
+                                             The top holds it low at least as long as ``ring_rst_n``.
 ``scan_en``, ``test_mode``     in     1      Test controls
 ``scan_in``, ``scan_out``      in/out 4      Scan chains
 ``ring_in_req``                in     96     Request flit into R1 (west edge)

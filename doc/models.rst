@@ -704,8 +704,9 @@ The models needed these choices, which the specification must state so that the 
   entry's response write-back must still hold the address as allocated.
 - A yield formed in the cycle after the own response arrives must still set ``conflict`` in that entry's completion,
   which may already be granted.
-- An entry is freed at the end of the cycle in which its completion is transferred, and a snoop searched in the next
-  cycle does not hit it.
+- An entry is freed at the end of the cycle after its completion is transferred. The model frees it at the end of the
+  transfer cycle, and the design a cycle later, so a snoop searched in the cycle after the transfer still hits it.
+  That is safe, because the agent has already taken the completion.
 - The allocator's choice of bank. The model takes bank 0 unless bank 0 takes a write-back in that cycle, and the
   specification should name its own rule so that the bench can aim a case at each bank.
 - The drain counts from the cycle after the enable is set, and the round trip that it must cover is counted from

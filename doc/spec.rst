@@ -122,8 +122,9 @@ Conflict rule
 ~~~~~~~~~~~~~
 
 Flits move at a fixed speed, and an entry can be found from the cycle its flit is injected until its own flit returns.
-Two requests for one line that are in flight together therefore see each other, one at each source stop. Both stops
-apply the same rule. The higher priority wins, and on equal priority the lower die number wins. The stop that holds the
+Two requests for one line see each other, one at each source stop, when the later is injected before the earlier's
+flit passes its stop. Otherwise only the earlier's stop sees the later request, after its own flit has returned, and
+judges it as Returned entries describes. Both stops apply the same rule. The higher priority wins, and on equal priority the lower die number wins. The stop that holds the
 winning entry merges ``conflict`` into the loser's response, and the loser's stop merges nothing against the winner.
 
 A retried request completes with ``conflict`` or ``missed`` set. The agent issues it again with a raised priority, and
@@ -1053,7 +1054,8 @@ The models needed these decisions, which this specification makes:
 - The partial-tag search and the head check see the table as it stands at the start of the cycle, so an entry
   allocated in cycle *t* is found from cycle *t* + 1.
 - The verdict uses the entry state and the row taken at the search.
-- An entry is freed at the end of the cycle in which its completion is transferred.
+- An entry is freed at the end of the cycle after its completion is transferred on the completion port (the cycle of
+  ``completion_done_valid`` at the partition).
 - A new entry takes bank 0, or bank 1 when bank 0 is full or takes a response write-back in that cycle.
 - The drain is counted from the cycle after the enable is set, and it covers one round trip from ring-in back to
   ring-in of the same stop, links included.

@@ -43,7 +43,7 @@ figure of release 2.0 follows it.
 | Hop latency, both flits | <= 6 cycles | 6 | 6 | bench, `test=latency` |
 | Completion latency, uncontended | <= 8 cycles | 7 | 7 | bench, `test=latency` |
 | Snoops and responses per ring cycle, saturated | >= 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | bench, `test=workload` |
-| Answer time-out: an owed number freed | 257 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | each freeing in the cycle that the reference model projects, all ten time-out runs in one simulation | bench, `test=timeout_sequence` |
+| Answer time-out: an owed number freed | 259 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | each freeing in the cycle that the reference model projects, all ten time-out runs in one simulation | bench, `test=timeout_sequence` |
 | Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.31% at 22.0 mW (2.0: 0.40% at 22.1 mW) | 1.15% at 109.5 mW (2.0: 1.14% at 109.5 mW) | sign-off power and ir |
 | SLVT share of cells | <= 28% | 0.6% (2.0: 1.2%) | 5.9% (2.0: 5.7%) | own check, SLVT |
 | Starting utilization of the partition | 52% | 52.8% | | floorplan check |
