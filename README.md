@@ -45,7 +45,7 @@ figure of release 2.0.1 follows it.
 | Snoops and responses per ring cycle, saturated | >= 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | bench, `test=workload` |
 | Register access cut by a ring reset (Chambal-RSB interface, section Ordering and shared resources) | ERROR, or OKAY with the value held before the reset | | 560 cut reads and 640 cut refused writes, each as the rule allows (2.0.1: 103 reads and 143 writes ended OKAY against it) | bench, `test=ring_reset_sequence` |
 | Requests past a stop that is not enabled (Chambal-RSB interface, section Ring enable and drain) | merged as missed | | every case, on all four rings (2.0.1: passed without missed) | bench, `test=enable_sequence` |
-| Answer time-out: an owed number freed | 257 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | each freeing in the cycle that the reference model projects, all ten time-out runs in one simulation | bench, `test=timeout_sequence` |
+| Answer time-out: an owed number freed | 259 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | each freeing in the cycle that the reference model projects, all ten time-out runs in one simulation | bench, `test=timeout_sequence` |
 | Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.32% at 21.9 mW (2.0.1: 0.31% at 22.0 mW) | 1.15% at 109.7 mW (2.0.1: 1.15% at 109.5 mW) | sign-off power and ir |
 | SLVT share of cells | <= 28% | 1.1% (2.0.1: 0.6%) | 4.2% (2.0.1: 5.9%) | own check, SLVT |
 | Starting utilization of the partition | 52% | 52.8% | | floorplan check |
