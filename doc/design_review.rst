@@ -563,8 +563,9 @@ cases from the requirements, the plan and the changed RTL, independently of thei
        only its own tables, so die X can take die Y's number and enable while Y is still enabled with it. X's drain then
        removes Y's flits as orphans, and after it each die can complete the other's entry with the wrong response.
      - Serious
-     - None in release 2.0.2, which adds no rule: the integration notes still give each die's procedure alone, and
-       list the fault among their known weaknesses.
+     - No two dies may use one die number while either has that ring enabled or entries in its table (interface, Ring
+       enable and drain). The integration notes change die numbers as one step on every die whose number changes
+       (Reset and programming).
      - Not covered
 
 Checked and found sound

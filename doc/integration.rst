@@ -345,11 +345,12 @@ Then software brings the rings up on every die in this order:
    starts a drain on its ring, shown in STATUS bits [7:4], in which the stop injects nothing and removes any own
    flit that it finds. Local requests for the ring are injected once its drain has ended.
 
-To change a die number later, clear all four enables, wait until STATUS bits [3:0] show every table empty, write the
-new number and enable the rings again. While a die's ring is disabled, every die's requests on that ring are retried,
-because that die's agent cannot be snooped. A die-number write while any ring is enabled or any table holds an entry ends
-with ERROR and changes nothing. Keep the die-number write and the enable write apart, because a CONTROL write that
-changes both at once is not checked by the testbench.
+To change die numbers later, change them as one step on every die whose number changes: clear all four enables on each
+of them, wait until each shows every table empty in STATUS bits [3:0], then write the new numbers, and only then
+enable the rings again. While a die's ring is disabled, every die's requests on that ring are retried, because that
+die's agent cannot be snooped. A die-number write while any ring is enabled or any table holds an entry ends with
+ERROR and changes nothing. Keep the die-number write and the enable write apart, because a CONTROL write that changes
+both at once is not checked by the testbench.
 
 
 The agent
@@ -605,10 +606,6 @@ Known weaknesses
    * - A stop that is not enabled let requests succeed without snooping its agent
      - Fixed in 2.0.2. It merges missed into every request that it passes.
      - Chambal-RSB design review, row 47
-   * - Renumbering the dies can let two enabled stops share a die number
-     - Open. Each die's procedure under Reset and programming checks only its own tables, so a die can take another's
-       number and enable while the other is still enabled with it.
-     - Chambal-RSB design review, row 50
    * - The partition's wire grew by 5.3% against release 1.0 (173.9 mm)
      - Open. The inject and completion groups now run to the macros and logic in front of which the pin placer of
        release 1.0 had put their pins.

@@ -315,8 +315,9 @@ Setting a ring's enable bit (0 to 1) starts a drain of DRAIN_CYCLES cycles on th
 injects nothing, and it removes every own request flit that it sees, as an enabled stop always does. An own flit that
 finds no entry in flight is counted in ORPHAN_FLITS and captured. The default of 4095 cycles covers any ring round trip
 with its die links. Software must write the die number before it enables a ring, so the drain removes the flits that the
-die's previous life left on the ring. Clearing the enable does not end a running drain, and setting it again starts a
-full one. A drain keeps the length that DRAIN_CYCLES held when it started.
+die's previous life left on the ring. No two dies may use one die number while either has that ring enabled or entries
+in its table. Clearing the enable does not end a running drain, and setting it again starts a full one. A drain keeps
+the length that DRAIN_CYCLES held when it started.
 
 Clearing the enable stops injection and new snoop copies at once, and from then on the stop merges missed into the
 response of every request that it passes, whatever die the flit names. It goes on removing own flits, completing its
@@ -340,10 +341,11 @@ Two dies request one line, only the first's stop seeing     The second is inject
                                                             first's stop sees it, after its own flit has returned. The first's stop retries the second
                                                             while the first's entry is live (see the two rows below). Both may succeed, the first before
                                                             the second.
-A request behind a returned entry                           An entry whose own flit has returned stays in the search until its completion is transferred.
-                                                            Once its own response has arrived without conflict or missed, every foreign request with the
-                                                            same 12-bit partial tag (``addr[13:2]``) gets conflict, whatever its priority. An entry whose
-                                                            own response carried conflict or missed leaves the search at once, but stays allocated.
+A request behind a returned entry                           An entry whose own flit has returned stays in the search until the end of the cycle after its
+                                                            completion is transferred. Once its own response has arrived without conflict or missed,
+                                                            every foreign request with the same 12-bit partial tag (``addr[13:2]``) gets conflict,
+                                                            whatever its priority. An entry whose own response carried conflict or missed leaves the
+                                                            search at once, but stays allocated.
 A request meets an entry waiting for its own response       Between the return of its own request flit and the arrival of its own response (three
                                                             cycles), an entry is judged as if it were in flight. On a full line match the higher
                                                             priority wins, and on equal priority the lower die. If the entry loses, the foreign request

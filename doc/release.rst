@@ -133,7 +133,7 @@ What changes for you:
   partition a late answer). An answer that you give in the freeing cycle of its own number is taken, discarded as
   late and counted in PARTIALS_DISCARDED, and that freeing counts nothing. Your obligations are otherwise unchanged:
   answer each copy that you take at most once and within 256 cycles.
-- ANSWERS_LOST and ANSWER_CAPTURE keep their addresses and meaning, and an owed number is still freed 257 to 401
+- ANSWERS_LOST and ANSWER_CAPTURE keep their addresses and meaning, and an owed number is still freed 259 to 401
   cycles after its copy was taken, with the tick in the phase of release 1.3.
 - The hand-off folder holds the top itself. Its abstract leaves M6 open over the corridor and the keep-out as before.
 - The partition's own abstract has two more pins (``event_answer_lost``, ``event_lost_sequence``) and its band-facing

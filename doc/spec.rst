@@ -165,8 +165,8 @@ already out of the search, so no retry follows a yield.
 
 An entry whose own response carried ``conflict`` or ``missed``, or that was marked in its window, leaves the foreign
 search once the response has arrived and the mark is set, because its request took no effect. It stays allocated, and
-stays in the head check, until its completion has been transferred. Without this exit, two retried entries of different
-dies could retry each other's reissued requests indefinitely.
+stays in the head check, until the end of the cycle after its completion is transferred. Without this exit, two retried
+entries of different dies could retry each other's reissued requests indefinitely.
 
 Injection
 ~~~~~~~~~

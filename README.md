@@ -84,7 +84,6 @@ Open, each with its state in Chambal-RSB integration, section Known weaknesses:
 - Four partition corners lie 0.5 to 0.8 ps beyond the 3 ps target for the partitions' mean clock arrival against the
   top's, flat (`make clock-means`). The routed clock balance trims by threshold voltage, which moves a delay about 1.7,
   1 and 0.5 times at SS, TT and FF, and partition 2 needs a shift at TT and FF but not at SS (runs/chambal_rsb-2-0-2.rst).
-- The renumbering of dies can let two enabled stops share a die number (Chambal-RSB design review, row 50).
 - The partition's views still time the top's wire at an output as if lumped at the pin.
 - A snoop copy that the agent never takes still blocks its ring.
 - The partition's wire is 5.3% above release 1.0's (173.9 mm), and its scan pins stand up to 19 um from the top's.
