@@ -55,6 +55,33 @@ proc partition_cost {pin} {
   return [expr {max(abs($late), abs($early))}]
 }
 
+# Give the worst offset that the routed balance can leave for a partition.
+# Its threshold-voltage swaps move every offset along one line, the fast
+# corner's early one by swap_ratio of the slow corner's late one (0.27 to
+# 0.31 for the swaps timed on the routed top of release 2.0.2), up to
+# swap_range ps at the slow corner either way. A cell that parts the two
+# corners across that line leaves what no swap can take back.
+set ::swap_ratio 0.3
+set ::swap_range 6
+proc partition_balanced_offset {pin} {
+  lassign [partition_offsets $pin] late early
+  set ratio $::swap_ratio
+  set range $::swap_range
+  set best [expr {max(abs($late), abs($early))}]
+  for {set step [expr {-10 * $range}]} {$step <= 10 * $range} {incr step} {
+    set shift [expr {$step / 10.0}]
+    set best [expr {min($best, max(abs($late - $shift), abs($early - $ratio * $shift)))}]
+  }
+  return $best
+}
+
+# Judge a trim by what the balance can leave, and add a fifth of the worse
+# offset as it stands, so that of two cells that the balance can close
+# alike, the one nearer the aim is taken
+proc partition_trim_cost {pin} {
+  return [expr {[partition_balanced_offset $pin] + 0.2 * [partition_cost $pin]}]
+}
+
 # Find the net that drives a buffer's input
 proc buffer_input_net {inst} {
   if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -458,7 +485,10 @@ estimate_parasitics -placement
 # Trim each partition by the size and threshold voltage of the buffer that
 # drives its pin alone, which moves it by 1 to 3 ps where a move or a delay
 # cell moves it by 9 ps or more. Trim again after legalizing, which moves
-# the resized buffers.
+# the resized buffers. The sizes part the slow and the fast corner by
+# different amounts, mostly through the slew at the pin, which the
+# partition's insertion follows, so the trim is judged by what the routed
+# balance can close, not by the worse corner as it stands.
 set trim_cells {}
 foreach vt {R L} {
   foreach size {BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
@@ -475,11 +505,11 @@ foreach pass {1 2} {
       continue
     }
     set best [$driver getMaster]
-    set best_cost [partition_cost $pin]
+    set best_cost [partition_trim_cost $pin]
     foreach cell $trim_cells {
       $driver swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
-      set trial_cost [partition_cost $pin]
+      set trial_cost [partition_trim_cost $pin]
       if {$trial_cost < $best_cost - 0.05 && [net_slew [$pin_term getNet]] <= $slew_limit} {
         set best [$driver getMaster]
         set best_cost $trial_cost
@@ -487,8 +517,10 @@ foreach pass {1 2} {
     }
     $driver swapMaster $best
     estimate_parasitics -placement
-    puts [format "clock repair: %s trimmed with %s, %.1f ps from its aim, %.1f ps at the worse corner" \
-      [get_full_name $pin] [$best getName] [partition_offset $pin] [partition_cost $pin]]
+    lassign [partition_offsets $pin] late early
+    puts [format "clock repair: %s trimmed with %s, %.1f ps from its aim, %.1f ps at the worse corner (slow %+.1f, fast %+.1f), %.1f ps after an ideal balance" \
+      [get_full_name $pin] [$best getName] [partition_offset $pin] [partition_cost $pin] \
+      [expr {-$late}] [expr {-$early}] [partition_balanced_offset $pin]]
   }
   detailed_placement
   estimate_parasitics -placement
