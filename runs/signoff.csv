@@ -5,19 +5,19 @@ chambal_rsb,bench_full_rate_to_ns,4468
 chambal_rsb,bench_hop_latency_cycles,6
 chambal_rsb,bench_responses_per_ring_cycle,1
 chambal_rsb,bench_snoops_per_ring_cycle,1
-chambal_rsb,cell_area_um2,1515.08
+chambal_rsb,cell_area_um2,1561.91
 chambal_rsb,core_area_um2,40688.4
 chambal_rsb,die_area_um2,41189.2
 chambal_rsb,excepted_endpoints,532
 chambal_rsb,exceptions,16
-chambal_rsb,hold_slack_ns,0.01343
+chambal_rsb,hold_slack_ns,0.012922
 chambal_rsb,max_delays_ns,1
 chambal_rsb,period_ns,1
-chambal_rsb,power_mw,109.737
-chambal_rsb,setup_slack_ns,0.017578
+chambal_rsb,power_mw,110.104
+chambal_rsb,setup_slack_ns,0.018623
 chambal_rsb,synth_cells,4550
 chambal_rsb,timed_endpoints,10302
-chambal_rsb,wire_length_um,171103
+chambal_rsb,wire_length_um,179829
 chambal_rsb_corridor,bench_completion_latency_cycles,7
 chambal_rsb_corridor,bench_full_rate_from_ns,2468
 chambal_rsb_corridor,bench_full_rate_to_ns,4468
