@@ -10,7 +10,7 @@ what is still open.
 
 .. figure:: ../runs/chambal_rsb.png
 
-   The routed top of release 2.0.2 (runs/chambal_rsb-2-0-2.rst), drawn by ``make picture-chambal_rsb-route``. The four
+   The routed top of release 2.0.3 (runs/chambal_rsb-2-0-3.rst), drawn by ``make picture-chambal_rsb-route``. The four
    partitions are blue, the context-table banks 0 to 3 yellow, and the monitor keep-out and its corridor red. Signal
    wires are grey, and the supply mesh and fill are left out.
 
@@ -74,10 +74,11 @@ set of extraction rules, so the three SPEF files of a level carry the same paras
 written without time stamps, so the same layouts give the same bytes, and the manifest's checksums repeat from one
 build to the next.
 
-In release 2.0.2 both levels are rebuilt from their repaired RTL by the flow of release 2.0.1 (runs/chambal_rsb-2-0-2.rst),
-so every view, netlist and GDS is new, and the abstract's pins and the die edge are unchanged. On a clean checkout of
-commit 7ba7bff both levels give SIGNOFF PASS and pass the release bars, and every own check passes
-(runs/release-9.txt).
+In release 2.0.3 the top is laid out again from its clock tree on (runs/chambal_rsb-2-0-3.rst), so its views, netlist,
+SPEF and GDS are new. The partition's are those of release 2.0.2, which rebuilt both levels from their repaired RTL
+(runs/chambal_rsb-2-0-2.rst). The abstract's pins and the die edge are unchanged. On a clean checkout of commit
+29043d6 both levels give SIGNOFF PASS and pass the release bars, every own check passes, and ``make clock-means``
+passes (runs/release-10.txt).
 
 In release 2.0.1 both levels were rebuilt. The partition holds its snoop and event output registers in front of their
 pins, so that global routing leaves no gcell edge over capacity (runs/ring_stop-grt-2.rst); its abstract's pins are
@@ -273,15 +274,16 @@ hand-off constraints count from the top's reference register of each corner. Bud
 the arrivals below.
 
 If you place ``ring_stop`` in a clock tree of your own, balance its ``clk`` pin to arrive earlier than the registers
-around it by the partition's mean insertion. Flat timing of the routed top gives it, from the pin to the mean of the
-partition's 3,834 flops, with the derates of the mode constraints:
+around it by the partition's mean insertion, from the pin to the mean of the partition's 3,834 flops, with the derates
+of the mode constraints. The flow measures it on the partition's routed netlist as a table over the slew at the pin,
+and its clock reports of the routed top read it at each partition's slew:
 
 ========== ========================= =====================================================
-Corner     Mean insertion from clk   At the four partitions of the handed-over top, flat
+Corner     Mean insertion from clk   At the four partitions of the handed-over top
 ========== ========================= =====================================================
-SS, late   181.6 ps at 20 ps of slew 179.4 to 186.0 ps at 14.6 to 30.0 ps of slew
-TT, late   130.3 ps at 20 ps of slew 127.3 to 130.8 ps at 10.4 to 18.9 ps of slew
-FF, early  85.5 ps at 20 ps of slew  82.9 to 84.4 ps at 8.5 to 13.4 ps of slew
+SS, late   181.6 ps at 20 ps of slew 180.8 to 185.1 ps at 17.9 to 30.0 ps of slew
+TT, late   130.3 ps at 20 ps of slew 128.0 to 130.0 ps at 12.2 to 18.9 ps of slew
+FF, early  85.5 ps at 20 ps of slew  83.0 to 83.9 ps at 9.6 to 13.4 ps of slew
 ========== ========================= =====================================================
 
 It grows by about 0.35 ps at SS, 0.3 ps at TT and 0.2 ps at FF for each ps of slew at the pin. The timing views do not
@@ -299,21 +301,20 @@ registers against the top's mean.
 ========== ================== ================ ================ ================ ================
 Corner     Top's registers    ``u_ring_stop0`` ``u_ring_stop1`` ``u_ring_stop2`` ``u_ring_stop3``
 ========== ================== ================ ================ ================ ================
-SS, late   mean 382.0 ps      +1.0 ps          -0.1 ps          -3.8 ps          +0.4 ps
-TT, late   mean 270.1 ps      +2.5 ps          +3.5 ps          +2.2 ps          +3.0 ps
-FF, early  mean 179.7 ps      +1.3 ps          +3.5 ps          +3.6 ps          +2.2 ps
+SS, late   mean 378.8 ps      +0.2 ps          -2.1 ps          -2.0 ps          -1.0 ps
+TT, late   mean 268.1 ps      +1.8 ps          +1.3 ps          +1.7 ps          +2.4 ps
+FF, early  mean 178.8 ps      +1.0 ps          +1.1 ps          +1.4 ps          +2.1 ps
 ========== ================== ================ ================ ================ ================
 
-Every partition's registers arrive within 3.8 ps of the top's mean at each corner, and four partition corners lie
-beyond the target of 3 ps, by up to 0.8 ps (Known weaknesses). The flow's own clock reports at the three corners agree
-with these figures within 0.8 ps. The context-table banks are clocked
-ahead of the top's mean through their clock gates, which helps the hold that their inputs need. ``fab_clk`` has a
-small tree of its own in the band for the AHB-Lite slave.
+Every partition's registers arrive within 2.4 ps of the top's mean at each corner, against the target of 3 ps. The
+flow's own clock reports at the three corners agree with these figures within 0.8 ps (runs/release-10.txt). The
+context-table banks are clocked ahead of the top's mean through their clock gates, which helps the hold that their
+inputs need. ``fab_clk`` has a small tree of its own in the band for the AHB-Lite slave.
 
-Sign-off's clock check measured a port-register skew of 5.2 ps at the top and 5.2 ps in the partition, and a clock
-slew of 19.7 ps at the typical corner at the top and 35.9 ps in the partition, against limits of 30 ps and 60 ps
-(runs/release-9.txt). The own clock-skew check, which takes the registers on port paths of both levels in flat timing,
-finds them within 9.0 ps of their mean at SS and 7.7 ps at FF, against 30 ps.
+Sign-off's clock check measured a port-register skew of 4.4 ps at the top and 5.2 ps in the partition, and a clock
+slew of 23.6 ps at the typical corner at the top and 35.9 ps in the partition, against limits of 30 ps and 60 ps
+(runs/release-10.txt). The own clock-skew check, which takes the registers on port paths of both levels in flat timing,
+finds them within 8.5 ps of their mean at SS and 6.6 ps at FF, against 30 ps.
 
 
 Reset and programming
@@ -472,12 +473,12 @@ VDD and VSS.
      - 0.78% / 0.76%
      - 0.28% / 0.24%
      - chambal_rsb-signoff-1 (power), chambal_rsb-pdn-2 (top drop), ring_stop-pdn-1 (partition drop)
-   * - Full-rate workload (``test=workload``, full-rate window), release 2.0.2 layouts
-     - 109.7 mW, of which 21.9 mW a partition
+   * - Full-rate workload (``test=workload``, full-rate window), release 2.0.3 layouts
+     - 110.1 mW, of which 21.9 mW a partition
      - 157 mA
      - 1.15%, the worse rail
      - 0.32%, the worse rail
-     - release-9
+     - release-10
    * - Every macro port clocked (bound)
      - 181.3 mW, of which 36.8 mW a partition
      - 259 mA
@@ -490,8 +491,8 @@ workload also injects at the request port's rate, the heaviest traffic that the 
 power and drop over its window. The bound charges each register-file port its Liberty power at every clock edge (5.5 mW
 a macro) plus the stated 2.0 or 1.2 mW, and adds the top's cells at their workload power (4.1 mW).
 
-The full-rate figures are sign-off's on the layouts of release 2.0.2 (release 2.0.1: 109.5 mW, 1.15% at the top and
-0.31% in the partition). The saturated ring and the bound were analysed on the earlier layouts of the runs named and
+The full-rate figures are sign-off's on the layouts of release 2.0.3 (release 2.0.2: 109.7 mW, 1.15% at the top and
+0.32% in the partition). The saturated ring and the bound were analysed on the earlier layouts of the runs named and
 not again since. The partition's drop on the saturated ring is
 sign-off's as well. The top's drops on the
 saturated ring and at the bound come from the flow's static analysis on the rebuilt grid, set up as sign-off's drop
@@ -572,8 +573,8 @@ Known weaknesses
      - Chambal-RSB verification, section What the bench does not check
    * - The partition's timing views time the top's wire at their outputs as lumped
      - Open. The clock-to-output arcs time the top's wire as if it were lumped at the pin, about 0.9 ps kind on hold
-       at one output on the layouts of release 1.3. On release 2.0.2 the views are at most 0.71 ps kinder on setup
-       and 1.52 ps on hold where flat timing leaves 50 ps or less, and up to 6.94 and 7.12 ps above it. The checks of
+       at one output on the layouts of release 1.3. On release 2.0.3 the views are at most 0.38 ps kinder on setup
+       and 1.38 ps on hold where flat timing leaves 50 ps or less, and up to 5.83 and 6.62 ps above it. The checks of
        the views carry the derates and the boundary wire (1.0.1), and the sign-off views give the ``clk`` pin the load
        that the top's leaf sees (1.3.1).
      - Timing views, and The hand-off check, below
@@ -582,7 +583,7 @@ Known weaknesses
        at SS) and at a fixed slew, and the released views' ``clk`` load added 0.5 to 0.9 ps. The flow now measures the
        insertion with no driving cell at the pin's slew, reads the sign-off views from the tree on and trims the
        routed balance on sign-off's extraction. Its clock reports agree with flat timing within 0.8 ps on the
-       layout of release 2.0.2.
+       layout of release 2.0.3.
      - Clocks above, and runs/chambal_rsb-clock-1.rst
    * - Global routing leaves gcell edges over capacity (the top's 3 on M6 in the band, the partition's 2 under its
        macros)
@@ -592,14 +593,19 @@ Known weaknesses
        +45.3 to +31.6 ps at SS with it.
      - runs/chambal_rsb-grt-1.rst, runs/ring_stop-grt-2.rst
    * - The top's setup margin at SS was +6.0 ps in release 2.0.1
-     - Improved in 2.0.2 to +17.6 ps, on the west partitions' ring inputs (ring 2 +17.6 ps, ring 0 +20.1 ps), with
-       the request group at +44.6 ps. Flat timing gives +16.8 ps.
-     - runs/chambal_rsb-2-0-2.rst
+     - Improved in 2.0.2 to +17.6 ps, and +18.6 ps in 2.0.3, on the west partitions' ring inputs (ring 2 +18.6 ps,
+       ring 0 +19.9 ps), with the request group at +30.6 ps (2.0.2: +44.6 ps). Flat timing gives +32.3 ps.
+     - runs/chambal_rsb-2-0-2.rst, runs/chambal_rsb-2-0-3.rst
+   * - The ``partial2`` group lost its setup margin at the top in 2.0.3
+     - Open. It fell from +51.8 to +21.1 ps: on the new top its path to partition 2 runs through three SLVT rebuffers
+       of the timing repair, which the flow's reports show from global routing on. The other partial groups have +56.2
+       to +81.3 ps. Which repair step took it, and why, was not analysed.
+     - runs/chambal_rsb-2-0-3.rst
    * - The routed clock balance cannot move a partition by the same amount at every corner
-     - Open. It changes threshold voltages, which move a delay about 1.7, 1 and 0.5 times at SS, TT and FF, while what
-       it corrects after routing is mostly wire. On the layout handed over partition 2 lies 3.8 ps early at SS and
-       partitions 1 and 2 up to 3.6 ps late at TT and FF, 0.5 to 0.8 ps beyond the 3 ps target.
-     - Clocks above, and runs/chambal_rsb-2-0-2.rst
+     - Answered in 2.0.3. Its threshold-voltage swaps move a partition about 1.7, 1 and 0.5 times at SS, TT and FF, so
+       the tree's trim now chooses each partition's pin buffer by what the balance can leave, and its slew at the pin
+       parts the corners as the swaps cannot. Every partition lies within 3 ps of the top's mean at every corner, flat.
+     - Clocks above, and runs/chambal_rsb-2-0-3.rst
    * - A register access cut by a ring reset could end with OKAY and a value read in reset
      - Fixed in 2.0.2. The ring side takes no access in a ring reset and its response has no reset.
      - Chambal-RSB design review, row 46
@@ -710,8 +716,8 @@ bar. The folder's SPEF is sign-off's extraction with the date of its header clea
 run the step on its own with ``make handoff-timing HANDOFF_DIR=... SIGNOFF_REPORTS=...``. Run sign-off on the new
 layouts before ``make handoff``, because the step reads sign-off's report and extraction.
 
-On the layouts of release 2.0.2 every written file times exactly as sign-off, in every mode and corner and on either
-parasitics (largest difference 0.000 ps, runs/release-9.txt), as on those of every release since 1.3.1.
+On the layouts of release 2.0.3 every written file times exactly as sign-off, in every mode and corner and on either
+parasitics (largest difference 0.000 ps, runs/release-10.txt), as on those of every release since 1.3.1.
 
 Note the following limits of the written constraints:
 
@@ -775,11 +781,13 @@ For the last item the top is timed twice in each mode at each corner, on the vie
 netlist and SPEF in each instance, both with the folder's written constraints of the mode and corner, so that both see
 the same port budgets. The worst slack of the paths through each partition pin is compared pin by pin. The top keeps
 every partition input within 40 ps of slew for this (Chambal-RSB specification, section Partition budgets), because
-at 61 ps a view came out 2.3 ps kinder. On the layouts of release 2.0.2 the views are at most 0.71 ps kinder on setup
-(``u_ring_stop2/ring_in_req[2]``, flat 18.0 ps) and 1.52 ps on hold (``u_ring_stop0/partial_data[10]``, flat 47.6 ps)
-at any pin with 50 ps or less of flat slack, so the check passes. Above 50 ps they are up to 6.94 ps kinder on setup
-(``u_ring_stop0/completion_request_data[21]``) and 7.12 ps on hold (``u_ring_stop2/feedthrough_out_rsp[6]``). Earlier
+at 61 ps a view came out 2.3 ps kinder. On the layouts of release 2.0.3 the views are at most 0.38 ps kinder on setup
+(``u_ring_stop2/ring_in_req[2]``, flat 19.4 ps) and 1.38 ps on hold (``u_ring_stop0/ring_in_req[9]``, flat 46.5 ps)
+at any pin with 50 ps or less of flat slack, so the check passes. Above 50 ps they are up to 5.83 ps kinder on setup
+(``u_ring_stop2/completion_request_data[17]``) and 6.62 ps on hold (``u_ring_stop2/feedthrough_out_rsp[6]``). Earlier
 releases gave the following:
+
+- Release 2.0.2: 0.71 and 1.52 ps, and up to 6.94 and 7.12 ps above 50 ps.
 
 - Release 2.0.1: 0.45 and 1.31 ps, and up to 6.33 and 4.55 ps above 50 ps.
 - Release 2.0: 0.25 and 1.11 ps, and up to 6.05 and 17.46 ps above 50 ps.

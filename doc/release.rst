@@ -1,6 +1,53 @@
 Chambal-RSB releases
 ====================
 
+Release 2.0.3
+-------------
+
+Release 2.0.3 brings the partitions' mean clock arrival back within 3 ps of the top's at SS, TT and FF, flat, which
+release 2.0.1 met and release 2.0.2 missed by up to 0.8 ps. Only the top is laid out again, from its clock tree on, with
+the RTL, the partition, the floorplan and the placement of release 2.0.2. The outline, the die-edge pins, the
+partition's abstract pins, the register map and every limit stay as they were. The figures come from one run on a
+clean checkout of commit 29043d6 with an empty build folder (``make signoff``, then ``make release``, ``make handoff``
+and ``make clock-means``), whose records are in ``runs/release-10.txt``. Both levels give SIGNOFF PASS and pass the
+release bars, every own check passes, ``make clock-means`` passes, and ``make signoff`` ends signed off.
+signoff/pending holds only the tool row for the corridor. The release commit differs from 29043d6 only in the records,
+the documents and the README. GDS (SHA-256): ``ring_stop`` df7fabd3, the same bytes as in release 2.0.2, and
+``chambal_rsb`` 84e8c6dd, the same bytes as on the working build.
+
+What changes for you:
+
+- The top is new, so its views, netlist, SPEF per corner and GDS in the hand-off are new. The partition's GDS, views,
+  netlist and SPEF are those of release 2.0.2.
+- Each partition's registers arrive within 2.4 ps of the top's registers' mean at SS, TT and FF, flat
+  (release 2.0.2: 3.8 ps), and the flow's clock reports agree with flat timing within 0.8 ps (Chambal-RSB
+  integration notes, section Clocks). The partition's mean insertion behind its ``clk`` pin is unchanged.
+- No two dies may use one die number while either has that ring enabled or entries in its table. To change die
+  numbers, change them as one step on every die whose number changes (Chambal-RSB interface, section Ring enable and
+  drain; Chambal-RSB integration notes, section Reset and programming).
+- Setup at SS at the top is +18.6 ps and hold at FF +12.9 ps (release 2.0.2: +17.6 and +13.4 ps); flat timing across
+  both levels gives +32.3 ps of setup and +12.9 ps of hold (+16.8 and +13.4 ps).
+
+What changed inside:
+
+- The tree step trims each partition's pin buffer by what the routed clock balance can leave, not by the worse corner
+  as it stands. Partitions 1 and 2 now hang on BUFx4f pin buffers (release 2.0.2: BUFx12), whose slew at the pin moves
+  the partition's fast corner against its slow one, which no threshold-voltage swap of the routed balance can do
+  (runs/chambal_rsb-2-0-3.rst).
+- Global routing holds back 0.10 of M6's tracks (release 2.0.2: 0.15), since the new tree left one M6 edge at the
+  west context pair's pins a track over its reserve. Global routing leaves no edge over capacity, and detailed routing
+  no violation.
+- The top has 10,622 cells placed (release 2.0.2: 10,163) and 179.8 mm of wire (171.1 mm), from the repair's
+  buffers on the ring paths between the partitions. Power at the full-rate workload is 110.1 mW (109.7 mW).
+
+What stays open:
+
+- The ``partial2`` group's setup margin at the top fell from +51.8 to +21.1 ps: on the new top its path to partition 2
+  runs through three SLVT rebuffers of the timing repair, and the group no longer has the join's cost back. The other
+  partial groups have +56.2 to +81.3 ps (runs/chambal_rsb-2-0-3.rst).
+- The views' output arcs time your wire as if lumped at the pin.
+- A snoop copy that the agent never takes still blocks its ring (Chambal-RSB design review, rows 35 and 45).
+
 Release 2.0.2
 -------------
 

@@ -928,10 +928,14 @@ nets 5 to 9 ps slow, by different amounts for the top's leaves and the partition
 the flow therefore extracts the top as sign-off does and changes the threshold voltage of some clock buffers, which
 keeps their footprints and pins and so the routing: each partition's own branch buffers, the delay cells ahead of the
 top's subtrees, and the top's register leaves in groups. It times every such swap at SS, TT and FF and applies the
-combination with the smallest worst offset. A threshold-voltage swap moves a delay 2.5 to 3 times as much at SS as at
-FF, while most of what it corrects is wire, so a partition whose offset is the same at every corner keeps part of it.
-The flow's clock reports at SS, TT and FF are written on the same extraction, and ``make clock-means`` compares them
-with flat timing of both levels.
+combination with the smallest worst offset. Every such swap moves a partition's offsets at SS, TT and FF in about the
+ratio 1.7 : 1 : 0.5, so the balance takes back an offset along that line, as most of the routing's shift is, and
+leaves what lies across it. The size of the buffer that drives a partition's pin alone sets the slew at the pin, which
+the partition's insertion follows by a different amount at each corner, so it moves a partition across that line by up
+to 2.4 ps (runs/chambal_rsb-2-0-3.rst). The tree step therefore trims each partition by the size and threshold
+voltage of that buffer, taking the one that leaves the least after an ideal balance along the line. The flow's clock
+reports at SS, TT and FF are written on the same extraction, and ``make clock-means`` compares them with flat timing
+of both levels.
 
 The macros' clock pins hang on the register tree, not on a separate macro tree, to keep their arrival near the flops'.
 ``fab_clk`` also enters on the south edge and has a small tree in the band for the AHB-Lite slave and its side of the

@@ -70,3 +70,5 @@ chambal_rsb-clock-1d,chambal_rsb,signoff,6.0,0.0,12.4,0,0,1474.1,"kept: leaf gro
 ring_stop-2-0-2a,ring_stop,signoff,34.8,0.0,15.1,0,0,3077.8,"a19eb96: repaired RTL of release 2.0.2, unchanged flow; sign-off setup +34.8 / hold +15.1 ps; kept"
 chambal_rsb-2-0-2a,chambal_rsb,signoff,17.6,0.0,13.4,0,0,1515.1,"a19eb96: repaired RTL, unchanged flow; routed balance predicts 3.6 ps, flat clock means 3.8 ps against 3 ps; kept"
 chambal_rsb-2-0-2b,chambal_rsb,global_route,6.6,0.0,12.7,2 tracks on 2 edges,,,"tree aimed 4.3 ps early at SS and 1.8 ps at FF; overflow at the west context pair's bank 1 pin edge; not kept"
+chambal_rsb-2-0-3a,chambal_rsb,global_route,7.7,0.0,12.4,1 track on 1 edge,,,"pin buffers trimmed by what the routed balance can leave (the trim of 29043d6) with the M6 reserve at 0.15, never committed; one edge one track over in the band's top row under partition 0's east corner; not kept"
+chambal_rsb-2-0-3b,chambal_rsb,signoff,18.6,0.0,12.9,0,0,1561.9,"29043d6: trimmed pin buffers, M6 reserve 0.10; routed balance predicts 2.2 ps, flat clock means within 2.4 ps; kept"

@@ -7,47 +7,48 @@ flits return. It is built on ASAP7 at a 1.0 GHz ring clock as a top level, `cham
 one hardened partition, `ring_stop`, one for each ring. The two-port 128x64 register file of the first plan was
 withdrawn, and both tables are rebanked onto two-port 64x64 macros.
 
-![Routed top level of release 2.0.1: four partitions around the band with the context table, the monitor keep-out and corridor, and the north and south pin groups](runs/chambal_rsb.png)
+![Routed top level of release 2.0.3: four partitions around the band with the context table, the monitor keep-out and corridor, and the north and south pin groups](runs/chambal_rsb.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), every port and register is in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what a chip team gets
-and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.3.1, 2.0, 2.0.1 and 2.0.2.
+and must provide, and [doc/release.rst](doc/release.rst) holds the notes of releases 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.3.1, 2.0, 2.0.1, 2.0.2 and 2.0.3.
 [doc/design_review.rst](doc/design_review.rst) lists the faults found in the plan with their fixes and covering runs, [doc/verification.rst](doc/verification.rst) the bench's runs, and [doc/models.rst](doc/models.rst)
 the protocol models.
 
 ## Targets and results
 
-Measured on the routed levels of release 2.0.2 by `make signoff`, `make release` and `make handoff` on a clean
-checkout of commit 7ba7bff with an empty build folder (runs/release-9.txt). Where release 2.0.2 moved a figure, the
-figure of release 2.0.1 follows it.
+Measured on the routed levels of release 2.0.3 by `make signoff`, `make release`, `make handoff` and `make
+clock-means` on a clean checkout of commit 29043d6 with an empty build folder (runs/release-10.txt). Release 2.0.3 lays
+out the top again and keeps the partition of release 2.0.2. Where release 2.0.3 moved a figure, the figure of release
+2.0.2 follows it.
 
 | Target | Limit | `ring_stop` | `chambal_rsb` | Measured by |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +34.8 ps (2.0.1: +31.6 ps) | +17.6 ps (2.0.1: +6.0 ps) | sign-off slack |
-| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +15.1 ps (2.0.1: +10.8 ps) | +13.4 ps (2.0.1: +12.4 ps) | sign-off slack |
-| Setup in shift at 100 MHz | WNS >= 0 | +6,335 ps (2.0.1: +6,332 ps) | +135.7 ps (2.0.1: +178.9 ps; a 1 ns crossing bound) | sign-off slack |
-| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +16.8 / +13.4 ps (2.0.1: +4.0 / +7.0 ps) | own check, flat timing |
-| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 0.71 ps setup, 1.52 ps hold; above 50 ps up to 6.94 and 7.12 ps (2.0.1: 0.45 and 1.31 ps; 6.33 and 4.55 ps) | hand-off check |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, func | 1.0 GHz, WNS >= 0 | +34.8 ps | +18.6 ps (2.0.2: +17.6 ps) | sign-off slack |
+| Hold at FF (and SS, TT), 8 ps uncertainty, func and shift | WNS >= 0 | +15.1 ps | +12.9 ps (2.0.2: +13.4 ps) | sign-off slack |
+| Setup in shift at 100 MHz | WNS >= 0 | +6,335 ps | +147.9 ps (2.0.2: +135.7 ps; a 1 ns crossing bound) | sign-off slack |
+| Flat timing across the levels, setup SS / hold FF | WNS >= 0 | | +32.3 / +12.9 ps (2.0.2: +16.8 / +13.4 ps) | own check, flat timing |
+| Partition views against flat timing | at most 2 ps kinder where flat slack <= 50 ps | | 0.38 ps setup, 1.38 ps hold; above 50 ps up to 5.83 and 6.62 ps (2.0.2: 0.71 and 1.52 ps; 6.94 and 7.12 ps) | hand-off check |
 | Port budgets (ring 450, local 400, AHB 900 ps) | as the limits | the partition's own | met | sign-off sdc, slack |
 | North and south pins | each group in its span, in bit order, on the 0.256 um grid | | 682 pins in 45 groups | floorplan check |
 | Every pin of the die's edge against release 1.3.1 | no pin moves | | 1,708 pins as in 1.3.1 | own check, pin order |
 | Band-facing pins of the partition | each group in its span, in bit order, on the 0.192 um grid | 286 pins in 12 groups | | floorplan check |
-| Snoop and partial bits crossing in the band | none planned | | 0; snoop wire 36.9 mm (2.0.1: 37.2 mm) | `make band-wire` |
-| Partial response inputs at the top | the join's cost back | | +51.8 to +86.2 ps (2.0.1: +61.4 to +94.4 ps) | `make margins` |
-| Partitions' flops against the top's mean clock arrival, flat | within 3 ps at SS, TT and FF | | missed: -3.8 to +1.0 ps at SS, +2.2 to +3.5 ps at TT, +1.3 to +3.6 ps at FF (2.0.1: -2.1 to +1.1, -0.2 to +2.4 and -0.3 to +2.6 ps) | `make clock-means` |
-| The flow's clock reports against flat timing | within 2 ps | | within 0.8 ps at every corner (2.0.1: 0.4 ps) | `make clock-means` |
+| Snoop and partial bits crossing in the band | none planned | | 0; snoop wire 37.0 mm (2.0.2: 36.9 mm) | `make band-wire` |
+| Partial response inputs at the top | the join's cost back | | missed at `partial2`: +21.1 ps there, +56.2 to +81.3 ps in the other three groups (2.0.2: +51.8 to +86.2 ps) | `make margins` |
+| Partitions' flops against the top's mean clock arrival, flat | within 3 ps at SS, TT and FF | | -2.1 to +0.2 ps at SS, +1.3 to +2.4 ps at TT, +1.0 to +2.1 ps at FF (2.0.2: missed, -3.8 to +1.0, +2.2 to +3.5 and +1.3 to +3.6 ps) | `make clock-means` |
+| The flow's clock reports against flat timing | within 2 ps | | within 0.8 ps at every corner | `make clock-means` |
 | Global route before detailed routing | no gcell edge over capacity | none | none | the flow's stop |
-| Port-register skew | 30 ps | 5.2 ps (2.0.1: 4.9 ps) | 5.2 ps (2.0.1: 8.5 ps) | sign-off clocks |
-| Registers on port paths of both levels against their mean, flat | 30 ps | | 9.0 ps at SS, 7.7 ps at FF (2.0.1: 8.6 and 7.3 ps) | own check, clock skew |
-| Clock slew at typical | 60 ps | 35.9 ps (2.0.1: 37.0 ps) | 19.7 ps (2.0.1: 24.5 ps) | sign-off clocks |
+| Port-register skew | 30 ps | 5.2 ps | 4.4 ps (2.0.2: 5.2 ps) | sign-off clocks |
+| Registers on port paths of both levels against their mean, flat | 30 ps | | 8.5 ps at SS, 6.6 ps at FF (2.0.2: 9.0 and 7.7 ps) | own check, clock skew |
+| Clock slew at typical | 60 ps | 35.9 ps | 23.6 ps (2.0.2: 19.7 ps) | sign-off clocks |
 | Hop latency, both flits | <= 6 cycles | 6 | 6 | bench, `test=latency` |
 | Completion latency, uncontended | <= 8 cycles | 7 | 7 | bench, `test=latency` |
 | Snoops and responses per ring cycle, saturated | >= 1.0 | 1.0 and 1.0 | 1.0 and 1.0 | bench, `test=workload` |
-| Register access cut by a ring reset (Chambal-RSB interface, section Ordering and shared resources) | ERROR, or OKAY with the value held before the reset | | 560 cut reads and 640 cut refused writes, each as the rule allows (2.0.1: 103 reads and 143 writes ended OKAY against it) | bench, `test=ring_reset_sequence` |
-| Requests past a stop that is not enabled (Chambal-RSB interface, section Ring enable and drain) | merged as missed | | every case, on all four rings (2.0.1: passed without missed) | bench, `test=enable_sequence` |
+| Register access cut by a ring reset (Chambal-RSB interface, section Ordering and shared resources) | ERROR, or OKAY with the value held before the reset | | 560 cut reads and 640 cut refused writes, each as the rule allows | bench, `test=ring_reset_sequence` |
+| Requests past a stop that is not enabled (Chambal-RSB interface, section Ring enable and drain) | merged as missed | | every case, on all four rings | bench, `test=enable_sequence` |
 | Answer time-out: an owed number freed | 259 to 401 cycles after its copy was taken (Chambal-RSB specification, section Answer time-out) | | each freeing in the cycle that the reference model projects, all ten time-out runs in one simulation | bench, `test=timeout_sequence` |
-| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.32% at 21.9 mW (2.0.1: 0.31% at 22.0 mW) | 1.15% at 109.7 mW (2.0.1: 1.15% at 109.5 mW) | sign-off power and ir |
-| SLVT share of cells | <= 28% | 1.1% (2.0.1: 0.6%) | 4.2% (2.0.1: 5.9%) | own check, SLVT |
+| Static IR drop per rail, full-rate workload | 1.0% / 2.0%, 3% in all | 0.32% at 21.9 mW | 1.15% at 110.1 mW (2.0.2: 1.15% at 109.7 mW) | sign-off power and ir |
+| SLVT share of cells | <= 28% | 1.1% | 4.3% (2.0.2: 4.2%) | own check, SLVT |
 | Starting utilization of the partition | 52% | 52.8% | | floorplan check |
 | Channel between partitions | <= 12 um | | 5.98 um | floorplan check |
 | Outline, fixed at RTL freeze | about 1.6:1, die area at most 7,050 and 41,200 um² | 120.744 x 58.32 um, 7,042 um² | 256.088 x 160.84 um (1.59:1), 41,189 um² | sign-off placement and goals |
@@ -57,7 +58,7 @@ figure of release 2.0.1 follows it.
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
 | Mutants caught, all and control | 26/30, 14/20 | 93%, 95% | 93%, 95% | sign-off mutants |
-| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,944 synthesized, 21,805 placed (2.0.1: 18,831 and 21,660) | 4,550 synthesized, 10,163 placed, 80,277 over all levels (2.0.1: 4,665, 10,090 and 79,940) | sign-off size |
+| Cells | planned 22,000 and 6,000, at most 1.5 times at synthesis | 18,944 synthesized, 21,805 placed | 4,550 synthesized, 10,622 placed (2.0.2: 10,163), 80,277 over all levels | sign-off size |
 | Hand-off constraints against sign-off, on either parasitics | within 1 ps, every mode and corner | 0.000 ps | 0.000 ps | make handoff |
 | GDS written twice from one database | one checksum | one | one | own check, GDS repeat |
 
@@ -68,22 +69,23 @@ at the request port's rate and foreign requests fill every other slot.
 
 ## Status
 
-Release 2.0.2 (Chambal-RSB releases, section Release 2.0.2). It mends two faults of release 2.0.1 at their cause. A
-register access cut by a ring reset ends with ERROR, or with OKAY and the value held before the reset, because the ring
-side takes no access in a ring reset and its response has no reset. A stop that is not enabled merges missed into
-every request that it passes, so no request succeeds while some die's agent was not snooped. The bench checks both in
-sign-off's runs, and both levels are rebuilt by the unchanged flow. Both levels give SIGNOFF PASS and pass the release
-bars, every own check passes, and `make signoff` ends signed off. signoff/pending holds only the tool row for the
-corridor's width and tracks, for which sign-off has no figure and the own check `check-corridor` stands in. Each
-earlier release builds from its own release commit (2.0.1: cd90c36), and its records stay in runs/. The outline is
-fixed (Chambal-RSB specification, section Floorplan). An RTL change needs a reason from a report, a review or a
-failing test, stated in its commit.
+Release 2.0.3 (Chambal-RSB releases, section Release 2.0.3). It brings every partition's mean clock arrival back
+within 3 ps of the top's at SS, TT and FF, flat, by laying out the top again from its clock tree on: the tree step now
+trims each partition's pin buffer by what the routed clock balance can leave. The RTL, the partition and the top's
+placement are those of release 2.0.2, which mended two faults of release 2.0.1 at their cause. Both levels give
+SIGNOFF PASS and pass the release bars, every own check passes, `make clock-means` passes, and `make signoff` ends
+signed off. One target of release 2.0.2 does not hold on the new top: the `partial2` group's setup margin at the top
+fell from +51.8 to +21.1 ps, so that group no longer has the join's cost back (Open, below). signoff/pending holds
+only the tool row for the corridor's width and tracks, for which sign-off has no figure and the own check
+`check-corridor` stands in. Each earlier release builds from its own release commit (2.0.2: 6c91b6f), and its records
+stay in runs/. The outline is fixed (Chambal-RSB specification, section Floorplan). An RTL change needs a reason from
+a report, a review or a failing test, stated in its commit.
 
 Open, each with its state in Chambal-RSB integration, section Known weaknesses:
 
-- Four partition corners lie 0.5 to 0.8 ps beyond the 3 ps target for the partitions' mean clock arrival against the
-  top's, flat (`make clock-means`). The routed clock balance trims by threshold voltage, which moves a delay about 1.7,
-  1 and 0.5 times at SS, TT and FF, and partition 2 needs a shift at TT and FF but not at SS (runs/chambal_rsb-2-0-2.rst).
+- The `partial2` group's setup margin at the top is +21.1 ps (2.0.2: +51.8 ps). On the new top its path to
+  partition 2 runs through three SLVT rebuffers of the timing repair, and the flow's reports show the loss from global routing
+  on (+22.8 ps there, 2.0.2: +52.0 ps). Which repair step took it, and why, was not analysed (runs/chambal_rsb-2-0-3.rst).
 - The partition's views still time the top's wire at an output as if lumped at the pin.
 - A snoop copy that the agent never takes still blocks its ring.
 - The partition's wire is 5.3% above release 1.0's (173.9 mm), and its scan pins stand up to 19 um from the top's.
